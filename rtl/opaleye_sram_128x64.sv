@@ -1,0 +1,58 @@
+// 128x64 single-port SRAM with its MBIST collar
+
+module opaleye_sram_128x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        mbist_mode,
+  input  logic        mbist_valid,
+  input  logic        mbist_write,
+  input  logic [7:0]  mbist_addr,
+  input  logic        mbist_data,
+  output logic        mbist_fail
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [6:0]  macro_addr;
+  logic [63:0] macro_wdata;
+
+  opaleye_mbist_collar #(
+    .WIDTH(64),
+    .ADDR_BITS(7)
+  ) u_collar (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .ce(ce),
+    .we(we),
+    .addr(addr),
+    .wdata(wdata),
+    .macro_ce(macro_ce),
+    .macro_we(macro_we),
+    .macro_addr(macro_addr),
+    .macro_wdata(macro_wdata),
+    .macro_rdata(rdata),
+    .mbist_mode(mbist_mode),
+    .mbist_valid(mbist_valid),
+    .mbist_write(mbist_write),
+    .mbist_addr(mbist_addr),
+    .mbist_data(mbist_data),
+    .mbist_fail(mbist_fail)
+  );
+
+  fakeram7_128x64 u_macro (
+    .clk(clk),
+    .ce_in(macro_ce),
+    .we_in(macro_we),
+    .addr_in(macro_addr),
+    .wd_in(macro_wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
