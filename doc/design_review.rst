@@ -1,0 +1,189 @@
+=============
+Design review
+=============
+
+Before design work, the plan was reviewed by engineers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it,
+recomputed its budgets, and reported only faults that they could show with a
+failing case. Every finding below has a fix in the design, and the covering test
+names a testbench run (``+test=NAME``), a signoff check or a project script. High
+severity marks a wrong result or a hang, medium a missed target or a fault that
+needs an unusual sequence.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - DR-1
+     - With threshold 4, A and B share four stubs and form a group. C shares
+       three with each, so it opens its own group, yet the merged track of A and
+       B can carry five of C's stubs.
+     - high
+     - Matching per group. Per-layer matches are ORed by group slot, every pair
+       of open groups keeps an 8-bit layer mask, and groups whose mask reaches
+       the threshold merge, in two cycles per merge.
+     - duplicates (both counterexamples as directed cases), and the model's
+       invariant check in every run
+   * - DR-2
+     - Candidates c16 and c17 arrive back to back at depth 16. Stage A compares
+       c17 with c0 to c15, so it misses c16, and c1 leaves the window in the
+       cycle in which stage B links it to c17.
+     - high
+     - A comparator row for the candidate in stage B, the match vector shifted
+       with the window, and the leaving entry's link and closure taken from
+       stage B's result.
+     - duplicates (distances 1, ``WINDOW_DEPTH`` and ``WINDOW_DEPTH`` + 1,
+       and a tail that leaves in the cycle it is linked)
+   * - DR-3
+     - Gate enables go idle at the first edge of a reset, so gated flip-flops
+       never see the synchronous reset. The lanes keep old tracks and credits,
+       ``track_valid`` stays unknown, and from idle the lane collars never run.
+     - high
+     - Every gate enable forced on during the stretched synchronized reset and
+       during MBIST, enable registers reset to on, a reset of at least eight
+       core cycles, and the ``ctrl_clk`` divider reset only while both resets
+       are asserted.
+     - core_reset (one lane idle and one busy, then a transfer in the first
+       cycle after release), mbist (from idle), and the four-state reset
+       simulation
+   * - DR-4
+     - A core reset lands while stubs of event 7 and candidates of event 6 are
+       half sent. From then on candidate event k is paired with stub event
+       k + 1, and no output shows it.
+     - high
+     - The stub word carries the event tag, events pair by tag, and the stream
+       that is behind drops whole events, each counted.
+     - core_reset (streams an event apart, checked against the model)
+   * - DR-5
+     - A lane fits an eight-stub track of event n for 112 cycles while its
+       other twelve contexts finish twelve short tracks of event n + 1. An
+       output buffer of eight overflows, or the ring stalls and the return
+       arbiter waits forever.
+     - high
+     - The output stage holds every track that the lane holds credits for (16),
+       and a track credit returns only when its track leaves.
+     - backpressure (a long track last in an event, many short ones after it,
+       and sustained ``track_ready`` backpressure)
+   * - DR-6
+     - After MBIST every bank word is zero, and a 4-bit sequence number of zero
+       matches the first event, so a stub that never came is fitted at r = phi
+       = z = 0. The number also wraps after 16 events.
+     - medium
+     - A 128-bit valid vector per event buffer in flip-flops, set on write,
+       cleared on release and at core reset, and returned with the read data.
+     - mbist (a missing stub after the test) and limits (a missing stub after
+       16 events), checked against the model and ``MISSING``
+   * - DR-7
+     - The first candidate after idle is announced only by ``cand_valid``. A
+       root-branch flip-flop that opens the gate in time leads the port
+       registers by about 250 ps, outside the port-register window, and a
+       registered ``cand_valid`` opens the gate one edge late and loses the
+       candidate.
+     - medium
+     - The west input registers and one holding stage stay on a balanced
+       ungated branch, the wake-up enables come from them, and a ready output
+       is high only while the gate behind it is open.
+     - signoff's port-register skew check at both levels, and the first-cycle
+       transfers of core_reset and idle
+   * - DR-8
+     - A variance write must take effect at the next event boundary, but a lane
+       holds tracks of two events for up to 112 cycles, and switching static
+       ``cfg_`` ports at dispatch changes tracks already in the ring.
+     - medium
+     - Two configuration copies per lane, chosen per event by a bit sent with
+       the leader. A copy is rewritten only after every lane has returned its
+       last event, and ``cfg_`` is timed like the other lane ports.
+     - limits (variance and covariance changes between events under full load,
+       checked against the model)
+   * - DR-9
+     - The lane blocks M1 to M6, so all 196 west signals enter through the arm.
+       On M4 with a pin on every second track, a 15 um arm has 156 pin slots.
+     - medium
+     - Arms about 30 um tall, with pins on M4 and M6.
+     - ``scripts/check_floorplan.py`` (pin sides and layers) on the placed
+       design
+   * - DR-10
+     - The first outline, 235 um square less four lanes of 84 x 110 um, leaves
+       18,265 um2 for 8,758 um2 of top cells and SRAM (48%), and three macro
+       columns keep the spine near 60 um.
+     - medium
+     - The stub banks move into the arms next to their lanes, giving 30 um
+       arms, a 45 um spine with one candidate-store column, lanes of 92 x 100
+       um and a die of about 230 um.
+     - ``scripts/check_floorplan.py`` and the placed utilization of both levels
+
+The review also recomputed these and found them sound: the word formats, 95.5
+tracks per slot at 94.2% ring occupancy and a six-stub track every three cycles,
+10 to 12 union reads per track, about 270 accesses per candidate-store macro over
+its 764 cycles, single-port sharing of the stores without deadlock, link writes
+that always land on a tail still in the window, the link walk at one read per
+cycle, and the split of the static drop into 1.9% and 0.5%.
+
+
+Second reading
+==============
+
+A second reading of the plan, against the fixes above, found five more cases.
+Their fixes are part of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - DR-11
+     - A core reset in mid-event lets the rest of that event through as if it
+       were a whole event. Its first stubs are lost, and both streams carry the
+       same tag, so pairing does not catch it.
+     - high
+     - A mid-event flag per input stream, reset only while both resets are
+       asserted. After a core reset, a stream whose flag is set discards its
+       words through its next end-of-event word and counts one dropped event.
+     - core_reset
+   * - DR-12
+     - End-of-event words take no credit in the lane output. During a long
+       output stall with many empty events the markers can be lost, and the
+       return arbiter then waits forever.
+     - high
+     - Four event credits per lane. The top takes one for each end-of-event
+       word, and the lane returns it when its marker leaves on ``ret_``.
+     - backpressure
+   * - DR-13
+     - Only the core reset forces the clock gates on. Control registers behind
+       a gate miss their own reset, and they are overwritten when a core reset
+       or MBIST forces their gates on.
+     - high
+     - Each gate enable is forced on by the reset of the domain that it clocks.
+       MBIST forces on only the root gates and the gates of the collars and the
+       MBIST logic.
+     - ctrl_reset, mbist, and the four-state reset simulation
+   * - DR-14
+     - An asynchronous reset assertion reaches synchronous logic while the
+       other domain samples it, so bits of one register can reset in different
+       cycles.
+     - medium
+     - Both resets are synchronized in assertion and in release on the ungated
+       core clock before they reach any synchronous logic, gate enable or
+       ready output.
+     - signoff's crossings check (reset scheme), core_reset and ctrl_reset
+   * - DR-15
+     - After a core reset alone, nothing reloads the lanes' configuration, so
+       the lanes fit with cleared copies while the registers hold the
+       programmed values.
+     - high
+     - After every core reset, the lane copies and the finder's threshold are
+       loaded from the AXI registers before the first candidate is processed.
+     - ctrl_reset (the programmed configuration is still used after a core
+       reset alone)

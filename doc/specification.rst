@@ -1,0 +1,844 @@
+=========================
+Opaleye-KF specification
+=========================
+
+Opaleye-KF takes the stubs and candidate tracks of one detector sector, merges
+candidates that share stubs, and refits each merged track with a linearized
+Kalman filter. It sits in the track-trigger processor of the Level-1 trigger.
+The system uses 162 of these processors (nine detector sectors, each
+time-multiplexed 18 ways), so each engine sees a new bunch crossing every 450 ns,
+which is 382 core cycles at 850 MHz. Between fills the engines sit idle, and
+low-luminosity runs use a quarter of the rate.
+
+The physics follows "Level 1 Track Finder at CMS", section "Track trigger
+algorithm". Candidates that share at least four stubs are duplicates and are
+merged before the fit. The fit is a Kalman filter with the beamline constraint,
+so only four helix parameters are fitted: curvature, phi0, tan lambda and z0. We
+fit them as two decoupled views of two parameters each, r-phi (curvature, phi0)
+and r-z (tan lambda, z0). The shared-stub threshold is programmable (1 to 8,
+four after reset).
+
+The engine is built in ASAP7 with OpenROAD-flow-scripts as two hardened levels:
+the top ``opaleye_kf`` and the refit lane ``kf_lane``, which is placed four times
+(``u_lane0`` to ``u_lane3``). It contains 26 SRAM macros and about 122,000 placed
+instances. Every port, word format and register is defined in
+``doc/interface.rst``.
+
+.. list-table:: Names used by every script and by the limits
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - names
+   * - levels
+     - ``opaleye_kf`` (top), ``kf_lane`` (lane)
+   * - modes
+     - ``func``, ``shift`` (scan shift), ``mbist`` (at-speed memory test)
+   * - clocks in ``func`` and ``mbist``
+     - ``core_clk`` on port ``clk``, 1.176 ns, and ``ctrl_clk``, generated
+       from ``core_clk`` divided by two, 2.353 ns (top only)
+   * - clock in ``shift``
+     - ``scan_clk`` on port ``clk``, 10 ns, and no other clock
+   * - sizing parameter
+     - ``WINDOW_DEPTH``, 16 planned, 12 to 24 allowed
+
+
+Data flow
+=========
+
+Stubs and candidates enter on the west edge, and fitted tracks leave on the east
+edge.
+
+::
+
+   west            spine and arms                                 east
+
+   stub_ --> input stage --> stub store --- bank_ ---+
+                                                     |
+   cand_ --> input stage --> duplicate finder        v
+                                  |             lanes 0 to 3 -- ret_ --+
+                                  v                  ^                 |
+                           candidate store           |                 v
+                                  |                  |         return arbiter --> track_
+                                  v                  |
+                              dispatcher --- disp_ --+
+
+Both input streams are framed into events by an end-of-event bit, and every word
+carries a 4-bit event tag. The input stage pairs the stub event with the
+candidate event of the same tag. Each stub is written into the stub store at its
+stub ID. Each candidate passes through the duplicate finder, which compares it in
+one cycle with the last ``WINDOW_DEPTH`` candidates and joins it to a group of
+duplicates. When the candidate leaves the window it is written to the candidate
+store with a link to the next member of its group. When a group closes, its
+record goes to the dispatcher. Once the stub store holds the whole event, the
+dispatcher streams the group's members, leader first, to a lane that has credits.
+The lane unions the members' stubs, keeping one stub per layer, fits the merged
+track and returns one 128-bit track word. The return arbiter forwards the tracks
+event by event, so every track of event n leaves before any track of event n+1.
+The order of tracks within an event is free.
+
+As an example, take an event with tag 5 that brings 40 stubs and 60 candidates,
+of which 20 pairs share four or more stubs. The stub store holds the 40 stubs in
+one of its two event buffers. The finder forms 40 groups, 20 with two members and
+20 with one. The dispatcher spreads the 40 groups over the four lanes, and the
+event leaves as 40 track words with tag 5, the last one with its end-of-event bit
+set.
+
+Duplicates are merged, never dropped. The invariant of the output is: no two
+output tracks carry the same stub in as many layers as the threshold, counting
+stubs that came from candidates arriving within ``WINDOW_DEPTH`` of each other.
+The finder holds it at the moment a group closes, against every group then open.
+A closed group can no longer be linked, so a later merge of two open groups can
+still give a track that shares the threshold of layers with it. The reference
+model (``model/engine.py``) checks the invariant in this form on the output
+tracks of every testbench run.
+
+
+Top units
+=========
+
+Input stage
+-----------
+
+The west input registers and one holding stage stay on a balanced branch of the
+clock tree with no root gate, so they meet the port-register skew, and the
+wake-up enables of the stub store and the candidate path are computed from them.
+The input stage pairs events by tag. When the two streams disagree, after a core
+reset alone or after an event lost upstream, the stream that is behind drops whole
+events until the tags agree, and each dropped event is counted. The exact rule is
+in ``doc/interface.rst``.
+
+Stub store
+----------
+
+The stub store has eight single-port ``fakeram7_128x64`` banks. Bank (e, k) holds
+a full copy of event buffer e for lane k, so each lane reads its own copy without
+arbitration. An arriving stub is written into the four banks of the buffer being
+filled, at the address given by its stub ID, and sets that ID's bit in the
+buffer's 128-bit valid vector. The valid vectors are flip-flops. The valid bit
+travels with the read data to the lane, and a lane that reads a stub whose bit is
+clear, or whose layer differs from the layer that named it, treats the layer as
+missing. A valid vector is cleared in one cycle when its buffer is released and at
+core reset, so neither a stale word nor an MBIST pattern can pass as a stub.
+
+A buffer is released when all four lanes have passed that event's end in their
+union stage. While no buffer is free, ``stub_ready`` is low. The buffers are used
+in turn, buffer (n mod 2) for the n-th paired event since the core reset.
+
+Candidate store
+---------------
+
+The candidate store has two single-port ``fakeram_256x128`` macros, one event
+each, so an event holds at most 256 candidates. A candidate is written when it
+leaves the window. The storage format drops the event tag, encodes an empty layer
+as stub ID 127 and adds the 8-bit index of the next member of its group. Writes
+have priority, and reads for dispatch use the cycles in which no write is due. A
+257th candidate in one event is discarded and counted, and the event still closes
+on its end-of-event word. A macro is refilled only after every group of its event
+has been dispatched.
+
+In the workload an event brings about 135 candidates (90 tracks at 1.5
+candidates each), which is about 270 accesses per macro over its life of two
+event slots (764 cycles), so the shared port is far from busy.
+
+Duplicate finder
+----------------
+
+The window holds the last ``WINDOW_DEPTH`` candidates of the current event in
+flip-flops, each with its group slot, candidate index and next-member link.
+Matching is done per group, not per candidate pair, because the lane takes stubs
+from several members. A candidate that shares three stubs with each of two merged
+candidates, and four with neither, can still share five stubs with their merged
+track, so a pairwise test would break the invariant. The interface document works
+through this example.
+
+The finder has two stages. Stage A compares the new candidate layer by layer with
+every window entry and with the candidate in stage B, so a duplicate that arrives
+right behind its partner is seen. Stage B shifts the match bits to the window's
+new alignment, ORs them by group slot, and keeps for every pair of open groups an
+8-bit mask of the layers in which a member of one and a member of the other carry
+the same stub. The new candidate joins every group with which it shares at least
+the threshold of layers, and any two open groups whose mask reaches the threshold
+are merged. Each merge takes two cycles, one to select the youngest partner and
+one to apply the links, group slots and masks, and no new candidate enters the
+window meanwhile. A two-entry intake buffer in front of the finder absorbs short
+stalls. In the workload about 45 merges per event cost about 90 cycles, which
+with 135 candidates leaves the finder well inside the 382-cycle slot.
+
+In a merge, the tail of each group is linked to the head of the next, oldest head
+first, and the new candidate becomes the tail. Every tail of an open group is
+still in the window, so all link writes are flip-flop writes, and the entry that
+leaves the window takes its link and closure from stage B's result of the same
+cycle. A group closes when its tail leaves the window, or at the end of its event,
+and its record (head index, member count, event buffer) goes to the dispatch
+queue, so groups are dispatched in the order in which they close. A group has no
+size limit. The exact join, merge, closure and link rules are in
+``doc/interface.rst``.
+
+Dispatcher
+----------
+
+Dispatch of an event waits until the stub store holds that event's last stub.
+The dispatcher picks the lane with the most track credits (the lowest index on a
+tie), then walks the group's links through the candidate store and sends one
+member per cycle on the lane's ``disp_`` port, with first and last flags. The
+leader, the oldest member, goes first. The top holds three kinds of credit per
+lane: word credits (16, one per dispatch word), track credits (16, one per group)
+and event credits (4, one per end-of-event word). After the last group of an
+event, an end-of-event word goes to every lane. The dispatcher also keeps each
+lane's two configuration copies, described below with the lane.
+
+Return arbiter
+--------------
+
+Each lane returns its tracks already in event order, and closes each event with
+an end-of-event marker. The arbiter has a receive buffer of four entries per lane,
+which it credits back to the lane on ``ret_credit``. It forwards event n from all
+lanes, round-robin, and moves on when all four lanes have ended event n. The last
+track of an event carries the end-of-event bit, and an event without tracks
+produces one framing word.
+
+Control and MBIST
+-----------------
+
+An AXI4-Lite slave on ``ctrl_clk`` holds the threshold, the measurement variance
+per layer and view, the initial covariance, seven counters and the MBIST status. An
+event's configuration is the register contents when the event's first candidate
+word reaches the duplicate finder, so a write takes effect at the next event
+boundary. The MBIST controller runs March C- on all 26 macros in parallel at core
+speed. Lane macros are reached over each lane's ``mbist_`` port, and each lane
+compares its own read data, so only a fail flag returns.
+
+
+The refit lane
+==============
+
+Union
+-----
+
+The lane keeps the leader's seed and, for each layer, the best stub ID and its
+residual. For every member stub whose ID differs from the current best in its
+layer, the lane reads its own stub bank (``bank_`` port, two cycles), computes the
+r-phi residual against the leader's seed and writes the winner's coordinates
+straight into the merged stub list. A tie in the r-phi residual is broken by the
+z residual, then by the earlier member. The list is two two-port
+``fakeregfile_64x64`` macros holding 16 tracks of eight layers. A layer named by
+some member where no valid stub of that layer was found is marked in the track's
+missing mask.
+
+Measurement preparation
+-----------------------
+
+For a complete track, the stubs are read in layer order and turned into per-view
+coordinates (h, measurement and variance, 46 bits). These are written into two
+two-port ``fakeregfile_32x46`` macros, one for r-phi and one for r-z. Each of the
+14 filter contexts has two entries there, the current stub and the next.
+
+Kalman loop
+-----------
+
+Both views have the same form. The state is two parameters (x0, x1) with a
+covariance of three terms (P00, P01, P11), and a stub gives the scalar
+measurement ``m = x1 + h x0`` with variance V. In r-phi, x0 is the curvature
+C/2, x1 is phi0, h is -r and m is the stub's phi. In r-z, x0 is tan lambda, x1
+is z0, h is r and m is the stub's z. One datapath therefore serves both views,
+and it updates one view of one stub per cycle:
+
+1. residual ``res = m - (x1 + h x0)``
+2. ``PH = P (h, 1)'``
+3. ``S = h PH0 + PH1 + V``
+4. ``1/S`` by table and one Newton step
+5. gain ``K = PH / S``
+6. state update ``x = x + K res``
+7. covariance update ``P = P - K PH'``
+8. chi-square accumulation ``chi2 = chi2 + res res / S``
+
+The loop is exactly 14 cycles from state read to write-back, and the state
+travels with its context around the ring, so 14 contexts (seven tracks, two views
+each) are in flight. A context that finishes a track hands its result to the
+output stage and takes the next track's seed in the same revolution, so the ring
+has no bubble while merged tracks are queued. A track whose stubs are all missing
+still gives a track word, with the seed as parameters and zero chi-square.
+
+Output
+------
+
+The two views of a track finish in consecutive cycles. The output stage builds
+the track word and holds tracks of later events until the lane's last track of the
+current event and its end-of-event marker have left. It has room for every track
+(16) and every end-of-event marker (4) for which the lane holds credits, so a
+finished context never waits. A track credit returns when its track leaves on
+``ret_``, and an event credit returns when the marker leaves.
+
+Configuration
+-------------
+
+Each lane keeps two copies of its configuration (the 16 variances and the four
+initial covariance terms). The dispatcher sends, with each group's leader, which
+copy its event uses. If an event's variances or initial covariance differ from
+the previous event's, the dispatcher rewrites the other copy over the ``cfg_``
+port, but only after every lane has returned the last event that used that copy.
+Until then the event's dispatch waits. The ``cfg_`` ports are timed like the other lane ports.
+
+
+Throughput
+==========
+
+A lane updates one view of one stub per cycle. An eight-stub track takes 16
+updates (eight stubs, two views), so four lanes finish at most
+4 x 382 / 16 = 95.5 eight-stub tracks per event slot. The target of 90 tracks
+therefore needs the rings busy 90 / 95.5 = 94.2% of the time, so the union,
+preparation and dispatch must run ahead of the filter. A six-stub track takes 12
+updates, which across four lanes is one track every three cycles.
+
+In the ring, one context completes an eight-stub view in eight revolutions of 14
+cycles (112 cycles), and seven tracks are in flight, so a lane completes one
+eight-stub track every 16 cycles. The union reads at most one stub per cycle, so
+it keeps up while a group brings at most 16 new stubs per track. The workload has
+1.5 candidates per merged track on average, which is 10 to 12 stub reads per
+track.
+
+The testbench prints ``FIGURE tracks_per_slot`` (eight-stub tracks completed per
+382 cycles in steady state, workload run) and ``FIGURE
+cycles_per_six_stub_track`` (steady state, six_stub run).
+
+
+Word formats
+============
+
+The bit positions of every word are given in ``doc/interface.rst``. The widths
+were chosen for these ranges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - field
+     - bits
+     - LSB
+     - range
+   * - stub r
+     - 14, unsigned
+     - 2^-7 cm
+     - 0 to 128 cm, beyond the outer barrel layer
+   * - stub phi
+     - 20, signed
+     - 2^-20 rad
+     - +-0.5 rad around the sector centre, which covers a sector of 2 pi / 9
+       (+-0.35 rad)
+   * - stub z
+     - 15, signed
+     - 2^-6 cm
+     - +-256 cm
+   * - seed curvature C/2
+     - 15, signed
+     - 2^-22 /cm
+     - +-2^-8 /cm, so radii from 128 cm (about 1.5 GeV at 3.8 T), below the
+       2 GeV threshold of the track finder
+   * - seed phi0
+     - 16, signed
+     - 2^-16 rad
+     - +-0.5 rad
+   * - seed tan lambda
+     - 15, signed
+     - 2^-11
+     - +-8
+   * - seed z0
+     - 13, signed
+     - 2^-5 cm
+     - +-128 cm
+   * - track curvature C/2
+     - 18, signed
+     - 2^-25 /cm
+     - as the seed, three more bits
+   * - track phi0
+     - 18, signed
+     - 2^-18 rad
+     - as the seed, two more bits
+   * - track tan lambda
+     - 18, signed
+     - 2^-14
+     - as the seed, three more bits
+   * - track z0
+     - 16, signed
+     - 2^-8 cm
+     - as the seed, three more bits
+
+The stub word is 64 bits (end of event 1, tag 4, layer 3, stub ID 7, r 14, phi
+20, z 15). The candidate word is 128 bits (end of event 1, tag 4, seed 59, layer
+mask 8, eight stub IDs of 7 bits). The track word is 128 bits (end of event 1,
+tag 4, parameters 70, two chi-squares of 12, stub mask 8, candidates merged 5,
+missing mask 8, eight reserved bits).
+
+
+Fixed-point formats
+===================
+
+Both views run the same integer datapath, and only the shifts at its input and
+output differ. The formats below are those of the bit-exact reference model
+(``model/kalman.py``). Every right shift is arithmetic (rounding toward minus
+infinity), and the results are rounded half up to the track word LSBs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 20 18 39
+
+   * - quantity
+     - width
+     - r-phi LSB
+     - r-z LSB
+     - notes
+   * - h
+     - s15
+     - -r, 2^-7 cm
+     - +r, 2^-7 cm
+     -
+   * - hh
+     - u28
+     - 2^-14 cm2
+     - 2^-14 cm2
+     - h h
+   * - m
+     - s26
+     - phi, 2^-24 rad
+     - z, 2^-14 cm
+     - stub phi shifted left by 4, z by 8
+   * - V
+     - u26
+     - 2^-44 rad2
+     - 2^-24 cm2
+     - register value shifted left by 4 (r-phi) or 10 (r-z)
+   * - x0
+     - s25
+     - C/2, 2^-31 /cm
+     - tan lambda, 2^-21
+     - seed shifted left by 9 (r-phi) or 10 (r-z)
+   * - x1
+     - s26
+     - phi0, 2^-24 rad
+     - z0, 2^-14 cm
+     - seed shifted left by 8 (r-phi) or 9 (r-z)
+   * - P00
+     - u28
+     - 2^-52 /cm2
+     - 2^-32
+     - initial value: register shifted left by 12
+   * - P01
+     - s28
+     - 2^-48 rad/cm
+     - 2^-28 cm
+     - initial value 0
+   * - P11
+     - u28
+     - 2^-44 rad2
+     - 2^-24 cm2
+     - initial value: register shifted left by 12
+   * - PH0
+     - s28
+     - as P01
+     - as P01
+     - (h P00 + (P01 << 11)) >> 11, saturated
+   * - PH1
+     - s28
+     - as P11
+     - as P11
+     - (h P01 + (P11 << 11)) >> 11, saturated
+   * - S
+     - u32
+     - as P11
+     - as P11
+     - (hh P00 + (h P01 << 12) + ((P11 + V) << 22)) >> 22, saturated, and
+       clamped to at least 2^8
+   * - residual
+     - s20
+     - as x1
+     - as x1
+     - (((m - x1) << 14) - h x0) >> 14, saturated
+   * - 1/S
+     - u17 (y1)
+     - 
+     - 
+     - 1/S = y1 2^(-16-e), e = floor(log2 S). A 64-entry table of 16-bit seeds,
+       indexed by the six bits below the leading one, then one Newton step.
+   * - K0
+     - s22
+     -
+     -
+     - (PH0 y1) >> (e - 1), saturated, and dx0 = (K0 res) >> 14
+   * - K1
+     - s22
+     -
+     -
+     - (PH1 y1) >> e, saturated, and dx1 = (K1 res) >> 16
+   * - chi-square
+     - u20
+     - 2^-8
+     - 2^-8
+     - saturating. Each term is (rc rc y1) >> (e + 8), with rc = res >> 2
+       (s16).
+   * - chi-square out
+     - u12
+     - 2^-4
+     - 2^-4
+     - saturating at 4095
+
+The covariance update is P00 -= (K0 PH0) >> 17, P01 -= (K0 PH1) >> 17 and
+P11 -= (K1 PH1) >> 16. The LSBs of the configuration registers follow from the
+shifts in the table and are given with the register map in ``doc/interface.rst``.
+
+
+Accuracy of the fixed-point fit
+===============================
+
+The fixed-point fit is compared with the double-precision fit of the reference
+model (``fit_double``), which takes the same merged stubs, seed and
+configuration. The model accepts the fixed-point fit when every parameter is
+within 2 LSB of the track word, and every chi-square within 0.1 + 1% of its value
+(below 250, where the track word saturates). The comparison on the testbench's
+tracks has not been run yet, and its figures belong in this section.
+
+
+Clocks, resets and gating
+=========================
+
+Clocks
+------
+
+One clock port ``clk`` on the south edge feeds the root in the middle of the
+spine. ``ctrl_clk`` is the core clock through a clock gate whose enable toggles
+every cycle, so both clocks share one tree and ``ctrl_clk`` is synchronous to
+``core_clk``. Its high phase is one core high phase in every second core cycle.
+``ctrl_phase`` is a ``core_clk`` flip-flop output that is high in the core cycle
+that ends with a ``ctrl_clk`` rising edge, so the integrator can align its AXI
+master. In ``shift`` mode the same port carries the 100 MHz scan clock.
+
+Clock gating
+------------
+
+Root clock gates cover each lane, the stub store, and the candidate path behind
+the input stage. Their enables are registered by flip-flops on the ungated root
+branch, because an enable launched from the balanced tree would lose the clock's
+insertion delay from its cycle. A lane's root gate is open while any credit of
+that lane is out, while a dispatch word or configuration word is going to it,
+while the core reset is asserted, and in MBIST. A ``ready`` output is high only
+while the gate behind it is open.
+
+Fine clock gates (``opaleye_clock_gate``) cover register groups so that at least
+92% of flip-flops are gated. Every gate has its test enable driven by
+``test_mode``. Each gate enable is forced on while the reset of the domain that
+it clocks is asserted: core gates by the stretched core reset, the control gates
+by the control reset. Without that, gated flip-flops would never see their
+synchronous reset. ``mbist_mode`` forces on only the root gates and the gates of
+the collars and the MBIST logic. The other fine gates keep their own enables, so
+no control register is overwritten during MBIST.
+
+Resets
+------
+
+``core_rst_n`` and ``ctrl_rst_n`` are asynchronous inputs, each held for at least
+eight core cycles. Each is synchronized in assertion and in release by two plain
+flip-flops on the ungated core clock before any synchronous logic, gate enable or
+ready output sees it. The control reset then reaches the ``ctrl_clk`` logic
+through one ``ctrl_clk`` flip-flop. Every other flip-flop has a synchronous reset,
+because ASAP7 scan flip-flops have no asynchronous reset, and an asynchronous
+assertion would let bits of one register reset in different cycles. The core
+reset is stretched for the depth of the reset pipeline into the lanes plus one
+cycle.
+
+The divider flip-flop of ``ctrl_clk`` and the mid-event flag of each input
+stream are reset only while both resets are asserted. The control clock therefore
+keeps running through a reset of either domain alone.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - clears
+     - keeps, and what follows
+   * - core alone
+     - stub store valid vectors, candidate store state, window, dispatcher and
+       credits, lanes, return path, counters
+     - the AXI registers. After release, every lane's configuration copies and
+       the finder's threshold are reloaded from the registers before the first
+       candidate is processed. A stream that was in mid-event discards its words
+       through its next end-of-event word and counts one dropped event.
+   * - control alone
+     - the AXI registers, which return to their reset values
+     - all core state and traffic. The core takes the reset values at its next
+       event boundary, as any configuration change.
+   * - both
+     - everything, including the ``ctrl_clk`` divider and the mid-event flags
+     - nothing
+
+While a domain is in reset, every ready output of that domain is low. What the
+ports show during and after each reset is given in ``doc/interface.rst``.
+
+
+Test
+====
+
+Scan
+----
+
+The scan chains hold at most 1,500 flip-flops each. There are 40 chains: chains
+8k to 8k+7 run through lane k on its own ``scan_in`` and ``scan_out`` ports, and
+chains 32 to 39 are the top's own. A lockup latch is placed where a chain leaves a
+lane. ``test_mode`` and ``scan_en`` are held by case analysis in each mode, and
+``test_mode`` opens every clock gate. At 100 MHz a chain of 1,500 flip-flops
+shifts in 15 us.
+
+MBIST
+-----
+
+With ``mbist_mode`` high (static) and a rising ``mbist_start``, the controller
+runs March C- on all 26 macros in parallel at core speed:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). That is ten
+operations per address, 2,560 operations over the 256 addresses of the deepest
+macro, about 3 us. Each macro acts only below its own depth. Every macro sits
+behind a wrapper that holds its collar. The collar registers the operation,
+drives the macro while ``mbist_mode`` is high, compares the read data locally and
+keeps a sticky fail. The ``mbist`` mode times the collars at 1.176 ns.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 16 38
+
+   * - macro
+     - count
+     - where
+     - size (um)
+     - use
+   * - ``fakeram7_128x64``
+     - 8
+     - top
+     - 16.72 x 21.6
+     - stub store, two event buffers for each of four lanes
+   * - ``fakeram_256x128``
+     - 2
+     - top
+     - 16.72 x 84.0
+     - candidate store, one event each
+   * - ``fakeregfile_64x64``
+     - 2 per lane
+     - lane
+     - 8.36 x 28.0
+     - merged stub lists
+   * - ``fakeregfile_32x46``
+     - 2 per lane
+     - lane
+     - 6.08 x 16.8
+     - coordinates in flight, r-phi and r-z
+
+``fakeram7_128x64`` ships no model, and the shipped ``fakeregfile_64x64`` model is
+single-port while its LEF and Liberty are two-port, so the project has its own
+models for both (``tb/macros/``). The SRAM views are typical-only. Timing through
+them is derated by 10%, and every figure that rests on them (macro timing, power
+and IR drop) is an estimate.
+
+The macros have no characterized power. We take 1.0 mW per ``fakeregfile_32x46``
+or ``fakeregfile_64x64``, 1.5 mW per ``fakeram7_128x64`` and 3.5 mW per
+``fakeram_256x128`` at full access. That is 4 mW per lane and 19 mW in the top,
+35 mW in all.
+
+
+Floorplan
+=========
+
+The die is square. A vertical spine of top logic runs down the middle, and a
+horizontal arm of top logic runs at mid-height on each side. The lanes fill the
+four quadrants as flipped copies, so that every lane faces the spine with the same
+edge.
+
+::
+
+          +------------+-------+------------+
+          |  u_lane0   |       |  u_lane1   |
+          |   (R0)     |       |   (MY)     |
+          |  92 x 100  |       |            |
+   west   +------------+ spine +------------+   east
+   pins   | west arm   | 45 um | east arm   |   pins
+          | banks 0, 2 |  wide | banks 1, 3 |
+          +------------+       +------------+
+          |  u_lane2   |       |  u_lane3   |
+          |   (MX)     |       |  (R180)    |
+          +------------+-------+------------+
+                    south: control and test pins
+
+The lane abstracts block M1 to M6, so no top signal crosses a lane below M7. The
+west arm takes the stub and candidate pins, the stub write path and one row of
+four stub banks (the two of ``u_lane0`` and the two of ``u_lane2``), each read by
+the lane above or below it. The east arm holds the banks of ``u_lane1`` and
+``u_lane3``, the return stage and the track pins. The spine holds the duplicate
+finder, the candidate stores in one column, the dispatcher, the return arbiter,
+control, MBIST and the clock root. Control and test pins sit on the south edge
+where the spine meets it. Any gap between a lane and another object that holds no
+logic is at most 12 um.
+
+Inside a lane, the union sits by the pins, the four macros are flush with the
+lane's outer edge with their pins toward the core, and the Kalman datapath fills
+the outer part of the lane. The output stage returns to the pins. Each lane's
+clock pin is at the middle of its spine edge.
+
+Main sizes
+----------
+
+The sizes below are first estimates, from about 0.17 um2 per instance, and are
+replaced by the figures of the first synthesis. Utilization is the area of the
+standard cells and SRAM macros of a level over its core area, less the lanes at
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - derivation
+   * - lane
+     - 26,000 instances give about 4,400 um2 of cells, and the four macros take
+       670 um2. At 54% that needs about 9,400 um2, which we round to 92 x 100 um
+       (9,200 um2, 55% before the first synthesis). The outline is a multiple
+       of 5.4 um, which is ten row pairs and the pitch of the M5 and M6 straps,
+       so the flipped copies land on the rows and straps of the top.
+   * - top content
+     - 18,000 instances give about 3,100 um2 of cells, and the ten macros take
+       5,700 um2, so the top needs about 16,000 um2 at 55%.
+   * - arms
+     - about 30 um tall: a 21.6 um row of four stub banks (66.9 um long) with a
+       band of logic. The 196 west signals (66 of ``stub_``, 130 of ``cand_``)
+       also need it. On M4 (0.048 um pitch) with a pin on every second track, a
+       15 um arm gives only 156 pin slots, and 30 um gives 312. With M6 (0.064
+       um pitch, 234 slots at every second track) the pins use well under half
+       of the edge. The 130 ``track_`` signals on the east arm fit the same way.
+   * - spine
+     - about 45 um wide: the 16.72 um column of the two candidate-store macros
+       (168 um tall) with the finder, dispatcher and control beside it. The 196
+       south signals (clock, resets, 106 AXI signals, 80 scan signals, test and
+       MBIST) take about 19 um of the spine's south edge on M5 at every second
+       track, and they are spread over M5 and M7.
+   * - die
+     - 92 + 45 + 92 = 229 um wide and 100 + 30 + 100 = 230 um tall, so about
+       230 um square. This leaves 230 x 230 - 4 x 9,200 = 16,100 um2 for the top,
+       55% for its 8,800 um2 of content.
+   * - lane pins
+     - every lane port is on the spine edge (100 um). The 376 lane signals on M4
+       at every second track take about 36 um of it.
+
+Layers and power
+----------------
+
+The lanes route signals on M1 to M5 and carry M6 straps. The top routes signals
+up to M7, and its grid runs on M8 and M9, fed by bumps on a 50 um grid with VDD
+and VSS alternating. West and east pins use M4 and M6, south pins M5 and M7. RVT is the main flavour,
+for flip-flops and clock buffers, with LVT and SLVT on critical paths, and SLVT
+stays under 32% of instances.
+
+The static drop limit is 3% per rail at 1.25 times the power of the sustained
+workload. Drop scales with current, so this is 3% / 1.25 = 2.4% at the workload
+power, which is the power that signoff measures. The lane drop adds to the top
+drop, because a lane is fed from the top's grid. We give 1.9% to the top grid,
+which carries the current of the whole die from the bumps, and 0.5% to the inside
+of a lane, whose current only runs from its M6 straps to the rails. At the
+typical supply of 0.7 V that is 13.3 mV and 3.5 mV.
+
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances (estimate)
+     - macros
+     - cell ceiling in the limits
+   * - ``kf_lane``
+     - 26,000
+     - 4
+     - 52,000
+   * - ``opaleye_kf`` (own logic)
+     - 18,000
+     - 10
+     - 36,000
+   * - whole
+     - 122,000
+     - 26
+     -
+
+The window is the largest part of the top that scales: about 150 flip-flops and
+nine rows of eight comparators per entry, and the group-pair masks, which grow
+with the square of the depth. ``WINDOW_DEPTH`` is set after the first synthesis to
+bring the total nearest 122,000 placed instances.
+
+
+Targets
+=======
+
+These are the specification's targets. Every one of them must hold at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - value
+   * - core clock
+     - 850 MHz (1.176 ns) on ``clk``
+   * - control clock
+     - 425 MHz (2.353 ns), divided from the core clock and synchronous
+   * - scan shift clock
+     - 100 MHz (10 ns)
+   * - uncertainty
+     - 25 ps setup, 8 ps hold, every clock and mode
+   * - corners
+     - SS (0.63 V, 100 C) with 5% OCV for setup and hold, FF (0.77 V, 0 C) for
+       hold, TT (0.7 V, 25 C) for power
+   * - modes
+     - ``func``, ``shift``, ``mbist``
+   * - port budgets
+     - external delay against the mean clock arrival, both directions, in
+       ``func`` and ``mbist``: ``cand_`` 470 ps, ``stub_`` 590 ps, ``track_``
+       530 ps, ``axi_`` 1,180 ps on ``ctrl_clk``. Minimum delays are 0. At lane
+       ports each side gets half the period (588 ps).
+   * - throughput
+     - at least 90 merged tracks of up to eight stubs per event slot, and a
+       six-stub track every three cycles
+   * - floorplan
+     - square top with the lanes 2 x 2 as flipped copies around the spine.
+       Starting utilization 54% in the lanes and 55% at the top. Plain channels
+       at most 12 um.
+   * - pin edges
+     - stubs and candidates west, tracks east, control and test south
+   * - layers
+     - lanes route signals on M1 to M5 with M6 straps. The top routes signals
+       to M7. M8 and M9 grid fed by bumps at 50 um pitch.
+   * - Vt mix
+     - SLVT at most 32% of instances
+   * - IR drop
+     - static, at most 3% per rail at 1.25 times the workload power: 1.9% for
+       the top grid and 0.5% inside a lane at the workload power
+   * - idle power
+     - no candidates, control port polling: standard-cell power at most 15% of
+       full load
+   * - quarter load
+     - a quarter of the candidate rate: at most 40% of full load
+   * - clock gating
+     - at least 92% of flip-flops behind clock gates
+   * - SRAM idle
+     - no SRAM enabled in idle outside MBIST
+
+
+Risks
+=====
+
+The stage B loop of the duplicate finder (group masks and merges) must close in
+one cycle, and each candidate's IDs fan out to every comparator in the window.
+The 14-cycle Kalman loop holds the reciprocal and the chained gain and covariance
+multiplies, under the SLVT cap. The root gate enables lose the clock's insertion
+delay, and each root gate drives a large tree across a lane boundary. The 94%
+ring occupancy needed for 90 tracks per slot leaves little slack for the union
+and dispatch. The static drop at the top is set by bumps at 50 um.
