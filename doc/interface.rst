@@ -388,8 +388,8 @@ at once. Writes take effect one at a time and in order: the next write address
 and data may be taken while a response waits, but that write takes effect only
 after the response has been taken. A new read address is taken only after the
 previous read data has been taken, and the read value is that of the cycle in
-which the address was taken. An address whose bits 1:0 are not zero is
-unmapped.
+which the address was taken. Address bits 1:0 are ignored, so an address
+reaches the register of its 32-bit word (0x012 reads ``VAR_RPHI[0]``).
 
 .. list-table::
    :header-rows: 1

@@ -144,7 +144,7 @@ module opaleye_axi
   );
 
   always_ff @(posedge address_clk) begin
-    write_address <= axi_awaddr;
+    write_address <= {axi_awaddr[11:2], 2'b00};
   end
 
   opaleye_clock_gate u_data_gate (
@@ -188,7 +188,7 @@ module opaleye_axi
   end
 
   // lane configuration words, contiguous from 0x010
-  assign write_is_cfg = write_address >= CFG_FIRST_ADDR && write_address <= CFG_LAST_ADDR && write_address[1:0] == 2'b00;
+  assign write_is_cfg = write_address >= CFG_FIRST_ADDR && write_address <= CFG_LAST_ADDR;
   assign write_cfg_index = 5'((write_address - CFG_FIRST_ADDR) >> 2);
 
   for (genvar i = 0; i < CFG_WORDS; i++) begin : g_cfg
@@ -218,9 +218,9 @@ module opaleye_axi
     assign cfg_words[i*CFG_DATA_BITS +: CFG_DATA_BITS] = word;
   end
 
-  // read mux
-  assign read_word = axi_araddr;
-  assign read_is_cfg = read_word >= CFG_FIRST_ADDR && read_word <= CFG_LAST_ADDR && read_word[1:0] == 2'b00;
+  // read mux, word addressed
+  assign read_word = {axi_araddr[11:2], 2'b00};
+  assign read_is_cfg = read_word >= CFG_FIRST_ADDR && read_word <= CFG_LAST_ADDR;
   assign read_cfg_index = 5'((read_word - CFG_FIRST_ADDR) >> 2);
 
   always_comb begin

@@ -40,9 +40,11 @@ module opaleye_clock_root (
   // The divider is high in the core cycle that ends with a ctrl_clk edge.
   assign ctrl_phase = ctrl_divider;
 
+  // While both resets are asserted the divider is held, so the gate is forced
+  // open and the control flops see their synchronous reset at the core rate.
   opaleye_clock_gate u_ctrl_gate (
     .clk(clk),
-    .enable(ctrl_divider),
+    .enable(ctrl_divider || !both_rst_n),
     .test_mode(test_mode),
     .gated_clk(ctrl_clk)
   );

@@ -3,7 +3,7 @@
 package opaleye_pkg;
 
   // sizing
-  localparam int WINDOW_DEPTH = 16;
+  localparam int WINDOW_DEPTH = 12;
   localparam int LANES = 4;
   localparam int LAYERS = 8;
   localparam int STUB_ID_BITS = 7;
@@ -12,7 +12,7 @@ package opaleye_pkg;
   localparam int MAX_EVENT_CANDIDATES = 256;
 
   // scan ports
-  localparam int LANE_SCAN_CHAINS = 8;
+  localparam int LANE_SCAN_CHAINS = 12;
   localparam int TOP_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

@@ -20,4 +20,16 @@ module fakeram7_128x64 (
     end
   end
 
+  // The idle run must never enable the macro outside MBIST, so any access after
+  // the first 40 ns of that run is an error.
+  bit idle_run;
+
+  initial idle_run = $test$plusargs("test=idle");
+
+  always @(posedge clk) begin
+    if (idle_run && $realtime > 40.0 && ce_in) begin
+      $error("%m enabled in the idle run");
+    end
+  end
+
 endmodule

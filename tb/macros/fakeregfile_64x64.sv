@@ -26,4 +26,22 @@ module fakeregfile_64x64 (
     end
   end
 
+  // The idle run must never enable the macro outside MBIST, so any access after
+  // the first 40 ns of that run is an error.
+  bit idle_run;
+
+  initial idle_run = $test$plusargs("test=idle");
+
+  always @(posedge wclk) begin
+    if (idle_run && $realtime > 40.0 && wen_in) begin
+      $error("%m written in the idle run");
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (idle_run && $realtime > 40.0 && ren_in) begin
+      $error("%m read in the idle run");
+    end
+  end
+
 endmodule

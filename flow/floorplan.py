@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+"""Outline, macro places and pin places of one level, from its synthesized netlist.
+
+Runs under 'openroad -python'.
+"""
+
+import argparse
+import json
+import math
+import pathlib
+import re
+import sys
+
+import odb
+
+# grid
+# Straps on M5 and M6 repeat every 5.4 um, which is also ten row pairs and
+# 100 sites, so outlines and lane origins on this grid keep every flipped lane
+# on the rows and straps of the top.
+GRID = 5.4
+ROW_PAIR = 0.54
+SITE = 0.054
+MARGIN = 1.08
+MACRO_HALO = 1.08
+
+# targets
+UTILIZATION = {"kf_lane": 0.54, "opaleye_kf": 0.55}
+LANE_ASPECT = 100 / 92
+MAX_CHANNEL = 12.0
+
+# top arms: a buffer channel on the pin side of each stub bank, and a strip
+# for the input registers at the west and output registers at the east end
+BANK_CHANNEL = 6.0
+INPUT_STRIP = 6.0
+
+# pins
+TRACK = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064), "M7": (0.016, 0.064)}
+
+LANE_PIN_ORDER = ["bank_", "mbist_", "cfg_", "rst_n", "test_mode", "scan_en", "scan_in",
+                  "clk", "disp_", "scan_out", "ret_"]
+SOUTH_PIN_ORDER = ["scan_in", "test_mode", "scan_en", "mbist_", "core_rst_n", "axi_aw", "axi_w",
+                   "axi_b", "clk", "ctrl_rst_n", "axi_ar", "axi_r", "ctrl_phase", "scan_out"]
+
+
+def up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def down(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def snap(value, step):
+    return round(value / step) * step
+
+
+def load(results):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(pathlib.Path(results) / "1_synth.odb"))
+    return database, database.getChip().getBlock()
+
+
+def measure(database, block):
+    """Cell area after the scan swap, and the macros, in um and um2."""
+    dbu = block.getDbUnitsPerMicron()
+    cells = 0.0
+    scan_growth = 0.0
+    flops = 0
+    macros = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        width = master.getWidth() / dbu
+        height = master.getHeight() / dbu
+        if master.isBlock():
+            macros.append({"name": inst.getName(), "master": master.getName(),
+                           "width": width, "height": height})
+            continue
+        cells += width * height
+        match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master.getName())
+        if match:
+            flops += 1
+            twin = database.findMaster(f"SDFHx{match[1]}_ASAP7_75t_{match[2]}")
+            if twin is None:
+                sys.exit(f"floorplan: no scan twin for {master.getName()}")
+            scan_growth += (twin.getWidth() - master.getWidth()) * master.getHeight() / dbu ** 2
+    return {"cell_area": cells, "scan_growth": scan_growth, "flops": flops, "macros": macros}
+
+
+def edge_pins(names, edge, start, end, layers, die):
+    """Spread pins evenly over [start, end] of one edge, on tracks, layers in turn."""
+    places = {}
+    if not names:
+        return places
+    step = (end - start) / len(names)
+    for index, name in enumerate(names):
+        layer = layers[index % len(layers)]
+        offset, pitch = TRACK[layer]
+        along = offset + snap(start + (index + 0.5) * step - offset, pitch)
+        if edge in ("west", "east"):
+            x = 0.0 if edge == "west" else die[0]
+            places[name] = {"layer": layer, "x": x, "y": along, "edge": edge}
+        else:
+            y = 0.0 if edge == "south" else die[1]
+            places[name] = {"layer": layer, "x": along, "y": y, "edge": edge}
+    return places
+
+
+def ordered(names, order):
+    def rank(name):
+        for index, prefix in enumerate(order):
+            if name == prefix or name.startswith(prefix):
+                return index
+        sys.exit(f"floorplan: port {name} has no place in the pin order")
+    return sorted(names, key=lambda name: (rank(name), bus_key(name)))
+
+
+def bus_key(name):
+    match = re.match(r"(.*)\[(\d+)\]$", name)
+    return (match[1], int(match[2])) if match else (name, -1)
+
+
+def lane_plan(block, sizes):
+    macro_area = sum(m["width"] * m["height"] for m in sizes["macros"])
+    cells = sizes["cell_area"] + sizes["scan_growth"]
+    need = cells / UTILIZATION["kf_lane"] + macro_area
+
+    # outline
+    column = sorted(sizes["macros"], key=lambda m: (-m["height"], m["name"]))
+    column_height = sum(m["height"] for m in column) + MACRO_HALO * 2 * (len(column) - 1)
+    core_height = max(math.sqrt(need * LANE_ASPECT), column_height + 2 * MACRO_HALO)
+    die_height = up(core_height + 2 * MARGIN, GRID)
+    core_height = die_height - 2 * MARGIN
+    die_width = max(GRID, snap(need / core_height + 2 * MARGIN, GRID))
+    core_width = die_width - 2 * MARGIN
+
+    # Macros are stacked flush with the outer (west) edge, mirrored so that their
+    # pins face the core, with the merged stub lists nearest the arm side.
+    macros = []
+    y = MARGIN + down((core_height - column_height) / 2, ROW_PAIR)
+    for macro in column:
+        macros.append({"name": macro["name"], "master": macro["master"], "x": MARGIN, "y": y,
+                       "orient": "MY", "width": macro["width"], "height": macro["height"],
+                       "pins": "east"})
+        y += up(macro["height"] + 2 * MACRO_HALO, ROW_PAIR)
+
+    # Every port is on the spine side (east), with the clock at the middle.
+    ports = [bterm.getName() for bterm in block.getBTerms()
+             if bterm.getSigType() not in ("POWER", "GROUND")]
+    names = ordered([p for p in ports if p != "clk"], LANE_PIN_ORDER)
+    half = len(names) // 2
+    middle = snap(die_height / 2 - TRACK["M4"][0], TRACK["M4"][1]) + TRACK["M4"][0]
+    die = (die_width, die_height)
+    pins = edge_pins(names[:half], "east", MARGIN, middle - 0.5, ["M4"], die)
+    pins.update(edge_pins(names[half:], "east", middle + 0.5, die_height - MARGIN, ["M4"], die))
+    pins["clk"] = {"layer": "M4", "x": die_width, "y": middle, "edge": "east"}
+
+    free = core_width * core_height - macro_area
+    return {
+        "level": "kf_lane",
+        "die": [0, 0, die_width, die_height],
+        "core": [MARGIN, MARGIN, die_width - MARGIN, die_height - MARGIN],
+        "cell_area": sizes["cell_area"],
+        "scan_growth": sizes["scan_growth"],
+        "flops": sizes["flops"],
+        "utilization_target": UTILIZATION["kf_lane"],
+        "utilization_planned": cells / free,
+        "macros": macros,
+        "pins": pins,
+        "pin_edges": {"east": ["M4"]},
+        "signal_layers": ["M1", "M2", "M3", "M4", "M5"],
+        "halo": MACRO_HALO,
+        "max_channel": MAX_CHANNEL,
+    }
+
+
+def lane_size(lef):
+    text = pathlib.Path(lef).read_text()
+    match = re.search(r"MACRO\s+kf_lane\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+    if not match:
+        sys.exit(f"floorplan: no kf_lane size in {lef}")
+    return float(match[1]), float(match[2])
+
+
+def top_plan(block, sizes, lane_lef, bank_pattern):
+    lane_width, lane_height = lane_size(lane_lef)
+    lanes = sorted((m for m in sizes["macros"] if m["master"] == "kf_lane"), key=lambda m: m["name"])
+    banks = [m for m in sizes["macros"] if m["master"] == "fakeram7_128x64"]
+    stores = sorted((m for m in sizes["macros"] if m["master"] == "fakeram_256x128"),
+                    key=lambda m: m["name"])
+    if [m["name"] for m in lanes] != [f"u_lane{k}" for k in range(4)]:
+        sys.exit(f"floorplan: expected lanes u_lane0..u_lane3, found {[m['name'] for m in lanes]}")
+    if len(banks) != 8 or len(stores) != 2:
+        sys.exit(f"floorplan: expected 8 stub banks and 2 candidate stores, "
+                 f"found {len(banks)} and {len(stores)}")
+    bank_width, bank_height = banks[0]["width"], banks[0]["height"]
+    store_width, store_height = stores[0]["width"], stores[0]["height"]
+
+    # outline
+    # The spine must hold the candidate-store column beside a strip of logic,
+    # and each arm one bank row with room for buffers above and below. A bank
+    # row longer than the arm reaches into the spine, which then widens.
+    sram_area = sum(m["width"] * m["height"] for m in banks + stores)
+    cells = sizes["cell_area"] + sizes["scan_growth"]
+    need = cells / UTILIZATION["opaleye_kf"] + sram_area
+    row_length = 4 * (bank_width + BANK_CHANNEL) + INPUT_STRIP
+    overhang = max(0.0, row_length - lane_width)
+    spine_min = max(store_width + 12.0 + 4 * MACRO_HALO, 2 * overhang + 12.0)
+    arm_min = bank_height + 6.0 + 2 * MACRO_HALO
+    by_area = math.sqrt(4 * lane_width * lane_height + need) + 2 * MARGIN
+    die = up(max(by_area, 2 * (MARGIN + lane_width) + spine_min,
+                 2 * (MARGIN + lane_height) + arm_min), GRID)
+    spine = (MARGIN + lane_width, die - MARGIN - lane_width)
+    arm = (MARGIN + lane_height, die - MARGIN - lane_height)
+    middle = die / 2
+
+    # lanes
+    macros = [
+        {"name": "u_lane0", "x": MARGIN, "y": arm[1], "orient": "R0", "pins": "east"},
+        {"name": "u_lane1", "x": spine[1], "y": arm[1], "orient": "MY", "pins": "west"},
+        {"name": "u_lane2", "x": MARGIN, "y": MARGIN, "orient": "MX", "pins": "east"},
+        {"name": "u_lane3", "x": spine[1], "y": MARGIN, "orient": "R180", "pins": "west"},
+    ]
+    for macro in macros:
+        macro.update({"master": "kf_lane", "width": lane_width, "height": lane_height})
+
+    # Candidate stores in one column on the east side of the spine, facing the
+    # spine logic, with the arms' height left open between them so that both
+    # arms reach the spine below M5.
+    store_x = down(spine[1] - MACRO_HALO - 2 * MACRO_HALO - store_width, SITE)
+    upper = up(middle + (arm[1] - arm[0]) / 2, ROW_PAIR)
+    lower = down(middle - (arm[1] - arm[0]) / 2 - store_height, ROW_PAIR)
+    for store, y in zip(stores, (upper, lower)):
+        macros.append({"name": store["name"], "master": store["master"], "x": store_x, "y": y,
+                       "orient": "R0", "width": store_width, "height": store_height,
+                       "pins": "west"})
+
+    # Stub banks in one row per arm, each facing the spine with a channel for
+    # its address and data buffers on that side: west arm u_lane0 and u_lane2,
+    # east arm u_lane1 and u_lane3.
+    by_lane = {}
+    for bank in banks:
+        match = re.search(bank_pattern, bank["name"])
+        if not match:
+            sys.exit(f"floorplan: stub bank {bank['name']} does not match {bank_pattern}")
+        by_lane.setdefault(int(match["lane"]), []).append(bank)
+    bank_y = snap(middle - bank_height / 2 - MARGIN, ROW_PAIR) + MARGIN
+    west = sorted(by_lane.get(0, []) + by_lane.get(2, []), key=lambda m: m["name"])
+    east = sorted(by_lane.get(1, []) + by_lane.get(3, []), key=lambda m: m["name"])
+    if len(west) != 4 or len(east) != 4:
+        sys.exit("floorplan: each arm needs the four banks of its two lanes")
+    for index, bank in enumerate(west):
+        x = down(spine[0] + overhang - (index + 1) * (bank_width + BANK_CHANNEL), SITE)
+        macros.append({"name": bank["name"], "master": bank["master"], "x": x, "y": bank_y,
+                       "orient": "MY", "width": bank_width, "height": bank_height,
+                       "pins": "east"})
+    for index, bank in enumerate(east):
+        x = up(spine[1] - overhang + BANK_CHANNEL + index * (bank_width + BANK_CHANNEL), SITE)
+        macros.append({"name": bank["name"], "master": bank["master"], "x": x, "y": bank_y,
+                       "orient": "R0", "width": bank_width, "height": bank_height,
+                       "pins": "west"})
+
+    # pins
+    ports = [bterm.getName() for bterm in block.getBTerms()
+             if bterm.getSigType() not in ("POWER", "GROUND")]
+    outline = (die, die)
+    band = (arm[0] + 1.0, arm[1] - 1.0)
+    west_names = sorted((p for p in ports if p.startswith(("stub_", "cand_"))), key=bus_key)
+    east_names = sorted((p for p in ports if p.startswith("track_")), key=bus_key)
+    south_names = ordered([p for p in ports if p not in west_names + east_names and p != "clk"],
+                          SOUTH_PIN_ORDER)
+    pins = edge_pins(west_names, "west", *band, ["M4", "M6"], outline)
+    pins.update(edge_pins(east_names, "east", *band, ["M4", "M6"], outline))
+    half = len(south_names) // 2
+    centre = snap(middle - TRACK["M5"][0], TRACK["M5"][1]) + TRACK["M5"][0]
+    pins.update(edge_pins(south_names[:half], "south", spine[0] + 1.0, centre - 0.5,
+                          ["M5", "M7"], outline))
+    pins.update(edge_pins(south_names[half:], "south", centre + 0.5, spine[1] - 1.0,
+                          ["M5", "M7"], outline))
+    pins["clk"] = {"layer": "M5", "x": centre, "y": 0.0, "edge": "south"}
+
+    core = (die - 2 * MARGIN) ** 2
+    free = core - 4 * lane_width * lane_height - sram_area
+    return {
+        "level": "opaleye_kf",
+        "die": [0, 0, die, die],
+        "core": [MARGIN, MARGIN, die - MARGIN, die - MARGIN],
+        "cell_area": sizes["cell_area"],
+        "scan_growth": sizes["scan_growth"],
+        "flops": sizes["flops"],
+        "utilization_target": UTILIZATION["opaleye_kf"],
+        "utilization_planned": cells / free,
+        "spine": list(spine),
+        "arm": list(arm),
+        "macros": macros,
+        "pins": pins,
+        "pin_edges": {"west": ["M4", "M6"], "east": ["M4", "M6"], "south": ["M5", "M7"]},
+        "signal_layers": ["M1", "M2", "M3", "M4", "M5", "M6", "M7"],
+        "halo": MACRO_HALO,
+        "max_channel": MAX_CHANNEL,
+    }
+
+
+def tcl_value(value):
+    if isinstance(value, dict):
+        return "{" + " ".join(f"{{{key}}} {tcl_value(item)}" for key, item in value.items()) + "}"
+    if isinstance(value, list):
+        return "{" + " ".join(tcl_value(item) for item in value) + "}"
+    if isinstance(value, float):
+        return f"{value:.4f}"
+    if isinstance(value, str):
+        return "{" + value + "}"
+    return str(value)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(UTILIZATION))
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--lane-lef")
+    parser.add_argument("--bank-pattern", default=r"lane\D{0,2}(?P<lane>[0-3])")
+    args = parser.parse_args()
+
+    database, block = load(args.results)
+    sizes = measure(database, block)
+    if args.level == "kf_lane":
+        plan = lane_plan(block, sizes)
+    else:
+        if not args.lane_lef:
+            sys.exit("floorplan: the top needs --lane-lef")
+        plan = top_plan(block, sizes, args.lane_lef, args.bank_pattern)
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    header = "generated by flow/floorplan.py from the synthesized netlist"
+    die = " ".join(f"{v:.3f}" for v in plan["die"])
+    core = " ".join(f"{v:.3f}" for v in plan["core"])
+    (out / "floorplan.mk").write_text(
+        f"# {header}\nexport DIE_AREA = {die}\nexport CORE_AREA = {core}\n"
+        f"export FLOORPLAN_DATA = {(out / 'floorplan.tcl').resolve()}\n")
+    (out / "floorplan.tcl").write_text(
+        f"# {header}\nset floorplan {tcl_value(plan)}\n")
+    (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
+    width = plan["die"][2]
+    height = plan["die"][3]
+    print(f"floorplan {plan['level']}: die {width:.2f} x {height:.2f} um, cells "
+          f"{plan['cell_area']:.0f} um2 + scan {plan['scan_growth']:.0f} um2, "
+          f"{plan['flops']} flops, planned utilization {100 * plan['utilization_planned']:.1f}%")
+
+
+if __name__ == "__main__":
+    main()

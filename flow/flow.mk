@@ -1,0 +1,127 @@
+# Flow targets of both levels, included by the top Makefile
+
+OPALEYE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(OPALEYE_ROOT)/build
+FLOW_CORES ?= 8
+PYTHON ?= python3
+include $(OPALEYE_ROOT)/flow/sources.mk
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line reaches
+# it. DFFHQx4 has no scan twin and is kept out of synthesis.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# $(call flow_orfs,LEVEL,TARGETS)
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(OPALEYE_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1) OPALEYE_ROOT=$(OPALEYE_ROOT) RTL_DIR=$(RTL_DIR) \
+  LANE_VIEWS=$(LANE_VIEWS) \
+  NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(2)
+
+# $(call flow_stage,LEVEL,NAME,INPUTS,OUTPUTS,COMMAND)
+flow_stage_args = --name $(1)-$(2) --stamp $(FLOW_BUILD)/$(1)/stamps/$(2) \
+  --log $(FLOW_BUILD)/$(1)/stages.log --inputs $(3) --outputs $(4)
+flow_stage = if $(PYTHON) $(OPALEYE_ROOT)/flow/stage.py check $(flow_stage_args); then :; \
+  else started=$$(date +%s) && $(5) && \
+  $(PYTHON) $(OPALEYE_ROOT)/flow/stage.py record --started $$started $(flow_stage_args); fi
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+LANE_VIEWS = $(FLOW_BUILD)/kf_lane/views
+FLOW_LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,kf_lane.lef kf_lane_slow.lib kf_lane_typical.lib kf_lane_fast.lib)
+FLOW_SETTINGS = $(OPALEYE_ROOT)/flow/asap7.mk $(OPALEYE_ROOT)/flow/sources.mk \
+  $(OPALEYE_ROOT)/flow/stage.py
+FLOW_LANE_SETTINGS = $(FLOW_SETTINGS) $(OPALEYE_ROOT)/flow/kf_lane/config.mk
+FLOW_TOP_SETTINGS = $(FLOW_SETTINGS) $(OPALEYE_ROOT)/flow/opaleye_kf/config.mk \
+  $(OPALEYE_ROOT)/flow/synth_blackbox.tcl
+FLOW_LANE_SDC = $(OPALEYE_ROOT)/constraints/kf_lane.sdc $(OPALEYE_ROOT)/constraints/kf_lane.vars.tcl
+FLOW_TOP_SDC = $(OPALEYE_ROOT)/constraints/opaleye_kf.sdc $(OPALEYE_ROOT)/constraints/opaleye_kf.vars.tcl
+FLOW_FLOORPLAN_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,floorplan.py pins.tcl macros.tcl \
+  scan_swap.tcl pdn_checks.tcl)
+FLOW_CHECK_FLOORPLAN = openroad -no_splash -python -exit $(OPALEYE_ROOT)/scripts/check_floorplan.py
+FLOW_SYNTH_STEPS = do-yosys-canonicalize do-yosys do-1_synth
+FLOW_FLOORPLAN_STEPS = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+FLOW_GPL_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+FLOW_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# $(call flow_floorplan_data,LEVEL,EXTRA)
+flow_floorplan_data = openroad -no_splash -python -exit $(OPALEYE_ROOT)/flow/floorplan.py \
+  --level $(1) --results $(call flow_results,$(1)) --out $(FLOW_BUILD)/$(1) $(2)
+
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-views lane-check lane-ci
+.PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-check
+
+# refit lane
+lane-synth:
+	@$(call flow_stage,kf_lane,synth,$(LANE_RTL) $(FLOW_LANE_SDC) $(FLOW_LANE_SETTINGS),\
+	  $(call flow_results,kf_lane)/1_synth.odb,$(call flow_orfs,kf_lane,$(FLOW_SYNTH_STEPS)))
+
+lane-floorplan: lane-synth
+	@$(call flow_stage,kf_lane,floorplan,$(FLOW_BUILD)/kf_lane/stamps/synth $(FLOW_LANE_SETTINGS) \
+	  $(FLOW_FLOORPLAN_SCRIPTS) $(OPALEYE_ROOT)/flow/pdn_lane.tcl $(FLOW_LANE_SDC),\
+	  $(call flow_results,kf_lane)/2_floorplan.odb,\
+	  $(call flow_floorplan_data,kf_lane) && $(call flow_orfs,kf_lane,$(FLOW_FLOORPLAN_STEPS)))
+
+lane-gpl: lane-floorplan
+	@$(call flow_stage,kf_lane,gpl,$(FLOW_BUILD)/kf_lane/stamps/floorplan $(FLOW_LANE_SETTINGS) \
+	  $(addprefix $(OPALEYE_ROOT)/flow/,post_global_place.tcl scan_stitch.tcl flow_checks.tcl),\
+	  $(call flow_results,kf_lane)/3_3_place_gp.odb,$(call flow_orfs,kf_lane,$(FLOW_GPL_STEPS)))
+
+lane-place: lane-gpl
+	@$(call flow_stage,kf_lane,place,$(FLOW_BUILD)/kf_lane/stamps/gpl $(FLOW_LANE_SETTINGS),\
+	  $(call flow_results,kf_lane)/3_place.odb,$(call flow_orfs,kf_lane,$(FLOW_PLACE_STEPS)))
+
+# Timing views are written one corner a session, since with several corners
+# loaded the fast view takes the slow clock-to-output.
+LANE_ABSTRACT_SOURCE ?= 3_place
+FLOW_LANE_CORNERS = slow typical fast
+lane-views: lane-place
+	@$(call flow_stage,kf_lane,views,$(FLOW_BUILD)/kf_lane/stamps/place $(OPALEYE_ROOT)/flow/lane_views.tcl,\
+	  $(FLOW_LANE_VIEW_FILES),\
+	  $(foreach corner,$(FLOW_LANE_CORNERS),$(call flow_orfs,kf_lane,run RUN_SCRIPT=$(OPALEYE_ROOT)/flow/lane_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)) &&) \
+	  mkdir -p $(LANE_VIEWS) && \
+	  cp $(call flow_results,kf_lane)/kf_lane.lef $(foreach corner,$(FLOW_LANE_CORNERS),$(call flow_results,kf_lane)/kf_lane_$(corner).lib) \
+	    $(LANE_VIEWS)/)
+
+lane-check: lane-gpl
+	$(FLOW_CHECK_FLOORPLAN) --level kf_lane --build $(FLOW_BUILD)/kf_lane \
+	  --odb $(call flow_results,kf_lane)/3_3_place_gp.odb --global-placement
+
+# Continuous integration: the lane through global placement, then its logs,
+# its constraints and its floorplan.
+lane-ci: lane-gpl
+	$(PYTHON) $(OPALEYE_ROOT)/flow/check_flow.py --level kf_lane --build $(FLOW_BUILD)/kf_lane
+	$(FLOW_CHECK_FLOORPLAN) --level kf_lane --build $(FLOW_BUILD)/kf_lane \
+	  --odb $(call flow_results,kf_lane)/3_3_place_gp.odb --global-placement
+
+# top level
+# The netlist needs only the RTL, with the lane as a black box. The database
+# reads the lane through its abstract and timing views.
+top-netlist:
+	@$(call flow_stage,opaleye_kf,netlist,$(TOP_RTL) $(FLOW_TOP_SDC) $(FLOW_TOP_SETTINGS),\
+	  $(call flow_results,opaleye_kf)/1_2_yosys.v,$(call flow_orfs,opaleye_kf,do-yosys-canonicalize do-yosys))
+
+top-synth: top-netlist lane-views
+	@$(call flow_stage,opaleye_kf,synth,$(FLOW_BUILD)/opaleye_kf/stamps/netlist $(FLOW_LANE_VIEW_FILES),\
+	  $(call flow_results,opaleye_kf)/1_synth.odb,$(call flow_orfs,opaleye_kf,do-1_synth))
+
+top-floorplan: top-synth
+	@$(call flow_stage,opaleye_kf,floorplan,$(FLOW_BUILD)/opaleye_kf/stamps/synth $(FLOW_TOP_SETTINGS) \
+	  $(FLOW_FLOORPLAN_SCRIPTS) $(OPALEYE_ROOT)/flow/pdn_top.tcl $(FLOW_TOP_SDC),\
+	  $(call flow_results,opaleye_kf)/2_floorplan.odb,\
+	  $(call flow_floorplan_data,opaleye_kf,--lane-lef $(LANE_VIEWS)/kf_lane.lef) && \
+	  $(call flow_orfs,opaleye_kf,$(FLOW_FLOORPLAN_STEPS)))
+
+top-gpl: top-floorplan
+	@$(call flow_stage,opaleye_kf,gpl,$(FLOW_BUILD)/opaleye_kf/stamps/floorplan $(FLOW_TOP_SETTINGS) \
+	  $(addprefix $(OPALEYE_ROOT)/flow/,post_global_place.tcl scan_stitch.tcl flow_checks.tcl),\
+	  $(call flow_results,opaleye_kf)/3_3_place_gp.odb,$(call flow_orfs,opaleye_kf,$(FLOW_GPL_STEPS)))
+
+top-place: top-gpl
+	@$(call flow_stage,opaleye_kf,place,$(FLOW_BUILD)/opaleye_kf/stamps/gpl $(FLOW_TOP_SETTINGS),\
+	  $(call flow_results,opaleye_kf)/3_place.odb,$(call flow_orfs,opaleye_kf,$(FLOW_PLACE_STEPS)))
+
+top-check: top-gpl
+	$(FLOW_CHECK_FLOORPLAN) --level opaleye_kf --build $(FLOW_BUILD)/opaleye_kf \
+	  --odb $(call flow_results,opaleye_kf)/3_3_place_gp.odb --global-placement

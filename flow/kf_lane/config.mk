@@ -1,0 +1,21 @@
+# Refit lane kf_lane, hardened and placed four times at the top
+
+export DESIGN_NAME = kf_lane
+export DESIGN_NICKNAME = kf_lane
+include $(OPALEYE_ROOT)/flow/asap7.mk
+include $(OPALEYE_ROOT)/flow/sources.mk
+
+# sources
+export VERILOG_FILES = $(LANE_RTL)
+export SDC_FILE = $(OPALEYE_ROOT)/constraints/kf_lane.sdc
+
+# macros
+LANE_MACROS = fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# floorplan and power grid
+export PDN_TCL = $(FLOW_DIR)/pdn_lane.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4

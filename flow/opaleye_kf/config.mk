@@ -1,0 +1,31 @@
+# Top level opaleye_kf with four hardened refit lanes
+
+export DESIGN_NAME = opaleye_kf
+export DESIGN_NICKNAME = opaleye_kf
+include $(OPALEYE_ROOT)/flow/asap7.mk
+include $(OPALEYE_ROOT)/flow/sources.mk
+
+# sources
+# The lane is read as a black box and placed from its abstract.
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_BLACKBOXES = kf_lane
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_blackbox.tcl
+export SDC_FILE = $(OPALEYE_ROOT)/constraints/opaleye_kf.sdc
+
+# macros
+# The lane's own macros are read as well, because the front end still
+# resolves every module below the black box.
+TOP_MACROS = fakeram7_128x64 fakeram_256x128
+LANE_MACROS = fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(LANE_VIEWS)/kf_lane.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(TOP_MACROS) $(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/kf_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/kf_lane_fast.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/kf_lane.gds
+
+# floorplan and power grid
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,23 @@
+# Lane power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cells
+# The M6 straps are the lane's supply pins, which the top's M7 straps meet
+# wherever they cross the lane, in any of the four orientations.
+define_pdn_grid -name lane -voltage_domains CORE -pins M6
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+# register files, whose M4 rails meet the M5 straps
+define_pdn_grid -name regfiles -voltage_domains CORE -macro \
+  -cells {fakeregfile_64x64 fakeregfile_32x46} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid regfiles -layers {M4 M5}

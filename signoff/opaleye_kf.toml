@@ -1,0 +1,77 @@
+include = "signoff/opaleye_kf.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/opaleye_kf/results/asap7/opaleye_kf/base/1_2_yosys.v"
+odb = "build/opaleye_kf/results/asap7/opaleye_kf/base/6_final.odb"
+gds = "build/opaleye_kf/results/asap7/opaleye_kf/base/6_final.gds"
+
+[timing]
+max_delay_ns = 1.176
+
+# Ports that the specification gives no budget (status, scan) get half a core
+# period outside; in shift the stream budgets stay on the scan clock.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ctrl_rst_n", "mbist_start"]
+reason = "asynchronous pins, each sampled by a two-stage synchronizer on the ungated core clock"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/opaleye_kf.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/opaleye_kf.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/opaleye_kf.sdc"]
+vars = { MODE = "mbist" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "kf_lane"
+lef = "build/kf_lane/views/kf_lane.lef"
+gds = "build/kf_lane/results/asap7/kf_lane/base/6_final.gds"
+lib = { slow = "build/kf_lane/views/kf_lane_slow.lib", fast = "build/kf_lane/views/kf_lane_fast.lib", typical = "build/kf_lane/views/kf_lane_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement by the project's own script"
