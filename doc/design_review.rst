@@ -91,8 +91,9 @@ Findings
      - The west input registers and one holding stage stay on a balanced
        ungated branch, the wake-up enables come from them, and a ready output
        is high only while the gate behind it is open.
-     - signoff's port-register skew check at both levels, and the first-cycle
-       transfers of core_reset and idle
+     - quarter (a first transfer after idle at every event, because the
+       engine idles between events), core_reset, and signoff's port-register
+       skew check at both levels
    * - DR-8
      - A variance write must take effect at the next event boundary, but a lane
        holds tracks of two events for up to 112 cycles, and switching static
@@ -117,7 +118,8 @@ Findings
      - medium
      - The stub banks move into the arms next to their lanes, giving 30 um
        arms, a 45 um spine with one candidate-store column, lanes of 92 x 100
-       um and a die of about 230 um.
+       um and a die of about 230 um. The outline now follows the first
+       synthesis (151.2 x 167.4 um lanes), as derived in the specification.
      - ``scripts/check_floorplan.py`` and the placed utilization of both levels
 
 The review also recomputed these and found them sound: the word formats, 95.5
@@ -187,3 +189,64 @@ Their fixes are part of the design.
        loaded from the AXI registers before the first candidate is processed.
      - ctrl_reset (the programmed configuration is still used after a core
        reset alone)
+
+
+After the review
+================
+
+Design work on the duplicate finder and its model showed one more fault in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - DR-16
+     - With W = 2 and T = 2, c0 = (2, -, 1, -), c1 = (2, -, 0, 1),
+       c2 = (-, -, 1, 1) and c3 = (2, -, 1, 1) in layers 0 to 3. Each of c1
+       and c2 shares one layer with c0 and opens its own group. c0's group
+       closes when c3 arrives, and c3 then merges c1 and c2, so the merged
+       group shares layers 0 and 2 with c0. The plan's invariant (no two
+       output tracks from candidates within one window share the threshold)
+       cannot hold with groups that close in bounded time.
+     - high
+     - The invariant is guaranteed at closure instead: when a group closes,
+       no group still open shares the threshold or more layers with it,
+       counting member pairs that arrived within ``WINDOW_DEPTH`` and layers
+       that both tracks fitted.
+     - the model's invariant check in every run, and duplicates
+
+The finder also departs from the plan in two ways that change no result at the
+ports beyond the order of members and the cycles taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - change
+     - reason
+     - covered by
+   * - A younger group merged into an older one goes in just before the
+       newest candidate. The leader is still the oldest member and the newest
+       candidate the tail.
+     - Chaining whole groups oldest head first, as the plan words it, puts
+       the newest candidate inside the list when its own group has the older
+       head, and leaves an older member as the tail. The group would then
+       close when that member leaves the window, while its newest member can
+       still be matched.
+     - duplicates (cascades), the model's order of members in every run
+   * - Every merge, including the first join of a new candidate, costs two
+       stall cycles: one to select the youngest partner and one to apply the
+       links, group slots and masks.
+     - The plan counted one stall cycle per merge and none for a join. A
+       workload event has 46 merges, which cost 92 cycles and leave about 150
+       of the 382 cycles after its 138 candidates.
+     - workload (``FIGURE tracks_per_slot``), duplicates
+
+The idle run covers the target of no SRAM enabled in idle outside MBIST. The
+macro models (``tb/macros/``) flag any access after the first 40 ns of that run.

@@ -2,11 +2,13 @@
 Integration notes
 =================
 
-``opaleye_kf`` is a hard block of about 230 um square in ASAP7, with one clock
-pin, two reset pins, stream ports on the west and east edges and control and test
-ports on the south edge. The ports and their rules are in ``doc/interface.rst``,
-and the design in ``doc/specification.rst``. The outline and pin places given
-here are first estimates and follow the block's LEF once it is built.
+``opaleye_kf`` is a square hard block in ASAP7, with one clock pin, two reset
+pins, stream ports on the west and east edges and control and test ports on the
+south edge. The ports and their rules are in ``doc/interface.rst``, and the
+design in ``doc/specification.rst``. The outline is set by the top's floorplan
+run. The lane outline of the first synthesis (151.2 x 167.4 um) makes it at
+least 367.2 um square, far above the first estimate of 230 um. The pin places
+given here follow the block's LEF once it is built.
 
 
 Clocks
@@ -18,11 +20,14 @@ because every flip-flop past the reset synchronizers has a synchronous reset.
 
 The 425 MHz control clock is made inside the block, as the core clock through a
 clock gate that opens every second cycle. It is synchronous to ``clk`` and rises
-with every second rising edge of ``clk``. ``ctrl_phase`` is high
-in the core cycle that ends with a ``ctrl_clk`` rising edge. The AXI master can
-run on the core clock and use ``ctrl_phase`` as its clock enable: it changes its
-outputs and samples the block's AXI outputs only at the core edges that end a
-cycle with ``ctrl_phase`` high.
+with every second rising edge of ``clk``. ``ctrl_phase`` is high in the core
+cycle that ends with a ``ctrl_clk`` rising edge. While both resets are asserted,
+the divider is held and the gate is forced open, so ``ctrl_clk`` then follows
+``clk`` at the core rate and ``ctrl_phase`` is low. The division starts once
+either reset has ended. The AXI master can run on the core clock and use
+``ctrl_phase`` as its clock enable: it changes its outputs and samples the
+block's AXI outputs only at the core edges that end a cycle with ``ctrl_phase``
+high.
 
 The time allowed outside the block is counted from the mean clock arrival at the
 block's port registers, whose insertion delay is in the block's Liberty view. The
@@ -87,11 +92,11 @@ read in ``MBIST_STATUS``. Lowering ``mbist_mode`` clears both. A core reset
 then comes before new traffic, and the control registers keep their values
 through the test and the reset.
 
-Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, over 40
-chains of at most 1,500 flip-flops on ``scan_in[39:0]`` and ``scan_out[39:0]``.
-Chains 0 to 31 pass through the lanes, eight per lane, with a lockup latch where a
-chain leaves a lane. In functional use and in MBIST, ``test_mode`` and
-``scan_en`` must be held low.
+Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, over 56
+chains of at most 1,500 flip-flops on ``scan_in[55:0]`` and ``scan_out[55:0]``.
+Chains 0 to 47 pass through the lanes, twelve per lane, with a lockup latch
+where a chain leaves a lane. Chains 48 to 55 stay in the top's own logic. In
+functional use and in MBIST, ``test_mode`` and ``scan_en`` must be held low.
 
 
 Pins
@@ -114,7 +119,7 @@ Pins
      - M4, M6
      - on the east arm, at mid-height
    * - south
-     - ``clk``, resets, ``axi_*``, ``ctrl_phase``, test and MBIST ports (196
+     - ``clk``, resets, ``axi_*``, ``ctrl_phase``, test and MBIST ports (228
        signals)
      - M5, M7
      - where the spine meets the south edge

@@ -136,9 +136,9 @@ Top ports
    * - south
      - ``scan_in``, ``scan_out``
      - in, out
-     - 40, 40
-     - scan chains. Chains 8k to 8k+7 run through lane k, chains 32 to 39 are
-       the top's own.
+     - 56, 56
+     - scan chains. Chains 12k to 12k+11 run through lane k, chains 48 to 55
+       are the top's own.
    * - south
      - ``mbist_mode``
      - in
@@ -344,15 +344,20 @@ exact, and the reference model (``model/engine.py``) follows them step by step.
 
 A merged group gives one track, whose ``candidates merged`` field saturates at
 31. A group has no size limit. The finder takes no new candidate for two cycles
-per merge, so a run of merges can lower ``cand_ready`` once the buffers in front
-of the finder are full.
+per merge. Because c first opens a group of its own (rule 2), joining a group is
+a merge as well, so a candidate that gathers three open groups into one group
+with itself costs six cycles. A run of merges can lower ``cand_ready`` once the
+buffers in front of the finder are full.
 
 The guarantee holds at the moment a group closes: no group that is then open
 shares matching stubs with it in T or more layers, counting pairs of members that
 arrived within W of each other. A group that has closed can no longer be linked,
 so a later merge of two open groups can still give a track that shares T layers
 with it. The reference model checks the guarantee on the output tracks of every
-run, counting only layers in which both tracks fitted a stub.
+run, counting only layers in which both tracks fitted a stub. The specification's
+own wording, that no two output tracks from candidates within one window share T
+stubs, cannot hold with groups that close in bounded time, and
+``doc/specification.rst`` gives a case (Duplicate finder).
 
 As an example, take T = 4 and three candidates in a row. A carries stubs 10, 20,
 30, 40, 50, 60, 70 and 80 in layers 0 to 7, B carries 10, 20, 30, 40, 51, 61, 71
@@ -622,11 +627,11 @@ stream: dispatch and return are pushed under credits held by the sender.
      - scan shift enable (used by the inserted scan)
    * - ``scan_in``
      - in
-     - 8
+     - 12
      - scan chain inputs (stitched by scan insertion)
    * - ``scan_out``
      - out
-     - 8
+     - 12
      - scan chain outputs (stitched by scan insertion, zero in RTL)
 
 Dispatch word
@@ -791,7 +796,8 @@ free, both outcomes are correct.
        ``OVERFLOW``, not in ``CANDIDATES``. The event still closes on its
        end-of-event word.
    * - merges while candidates arrive
-     - The finder pauses for two cycles per merge, and ``cand_ready`` falls
+     - The finder pauses for two cycles per merge, joins included, and
+       ``cand_ready`` falls
        once the buffers in front of it are full. No candidate is lost.
    * - the candidate store port, wanted by a write and a dispatch read
      - Writes have priority. Dispatch reads use the free cycles.
@@ -858,7 +864,7 @@ first cycle in which its ready output is high is taken like any other.
      - The registers hold their reset values, and the core takes them at its
        next event boundary. The counters keep counting.
    * - both
-     - Every ready and valid output is low.
+     - Every ready and valid output is low, and so is ``ctrl_phase``.
      - Every register and counter holds its reset value, and neither stream
        discards anything.
 
@@ -892,5 +898,5 @@ Scan
 ====
 
 In ``shift`` mode ``clk`` carries the 10 ns scan clock, and ``test_mode`` and
-``scan_en`` are held high. Each of the 40 chains holds at most 1,500 flip-flops.
+``scan_en`` are held high. Each of the 56 chains holds at most 1,500 flip-flops.
 In ``func`` and ``mbist`` modes ``test_mode`` and ``scan_en`` are held low.

@@ -20,9 +20,10 @@ four after reset).
 
 The engine is built in ASAP7 with OpenROAD-flow-scripts as two hardened levels:
 the top ``opaleye_kf`` and the refit lane ``kf_lane``, which is placed four times
-(``u_lane0`` to ``u_lane3``). It contains 26 SRAM macros and about 122,000 placed
-instances. Every port, word format and register is defined in
-``doc/interface.rst``.
+(``u_lane0`` to ``u_lane3``). It contains 26 SRAM macros. The specification
+estimates about 122,000 placed instances, but the first synthesis puts the design
+near 430,000, as explained under Size. Every port, word format and register is
+defined in ``doc/interface.rst``.
 
 .. list-table:: Names used by every script and by the limits
    :header-rows: 1
@@ -40,7 +41,7 @@ instances. Every port, word format and register is defined in
    * - clock in ``shift``
      - ``scan_clk`` on port ``clk``, 10 ns, and no other clock
    * - sizing parameter
-     - ``WINDOW_DEPTH``, 16 planned, 12 to 24 allowed
+     - ``WINDOW_DEPTH``, set to 12 (16 planned, 12 to 24 allowed)
 
 
 Data flow
@@ -84,14 +85,13 @@ one of its two event buffers. The finder forms 40 groups, 20 with two members an
 event leaves as 40 track words with tag 5, the last one with its end-of-event bit
 set.
 
-Duplicates are merged, never dropped. The invariant of the output is: no two
-output tracks carry the same stub in as many layers as the threshold, counting
-stubs that came from candidates arriving within ``WINDOW_DEPTH`` of each other.
-The finder holds it at the moment a group closes, against every group then open.
-A closed group can no longer be linked, so a later merge of two open groups can
-still give a track that shares the threshold of layers with it. The reference
-model (``model/engine.py``) checks the invariant in this form on the output
-tracks of every testbench run.
+Duplicates are merged, never dropped. The finder guarantees that when a group
+closes, no group still open shares matching stubs with it in as many layers as
+the threshold, counting pairs of members that arrived within ``WINDOW_DEPTH`` of
+each other. The specification asks for more, that no two output tracks from
+candidates within one window share the threshold of stubs, and no design that
+closes its groups in bounded time can give that. The reason and an example are
+under Duplicate finder.
 
 
 Top units
@@ -159,21 +159,82 @@ new alignment, ORs them by group slot, and keeps for every pair of open groups a
 8-bit mask of the layers in which a member of one and a member of the other carry
 the same stub. The new candidate joins every group with which it shares at least
 the threshold of layers, and any two open groups whose mask reaches the threshold
-are merged. Each merge takes two cycles, one to select the youngest partner and
-one to apply the links, group slots and masks, and no new candidate enters the
-window meanwhile. A two-entry intake buffer in front of the finder absorbs short
-stalls. In the workload about 45 merges per event cost about 90 cycles, which
-with 135 candidates leaves the finder well inside the 382-cycle slot.
+are merged. The new candidate first opens a group of its own, so joining a group
+is itself a merge. Each merge costs two stall cycles, one to select the youngest
+partner and one to apply the links, group slots and masks, and no new candidate
+enters the window meanwhile. A two-entry intake buffer in front of the finder
+absorbs short stalls. A merge always removes one group, so an event has as many
+merges as candidates less groups. A workload event (138 candidates in 92 groups)
+has 46 merges, which cost 92 cycles and leave the finder well inside the
+382-cycle slot.
 
-In a merge, the tail of each group is linked to the head of the next, oldest head
-first, and the new candidate becomes the tail. Every tail of an open group is
-still in the window, so all link writes are flip-flop writes, and the entry that
-leaves the window takes its link and closure from stage B's result of the same
-cycle. A group closes when its tail leaves the window, or at the end of its event,
-and its record (head index, member count, event buffer) goes to the dispatch
-queue, so groups are dispatched in the order in which they close. A group has no
-size limit. The exact join, merge, closure and link rules are in
+A merge joins the group of the new candidate with its youngest partner. If the
+partner's head is older, the new candidate's group is linked behind the
+partner's tail. If the partner is younger, its members go in just before the
+newest candidate. Either way the leader is still the oldest member and the newest
+candidate is the tail. When a candidate matches several groups, they are chained
+oldest head first with the candidate last. Every tail of an open group is still
+in the window, so all link writes are flip-flop writes, and the entry that leaves
+the window takes its link and closure from stage B's result of the same cycle. A
+group closes when its tail leaves the window, or at the end of its event, and its
+record (head index, member count, event buffer) goes to the dispatch queue, so
+groups are dispatched in the order in which they close. A group has no size
+limit. The exact join, merge, closure and link rules are in
 ``doc/interface.rst``.
+
+What the finder guarantees
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When a group closes, no group still open shares matching stubs with it in T or
+more layers (T is the event's threshold), counting pairs of members that arrived
+within W = ``WINDOW_DEPTH`` of each other. On the output tracks only layers in
+which both tracks fitted a stub are counted. The reference model
+(``model/engine.py``) checks this at every closure in every testbench run, and
+the duplicates run aims directed cases at it.
+
+The specification words the invariant as: no two output tracks from candidates
+arriving within one window share the threshold of stubs. That cannot hold in a
+design that closes its groups in bounded time, because a later candidate can
+merge two open groups that each share fewer than T layers with a closed group and
+together share T. Take W = 2, T = 2 and four candidates with stubs in layers 0 to
+3 (a dash is an empty layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - layer 0
+     - layer 1
+     - layer 2
+     - layer 3
+   * - c0
+     - 2
+     - \-
+     - 1
+     - \-
+   * - c1
+     - 2
+     - \-
+     - 0
+     - 1
+   * - c2
+     - \-
+     - \-
+     - 1
+     - 1
+   * - c3
+     - 2
+     - \-
+     - 1
+     - 1
+
+c1 shares layer 0 with c0, and c2 shares layer 2 with c0 and layer 3 with c1,
+so each opens a group of its own. When c3 arrives, c0 leaves the window and its
+group closes, sharing one layer with each open group. c3 then shares layers 0
+and 3 with c1 and layers 2 and 3 with c2, so c1, c2 and c3 merge into one group
+led by c1. That group shares layers 0 and 2 with c0, through c1 and c2, which
+arrived within two of c0. Keeping c0's group open for such a case would mean
+waiting for every later candidate of the event.
 
 Dispatcher
 ----------
@@ -278,7 +339,8 @@ initial covariance terms). The dispatcher sends, with each group's leader, which
 copy its event uses. If an event's variances or initial covariance differ from
 the previous event's, the dispatcher rewrites the other copy over the ``cfg_``
 port, but only after every lane has returned the last event that used that copy.
-Until then the event's dispatch waits. The ``cfg_`` ports are timed like the other lane ports.
+Until then the event's dispatch waits. The ``cfg_`` ports are timed like the
+other lane ports.
 
 
 Throughput
@@ -494,8 +556,90 @@ The fixed-point fit is compared with the double-precision fit of the reference
 model (``fit_double``), which takes the same merged stubs, seed and
 configuration. The model accepts the fixed-point fit when every parameter is
 within 2 LSB of the track word, and every chi-square within 0.1 + 1% of its value
-(below 250, where the track word saturates). The comparison on the testbench's
-tracks has not been run yet, and its figures belong in this section.
+(below 250, where the track word saturates).
+
+On the tracks of the workload run (1,288 tracks of eight stubs) and the six_stub
+run (980 tracks of six stubs), as ``model/cases.py`` generates them, the errors
+are these. Parameters are in track word LSBs and chi-squares in chi-square
+units, and the typical figure is the median of the absolute error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - workload, worst
+     - workload, typical
+     - six_stub, worst
+     - six_stub, typical
+   * - curvature C/2
+     - 0.61
+     - 0.26
+     - 0.89
+     - 0.25
+   * - phi0
+     - 0.60
+     - 0.28
+     - 0.82
+     - 0.25
+   * - tan lambda
+     - 0.75
+     - 0.25
+     - 0.66
+     - 0.25
+   * - z0
+     - 0.68
+     - 0.25
+     - 0.61
+     - 0.25
+   * - chi-square r-phi
+     - 0.14
+     - 0.04
+     - 0.23
+     - 0.04
+   * - chi-square r-z
+     - 16.1
+     - 0.04
+     - 17.8
+     - 0.04
+
+Every parameter is within 0.9 LSB, which is at most 0.05 of the double fit's own
+error, and every r-phi chi-square is within its bound. The r-z chi-square fails
+the check on 61 of the 2,268 tracks (45 in the workload run, 16 in six_stub).
+These are tracks with a poor r-z fit (31 to 86 in the double fit), whose
+fixed-point chi-square comes out 0.7 to 17.8 low. The cause is the 16-bit
+residual ``rc`` of the chi-square term, which saturates at 8 cm in r-z. The
+state update uses the full residual, so the parameters are not affected. With
+``rc`` two bits wider every track passes. This miss stands open, and the RTL
+(``kf_kalman``) saturates ``rc`` in the same way. On the other tracks the r-z
+chi-square is within 0.54.
+
+The figures come from the model alone, run from the top of the checkout::
+
+   python3 - <<'EOF'
+   from statistics import median
+   from model import cases, engine, lane
+
+   reports = []
+   for run in (cases.workload, cases.six_stub):
+       case = run()
+       case.finish()
+       for segment in case.segments:
+           pairs, _ = engine.pair_events(segment.stub_events, segment.cand_events)
+           configs = dict(zip(map(id, segment.cand_events), segment.configs))
+           for (tag, stub_words, cand_words), result in zip(pairs, segment.results):
+               stubs = engine.stub_table(stub_words)
+               for group in result.groups:
+                   members = [result.members[index] for index in group]
+                   reports.append(lane.accuracy(members, stubs, configs[id(cand_words)].cfg))
+
+   print(len(reports), "tracks,", sum(not r["accepted"] for r in reports), "rejected")
+   for name in ("curv", "phi0", "tanl", "z0", "chi2_rphi", "chi2_rz"):
+       error = [abs(r[name]["lsb"] if isinstance(r[name], dict) else r[name]) for r in reports]
+       print(name, "worst %.2f, median %.2f" % (max(error), median(error)))
+   EOF
+
+Run over one of the two runs at a time (``for run in (cases.workload,)``), it
+gives the columns of the table.
 
 
 Clocks, resets and gating
@@ -508,9 +652,12 @@ One clock port ``clk`` on the south edge feeds the root in the middle of the
 spine. ``ctrl_clk`` is the core clock through a clock gate whose enable toggles
 every cycle, so both clocks share one tree and ``ctrl_clk`` is synchronous to
 ``core_clk``. Its high phase is one core high phase in every second core cycle.
-``ctrl_phase`` is a ``core_clk`` flip-flop output that is high in the core cycle
-that ends with a ``ctrl_clk`` rising edge, so the integrator can align its AXI
-master. In ``shift`` mode the same port carries the 100 MHz scan clock.
+While both resets are asserted the divider is held, and the gate of ``ctrl_clk``
+is forced open, so ``ctrl_clk`` then runs at the core rate and the control
+flip-flops see their synchronous reset. ``ctrl_phase`` is a ``core_clk``
+flip-flop output that is high in the core cycle that ends with a ``ctrl_clk``
+rising edge, so the integrator can align its AXI master. In ``shift`` mode the
+same port carries the 100 MHz scan clock.
 
 Clock gating
 ------------
@@ -532,6 +679,10 @@ synchronous reset. ``mbist_mode`` forces on only the root gates and the gates of
 the collars and the MBIST logic. The other fine gates keep their own enables, so
 no control register is overwritten during MBIST.
 
+No SRAM is enabled in idle outside MBIST. The testbench's idle run checks this
+with assertions in the macro models (``tb/macros/``), which flag any access
+after the first 40 ns of the run.
+
 Resets
 ------
 
@@ -546,8 +697,10 @@ reset is stretched for the depth of the reset pipeline into the lanes plus one
 cycle.
 
 The divider flip-flop of ``ctrl_clk`` and the mid-event flag of each input
-stream are reset only while both resets are asserted. The control clock therefore
-keeps running through a reset of either domain alone.
+stream are reset only while both resets are asserted (after the synchronizers).
+The control clock therefore keeps running through a reset of either domain
+alone. While both are asserted, its gate is held open, as described under
+Clocks.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -581,12 +734,15 @@ Test
 Scan
 ----
 
-The scan chains hold at most 1,500 flip-flops each. There are 40 chains: chains
-8k to 8k+7 run through lane k on its own ``scan_in`` and ``scan_out`` ports, and
-chains 32 to 39 are the top's own. A lockup latch is placed where a chain leaves a
-lane. ``test_mode`` and ``scan_en`` are held by case analysis in each mode, and
-``test_mode`` opens every clock gate. At 100 MHz a chain of 1,500 flip-flops
-shifts in 15 us.
+The scan chains hold at most 1,500 flip-flops each. There are 56 chains: chains
+12k to 12k+11 run through lane k on its own ``scan_in[11:0]`` and
+``scan_out[11:0]`` ports, and chains 48 to 55 are the top's own. The number per
+lane is ``LANE_SCAN_CHAINS`` in ``rtl/opaleye_pkg.sv``. Twelve are needed
+because the lane's 13,117 flip-flops do not fit in eight chains of 1,500, and
+twelve give about 1,100 each. The top's 7,857 flip-flops give about 1,000 per
+chain. A lockup latch is placed where a chain leaves a lane. ``test_mode`` and
+``scan_en`` are held by case analysis in each mode, and ``test_mode`` opens
+every clock gate. At 100 MHz a chain of 1,500 flip-flops shifts in 15 us.
 
 MBIST
 -----
@@ -659,9 +815,9 @@ edge.
           +------------+-------+------------+
           |  u_lane0   |       |  u_lane1   |
           |   (R0)     |       |   (MY)     |
-          |  92 x 100  |       |            |
+          |151.2x167.4 |       |            |
    west   +------------+ spine +------------+   east
-   pins   | west arm   | 45 um | east arm   |   pins
+   pins   | west arm   | 63 um | east arm   |   pins
           | banks 0, 2 |  wide | banks 1, 3 |
           +------------+       +------------+
           |  u_lane2   |       |  u_lane3   |
@@ -687,10 +843,20 @@ clock pin is at the middle of its spine edge.
 Main sizes
 ----------
 
-The sizes below are first estimates, from about 0.17 um2 per instance, and are
-replaced by the figures of the first synthesis. Utilization is the area of the
-standard cells and SRAM macros of a level over its core area, less the lanes at
-the top.
+Utilization, for the starting targets of 54% in the lane and 55% at the top,
+is counted as in the first estimate of the floorplan. In the lane it is the area
+of the standard cells and macros over the core area. At the top it is the area
+of the top's own standard cells and SRAM macros over the core area less the four
+lane outlines. The floorplan script (``flow/floorplan.py``) sizes each level from
+its synthesized netlist, adds the growth of the swap to scan flip-flops, and
+reports its planned utilization as the cell area over the core area left free by
+the macros (and at the top by the lanes). Its figure is therefore lower than the
+one defined here, most of all at the top, where the SRAM is a large share of the
+content.
+
+That first estimate (lanes of 92 x 100 um and a die of about 230 um, from
+26,000 instances per lane at about 0.17 um2 each) is replaced by the figures
+below, which follow the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -699,43 +865,52 @@ the top.
    * - item
      - derivation
    * - lane
-     - 26,000 instances give about 4,400 um2 of cells, and the four macros take
-       670 um2. At 54% that needs about 9,400 um2, which we round to 92 x 100 um
-       (9,200 um2, 55% before the first synthesis). The outline is a multiple
-       of 5.4 um, which is ten row pairs and the pitch of the M5 and M6 straps,
-       so the flipped copies land on the rows and straps of the top.
+     - The first synthesis gives 11,784 um2 of cells (0.131 um2 per cell), and
+       the swap to scan flip-flops adds 956 um2. With the four macros (672 um2)
+       the floorplan script sets the die to 151.2 x 167.4 um, with a core of
+       149.04 x 165.24 um inside a 1.08 um margin. That is a planned 53.2% by
+       the script's measure and 54.5% by the definition above. The outline is a
+       multiple of 5.4 um, which is ten row pairs and the pitch of the M5 and M6
+       straps, so the flipped copies land on the rows and straps of the top.
    * - top content
-     - 18,000 instances give about 3,100 um2 of cells, and the ten macros take
-       5,700 um2, so the top needs about 16,000 um2 at 55%.
+     - The top's own logic synthesized to 37,663 cells, about 4,900 um2 at the
+       lane's 0.131 um2 per cell, before the scan swap. The ten macros take
+       5,700 um2, so the content is about 10,600 um2, which needs about
+       19,000 um2 at 55%.
    * - arms
-     - about 30 um tall: a 21.6 um row of four stub banks (66.9 um long) with a
-       band of logic. The 196 west signals (66 of ``stub_``, 130 of ``cand_``)
-       also need it. On M4 (0.048 um pitch) with a pin on every second track, a
-       15 um arm gives only 156 pin slots, and 30 um gives 312. With M6 (0.064
-       um pitch, 234 slots at every second track) the pins use well under half
-       of the edge. The 130 ``track_`` signals on the east arm fit the same way.
+     - at least 29.8 um tall: a 21.6 um row of four stub banks with a 6 um
+       buffer channel and the macro halos. The row, 96.9 um long with its
+       channels, fits within the lane's 151.2 um width. The 196 west signals
+       (66 of ``stub_``, 130 of ``cand_``) also need the height. On M4 (0.048
+       um pitch) with a pin on every second track, a 15 um arm gives only 156
+       pin slots, and 30 um gives 312. With M6 (0.064 um pitch, 234 slots at
+       every second track) the pins use well under half of the edge. The 130
+       ``track_`` signals on the east arm fit the same way.
    * - spine
-     - about 45 um wide: the 16.72 um column of the two candidate-store macros
-       (168 um tall) with the finder, dispatcher and control beside it. The 196
-       south signals (clock, resets, 106 AXI signals, 80 scan signals, test and
-       MBIST) take about 19 um of the spine's south edge on M5 at every second
-       track, and they are spread over M5 and M7.
+     - at least 33.0 um wide: the 16.72 um column of the two candidate-store
+       macros (168 um tall) with 12 um of logic beside it and the halos. The
+       228 south signals (clock, resets, 106 AXI signals, 112 scan signals,
+       test and MBIST) take about 22 um of the spine's south edge on M5 at
+       every second track, and they are spread over M5 and M7.
    * - die
-     - 92 + 45 + 92 = 229 um wide and 100 + 30 + 100 = 230 um tall, so about
-       230 um square. This leaves 230 x 230 - 4 x 9,200 = 16,100 um2 for the top,
-       55% for its 8,800 um2 of content.
+     - The square die is set by the lane height: 2 x (1.08 + 167.4) + 29.8 =
+       366.7 um, or 367.2 um on the 5.4 um grid. The spine is then 62.6 um wide
+       and each arm 30.2 um tall, and the top gets 365.04 x 365.04 - 4 x 151.2 x
+       167.4 = 32,000 um2, about 33% for its content. The top's outline is set
+       by the top's floorplan run, and these figures are estimates until then.
    * - lane pins
-     - every lane port is on the spine edge (100 um). The 376 lane signals on M4
-       at every second track take about 36 um of it.
+     - every lane port is on the spine edge (167.4 um), with the clock at its
+       middle. The 384 lane signals on M4 at every second track take about
+       37 um of it, and the script spreads them over the whole edge.
 
 Layers and power
 ----------------
 
 The lanes route signals on M1 to M5 and carry M6 straps. The top routes signals
 up to M7, and its grid runs on M8 and M9, fed by bumps on a 50 um grid with VDD
-and VSS alternating. West and east pins use M4 and M6, south pins M5 and M7. RVT is the main flavour,
-for flip-flops and clock buffers, with LVT and SLVT on critical paths, and SLVT
-stays under 32% of instances.
+and VSS alternating. West and east pins use M4 and M6, south pins M5 and M7. RVT
+is the main flavour, for flip-flops and clock buffers, with LVT and SLVT on
+critical paths, and SLVT stays under 32% of instances.
 
 The static drop limit is 3% per rail at 1.25 times the power of the sustained
 workload. Drop scales with current, so this is 3% / 1.25 = 2.4% at the workload
@@ -749,30 +924,98 @@ typical supply of 0.7 V that is 13.3 mV and 3.5 mV.
 Size
 ====
 
+The specification estimates about 26,000 instances and four macros per lane and
+about 18,000 instances and ten macros for the top's own logic, about 122,000
+placed instances in all. Its locked limits hold a ``cells`` figure of 52,000 for
+the lane and 36,000 for the top, and the sign-off size check fails a level whose
+synthesized cell count is above 1.5 times that figure. The first synthesis and
+placement gave these figures:
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - instances (estimate)
      - macros
-     - cell ceiling in the limits
+     - estimate
+     - synthesized cells
+     - flip-flops
+     - placed instances
+     - ``cells`` figure
+     - 1.5 times
    * - ``kf_lane``
-     - 26,000
      - 4
+     - 26,000
+     - 89,866
+     - 13,117
+     - 97,872
      - 52,000
+     - 78,000
    * - ``opaleye_kf`` (own logic)
-     - 18,000
      - 10
+     - 18,000
+     - 37,663
+     - 7,857
+     - not placed yet
      - 36,000
+     - 54,000
    * - whole
-     - 122,000
      - 26
+     - 122,000
      -
+     -
+     - about 430,000
+     -
+     -
+
+The lane figures come from the flow synthesis of the lane with the project's
+flow settings (run ``kf_lane-synth``, 17:44 on 2026-12-20) and from the first
+lane placement (run of 18:17, 15.3% SLVT, recorded in
+``runs/lane-place-1.rst``). The top's figures come from the synthesis of its own
+logic (run ``top-netlist``, ``WINDOW_DEPTH`` 12). Four lanes of about 98,000 and
+about 40,000 for the top give about 430,000 placed instances, three and a half
+times the estimate.
+
+The lane is far above its estimate, and its 89,866 cells are 1.73 times its
+``cells`` figure, so the sign-off size check fails at the lane. The top's 37,663
+cells are above its 36,000 but within 1.5 times (1.05). The excess is in the
+lane's 14-stage Kalman ring, which takes about 44,000 cells and 4,700 flip-flops
+of multipliers and pipeline registers. They have the widths at which the fitted
+parameters stay within 2 output LSBs of the double-precision fit (see Accuracy
+of the fixed-point fit), and the estimate of 26,000 per lane did not allow for
+them. No target is relaxed, and the lane's size stands as a miss.
+
+Window depth
+------------
 
 The window is the largest part of the top that scales: about 150 flip-flops and
 nine rows of eight comparators per entry, and the group-pair masks, which grow
-with the square of the depth. ``WINDOW_DEPTH`` is set after the first synthesis to
-bring the total nearest 122,000 placed instances.
+with the square of the depth. The candidate path was synthesized alone at each
+allowed depth step (yosys ``synth`` and ``abc`` to the ASAP7 RVT library at the
+SS corner, before buffering):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - mapped cells
+     - flip-flops
+   * - 12
+     - 15,396
+     - 4,146
+   * - 16
+     - 19,850
+     - 5,325
+   * - 20
+     - 24,793
+     - 6,635
+   * - 24
+     - 31,128
+     - 8,089
+
+The specification sets the depth after the first synthesis to bring the total
+nearest 122,000 placed instances. With the lane as it is, every allowed depth
+leaves the design far above 122,000, so the smallest, 12, brings it nearest, and
+``WINDOW_DEPTH`` is 12 (``rtl/opaleye_pkg.sv``).
 
 
 Targets
@@ -842,3 +1085,8 @@ multiplies, under the SLVT cap. The root gate enables lose the clock's insertion
 delay, and each root gate drives a large tree across a lane boundary. The 94%
 ring occupancy needed for 90 tracks per slot leaves little slack for the union
 and dispatch. The static drop at the top is set by bumps at 50 um.
+
+The lane is far above its size estimate and fails the sign-off size check, as
+given under Size. Its shape also sets the square die, which leaves the top's own
+area about a third full against the 55% target, until the top's floorplan run
+gives the measured figure.
