@@ -15,12 +15,12 @@ TOP_RESULTS = build/opaleye_kf/results/asap7/opaleye_kf/base
 cases:
 	$(PYTHON) -m model.cases --out tests/cases
 
-# lock, design.json and the bench at both levels
+# lock, design.json, the bench and its mutants at both levels
 function-top:
-	$(SIGNOFF) run signoff/opaleye_kf.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/function_top
+	$(SIGNOFF) run signoff/opaleye_kf.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/function_top
 
 function-lane:
-	$(SIGNOFF) run signoff/kf_lane.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/function_lane
+	$(SIGNOFF) run signoff/kf_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/function_lane
 
 function: function-top function-lane
 
@@ -31,8 +31,12 @@ early-lane: lane-gpl
 early-top: top-netlist
 	$(SIGNOFF) run signoff/opaleye_kf.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/ci/early_top
 
+# the floorplan check must report every fault planted in a copy of the database
+floorplan-check-selftest: lane-gpl
+	$(FLOW_CHECK_FLOORPLAN) --level kf_lane --build build/kf_lane --odb $(LANE_RESULTS)/3_3_place_gp.odb --self-test
+
 # the committed cases must be what the model gives now
 cases-check:
 	$(PYTHON) model/cases.py --check
 
-ci: cases-check function lane-ci early-lane early-top
+ci: cases-check function lane-ci floorplan-check-selftest early-lane early-top

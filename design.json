@@ -23,6 +23,7 @@
     "rtl/opaleye_sram_256x128.sv",
     "rtl/opaleye_stub_store.sv",
     "rtl/opaleye_sync.sv",
+    "rtl/kf_carry_save_multiply.sv",
     "rtl/kf_config.sv",
     "rtl/kf_feed.sv",
     "rtl/kf_input_buffer.sv",

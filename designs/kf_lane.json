@@ -4,6 +4,7 @@
     "rtl/opaleye_pkg.sv",
     "rtl/kf_config_pkg.sv",
     "rtl/opaleye_clock_gate.sv",
+    "rtl/kf_carry_save_multiply.sv",
     "rtl/kf_config.sv",
     "rtl/kf_feed.sv",
     "rtl/kf_input_buffer.sv",

@@ -1,8 +1,10 @@
 // Coordinate fetch for the Kalman ring.
 // Five cycles before a context reaches stage 1 its entry is read from the coordinate file
 // of its view, decoded into h, h^2, measurement and variance, and, for a first entry, into the
-// seed state. The r-z context of a position reuses the r-phi context's presence decision of
-// the cycle before, so both views of a track always take the same entry, and pops it.
+// seed state. The seed and its select reach the ring one cycle early, because the ring merges
+// them at write-back rather than in front of its stage 1 multipliers. The r-z context of a
+// position reuses the r-phi context's presence decision of the cycle before, so both views of
+// a track always take the same entry, and pops it.
 
 module kf_feed (
   input  logic               clk,
@@ -28,7 +30,6 @@ module kf_feed (
 
   // stage 1 inputs of the ring
   output logic               out_present,
-  output logic               out_first,
   output logic               out_last,
   output logic               out_update,
   output logic [3:0]         out_slot,
@@ -37,10 +38,11 @@ module kf_feed (
   output logic [27:0]        out_hh,
   output logic signed [25:0] out_m,
   output logic [25:0]        out_v,
-  output logic signed [24:0] out_seed_x0,
-  output logic signed [25:0] out_seed_x1,
-  output logic [27:0]        out_seed_p00,
-  output logic [27:0]        out_seed_p11,
+  output logic               seed_select,
+  output logic signed [24:0] seed_x0,
+  output logic signed [25:0] seed_x1,
+  output logic [27:0]        seed_p00,
+  output logic [27:0]        seed_p11,
 
   output logic               busy
 );
@@ -109,7 +111,7 @@ module kf_feed (
   assign entry_copy = slot_copy[entry_slot];
   assign entry_seed = slot_seed[entry_slot];
 
-  logic        first_q [3:4];
+  logic        first_q3;
   logic        last_q [3:4];
   logic        update_q [3:4];
   logic [3:0]  slot_q [3:4];
@@ -122,7 +124,7 @@ module kf_feed (
   logic [15:0] seed_x1_q3;
 
   always_ff @(posedge clk) begin
-    first_q[3] <= entry[43];
+    first_q3 <= entry[43];
     last_q[3] <= entry[42];
     update_q[3] <= !entry[41];
     slot_q[3] <= entry_slot;
@@ -146,32 +148,36 @@ module kf_feed (
   logic signed [14:0] h_q4;
   logic signed [25:0] m_q4;
   logic [25:0]        v_q4;
-  logic signed [24:0] seed_x0_q4;
-  logic signed [25:0] seed_x1_q4;
-  logic [27:0]        seed_p00_q4;
-  logic [27:0]        seed_p11_q4;
+
+  // seed select, one cycle ahead of stage 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_select <= 1'b0;
+    end else begin
+      seed_select <= present_q[3] && first_q3;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    first_q[4] <= first_q[3];
     last_q[4] <= last_q[3];
     update_q[4] <= update_q[3];
     slot_q[4] <= slot_q[3];
     hh_lo_q4 <= r_q3 * r_q3[6:0];
     hh_hi_q4 <= r_q3 * r_q3[13:7];
-    seed_p00_q4 <= {p0_x0_q3, 12'b0};
-    seed_p11_q4 <= {p0_x1_q3, 12'b0};
+    seed_p00 <= {p0_x0_q3, 12'b0};
+    seed_p11 <= {p0_x1_q3, 12'b0};
     if (view_q[3]) begin
       h_q4 <= signed'({1'b0, r_q3});
       m_q4 <= 26'(signed'(coordinate_q3)) <<< 8;
       v_q4 <= 26'(variance_q3) << 10;
-      seed_x0_q4 <= 25'(signed'(seed_x0_q3)) <<< 10;
-      seed_x1_q4 <= 26'(signed'(seed_x1_q3)) <<< 9;
+      seed_x0 <= 25'(signed'(seed_x0_q3)) <<< 10;
+      seed_x1 <= 26'(signed'(seed_x1_q3)) <<< 9;
     end else begin
       h_q4 <= -signed'({1'b0, r_q3});
       m_q4 <= 26'(signed'(coordinate_q3)) <<< 4;
       v_q4 <= 26'(variance_q3) << 4;
-      seed_x0_q4 <= 25'(signed'(seed_x0_q3)) <<< 9;
-      seed_x1_q4 <= 26'(signed'(seed_x1_q3)) <<< 8;
+      seed_x0 <= 25'(signed'(seed_x0_q3)) <<< 9;
+      seed_x1 <= 26'(signed'(seed_x1_q3)) <<< 8;
     end
   end
 
@@ -182,7 +188,6 @@ module kf_feed (
     end else begin
       out_present <= present_q[4];
     end
-    out_first <= first_q[4];
     out_last <= last_q[4];
     out_update <= update_q[4];
     out_slot <= slot_q[4];
@@ -191,10 +196,6 @@ module kf_feed (
     out_hh <= (28'(hh_hi_q4) << 7) + 28'(hh_lo_q4);
     out_m <= m_q4;
     out_v <= v_q4;
-    out_seed_x0 <= seed_x0_q4;
-    out_seed_x1 <= seed_x1_q4;
-    out_seed_p00 <= seed_p00_q4;
-    out_seed_p11 <= seed_p11_q4;
   end
 
   always_comb begin

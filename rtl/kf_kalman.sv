@@ -1,9 +1,12 @@
 // Kalman update ring of the refit lane.
 // Fourteen pipeline stages form a closed ring: the state written back by stage 14 is read
 // again by stage 1 fourteen cycles later, so fourteen contexts (seven tracks, two views)
-// travel around it and one view of one stub is updated per cycle. A context whose entry is
-// marked first starts from the seed state, and one marked last hands its result over at
-// write-back. The fixed-point formats are those of the lane reference model.
+// travel around it and one view of one stub is updated per cycle. A context whose next entry
+// is marked first has the seed state merged in at write-back, one cycle before stage 1, and
+// one marked last hands its result over from write-back. Every product leaves its stage as a
+// carry-save pair (sum and carry vectors) that the next stage adds, so no stage holds both a
+// multiplier tree and its carry-propagate adder. The fixed-point formats are those of the lane
+// reference model.
 
 module kf_kalman (
   input  logic               clk,
@@ -11,7 +14,6 @@ module kf_kalman (
 
   // stage 1 inputs, one context per cycle
   input  logic               in_present,
-  input  logic               in_first,
   input  logic               in_last,
   input  logic               in_update,
   input  logic [3:0]         in_slot,
@@ -20,6 +22,9 @@ module kf_kalman (
   input  logic [27:0]        in_hh,
   input  logic signed [25:0] in_m,
   input  logic [25:0]        in_v,
+
+  // seed of the context entering stage 1 in the next cycle
+  input  logic               in_seed_select,
   input  logic signed [24:0] in_seed_x0,
   input  logic signed [25:0] in_seed_x1,
   input  logic [27:0]        in_seed_p00,
@@ -68,25 +73,15 @@ module kf_kalman (
   logic               view_q [1:STAGES];
   state_t             state_in;
   state_t             state_wb;
+  state_t             state_ring;
 
-  // stage 1: seed or written-back state
-  always_comb begin
-    if (in_present && in_first) begin
-      state_in.x0 = in_seed_x0;
-      state_in.x1 = in_seed_x1;
-      state_in.p00 = in_seed_p00;
-      state_in.p01 = '0;
-      state_in.p11 = in_seed_p11;
-      state_in.chi = '0;
-    end else begin
-      state_in.x0 = x0_q[STAGES];
-      state_in.x1 = x1_q[STAGES];
-      state_in.p00 = p00_q[STAGES];
-      state_in.p01 = p01_q[STAGES];
-      state_in.p11 = p11_q[STAGES];
-      state_in.chi = chi_q[STAGES];
-    end
-  end
+  // stage 1: written-back state
+  assign state_in.x0 = x0_q[STAGES];
+  assign state_in.x1 = x1_q[STAGES];
+  assign state_in.p00 = p00_q[STAGES];
+  assign state_in.p01 = p01_q[STAGES];
+  assign state_in.p11 = p11_q[STAGES];
+  assign state_in.chi = chi_q[STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,115 +122,209 @@ module kf_kalman (
       p11_q[k] <= p11_q[k - 1];
       chi_q[k] <= chi_q[k - 1];
     end
-    x0_q[STAGES] <= state_wb.x0;
-    x1_q[STAGES] <= state_wb.x1;
-    p00_q[STAGES] <= state_wb.p00;
-    p01_q[STAGES] <= state_wb.p01;
-    p11_q[STAGES] <= state_wb.p11;
-    chi_q[STAGES] <= state_wb.chi;
+    x0_q[STAGES] <= state_ring.x0;
+    x1_q[STAGES] <= state_ring.x1;
+    p00_q[STAGES] <= state_ring.p00;
+    p01_q[STAGES] <= state_ring.p01;
+    p11_q[STAGES] <= state_ring.p11;
+    chi_q[STAGES] <= state_ring.chi;
   end
 
-  // stage 1: partial products on split operands
-  logic signed [29:0] a_lo_d;
-  logic signed [29:0] a_hi_d;
-  logic signed [29:0] b_lo_d;
-  logic signed [29:0] b_hi_d;
-  logic [34:0]        c_d [4];
-  logic signed [29:0] d_lo_d;
-  logic signed [29:0] d_hi_d;
-  logic signed [14:0] p00_lo_s;
-  logic signed [14:0] p00_hi_s;
-  logic signed [14:0] p01_lo_s;
-  logic signed [13:0] p01_hi_s;
-  logic signed [13:0] x0_lo_s;
-  logic signed [11:0] x0_hi_s;
+  // stage 1: products in carry-save form
+  logic [44:0] a_sum_d;
+  logic [44:0] a_carry_d;
+  logic [47:0] b_sum_d;
+  logic [47:0] b_carry_d;
+  logic [59:0] c_sum_d;
+  logic [59:0] c_carry_d;
+  logic [41:0] d_sum_d;
+  logic [41:0] d_carry_d;
 
-  assign p00_lo_s = {1'b0, state_in.p00[13:0]};
-  assign p00_hi_s = {1'b0, state_in.p00[27:14]};
-  assign p01_lo_s = {1'b0, state_in.p01[13:0]};
-  assign p01_hi_s = state_in.p01[27:14];
-  assign x0_lo_s = {1'b0, state_in.x0[12:0]};
-  assign x0_hi_s = state_in.x0[24:13];
-  assign a_lo_d = in_h * p00_lo_s;
-  assign a_hi_d = in_h * p00_hi_s;
-  assign b_lo_d = in_h * p01_lo_s;
-  assign b_hi_d = in_h * p01_hi_s;
+  // h P00
+  kf_carry_save_multiply #(
+    .A_WIDTH(28),
+    .B_WIDTH(15),
+    .A_SIGNED(1'b0),
+    .B_SIGNED(1'b1),
+    .WIDTH(45)
+  ) u_h_p00 (
+    .a(state_in.p00),
+    .b(in_h),
+    .sum(a_sum_d),
+    .carry(a_carry_d)
+  );
 
-  // hh P00 is the widest product, so it is split four ways
-  for (genvar i = 0; i < 4; i++) begin : g_hhp00
-    assign c_d[i] = in_hh * state_in.p00[7 * i +: 7];
-  end
+  // h P01, wide enough to enter S shifted by 12
+  kf_carry_save_multiply #(
+    .A_WIDTH(28),
+    .B_WIDTH(15),
+    .A_SIGNED(1'b1),
+    .B_SIGNED(1'b1),
+    .WIDTH(48)
+  ) u_h_p01 (
+    .a(state_in.p01),
+    .b(in_h),
+    .sum(b_sum_d),
+    .carry(b_carry_d)
+  );
 
-  assign d_lo_d = in_h * x0_lo_s;
-  assign d_hi_d = in_h * x0_hi_s;
+  // hh P00
+  kf_carry_save_multiply #(
+    .A_WIDTH(28),
+    .B_WIDTH(28),
+    .A_SIGNED(1'b0),
+    .B_SIGNED(1'b0),
+    .WIDTH(60)
+  ) u_hh_p00 (
+    .a(state_in.p00),
+    .b(in_hh),
+    .sum(c_sum_d),
+    .carry(c_carry_d)
+  );
 
-  logic signed [29:0] a_lo_q1;
-  logic signed [29:0] a_hi_q1;
-  logic signed [29:0] b_lo_q1;
-  logic signed [29:0] b_hi_q1;
-  logic [34:0]        c_q1 [4];
-  logic signed [29:0] d_lo_q1;
-  logic signed [29:0] d_hi_q1;
+  // h x0
+  kf_carry_save_multiply #(
+    .A_WIDTH(25),
+    .B_WIDTH(15),
+    .A_SIGNED(1'b1),
+    .B_SIGNED(1'b1),
+    .WIDTH(42)
+  ) u_h_x0 (
+    .a(state_in.x0),
+    .b(in_h),
+    .sum(d_sum_d),
+    .carry(d_carry_d)
+  );
+
+  logic [44:0]        a_sum_q1;
+  logic [44:0]        a_carry_q1;
+  logic [47:0]        b_sum_q1;
+  logic [47:0]        b_carry_q1;
+  logic [59:0]        c_sum_q1;
+  logic [59:0]        c_carry_q1;
+  logic [41:0]        d_sum_q1;
+  logic [41:0]        d_carry_q1;
   logic signed [25:0] m_q1;
   logic [25:0]        v_q1;
 
   always_ff @(posedge clk) begin
-    a_lo_q1 <= a_lo_d;
-    a_hi_q1 <= a_hi_d;
-    b_lo_q1 <= b_lo_d;
-    b_hi_q1 <= b_hi_d;
-    for (int i = 0; i < 4; i++) begin
-      c_q1[i] <= c_d[i];
-    end
-    d_lo_q1 <= d_lo_d;
-    d_hi_q1 <= d_hi_d;
+    a_sum_q1 <= a_sum_d;
+    a_carry_q1 <= a_carry_d;
+    b_sum_q1 <= b_sum_d;
+    b_carry_q1 <= b_carry_d;
+    c_sum_q1 <= c_sum_d;
+    c_carry_q1 <= c_carry_d;
+    d_sum_q1 <= d_sum_d;
+    d_carry_q1 <= d_carry_d;
     m_q1 <= in_m;
     v_q1 <= in_v;
   end
 
-  // stage 2: PH = P h', S = h PH + V, residual
-  // Each sum is written as one expression over the partial products, so that synthesis
-  // builds a single carry-save tree and one carry-propagate adder per result.
-  logic signed [44:0] ph0_full;
-  logic signed [44:0] ph1_full;
-  logic signed [59:0] s_full;
+  // full adders on whole vectors, three addends into a sum and a carry
+  function automatic logic [63:0] csa_sum(input logic [63:0] x, input logic [63:0] y,
+                                          input logic [63:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [63:0] csa_carry(input logic [63:0] x, input logic [63:0] y,
+                                            input logic [63:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // stage 2: S = h PH + V, with PH = P h' and the residual left as carry-save pairs
+  // Each sum is taken modulo the width of its result, which holds the exact value, so the
+  // sum and carry vectors of stage 1 enter the carry-save tree of the sum directly.
+  logic [59:0]        s_full;
   logic signed [37:0] s_shifted;
-  logic [31:0]        s_d;
-  logic signed [41:0] res_full;
-  logic signed [27:0] res_shifted;
-  logic signed [19:0] res_d;
+  logic [44:0]        ph0_term;
+  logic [44:0]        ph1_term;
+  logic [44:0]        ph0_sum_d;
+  logic [44:0]        ph0_carry_d;
+  logic [44:0]        ph1_sum_d;
+  logic [44:0]        ph1_carry_d;
+  logic [41:0]        res_m_term;
+  logic [41:0]        res_x1_term;
+  logic [63:0]        res_part_sum;
+  logic [63:0]        res_part_carry;
+  logic [41:0]        res_sum_d;
+  logic [41:0]        res_carry_d;
+
+  assign s_full = c_sum_q1 + c_carry_q1 + (60'(b_sum_q1) << 12) + (60'(b_carry_q1) << 12)
+                + (60'(p11_q[1]) << 22) + (60'(v_q1) << 22);
+  assign s_shifted = 38'(signed'(s_full) >>> 22);
+
+  // PH0 = h P00 + P01 << 11, PH1 = h P01 + P11 << 11
+  assign ph0_term = 45'(signed'(p01_q[1])) << 11;
+  assign ph1_term = 45'(p11_q[1]) << 11;
+  assign ph0_sum_d = 45'(csa_sum(64'(a_sum_q1), 64'(a_carry_q1), 64'(ph0_term)));
+  assign ph0_carry_d = 45'(csa_carry(64'(a_sum_q1), 64'(a_carry_q1), 64'(ph0_term)));
+  assign ph1_sum_d = 45'(csa_sum(64'(b_sum_q1[44:0]), 64'(b_carry_q1[44:0]), 64'(ph1_term)));
+  assign ph1_carry_d = 45'(csa_carry(64'(b_sum_q1[44:0]), 64'(b_carry_q1[44:0]), 64'(ph1_term)));
+
+  // residual m << 14 - x1 << 14 - h x0
+  // The three negations are inverted addends, and their three carry-ins sit in the
+  // empty low bits of m << 14.
+  assign res_m_term = (42'(m_q1) << 14) | 42'd3;
+  assign res_x1_term = ~(42'(signed'(x1_q[1])) << 14);
+  assign res_part_sum = csa_sum(64'(res_m_term), 64'(res_x1_term), 64'(~d_sum_q1));
+  assign res_part_carry = csa_carry(64'(res_m_term), 64'(res_x1_term), 64'(~d_sum_q1));
+  assign res_sum_d = 42'(csa_sum(res_part_sum, res_part_carry, 64'(~d_carry_q1)));
+  assign res_carry_d = 42'(csa_carry(res_part_sum, res_part_carry, 64'(~d_carry_q1)));
+
+  logic signed [37:0] s_q2;
+  logic [44:0] ph0_sum_q2;
+  logic [44:0] ph0_carry_q2;
+  logic [44:0] ph1_sum_q2;
+  logic [44:0] ph1_carry_q2;
+  logic [41:0] res_sum_q2;
+  logic [41:0] res_carry_q2;
+
+  always_ff @(posedge clk) begin
+    s_q2 <= s_shifted;
+    ph0_sum_q2 <= ph0_sum_d;
+    ph0_carry_q2 <= ph0_carry_d;
+    ph1_sum_q2 <= ph1_sum_d;
+    ph1_carry_q2 <= ph1_carry_d;
+    res_sum_q2 <= res_sum_d;
+    res_carry_q2 <= res_carry_d;
+  end
+
+  // stage 3: clamp and normalize S, seed of the reciprocal, PH and residual with saturation
+  logic [31:0]        s_clamped;
+  logic [4:0]         exponent_d;
+  logic [31:0]        normalized;
+  logic [15:0]        mantissa_d;
+  logic [44:0]        ph0_full;
+  logic [44:0]        ph1_full;
   logic signed [33:0] ph0_shifted;
   logic signed [33:0] ph1_shifted;
   logic signed [27:0] ph0_d;
   logic signed [27:0] ph1_d;
-
-  assign ph0_full = (45'(a_hi_q1) <<< 14) + 45'(a_lo_q1) + (45'(signed'(p01_q[1])) <<< 11);
-  assign ph1_full = (45'(b_hi_q1) <<< 14) + 45'(b_lo_q1) + (45'(signed'({1'b0, p11_q[1]})) <<< 11);
-  assign s_full = (60'(signed'({1'b0, c_q1[3]})) <<< 21) + (60'(signed'({1'b0, c_q1[2]})) <<< 14)
-                + (60'(signed'({1'b0, c_q1[1]})) <<< 7) + 60'(signed'({1'b0, c_q1[0]}))
-                + (60'(b_hi_q1) <<< 26) + (60'(b_lo_q1) <<< 12)
-                + (60'(signed'({1'b0, p11_q[1]})) <<< 22) + (60'(signed'({1'b0, v_q1})) <<< 22);
-  assign s_shifted = 38'(s_full >>> 22);
-  assign res_full = (42'(m_q1) <<< 14) - (42'(signed'(x1_q[1])) <<< 14)
-                  - (42'(d_hi_q1) <<< 13) - 42'(d_lo_q1);
-  assign res_shifted = 28'(res_full >>> 14);
+  logic [41:0]        res_full;
+  logic signed [27:0] res_shifted;
+  logic signed [19:0] res_d;
 
   always_comb begin
-    if (s_shifted < 38'sd256) begin
-      s_d = 32'd256;
-    end else if (s_shifted > 38'sh0_FFFF_FFFF) begin
-      s_d = 32'hFFFF_FFFF;
+    if (s_q2 < 38'sd256) begin
+      s_clamped = 32'd256;
+    end else if (s_q2 > 38'sh0_FFFF_FFFF) begin
+      s_clamped = 32'hFFFF_FFFF;
     end else begin
-      s_d = s_shifted[31:0];
-    end
-    if (res_shifted > 28'sd524287) begin
-      res_d = 20'sh7_FFFF;
-    end else if (res_shifted < -28'sd524288) begin
-      res_d = 20'sh8_0000;
-    end else begin
-      res_d = res_shifted[19:0];
+      s_clamped = s_q2[31:0];
     end
   end
+
+  always_comb begin
+    exponent_d = 5'd8;
+    for (int i = 9; i < 32; i++) begin
+      if (s_clamped[i]) begin
+        exponent_d = 5'(i);
+      end
+    end
+  end
+
+  assign normalized = s_clamped << (5'd31 - exponent_d);
+  assign mantissa_d = 16'(normalized >> 16);
 
   function automatic logic signed [27:0] saturate_ph(input logic signed [33:0] value);
     if (value > 34'sd134217727) begin
@@ -246,61 +335,28 @@ module kf_kalman (
     return value[27:0];
   endfunction
 
-  assign ph0_shifted = 34'(ph0_full >>> 11);
-  assign ph1_shifted = 34'(ph1_full >>> 11);
+  assign ph0_full = ph0_sum_q2 + ph0_carry_q2;
+  assign ph1_full = ph1_sum_q2 + ph1_carry_q2;
+  assign ph0_shifted = 34'(signed'(ph0_full) >>> 11);
+  assign ph1_shifted = 34'(signed'(ph1_full) >>> 11);
   assign ph0_d = saturate_ph(ph0_shifted);
   assign ph1_d = saturate_ph(ph1_shifted);
-
-  logic signed [27:0] ph0_q2;
-  logic signed [27:0] ph1_q2;
-  logic [31:0]        p_sum;
-  logic [32:0]        q_sum;
-  logic [31:0]        s_q2;
-  logic signed [19:0] res_q2;
-
-  always_ff @(posedge clk) begin
-    ph0_q2 <= ph0_d;
-    ph1_q2 <= ph1_d;
-    s_q2 <= s_d;
-    res_q2 <= res_d;
-  end
-
-  // stage 3: normalize S, seed of the reciprocal, chi-square residual
-  logic [4:0]         exponent_d;
-  logic [31:0]        normalized;
-  logic [15:0]        mantissa_d;
-  logic signed [17:0] rc_shifted;
-  logic [15:0]        rc_abs_d;
+  assign res_full = res_sum_q2 + res_carry_q2;
+  assign res_shifted = 28'(signed'(res_full) >>> 14);
 
   always_comb begin
-    exponent_d = 5'd8;
-    for (int i = 9; i < 32; i++) begin
-      if (s_q2[i]) begin
-        exponent_d = 5'(i);
-      end
-    end
-  end
-
-  assign normalized = s_q2 << (5'd31 - exponent_d);
-  assign mantissa_d = 16'(normalized >> 16);
-  assign rc_shifted = 18'(res_q2 >>> 2);
-
-  always_comb begin
-    if (rc_shifted > 18'sd32767) begin
-      rc_abs_d = 16'd32767;
-    end else if (rc_shifted < -18'sd32768) begin
-      rc_abs_d = 16'd32768;
-    end else if (rc_shifted < 0) begin
-      rc_abs_d = 16'(-rc_shifted);
+    if (res_shifted > 28'sd524287) begin
+      res_d = 20'sh7_FFFF;
+    end else if (res_shifted < -28'sd524288) begin
+      res_d = 20'sh8_0000;
     end else begin
-      rc_abs_d = rc_shifted[15:0];
+      res_d = res_shifted[19:0];
     end
   end
 
   logic [4:0]         exponent_q [3:10];
   logic [15:0]        mantissa_q3;
   logic [15:0]        y0_q [3:7];
-  logic [15:0]        rc_abs_q3;
   logic signed [27:0] ph0_q [3:11];
   logic signed [27:0] ph1_q [3:11];
   logic signed [19:0] res_q [3:11];
@@ -309,10 +365,9 @@ module kf_kalman (
     exponent_q[3] <= exponent_d;
     mantissa_q3 <= mantissa_d;
     y0_q[3] <= seed_table[mantissa_d[14:9]];
-    rc_abs_q3 <= rc_abs_d;
-    ph0_q[3] <= ph0_q2;
-    ph1_q[3] <= ph1_q2;
-    res_q[3] <= res_q2;
+    ph0_q[3] <= ph0_d;
+    ph1_q[3] <= ph1_d;
+    res_q[3] <= res_d;
     for (int k = 4; k <= 10; k++) begin
       exponent_q[k] <= exponent_q[k - 1];
     end
@@ -326,69 +381,185 @@ module kf_kalman (
     end
   end
 
-  // stages 4 and 5: p = mantissa * y0, rc^2
-  logic [23:0] p_lo_q4;
-  logic [23:0] p_hi_q4;
-  logic [23:0] rq_lo_q4;
-  logic [23:0] rq_hi_q4;
-  logic [16:0] pq_q5;
-  logic [30:0] rsq_q [5:8];
+  // stage 4: p = mantissa y0, chi-square residual rc = |res >> 2|
+  logic [31:0]        p_sum_d;
+  logic [31:0]        p_carry_d;
+  logic signed [17:0] rc_shifted;
+  logic [15:0]        rc_abs_d;
 
-  always_ff @(posedge clk) begin
-    p_lo_q4 <= mantissa_q3 * y0_q[3][7:0];
-    p_hi_q4 <= mantissa_q3 * y0_q[3][15:8];
-    rq_lo_q4 <= rc_abs_q3 * rc_abs_q3[7:0];
-    rq_hi_q4 <= rc_abs_q3 * rc_abs_q3[15:8];
-    pq_q5 <= 17'(p_sum >> 15);
-    rsq_q[5] <= 31'((32'(rq_hi_q4) << 8) + 32'(rq_lo_q4));
-    for (int k = 6; k <= 8; k++) begin
-      rsq_q[k] <= rsq_q[k - 1];
+  kf_carry_save_multiply #(
+    .A_WIDTH(16),
+    .B_WIDTH(16),
+    .A_SIGNED(1'b0),
+    .B_SIGNED(1'b0),
+    .WIDTH(32)
+  ) u_mantissa_y0 (
+    .a(mantissa_q3),
+    .b(y0_q[3]),
+    .sum(p_sum_d),
+    .carry(p_carry_d)
+  );
+
+  assign rc_shifted = 18'(res_q[3] >>> 2);
+
+  always_comb begin
+    if (rc_shifted > 18'sd32767) begin
+      rc_abs_d = 16'd32767;
+    end else if (rc_shifted < -18'sd32768) begin
+      rc_abs_d = 16'd32768;
+    end else if (rc_shifted < 0) begin
+      rc_abs_d = 16'(-rc_shifted);
+    end else begin
+      rc_abs_d = rc_shifted[15:0];
     end
   end
 
-  assign p_sum = (32'(p_hi_q4) << 8) + 32'(p_lo_q4);
-
-  // stages 6 to 8: Newton step y1 = y0 (2 - mantissa y0)
-  logic [24:0] q_lo_q6;
-  logic [23:0] q_hi_q6;
-  logic [16:0] q_q7;
-  logic [16:0] y1_q8;
+  logic [31:0] p_sum_q4;
+  logic [31:0] p_carry_q4;
+  logic [15:0] rc_abs_q4;
 
   always_ff @(posedge clk) begin
-    q_lo_q6 <= y0_q[5] * pq_q5[8:0];
-    q_hi_q6 <= y0_q[5] * pq_q5[16:9];
-    q_q7 <= 17'(q_sum >> 16);
+    p_sum_q4 <= p_sum_d;
+    p_carry_q4 <= p_carry_d;
+    rc_abs_q4 <= rc_abs_d;
+  end
+
+  // stage 5: p >> 15, rc^2
+  logic [31:0] p_full;
+  logic [31:0] rq_sum_d;
+  logic [31:0] rq_carry_d;
+
+  assign p_full = p_sum_q4 + p_carry_q4;
+
+  kf_carry_save_multiply #(
+    .A_WIDTH(16),
+    .B_WIDTH(16),
+    .A_SIGNED(1'b0),
+    .B_SIGNED(1'b0),
+    .WIDTH(32)
+  ) u_rc_square (
+    .a(rc_abs_q4),
+    .b(rc_abs_q4),
+    .sum(rq_sum_d),
+    .carry(rq_carry_d)
+  );
+
+  logic [16:0] pq_q5;
+  logic [31:0] rq_sum_q5;
+  logic [31:0] rq_carry_q5;
+
+  always_ff @(posedge clk) begin
+    pq_q5 <= 17'(p_full >> 15);
+    rq_sum_q5 <= rq_sum_d;
+    rq_carry_q5 <= rq_carry_d;
+  end
+
+  // stages 6 to 8: Newton step y1 = y0 (2 - mantissa y0)
+  logic [32:0] q_sum_d;
+  logic [32:0] q_carry_d;
+  logic [32:0] q_full;
+
+  kf_carry_save_multiply #(
+    .A_WIDTH(16),
+    .B_WIDTH(17),
+    .A_SIGNED(1'b0),
+    .B_SIGNED(1'b0),
+    .WIDTH(33)
+  ) u_y0_pq (
+    .a(y0_q[5]),
+    .b(pq_q5),
+    .sum(q_sum_d),
+    .carry(q_carry_d)
+  );
+
+  logic [32:0] q_sum_q6;
+  logic [32:0] q_carry_q6;
+  logic [16:0] q_q7;
+  logic [16:0] y1_q8;
+  logic [30:0] rsq_q [6:8];
+
+  assign q_full = q_sum_q6 + q_carry_q6;
+
+  always_ff @(posedge clk) begin
+    q_sum_q6 <= q_sum_d;
+    q_carry_q6 <= q_carry_d;
+    rsq_q[6] <= 31'(rq_sum_q5 + rq_carry_q5);
+    q_q7 <= 17'(q_full >> 16);
+    rsq_q[7] <= rsq_q[6];
     y1_q8 <= {y0_q[7], 1'b0} - q_q7;
+    rsq_q[8] <= rsq_q[7];
   end
 
   // stages 9 and 10: gains and chi-square term before the exponent shift
-  logic signed [9:0]  y1_lo_s;
-  logic signed [8:0]  y1_hi_s;
-  logic signed [37:0] k0_lo_q9;
-  logic signed [36:0] k0_hi_q9;
-  logic signed [37:0] k1_lo_q9;
-  logic signed [36:0] k1_hi_q9;
-  logic [39:0]        cq_lo_q9;
-  logic [38:0]        cq_hi_q9;
+  logic [45:0]        k0_sum_d;
+  logic [45:0]        k0_carry_d;
+  logic [45:0]        k1_sum_d;
+  logic [45:0]        k1_carry_d;
+  logic [47:0]        cq_sum_d;
+  logic [47:0]        cq_carry_d;
+
+  // PH0 y1
+  kf_carry_save_multiply #(
+    .A_WIDTH(28),
+    .B_WIDTH(17),
+    .A_SIGNED(1'b1),
+    .B_SIGNED(1'b0),
+    .WIDTH(46)
+  ) u_ph0_y1 (
+    .a(ph0_q[8]),
+    .b(y1_q8),
+    .sum(k0_sum_d),
+    .carry(k0_carry_d)
+  );
+
+  // PH1 y1
+  kf_carry_save_multiply #(
+    .A_WIDTH(28),
+    .B_WIDTH(17),
+    .A_SIGNED(1'b1),
+    .B_SIGNED(1'b0),
+    .WIDTH(46)
+  ) u_ph1_y1 (
+    .a(ph1_q[8]),
+    .b(y1_q8),
+    .sum(k1_sum_d),
+    .carry(k1_carry_d)
+  );
+
+  // rc^2 y1
+  kf_carry_save_multiply #(
+    .A_WIDTH(31),
+    .B_WIDTH(17),
+    .A_SIGNED(1'b0),
+    .B_SIGNED(1'b0),
+    .WIDTH(48)
+  ) u_rsq_y1 (
+    .a(rsq_q[8]),
+    .b(y1_q8),
+    .sum(cq_sum_d),
+    .carry(cq_carry_d)
+  );
+
+  logic [45:0]        k0_sum_q9;
+  logic [45:0]        k0_carry_q9;
+  logic [45:0]        k1_sum_q9;
+  logic [45:0]        k1_carry_q9;
+  logic [47:0]        cq_sum_q9;
+  logic [47:0]        cq_carry_q9;
   logic signed [45:0] k0_full_q10;
   logic signed [45:0] k1_full_q10;
   logic [47:0]        cq_q10;
 
-  assign q_sum = (33'(q_hi_q6) << 9) + 33'(q_lo_q6);
-
-  assign y1_lo_s = {1'b0, y1_q8[8:0]};
-  assign y1_hi_s = {1'b0, y1_q8[16:9]};
-
   always_ff @(posedge clk) begin
-    k0_lo_q9 <= ph0_q[8] * y1_lo_s;
-    k0_hi_q9 <= ph0_q[8] * y1_hi_s;
-    k1_lo_q9 <= ph1_q[8] * y1_lo_s;
-    k1_hi_q9 <= ph1_q[8] * y1_hi_s;
-    cq_lo_q9 <= rsq_q[8] * y1_q8[8:0];
-    cq_hi_q9 <= rsq_q[8] * y1_q8[16:9];
-    k0_full_q10 <= (46'(k0_hi_q9) <<< 9) + 46'(k0_lo_q9);
-    k1_full_q10 <= (46'(k1_hi_q9) <<< 9) + 46'(k1_lo_q9);
-    cq_q10 <= (48'(cq_hi_q9) << 9) + 48'(cq_lo_q9);
+    k0_sum_q9 <= k0_sum_d;
+    k0_carry_q9 <= k0_carry_d;
+    k1_sum_q9 <= k1_sum_d;
+    k1_carry_q9 <= k1_carry_d;
+    cq_sum_q9 <= cq_sum_d;
+    cq_carry_q9 <= cq_carry_d;
+    k0_full_q10 <= signed'(k0_sum_q9 + k0_carry_q9);
+    k1_full_q10 <= signed'(k1_sum_q9 + k1_carry_q9);
+    cq_q10 <= cq_sum_q9 + cq_carry_q9;
   end
 
   // stage 11: exponent shift and saturation
@@ -429,51 +600,122 @@ module kf_kalman (
   end
 
   // stages 12 and 13: K res and K PH'
-  logic signed [11:0] k0_lo_s;
-  logic signed [10:0] k0_hi_s;
-  logic signed [11:0] k1_lo_s;
-  logic signed [10:0] k1_hi_s;
+  logic [41:0] xr0_sum_d;
+  logic [41:0] xr0_carry_d;
+  logic [41:0] xr1_sum_d;
+  logic [41:0] xr1_carry_d;
+  logic [49:0] pp00_sum_d;
+  logic [49:0] pp00_carry_d;
+  logic [49:0] pp01_sum_d;
+  logic [49:0] pp01_carry_d;
+  logic [49:0] pp11_sum_d;
+  logic [49:0] pp11_carry_d;
 
-  assign k0_lo_s = {1'b0, k0_q11[10:0]};
-  assign k0_hi_s = k0_q11[21:11];
-  assign k1_lo_s = {1'b0, k1_q11[10:0]};
-  assign k1_hi_s = k1_q11[21:11];
+  // K0 res
+  kf_carry_save_multiply #(
+    .A_WIDTH(22),
+    .B_WIDTH(20),
+    .A_SIGNED(1'b1),
+    .B_SIGNED(1'b1),
+    .WIDTH(42)
+  ) u_k0_res (
+    .a(k0_q11),
+    .b(res_q[11]),
+    .sum(xr0_sum_d),
+    .carry(xr0_carry_d)
+  );
 
-  logic signed [31:0] xr0_lo_q12;
-  logic signed [30:0] xr0_hi_q12;
-  logic signed [31:0] xr1_lo_q12;
-  logic signed [30:0] xr1_hi_q12;
-  logic signed [39:0] pp00_lo_q12;
-  logic signed [38:0] pp00_hi_q12;
-  logic signed [39:0] pp01_lo_q12;
-  logic signed [38:0] pp01_hi_q12;
-  logic signed [39:0] pp11_lo_q12;
-  logic signed [38:0] pp11_hi_q12;
+  // K1 res
+  kf_carry_save_multiply #(
+    .A_WIDTH(22),
+    .B_WIDTH(20),
+    .A_SIGNED(1'b1),
+    .B_SIGNED(1'b1),
+    .WIDTH(42)
+  ) u_k1_res (
+    .a(k1_q11),
+    .b(res_q[11]),
+    .sum(xr1_sum_d),
+    .carry(xr1_carry_d)
+  );
+
+  // K0 PH0
+  kf_carry_save_multiply #(
+    .A_WIDTH(28),
+    .B_WIDTH(22),
+    .A_SIGNED(1'b1),
+    .B_SIGNED(1'b1),
+    .WIDTH(50)
+  ) u_k0_ph0 (
+    .a(ph0_q[11]),
+    .b(k0_q11),
+    .sum(pp00_sum_d),
+    .carry(pp00_carry_d)
+  );
+
+  // K0 PH1
+  kf_carry_save_multiply #(
+    .A_WIDTH(28),
+    .B_WIDTH(22),
+    .A_SIGNED(1'b1),
+    .B_SIGNED(1'b1),
+    .WIDTH(50)
+  ) u_k0_ph1 (
+    .a(ph1_q[11]),
+    .b(k0_q11),
+    .sum(pp01_sum_d),
+    .carry(pp01_carry_d)
+  );
+
+  // K1 PH1
+  kf_carry_save_multiply #(
+    .A_WIDTH(28),
+    .B_WIDTH(22),
+    .A_SIGNED(1'b1),
+    .B_SIGNED(1'b1),
+    .WIDTH(50)
+  ) u_k1_ph1 (
+    .a(ph1_q[11]),
+    .b(k1_q11),
+    .sum(pp11_sum_d),
+    .carry(pp11_carry_d)
+  );
+
+  logic [41:0] xr0_sum_q12;
+  logic [41:0] xr0_carry_q12;
+  logic [41:0] xr1_sum_q12;
+  logic [41:0] xr1_carry_q12;
+  logic [49:0] pp00_sum_q12;
+  logic [49:0] pp00_carry_q12;
+  logic [49:0] pp01_sum_q12;
+  logic [49:0] pp01_carry_q12;
+  logic [49:0] pp11_sum_q12;
+  logic [49:0] pp11_carry_q12;
 
   always_ff @(posedge clk) begin
-    xr0_lo_q12 <= k0_lo_s * res_q[11];
-    xr0_hi_q12 <= k0_hi_s * res_q[11];
-    xr1_lo_q12 <= k1_lo_s * res_q[11];
-    xr1_hi_q12 <= k1_hi_s * res_q[11];
-    pp00_lo_q12 <= k0_lo_s * ph0_q[11];
-    pp00_hi_q12 <= k0_hi_s * ph0_q[11];
-    pp01_lo_q12 <= k0_lo_s * ph1_q[11];
-    pp01_hi_q12 <= k0_hi_s * ph1_q[11];
-    pp11_lo_q12 <= k1_lo_s * ph1_q[11];
-    pp11_hi_q12 <= k1_hi_s * ph1_q[11];
+    xr0_sum_q12 <= xr0_sum_d;
+    xr0_carry_q12 <= xr0_carry_d;
+    xr1_sum_q12 <= xr1_sum_d;
+    xr1_carry_q12 <= xr1_carry_d;
+    pp00_sum_q12 <= pp00_sum_d;
+    pp00_carry_q12 <= pp00_carry_d;
+    pp01_sum_q12 <= pp01_sum_d;
+    pp01_carry_q12 <= pp01_carry_d;
+    pp11_sum_q12 <= pp11_sum_d;
+    pp11_carry_q12 <= pp11_carry_d;
   end
 
-  logic signed [41:0] xr0_full;
-  logic signed [41:0] xr1_full;
-  logic signed [49:0] pp00_full;
-  logic signed [49:0] pp01_full;
-  logic signed [49:0] pp11_full;
+  logic [41:0] xr0_full;
+  logic [41:0] xr1_full;
+  logic [49:0] pp00_full;
+  logic [49:0] pp01_full;
+  logic [49:0] pp11_full;
 
-  assign xr0_full = (42'(xr0_hi_q12) <<< 11) + 42'(xr0_lo_q12);
-  assign xr1_full = (42'(xr1_hi_q12) <<< 11) + 42'(xr1_lo_q12);
-  assign pp00_full = (50'(pp00_hi_q12) <<< 11) + 50'(pp00_lo_q12);
-  assign pp01_full = (50'(pp01_hi_q12) <<< 11) + 50'(pp01_lo_q12);
-  assign pp11_full = (50'(pp11_hi_q12) <<< 11) + 50'(pp11_lo_q12);
+  assign xr0_full = xr0_sum_q12 + xr0_carry_q12;
+  assign xr1_full = xr1_sum_q12 + xr1_carry_q12;
+  assign pp00_full = pp00_sum_q12 + pp00_carry_q12;
+  assign pp01_full = pp01_sum_q12 + pp01_carry_q12;
+  assign pp11_full = pp11_sum_q12 + pp11_carry_q12;
 
   logic signed [27:0] dx0_q13;
   logic signed [25:0] dx1_q13;
@@ -482,11 +724,11 @@ module kf_kalman (
   logic signed [33:0] dp11_q13;
 
   always_ff @(posedge clk) begin
-    dx0_q13 <= 28'(xr0_full >>> 14);
-    dx1_q13 <= 26'(xr1_full >>> 16);
-    dp00_q13 <= 33'(pp00_full >>> 17);
-    dp01_q13 <= 33'(pp01_full >>> 17);
-    dp11_q13 <= 34'(pp11_full >>> 16);
+    dx0_q13 <= 28'(signed'(xr0_full) >>> 14);
+    dx1_q13 <= 26'(signed'(xr1_full) >>> 16);
+    dp00_q13 <= 33'(signed'(pp00_full) >>> 17);
+    dp01_q13 <= 33'(signed'(pp01_full) >>> 17);
+    dp11_q13 <= 34'(signed'(pp11_full) >>> 16);
   end
 
   // stage 14: state update with saturation, write-back
@@ -553,13 +795,30 @@ module kf_kalman (
     end
   end
 
+  // seed merge
+  always_comb begin
+    if (in_seed_select) begin
+      state_ring.x0 = in_seed_x0;
+      state_ring.x1 = in_seed_x1;
+      state_ring.p00 = in_seed_p00;
+      state_ring.p01 = '0;
+      state_ring.p11 = in_seed_p11;
+      state_ring.chi = '0;
+    end else begin
+      state_ring = state_wb;
+    end
+  end
+
   // hand-over of finished contexts
+  always_ff @(posedge clk) begin
+    done_x0 <= state_wb.x0;
+    done_x1 <= state_wb.x1;
+    done_chi <= state_wb.chi;
+  end
+
   assign done_valid = present_q[STAGES] && last_q[STAGES];
   assign done_view = view_q[STAGES];
   assign done_slot = slot_q[STAGES];
-  assign done_x0 = x0_q[STAGES];
-  assign done_x1 = x1_q[STAGES];
-  assign done_chi = chi_q[STAGES];
 
   always_comb begin
     active = 1'b0;

@@ -375,7 +375,7 @@ module kf_lane
   );
 
   logic               ring_present;
-  logic               ring_first;
+  logic               ring_seed_select;
   logic               ring_last;
   logic               ring_update;
   logic [3:0]         ring_slot;
@@ -405,7 +405,6 @@ module kf_lane
     .slot_copy(slot_copy),
     .config_word(config_word),
     .out_present(ring_present),
-    .out_first(ring_first),
     .out_last(ring_last),
     .out_update(ring_update),
     .out_slot(ring_slot),
@@ -414,10 +413,11 @@ module kf_lane
     .out_hh(ring_hh),
     .out_m(ring_m),
     .out_v(ring_v),
-    .out_seed_x0(ring_seed_x0),
-    .out_seed_x1(ring_seed_x1),
-    .out_seed_p00(ring_seed_p00),
-    .out_seed_p11(ring_seed_p11),
+    .seed_select(ring_seed_select),
+    .seed_x0(ring_seed_x0),
+    .seed_x1(ring_seed_x1),
+    .seed_p00(ring_seed_p00),
+    .seed_p11(ring_seed_p11),
     .busy(feed_busy)
   );
 
@@ -432,7 +432,6 @@ module kf_lane
     .clk(filter_clk),
     .rst_n(reset_n),
     .in_present(ring_present),
-    .in_first(ring_first),
     .in_last(ring_last),
     .in_update(ring_update),
     .in_slot(ring_slot),
@@ -441,6 +440,7 @@ module kf_lane
     .in_hh(ring_hh),
     .in_m(ring_m),
     .in_v(ring_v),
+    .in_seed_select(ring_seed_select),
     .in_seed_x0(ring_seed_x0),
     .in_seed_x1(ring_seed_x1),
     .in_seed_p00(ring_seed_p00),

@@ -5,6 +5,11 @@ export DESIGN_NICKNAME = kf_lane
 include $(OPALEYE_ROOT)/flow/asap7.mk
 include $(OPALEYE_ROOT)/flow/sources.mk
 
+# The ring closes at synthesis with RVT and LVT alone (+114 ps before
+# placement), and SLVT chosen freely there took 37% of the cells, over the
+# specification's cap of 32%. So the lane maps to RVT and LVT only.
+export ASAP7_USE_VT = RVT LVT
+
 # sources
 export VERILOG_FILES = $(LANE_RTL)
 export SDC_FILE = $(OPALEYE_ROOT)/constraints/kf_lane.sdc
