@@ -75,7 +75,8 @@
       "+test=backpressure",
       "+test=limits",
       "+test=duplicates",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_fault +mbist_fault"
     ]
   },
   "spec": "doc/specification.rst",

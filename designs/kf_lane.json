@@ -69,7 +69,8 @@
       "+test=backpressure",
       "+test=limits",
       "+test=duplicates",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_fault +mbist_fault"
     ],
     "instance": "dut.u_lane0"
   },

@@ -87,6 +87,9 @@ MEASURE_EIGHT_STUB = 1
 MEASURE_SIX_STUB = 2
 
 SLOT_CYCLES = 382
+LANES = 4
+LANE_TRACK_CREDITS = 16
+RECEIVE_ENTRIES = 4
 DRAIN_TIMEOUT = 20000
 
 
@@ -906,8 +909,8 @@ def ctrl_reset():
 
 
 def backpressure():
-    """A long last track followed by many short ones under track_ready backpressure, then a
-    long stall over many empty events."""
+    """A long last track followed by many short ones under track_ready backpressure, a long
+    stall over many empty events, and a stall that fills every lane's track credits."""
     case = Case("backpressure", 7, watchdog=16000)
     rng = case.rng
 
@@ -950,6 +953,20 @@ def backpressure():
     case.ready(READY_PERIODIC, 3)
     case.drain()
     case.ready(READY_ALWAYS)
+    case.counter_reads()
+
+    # one-member groups under a full stall: dispatch must fill all 16 track credits of every
+    # lane and the four receive entries per lane, and the window holds W more, so the
+    # candidate stream must get that far before track_ready rises
+    first = len(case.cand_stream)
+    case.add_event(jet_event(rng, case.tag(), 120, mean_members=1.0))
+    case.ready(READY_LOW)
+    case.send_all()
+    case.wait_progress(len(case.stub_stream), first + LANES * (LANE_TRACK_CREDITS + RECEIVE_ENTRIES) + engine.WINDOW_DEPTH,
+                       cycles=1)
+    case.send_all()
+    case.ready(READY_ALWAYS)
+    case.drain()
     case.counter_reads()
     return case
 
@@ -1263,6 +1280,19 @@ def duplicates():
         case.add_event(cascade(rng, case.tag(), "PQRX"))
         case.add_event(jet_event(rng, case.tag(), 30, mean_members=2.0, max_distance=8))
         case.add_event(dense_event(rng, case.tag(), 60, 2))
+
+    # group age order of the last slots: with no merges, candidate i takes slot i mod (W + 1),
+    # so a duplicate of candidate 5 arriving as candidate W meets the older group in slot 5
+    # from slot W, and a duplicate of candidate W arriving as candidate 2W - 1 meets it from
+    # slot W - 2, reused since. The older group must lead either way.
+    for partner, position in ((5, depth), (depth, 2 * depth - 1)):
+        jet = Jet(rng, case.tag(), spares=2)
+        lines = iter(jet.lines)
+        order = [jet.candidate(jet.line_ids(next(lines))) for _ in range(position)]
+        order.append(jet.candidate(jet.duplicate(order[partner].ids, 2)))
+        order.extend(jet.candidate(jet.line_ids(next(lines))) for _ in range(3))
+        jet.event.candidates = order
+        case.add_event(jet.event)
     case.send_all()
     case.drain()
     case.counter_reads()
@@ -1433,7 +1463,37 @@ def mbist():
     return case
 
 
-RUNS = [workload, six_stub, quarter, idle, core_reset, ctrl_reset, backpressure, limits, duplicates, mbist]
+MACROS = 26
+
+
+def mbist_fault():
+    """Memory test with the macro models' fault injection on (+mbist_fault): one macro after
+    the other reads one bit wrong, so each of the first 26 sessions must fail and the next
+    must pass. Then traffic after a core reset."""
+    case = Case("mbist_fault", 11, watchdog=(MACROS + 1) * 3000 + 8000)
+    for session in range(MACROS + 1):
+        faulty = int(session < MACROS)
+        case.command(OP_MBIST_MODE, a=1)
+        case.wait(12)
+        case.command(OP_MBIST_EXPECT, a=0b00)
+        case.command(OP_MBIST_START, a=1)
+        case.wait(4)
+        case.command(OP_MBIST_START, a=0)
+        case.command(OP_MBIST_WAIT, c=8000)
+        case.command(OP_MBIST_EXPECT, a=0b01 | faulty << 1)
+        case.read(MBIST_STATUS, 0b001 | faulty << 1)
+        case.mbist_off()
+    case.core_reset()
+    for _ in range(2):
+        case.add_event(spread_event(case.rng, case.tag(), 5, mean_members=1.4))
+    case.send_all()
+    case.drain()
+    case.counter_reads()
+    return case
+
+
+RUNS = [workload, six_stub, quarter, idle, core_reset, ctrl_reset, backpressure, limits, duplicates, mbist,
+        mbist_fault]
 
 
 def main():

@@ -147,6 +147,7 @@ module opaleye_kf_tb;
 
   string test_name;
   bit    verbose;
+  bit    mbist_fault_run;
   string case_folder;
   string case_prefix;
   real   period_ns;
@@ -470,7 +471,9 @@ module opaleye_kf_tb;
           fail($sformatf("mbist_mode high, stub_ready %b cand_ready %b", stub_ready, cand_ready));
         end
       end
-      if (mbist_fail !== 1'b0) begin
+      // The fault run's macro models fail on purpose, so there mbist_fail may be high with
+      // mbist_mode and must clear after it falls.
+      if (mbist_fail !== 1'b0 && !(mbist_fault_run && mbist_fail === 1'b1 && (mbist_mode || mbist_low_cycles <= MBIST_GRACE))) begin
         fail("mbist_fail is high");
       end
       if (!mbist_mode && mbist_low_cycles > MBIST_GRACE && mbist_done !== 1'b0) begin
@@ -1006,6 +1009,7 @@ module opaleye_kf_tb;
     mbist_start = 1'b0;
 
     verbose = $test$plusargs("verbose");
+    mbist_fault_run = $test$plusargs("mbist_fault");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
