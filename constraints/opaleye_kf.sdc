@@ -132,6 +132,16 @@ external $core $status_delay_ps {} [get_ports {ctrl_phase mbist_done mbist_fail}
 # stays timed.
 external $core $scan_delay_ps($clock) [get_ports {scan_in[*]}] [get_ports {scan_out[*]}]
 
+# A chain leaves its lane through a lockup latch that opens on the falling
+# edge, so the half-cycle port budget is spent before the latch passes the
+# bit. Outside shift the chains carry no data, so the setup check from the
+# latches to the ports is dropped there, and their hold check stays. The
+# latches exist once the chains are stitched after global placement.
+set lockups [get_cells -quiet *_scan_lockup_*]
+if {$mode ne "shift" && [llength $lockups]} {
+  set_false_path -setup -from $lockups -to [get_ports {scan_out[*]}]
+}
+
 # asynchronous inputs
 # Both resets and mbist_start are asserted without regard to the clock and
 # enter through two-stage synchronizers. The bound keeps each pin close to its

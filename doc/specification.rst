@@ -321,6 +321,16 @@ output stage and takes the next track's seed in the same revolution, so the ring
 has no bubble while merged tracks are queued. A track whose stubs are all missing
 still gives a track word, with the seed as parameters and zero chi-square.
 
+The ring is pipelined so that no stage holds a full multiply. Every product
+leaves its stage as a sum and a carry vector, and the adder tree of the next
+stage finishes it together with the other terms of that stage (for example, the
+four partial products of ``h h P00`` enter the ``S`` sum of stage 2 in carry-save
+form). The seed of a new track is merged into the state at write-back, one cycle
+before stage 1 reads it, so stage 1 starts with no select in front of its
+multipliers. With these two measures the lane met the period with RVT and LVT
+cells alone on its synthesized netlist (+114 ps), and placement came within
+35 ps (``runs/lane-place-3.rst``).
+
 Output
 ------
 

@@ -15,8 +15,11 @@ import odb
 
 # grid
 # Straps on M5 and M6 repeat every 5.4 um, which is also ten row pairs and
-# 100 sites, so outlines and lane origins on this grid keep every flipped lane
-# on the rows and straps of the top.
+# 100 sites. Lane outlines are whole strap pitches, so their straps fall alike
+# in every flip. The top's core side is whole row pairs, which puts every lane
+# origin on the top's rows and sites. The lane's supply pins are its M6
+# straps, and the top's M7 straps meet them wherever they cross, so a finer
+# side costs the grid nothing and keeps the top's utilization within a point.
 GRID = 5.4
 ROW_PAIR = 0.54
 SITE = 0.054
@@ -24,14 +27,30 @@ MARGIN = 1.08
 MACRO_HALO = 1.08
 
 # targets
+# Utilization counts standard cells and macros together. In the lane that is
+# over the core; at the top, over the core less the four lane outlines, so
+# that the lanes' own cells count only in the lane.
 UTILIZATION = {"kf_lane": 0.54, "opaleye_kf": 0.55}
-LANE_ASPECT = 100 / 92
 MAX_CHANNEL = 12.0
+
+# Lane shape
+# The top's core side is 2 lane heights plus the arm and also 2 lane widths
+# plus the spine, so the spine is wider than the arm by 2 (height - width).
+# The arm must hold a stub bank (21.6 um) with its halos, about 24.3 um with
+# a row pair, and top cells of about 5,600 um2 with 5,700 um2 of SRAM at 55%
+# leave about 60 um for spine and arm together: a spine of about 35 um, that
+# is a lane one strap pitch (5.4 um) taller than wide.
+LANE_SKEW = 5.4
 
 # top arms: a buffer channel on the pin side of each stub bank, and a strip
 # for the input registers at the west and output registers at the east end
 BANK_CHANNEL = 6.0
 INPUT_STRIP = 6.0
+ARM_ROOM = ROW_PAIR
+# Spine: the candidate-store column and a strip of logic beside it
+SPINE_STRIP = 12.0
+# Pins on one layer keep one free track between neighbours.
+PIN_SPACING_TRACKS = 2
 
 # pins
 TRACK = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064), "M7": (0.016, 0.064)}
@@ -43,15 +62,15 @@ SOUTH_PIN_ORDER = ["scan_in", "test_mode", "scan_en", "mbist_", "core_rst_n", "a
 
 
 def up(value, step):
-    return math.ceil(value / step - 1e-9) * step
+    return round(math.ceil(value / step - 1e-9) * step, 6)
 
 
 def down(value, step):
-    return math.floor(value / step + 1e-9) * step
+    return round(math.floor(value / step + 1e-9) * step, 6)
 
 
 def snap(value, step):
-    return round(value / step) * step
+    return round(round(value / step) * step, 6)
 
 
 def load(results):
@@ -105,6 +124,16 @@ def edge_pins(names, edge, start, end, layers, die):
     return places
 
 
+def fit_pins(names, where, length, layers):
+    """Stops when the pins, taken in turn over the layers, do not fit one edge."""
+    for index, layer in enumerate(layers):
+        count = len(names[index::len(layers)])
+        need = count * PIN_SPACING_TRACKS * TRACK[layer][1]
+        if need > length:
+            sys.exit(f"floorplan: {count} pins on {layer} need {need:.2f} um, the {where} "
+                     f"has {length:.2f} um")
+
+
 def ordered(names, order):
     def rank(name):
         for index, prefix in enumerate(order):
@@ -122,16 +151,19 @@ def bus_key(name):
 def lane_plan(block, sizes):
     macro_area = sum(m["width"] * m["height"] for m in sizes["macros"])
     cells = sizes["cell_area"] + sizes["scan_growth"]
-    need = cells / UTILIZATION["kf_lane"] + macro_area
+    need = (cells + macro_area) / UTILIZATION["kf_lane"]
 
     # outline
+    # Sides are whole strap pitches with the height LANE_SKEW over the width,
+    # and the pair whose core comes nearest the needed area is taken.
     column = sorted(sizes["macros"], key=lambda m: (-m["height"], m["name"]))
     column_height = sum(m["height"] for m in column) + MACRO_HALO * 2 * (len(column) - 1)
-    core_height = max(math.sqrt(need * LANE_ASPECT), column_height + 2 * MACRO_HALO)
-    die_height = up(core_height + 2 * MARGIN, GRID)
-    core_height = die_height - 2 * MARGIN
-    die_width = max(GRID, snap(need / core_height + 2 * MARGIN, GRID))
+    width = (math.sqrt(LANE_SKEW ** 2 + 4 * need) - LANE_SKEW) / 2 + 2 * MARGIN
+    choices = [down(width, GRID), up(width, GRID)]
+    die_width = min(choices, key=lambda w: abs((w - 2 * MARGIN) * (w + LANE_SKEW - 2 * MARGIN) - need))
+    die_height = max(die_width + LANE_SKEW, up(column_height + 2 * MACRO_HALO + 2 * MARGIN, GRID))
     core_width = die_width - 2 * MARGIN
+    core_height = die_height - 2 * MARGIN
 
     # Macros are stacked flush with the outer (west) edge, mirrored so that their
     # pins face the core, with the merged stub lists nearest the arm side.
@@ -154,7 +186,6 @@ def lane_plan(block, sizes):
     pins.update(edge_pins(names[half:], "east", middle + 0.5, die_height - MARGIN, ["M4"], die))
     pins["clk"] = {"layer": "M4", "x": die_width, "y": middle, "edge": "east"}
 
-    free = core_width * core_height - macro_area
     return {
         "level": "kf_lane",
         "die": [0, 0, die_width, die_height],
@@ -163,7 +194,8 @@ def lane_plan(block, sizes):
         "scan_growth": sizes["scan_growth"],
         "flops": sizes["flops"],
         "utilization_target": UTILIZATION["kf_lane"],
-        "utilization_planned": cells / free,
+        "utilization_planned": (cells + macro_area) / (core_width * core_height),
+        "partitions": [],
         "macros": macros,
         "pins": pins,
         "pin_edges": {"east": ["M4"]},
@@ -171,6 +203,20 @@ def lane_plan(block, sizes):
         "halo": MACRO_HALO,
         "max_channel": MAX_CHANNEL,
     }
+
+
+def lane_origin(start, flipped, height, upward):
+    """The first lane origin from start, up or down, on a row pair of the top
+    whose M4 tracks meet the lane's M4 pins, flipped in y or not."""
+    offset, pitch = TRACK["M4"]
+    want = (2 * offset - height) % pitch if flipped else 0.0
+    y = MARGIN + (up if upward else down)(start - MARGIN, ROW_PAIR)
+    for _ in range(round(pitch / 0.012) * 2):
+        miss = abs(y % pitch - want)
+        if min(miss, pitch - miss) < 1e-6:
+            return round(y, 6)
+        y += ROW_PAIR if upward else -ROW_PAIR
+    sys.exit("floorplan: no lane origin meets both rows and tracks")
 
 
 def lane_size(lef):
@@ -196,39 +242,60 @@ def top_plan(block, sizes, lane_lef, bank_pattern):
     store_width, store_height = stores[0]["width"], stores[0]["height"]
 
     # outline
-    # The spine must hold the candidate-store column beside a strip of logic,
-    # and each arm one bank row with room for buffers above and below. A bank
-    # row longer than the arm reaches into the spine, which then widens.
+    # The core is a square of side C with a lane in each corner, so the top
+    # logic has C^2 - 4 w h, and C = 2 w + spine = 2 h + arm. The area gives
+    # C = sqrt(4 w h + (cells + SRAMs) / 55%), the spine C - 2 w and the arm
+    # C - 2 h. The arm must still hold a bank row and its pins, and the spine
+    # the candidate-store column; where either binds, the die grows and the
+    # top runs below its utilization until the lane shape is mended.
     sram_area = sum(m["width"] * m["height"] for m in banks + stores)
     cells = sizes["cell_area"] + sizes["scan_growth"]
-    need = cells / UTILIZATION["opaleye_kf"] + sram_area
-    row_length = 4 * (bank_width + BANK_CHANNEL) + INPUT_STRIP
-    overhang = max(0.0, row_length - lane_width)
-    spine_min = max(store_width + 12.0 + 4 * MACRO_HALO, 2 * overhang + 12.0)
-    arm_min = bank_height + 6.0 + 2 * MACRO_HALO
-    by_area = math.sqrt(4 * lane_width * lane_height + need) + 2 * MARGIN
-    die = up(max(by_area, 2 * (MARGIN + lane_width) + spine_min,
-                 2 * (MARGIN + lane_height) + arm_min), GRID)
-    spine = (MARGIN + lane_width, die - MARGIN - lane_width)
-    arm = (MARGIN + lane_height, die - MARGIN - lane_height)
+    need = (cells + sram_area) / UTILIZATION["opaleye_kf"]
+    by_area = math.sqrt(4 * lane_width * lane_height + need)
+    arm_min = bank_height + 2 * MACRO_HALO + ARM_ROOM
+    spine_min = store_width + 2 * MACRO_HALO + SPINE_STRIP
+    side = max(by_area, 2 * lane_height + arm_min, 2 * lane_width + spine_min)
+    side = snap(side, ROW_PAIR) if side == by_area else up(side, ROW_PAIR)
+
+    # Lanes sit on the top's rows, and their M4 pins on its tracks, or the
+    # macro placer shifts them off the plan. The arm takes up the rest.
+    while True:
+        die = round(side + 2 * MARGIN, 6)
+        low = lane_origin(MARGIN, True, lane_height, True)
+        high = lane_origin(die - MARGIN - lane_height, False, lane_height, False)
+        if high - low - lane_height >= arm_min - 1e-6:
+            break
+        side = round(side + ROW_PAIR, 6)
+    if side > by_area + ROW_PAIR:
+        height = (by_area - arm_min) / 2
+        print(f"floorplan: WARNING the arm needs {arm_min:.2f} um and the spine {spine_min:.2f} um, "
+              f"so the core is {side:.2f} um where the area asks {by_area:.2f} um; a lane of "
+              f"the same area at most {height - lane_width * lane_height / height:.1f} um taller "
+              f"than wide would hold {100 * UTILIZATION['opaleye_kf']:.0f}%")
+    spine = (round(MARGIN + lane_width, 6), round(die - MARGIN - lane_width, 6))
+    arm = (round(low + lane_height, 6), high)
     middle = die / 2
+    overhang = max(0.0, 4 * (bank_width + BANK_CHANNEL) + INPUT_STRIP - lane_width)
 
     # lanes
     macros = [
-        {"name": "u_lane0", "x": MARGIN, "y": arm[1], "orient": "R0", "pins": "east"},
-        {"name": "u_lane1", "x": spine[1], "y": arm[1], "orient": "MY", "pins": "west"},
-        {"name": "u_lane2", "x": MARGIN, "y": MARGIN, "orient": "MX", "pins": "east"},
-        {"name": "u_lane3", "x": spine[1], "y": MARGIN, "orient": "R180", "pins": "west"},
+        {"name": "u_lane0", "x": MARGIN, "y": high, "orient": "R0", "pins": "east"},
+        {"name": "u_lane1", "x": spine[1], "y": high, "orient": "MY", "pins": "west"},
+        {"name": "u_lane2", "x": MARGIN, "y": low, "orient": "MX", "pins": "east"},
+        {"name": "u_lane3", "x": spine[1], "y": low, "orient": "R180", "pins": "west"},
     ]
     for macro in macros:
         macro.update({"master": "kf_lane", "width": lane_width, "height": lane_height})
 
     # Candidate stores in one column on the east side of the spine, facing the
     # spine logic, with the arms' height left open between them so that both
-    # arms reach the spine below M5.
-    store_x = down(spine[1] - MACRO_HALO - 2 * MACRO_HALO - store_width, SITE)
-    upper = up(middle + (arm[1] - arm[0]) / 2, ROW_PAIR)
-    lower = down(middle - (arm[1] - arm[0]) / 2 - store_height, ROW_PAIR)
+    # arms reach the spine below M5. Only the two halos part them from the
+    # eastern lanes, so no row is left in between.
+    store_x = down(spine[1] - 2 * MACRO_HALO - store_width, SITE)
+    upper = MARGIN + up(arm[1] - MARGIN, ROW_PAIR)
+    lower = MARGIN + down(arm[0] - store_height - MARGIN, ROW_PAIR)
+    if upper + store_height > die - MARGIN or lower < MARGIN:
+        sys.exit("floorplan: the candidate-store column does not fit the spine")
     for store, y in zip(stores, (upper, lower)):
         macros.append({"name": store["name"], "master": store["master"], "x": store_x, "y": y,
                        "orient": "R0", "width": store_width, "height": store_height,
@@ -243,7 +310,7 @@ def top_plan(block, sizes, lane_lef, bank_pattern):
         if not match:
             sys.exit(f"floorplan: stub bank {bank['name']} does not match {bank_pattern}")
         by_lane.setdefault(int(match["lane"]), []).append(bank)
-    bank_y = snap(middle - bank_height / 2 - MARGIN, ROW_PAIR) + MARGIN
+    bank_y = snap((arm[0] + arm[1] - bank_height) / 2 - MARGIN, ROW_PAIR) + MARGIN
     west = sorted(by_lane.get(0, []) + by_lane.get(2, []), key=lambda m: m["name"])
     east = sorted(by_lane.get(1, []) + by_lane.get(3, []), key=lambda m: m["name"])
     if len(west) != 4 or len(east) != 4:
@@ -268,18 +335,24 @@ def top_plan(block, sizes, lane_lef, bank_pattern):
     east_names = sorted((p for p in ports if p.startswith("track_")), key=bus_key)
     south_names = ordered([p for p in ports if p not in west_names + east_names and p != "clk"],
                           SOUTH_PIN_ORDER)
-    pins = edge_pins(west_names, "west", *band, ["M4", "M6"], outline)
-    pins.update(edge_pins(east_names, "east", *band, ["M4", "M6"], outline))
     half = len(south_names) // 2
     centre = snap(middle - TRACK["M5"][0], TRACK["M5"][1]) + TRACK["M5"][0]
+    fit_pins(west_names, "west arm", band[1] - band[0], ["M4", "M6"])
+    fit_pins(east_names, "east arm", band[1] - band[0], ["M4", "M6"])
+    fit_pins(south_names[:half], "south spine", centre - 0.5 - spine[0] - 1.0, ["M5", "M7"])
+    fit_pins(south_names[half:], "south spine", spine[1] - 1.0 - centre - 0.5, ["M5", "M7"])
+    pins = edge_pins(west_names, "west", *band, ["M4", "M6"], outline)
+    pins.update(edge_pins(east_names, "east", *band, ["M4", "M6"], outline))
     pins.update(edge_pins(south_names[:half], "south", spine[0] + 1.0, centre - 0.5,
                           ["M5", "M7"], outline))
     pins.update(edge_pins(south_names[half:], "south", centre + 0.5, spine[1] - 1.0,
                           ["M5", "M7"], outline))
     pins["clk"] = {"layer": "M5", "x": centre, "y": 0.0, "edge": "south"}
 
-    core = (die - 2 * MARGIN) ** 2
-    free = core - 4 * lane_width * lane_height - sram_area
+    free = side ** 2 - 4 * lane_width * lane_height
+    print(f"floorplan opaleye_kf: spine {spine[1] - spine[0]:.2f} um (store column "
+          f"{spine_min:.2f}), arm {arm[1] - arm[0]:.2f} um (bank row {arm_min:.2f}), "
+          f"{len(west_names)} west pins")
     return {
         "level": "opaleye_kf",
         "die": [0, 0, die, die],
@@ -288,7 +361,8 @@ def top_plan(block, sizes, lane_lef, bank_pattern):
         "scan_growth": sizes["scan_growth"],
         "flops": sizes["flops"],
         "utilization_target": UTILIZATION["opaleye_kf"],
-        "utilization_planned": cells / free,
+        "utilization_planned": (cells + sram_area) / free,
+        "partitions": ["kf_lane"],
         "spine": list(spine),
         "arm": list(arm),
         "macros": macros,

@@ -108,7 +108,7 @@ top-synth: top-netlist lane-views
 
 top-floorplan: top-synth
 	@$(call flow_stage,opaleye_kf,floorplan,$(FLOW_BUILD)/opaleye_kf/stamps/synth $(FLOW_TOP_SETTINGS) \
-	  $(FLOW_FLOORPLAN_SCRIPTS) $(OPALEYE_ROOT)/flow/pdn_top.tcl $(FLOW_TOP_SDC),\
+	  $(FLOW_FLOORPLAN_SCRIPTS) $(addprefix $(OPALEYE_ROOT)/flow/,pdn_top.tcl trim_rows.tcl) $(FLOW_TOP_SDC),\
 	  $(call flow_results,opaleye_kf)/2_floorplan.odb,\
 	  $(call flow_floorplan_data,opaleye_kf,--lane-lef $(LANE_VIEWS)/kf_lane.lef) && \
 	  $(call flow_orfs,opaleye_kf,$(FLOW_FLOORPLAN_STEPS)))
@@ -119,7 +119,8 @@ top-gpl: top-floorplan
 	  $(call flow_results,opaleye_kf)/3_3_place_gp.odb,$(call flow_orfs,opaleye_kf,$(FLOW_GPL_STEPS)))
 
 top-place: top-gpl
-	@$(call flow_stage,opaleye_kf,place,$(FLOW_BUILD)/opaleye_kf/stamps/gpl $(FLOW_TOP_SETTINGS),\
+	@$(call flow_stage,opaleye_kf,place,$(FLOW_BUILD)/opaleye_kf/stamps/gpl $(FLOW_TOP_SETTINGS) \
+	  $(OPALEYE_ROOT)/flow/post_resize.tcl,\
 	  $(call flow_results,opaleye_kf)/3_place.odb,$(call flow_orfs,opaleye_kf,$(FLOW_PLACE_STEPS)))
 
 top-check: top-gpl

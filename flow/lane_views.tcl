@@ -19,7 +19,26 @@ if {[string index $stage 0] >= 4} {
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/kf_lane_$corner.lib
+set view $::env(RESULTS_DIR)/kf_lane_$corner.lib
+write_timing_model -scene $corner $view
+
+# Before the tree is built, the clock gates drive their registers unbuffered,
+# and the model carries their delay as the clock tree path (669 ps at the slow
+# corner, against 180 ps of setup), which the top takes off every path into
+# the lane. The other arcs are timed with the ideal clock, so the tree paths
+# are written as zero until the view comes from a database with a tree.
+if {[string index $stage 0] < 4} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set pattern {(timing_type : (?:min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[-0-9.eE+]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[-0-9.eE+]+}
+  if {[regsub -all $pattern $text {\10\20} text] != 2} {
+    error "lane_views.tcl: $view has not exactly two clock tree paths"
+  }
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/kf_lane.lef
 }

@@ -245,6 +245,18 @@ foreach inst $lanes {
     set from_port [port_net $block "scan_in\[$chain\]"]
     connect_pin [$inst findITerm "scan_in\[$bit\]"] $from_port
     prune_loads $block $from_port
+
+    # A buffer at the port drives the long net to the lane, so that the setup
+    # repair after placement can split it. A net driven by a port is left alone.
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${name}_scan_in_buffer_$bit"]
+    set to_lane [odb::dbNet_create $block "${name}_scan_in_$bit"]
+    [$buffer findITerm A] connect $from_port
+    [$buffer findITerm Y] connect $to_lane
+    connect_pin [$inst findITerm "scan_in\[$bit\]"] $to_lane
+    set port [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [$port xMin] [$core yMin]
+    $buffer setPlacementStatus PLACED
     set lane_out [$inst findITerm "scan_out\[$bit\]"]
     set from_lane [odb::dbNet_create $block "${name}_scan_out_$bit"]
     connect_pin $lane_out $from_lane

@@ -2,8 +2,8 @@
 """Holds a placed level to its floorplan and scan targets. Runs under 'openroad -python'.
 
 With --self-test it first breaks the database in memory (a turned macro, a pin
-on the wrong edge and layer, a cut chain, a cell on a macro) and passes only if
-every one of those faults is reported.
+on the wrong edge and layer, a cut chain, a cell on a macro, a core cut by a
+fifth) and passes only if every one of those faults is reported.
 """
 
 import argparse
@@ -20,6 +20,9 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 MAX_CHAIN = 1500
 SLVT_CAP = 0.32
 UTILIZATION_SPREAD = 0.04
+# Repair buffers and taps add to the cells as placement goes on, and more
+# than this means the outline no longer fits the logic.
+PLACED_GROWTH = 0.10
 CLOCK_OFFSET = 1.0
 LEVELS = ["kf_lane", "opaleye_kf"]
 
@@ -48,31 +51,41 @@ def grow(box, margin):
 
 
 def check_utilization(design, failures, figures):
+    """Standard cells and macros over the core, less the outlines of hardened
+    partitions, whose cells count in their own level. The starting figure
+    takes the cells of the synthesized netlist with their scan flops, and the
+    placed one every cell that the database holds now."""
     core = design.box(design.block.getCoreArea())
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = (core[2] - core[0]) * (core[3] - core[1])
+    partitions = set(design.plan.get("partitions", []))
     macros = 0.0
     cells = 0.0
     slvt = 0
     count = 0
     for inst in design.block.getInsts():
         master = inst.getMaster()
-        area = design.um(master.getWidth()) * design.um(master.getHeight())
-        if master.isBlock():
-            macros += area
-            continue
-        if master.getType() == "CORE_WELLTAP":
-            continue
-        cells += area
-        count += 1
-        slvt += master.getName().endswith("_SL")
-    placed = cells / (core_area - macros)
+        size = design.um(master.getWidth()) * design.um(master.getHeight())
+        if master.getName() in partitions:
+            area -= size
+        elif master.isBlock():
+            macros += size
+        else:
+            cells += size
+            if master.getType() != "CORE_WELLTAP":
+                count += 1
+                slvt += master.getName().endswith("_SL")
+    starting = (design.plan["cell_area"] + design.plan["scan_growth"] + macros) / area
+    placed = (cells + macros) / area
+    figures["utilization_starting_pct"] = round(100 * starting, 1)
     figures["utilization_placed_pct"] = round(100 * placed, 1)
-    figures["utilization_planned_pct"] = round(100 * design.plan["utilization_planned"], 1)
     figures["slvt_pct"] = round(100 * slvt / max(count, 1), 1)
     target = design.plan["utilization_target"]
-    if abs(design.plan["utilization_planned"] - target) > UTILIZATION_SPREAD:
-        failures.append(f"utilization: planned {100 * design.plan['utilization_planned']:.1f}% "
-                        f"is not within {100 * UTILIZATION_SPREAD:.0f} points of {100 * target:.0f}%")
+    if abs(starting - target) > UTILIZATION_SPREAD:
+        failures.append(f"utilization: starting {100 * starting:.1f}% is not within "
+                        f"{100 * UTILIZATION_SPREAD:.0f} points of {100 * target:.0f}%")
+    if placed > target + PLACED_GROWTH:
+        failures.append(f"utilization: placed {100 * placed:.1f}% is over {100 * target:.0f}% "
+                        f"by more than {100 * PLACED_GROWTH:.0f} points")
     if slvt > SLVT_CAP * count:
         failures.append(f"vt: {100 * slvt / count:.1f}% SLVT instances, over {100 * SLVT_CAP:.0f}%")
 
@@ -369,6 +382,10 @@ def break_design(design):
     box = macro.getBBox()
     cell.setLocation((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
     expected.append("keep-out")
+    core = block.getCoreArea()
+    block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax(),
+                               core.yMin() + (core.yMax() - core.yMin()) * 4 // 5))
+    expected.append("utilization: starting")
     return expected
 
 

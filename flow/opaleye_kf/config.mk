@@ -26,6 +26,10 @@ export ADDITIONAL_GDS = $(LANE_VIEWS)/kf_lane.gds
 
 # floorplan and power grid
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/trim_rows.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
