@@ -5,9 +5,9 @@ Integration notes
 ``opaleye_kf`` is a square hard block in ASAP7, with one clock pin, two reset
 pins, stream ports on the west and east edges and control and test ports on the
 south edge. The ports and their rules are in ``doc/interface.rst``, and the
-design in ``doc/specification.rst``. The outline is set by the top's floorplan
-run. The lane outline of the first synthesis (151.2 x 167.4 um) makes it at
-least 367.2 um square, far above the first estimate of 230 um. The pin places
+design in ``doc/specification.rst``. The placed top is 351.54 um
+square, with lanes of 156.6 x 162.0 um (``runs/top-place-4.rst``), far above the
+first estimate of 230 um. The pin places
 given here follow the block's LEF once it is built.
 
 

@@ -900,3 +900,7 @@ Scan
 In ``shift`` mode ``clk`` carries the 10 ns scan clock, and ``test_mode`` and
 ``scan_en`` are held high. Each of the 56 chains holds at most 1,500 flip-flops.
 In ``func`` and ``mbist`` modes ``test_mode`` and ``scan_en`` are held low.
+``scan_out`` carries defined data only in ``shift`` mode. In ``func`` and
+``mbist`` it shows whatever the last flip-flop of each chain holds, and nothing
+may use it, so the SDC drops the setup check from the lanes' lockup latches to
+``scan_out`` outside ``shift``.

@@ -21,8 +21,8 @@ four after reset).
 The engine is built in ASAP7 with OpenROAD-flow-scripts as two hardened levels:
 the top ``opaleye_kf`` and the refit lane ``kf_lane``, which is placed four times
 (``u_lane0`` to ``u_lane3``). It contains 26 SRAM macros. The specification
-estimates about 122,000 placed instances, but the first synthesis puts the design
-near 430,000, as explained under Size. Every port, word format and register is
+estimates about 122,000 placed instances, but the placed design holds about
+370,000, as explained under Size. Every port, word format and register is
 defined in ``doc/interface.rst``.
 
 .. list-table:: Names used by every script and by the limits
@@ -903,11 +903,14 @@ below, which follow the first synthesis.
        test and MBIST) take about 22 um of the spine's south edge on M5 at
        every second track, and they are spread over M5 and M7.
    * - die
-     - The square die is set by the lane height: 2 x (1.08 + 167.4) + 29.8 =
-       366.7 um, or 367.2 um on the 5.4 um grid. The spine is then 62.6 um wide
-       and each arm 30.2 um tall, and the top gets 365.04 x 365.04 - 4 x 151.2 x
-       167.4 = 32,000 um2, about 33% for its content. The top's outline is set
-       by the top's floorplan run, and these figures are estimates until then.
+     - The square die follows from the lane outline and the top's area. With
+       the first lane (151.2 x 167.4 um) a square die needed a 14 um arm for
+       55%, lower than a stub bank, so the die grew to 362.9 um and the top was
+       39% full (``runs/top-place-1-3.rst``). The lane was then made one strap
+       pitch taller than wide (156.6 x 162.0 um). The floorplan script now gives
+       a 351.54 um square die with a 36.2 um spine and a 24.8 um arm, and the
+       top's own area is 55.1% full at the start and 55.9% after placement
+       (``runs/top-place-4.rst``).
    * - lane pins
      - every lane port is on the spine edge (167.4 um), with the clock at its
        middle. The 384 lane signals on M4 at every second track take about
@@ -955,9 +958,9 @@ placement gave these figures:
    * - ``kf_lane``
      - 4
      - 26,000
-     - 89,866
-     - 13,117
-     - 97,872
+     - 84,876
+     - 13,661
+     - 83,243
      - 52,000
      - 78,000
    * - ``opaleye_kf`` (own logic)
@@ -965,7 +968,7 @@ placement gave these figures:
      - 18,000
      - 37,663
      - 7,857
-     - not placed yet
+     - 37,510
      - 36,000
      - 54,000
    * - whole
@@ -973,21 +976,22 @@ placement gave these figures:
      - 122,000
      -
      -
-     - about 430,000
+     - about 370,000
      -
      -
 
-The lane figures come from the flow synthesis of the lane with the project's
-flow settings (run ``kf_lane-synth``, 17:44 on 2026-12-20) and from the first
-lane placement (run of 18:17, 15.3% SLVT, recorded in
-``runs/lane-place-1.rst``). The top's figures come from the synthesis of its own
-logic (run ``top-netlist``, ``WINDOW_DEPTH`` 12). Four lanes of about 98,000 and
-about 40,000 for the top give about 430,000 placed instances, three and a half
-times the estimate.
+The lane figures come from the third lane run (``runs/lane-place-3.rst``), with
+the rebuilt Kalman ring; the first synthesis had 89,866 cells and 13,117
+flip-flops (``runs/lane-place-1.rst``). The top's figures come from the synthesis
+of its own logic (run ``top-netlist``, ``WINDOW_DEPTH`` 12) and the fourth top run
+(``runs/top-place-4.rst``). Placed instances exclude taps. Four lanes of 83,243
+and 37,510 for the top give about 370,000 placed instances, three times the
+estimate.
 
-The lane is far above its estimate, and its 89,866 cells are 1.73 times its
-``cells`` figure, so the sign-off size check fails at the lane. The top's 37,663
-cells are above its 36,000 but within 1.5 times (1.05). The excess is in the
+The lane is far above its estimate. Without buffers and ties its synthesized
+netlist holds 80,329 cells, above 1.5 times its ``cells`` figure (78,000), so the
+sign-off size check fails at the lane (``signoff run --only size``). The top's
+37,663 cells are above its 36,000 but within 1.5 times (1.05). The excess is in the
 lane's 14-stage Kalman ring, which takes about 44,000 cells and 4,700 flip-flops
 of multipliers and pipeline registers. They have the widths at which the fitted
 parameters stay within 2 output LSBs of the double-precision fit (see Accuracy
@@ -1097,6 +1101,6 @@ ring occupancy needed for 90 tracks per slot leaves little slack for the union
 and dispatch. The static drop at the top is set by bumps at 50 um.
 
 The lane is far above its size estimate and fails the sign-off size check, as
-given under Size. Its shape also sets the square die, which leaves the top's own
-area about a third full against the 55% target, until the top's floorplan run
-gives the measured figure.
+given under Size. Its shape also sets the square die; a lane much taller than
+wide leaves the top's own area too empty, so the lane outline is kept one strap
+pitch taller than wide.

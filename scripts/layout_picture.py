@@ -14,6 +14,7 @@ PALETTE = [
     (140, 86, 75), (227, 119, 194),
 ]
 MACRO = (60, 60, 60)
+MEMORY = (120, 120, 170)
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
 OTHER = (200, 200, 200)
@@ -77,7 +78,8 @@ units = {unit: PALETTE[rank] for rank, unit in enumerate(largest)}
 
 for instance in cells:
     if instance.getMaster().isBlock():
-        fill(instance.getBBox(), MACRO)
+        memory = instance.getMaster().getName().startswith("fake")
+        fill(instance.getBBox(), MEMORY if memory else MACRO)
     else:
         fill(instance.getBBox(), units.get(unit_of(instance.getName()), OTHER))
 
