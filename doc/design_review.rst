@@ -52,8 +52,8 @@ Findings
        core cycles, and the ``ctrl_clk`` divider reset only while both resets
        are asserted.
      - core_reset (one lane idle and one busy, then a transfer in the first
-       cycle after release), mbist (from idle), and the four-state reset
-       simulation
+       cycle after release) and mbist (from idle); the four-state reset
+       simulation is planned and not yet written
    * - DR-4
      - A core reset lands while stubs of event 7 and candidates of event 6 are
        half sent. From then on candidate event k is paired with stub event
@@ -170,7 +170,8 @@ Their fixes are part of the design.
      - Each gate enable is forced on by the reset of the domain that it clocks.
        MBIST forces on only the root gates and the gates of the collars and the
        MBIST logic.
-     - ctrl_reset, mbist, and the four-state reset simulation
+     - ctrl_reset and mbist; the four-state reset simulation is planned and not
+       yet written
    * - DR-14
      - An asynchronous reset assertion reaches synchronous logic while the
        other domain samples it, so bits of one register can reset in different
@@ -179,7 +180,10 @@ Their fixes are part of the design.
      - Both resets are synchronized in assertion and in release on the ungated
        core clock before they reach any synchronous logic, gate enable or
        ready output.
-     - signoff's crossings check (reset scheme), core_reset and ctrl_reset
+     - core_reset and ctrl_reset; signoff's crossings check (synchroniser
+       scheme on both resets), passed on the placed top of run top-place-4
+       (each reset pin reaches only the first stage of its synchronizer), to be
+       repeated on the final netlist
    * - DR-15
      - After a core reset alone, nothing reloads the lanes' configuration, so
        the lanes fit with cleared copies while the registers hold the
