@@ -68,7 +68,9 @@ through global placement with `flow/check_flow.py`, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply; `scripts/check_floorplan.py` on the placed lane and its
 self-test; `signoff run --early` on the lane's placed database and on the top's
-synthesized netlist.
+synthesized netlist. From an empty build folder it took 52 minutes on this 15-core
+machine, over the 20 minutes aimed at: about 17 in the mutants and 26 in the
+lane's synthesis and placement.
 
 ## Layout of the repository
 
