@@ -75,3 +75,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement by the project's own script"
+
+[[coverage.exclude]]
+module = "kf_kalman"
+text = ["else if (p00_sum > 40'sd268435455)", "else if (p11_sum > 40'sd268435455)"]
+reason = "P00 and P11 only ever shrink, because each gain is its PH times the positive reciprocal of S, so K0 PH0 and K1 PH1 are never negative and a sum never passes the 28-bit maximum of the old value. The in-range arm has its coverage point on the same line and drops out with it."
