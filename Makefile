@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+-include scripts/sim.mk scripts/gate.mk scripts/phys.mk
 
 LANE_RESULTS = build/kf_lane/results/asap7/kf_lane/base
 TOP_RESULTS = build/opaleye_kf/results/asap7/opaleye_kf/base
@@ -15,12 +16,12 @@ TOP_RESULTS = build/opaleye_kf/results/asap7/opaleye_kf/base
 cases:
 	$(PYTHON) -m model.cases --out tests/cases
 
-# lock, design.json, the bench and its mutants at both levels
+# lock, design.json, the bench, its mutants and coverage at both levels
 function-top:
-	$(SIGNOFF) run signoff/opaleye_kf.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/function_top
+	$(SIGNOFF) run signoff/opaleye_kf.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/ci/function_top
 
 function-lane:
-	$(SIGNOFF) run signoff/kf_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/function_lane
+	$(SIGNOFF) run signoff/kf_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/ci/function_lane
 
 function: function-top function-lane
 
@@ -40,3 +41,31 @@ cases-check:
 	$(PYTHON) model/cases.py --check
 
 ci: cases-check function lane-ci floorplan-check-selftest early-lane early-top
+
+# hand-off views of both levels: GDS, abstract, Liberty per corner, netlist,
+# parasitics and the flow's final SDC
+HANDOFF = build/handoff
+.PHONY: handoff signoff signoff-lane signoff-top own-checks
+handoff: lane-views top-views
+	for level in kf_lane opaleye_kf; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/views/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib $(HANDOFF)/$$level/ && \
+	  cp build/$$level/results/asap7/$$level/base/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp build/$$level/results/asap7/$$level/base/6_final.sdc $(HANDOFF)/$$level/$$level.sdc || exit 1; \
+	done
+
+# Sign-off: both levels rebuilt to GDS, the sign-off command on the lane and
+# then on the top, and the project's own checks. 'make -k signoff' runs every
+# part even where one fails.
+signoff-lane: lane-views
+	$(SIGNOFF) run signoff/kf_lane.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top-views signoff-lane
+	$(SIGNOFF) run signoff/opaleye_kf.toml -j $(SIGNOFF_CORES)
+
+own-checks: four-state four-state-selftest scan-shift-lane scan-shift-top scan-shift-selftest \
+  power-ratio power-ratio-selftest physical-checks physical-checks-selftest \
+  flat-timing flat-timing-selftest
+
+signoff: handoff signoff-lane signoff-top own-checks

@@ -57,13 +57,6 @@ switch $mode {
   }
 }
 
-# The implementation mode times the static test inputs as ordinary inputs
-# from the core clock, so that their large trees are built to one cycle.
-if {$mode eq "implementation"} {
-  set static [get_ports {test_mode scan_en mbist_mode}]
-  set_input_delay -clock core_clk 0 $static
-}
-
 # drivers and loads
 if {![info exists ::env(OPALEYE_NO_PORT_DRIVER)]} {
   set_driving_cell -lib_cell $port_driver -pin $port_driver_pin [all_inputs]
@@ -74,6 +67,14 @@ set_load $port_load_ff [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
 set boundary $boundary_delay_ps($clock)
+
+# The implementation mode times the static test inputs as ordinary inputs
+# from the core clock, so that their large trees are built to one cycle.
+# They count from the mean clock arrival like every other port, or hold
+# repair after the tree would delay them by the whole insertion delay.
+if {$mode eq "implementation"} {
+  set_input_delay {*}$outside 0 [get_ports {test_mode scan_en mbist_mode}]
+}
 
 proc lane_inputs {outside boundary ports} {
   set_input_delay {*}$outside -max $boundary $ports

@@ -70,13 +70,6 @@ switch $mode {
   }
 }
 
-# The implementation mode times the static test inputs as ordinary inputs
-# from the core clock, so that their large trees are built to one cycle.
-if {$mode eq "implementation"} {
-  set static [get_ports {test_mode scan_en mbist_mode}]
-  set_input_delay -clock core_clk 0 $static
-}
-
 # drivers and loads
 if {![info exists ::env(OPALEYE_NO_PORT_DRIVER)]} {
   set_driving_cell -lib_cell $port_driver -pin $port_driver_pin [all_inputs]
@@ -90,6 +83,14 @@ if {$mode eq "shift"} {
   set ctrl $core
 } else {
   set ctrl [at_mean_arrival ctrl_clk]
+}
+
+# The implementation mode times the static test inputs as ordinary inputs
+# from the core clock, so that their large trees are built to one cycle.
+# They count from the mean clock arrival like every other port, or hold
+# repair after the tree would delay them by the whole insertion delay.
+if {$mode eq "implementation"} {
+  set_input_delay {*}$core 0 [get_ports {test_mode scan_en mbist_mode}]
 }
 
 proc external {outside delay inputs outputs} {

@@ -43,14 +43,5 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
-# clock tree
-# Port budgets follow the built tree, so timing repair moves after the SDC
-# is read again with the tree in place.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export OPALEYE_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
-
-# reports
-export SKIP_REPORT_METRICS = 1
+# clock tree, routing and final report
+include $(FLOW_DIR)/backend.mk

@@ -27,7 +27,7 @@ flow_stage = if $(PYTHON) $(OPALEYE_ROOT)/flow/stage.py check $(flow_stage_args)
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 LANE_VIEWS = $(FLOW_BUILD)/kf_lane/views
-FLOW_LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,kf_lane.lef kf_lane_slow.lib kf_lane_typical.lib kf_lane_fast.lib)
+FLOW_LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,kf_lane.lef kf_lane_slow.lib kf_lane_typical.lib kf_lane_fast.lib kf_lane.gds)
 FLOW_SETTINGS = $(OPALEYE_ROOT)/flow/asap7.mk $(OPALEYE_ROOT)/flow/sources.mk \
   $(OPALEYE_ROOT)/flow/stage.py
 FLOW_LANE_SETTINGS = $(FLOW_SETTINGS) $(OPALEYE_ROOT)/flow/kf_lane/config.mk
@@ -50,6 +50,7 @@ flow_floorplan_data = openroad -no_splash -python -exit $(OPALEYE_ROOT)/flow/flo
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-views lane-check lane-ci
 .PHONY: top-netlist top-synth top-floorplan top-gpl top-place top-check
+.PHONY: lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final top-views
 
 # refit lane
 lane-synth:
@@ -70,19 +71,6 @@ lane-gpl: lane-floorplan
 lane-place: lane-gpl
 	@$(call flow_stage,kf_lane,place,$(FLOW_BUILD)/kf_lane/stamps/gpl $(FLOW_LANE_SETTINGS),\
 	  $(call flow_results,kf_lane)/3_place.odb,$(call flow_orfs,kf_lane,$(FLOW_PLACE_STEPS)))
-
-# Timing views are written one corner a session, since with several corners
-# loaded the fast view takes the slow clock-to-output.
-LANE_ABSTRACT_SOURCE ?= 3_place
-FLOW_LANE_CORNERS = slow typical fast
-lane-views: lane-place
-	@$(call flow_stage,kf_lane,views,$(FLOW_BUILD)/kf_lane/stamps/place $(OPALEYE_ROOT)/flow/lane_views.tcl,\
-	  $(FLOW_LANE_VIEW_FILES),\
-	  $(foreach corner,$(FLOW_LANE_CORNERS),$(call flow_orfs,kf_lane,run RUN_SCRIPT=$(OPALEYE_ROOT)/flow/lane_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)) &&) \
-	  mkdir -p $(LANE_VIEWS) && \
-	  cp $(call flow_results,kf_lane)/kf_lane.lef $(foreach corner,$(FLOW_LANE_CORNERS),$(call flow_results,kf_lane)/kf_lane_$(corner).lib) \
-	    $(LANE_VIEWS)/)
 
 lane-check: lane-gpl
 	$(FLOW_CHECK_FLOORPLAN) --level kf_lane --build $(FLOW_BUILD)/kf_lane \
@@ -126,3 +114,48 @@ top-place: top-gpl
 top-check: top-gpl
 	$(FLOW_CHECK_FLOORPLAN) --level opaleye_kf --build $(FLOW_BUILD)/opaleye_kf \
 	  --odb $(call flow_results,opaleye_kf)/3_3_place_gp.odb --global-placement
+
+# Clock tree, routing and the final database of either level
+# $(call flow_backend_rules,PREFIX,LEVEL,SETTINGS)
+FLOW_CTS_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl)
+FLOW_FINAL_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,pre_final_report.tcl)
+define flow_backend_rules
+$(1)-cts: $(1)-place
+	@$$(call flow_stage,$(2),cts,$$(FLOW_BUILD)/$(2)/stamps/place $(3) $$(FLOW_CTS_SCRIPTS),\
+	  $$(call flow_results,$(2))/4_cts.odb,$$(call flow_orfs,$(2),do-4_1_cts do-4_cts))
+
+$(1)-grt: $(1)-cts
+	@$$(call flow_stage,$(2),grt,$$(FLOW_BUILD)/$(2)/stamps/cts $(3),\
+	  $$(call flow_results,$(2))/5_1_grt.odb,$$(call flow_orfs,$(2),do-5_1_grt))
+
+$(1)-route: $(1)-grt
+	@$$(call flow_stage,$(2),route,$$(FLOW_BUILD)/$(2)/stamps/grt $(3),\
+	  $$(call flow_results,$(2))/5_route.odb,\
+	  $$(call flow_orfs,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+
+$(1)-final: $(1)-route
+	@$$(call flow_stage,$(2),final,$$(FLOW_BUILD)/$(2)/stamps/route $(3) $$(FLOW_FINAL_SCRIPTS),\
+	  $$(addprefix $$(call flow_results,$(2))/,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc),\
+	  $$(call flow_orfs,$(2),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+endef
+$(eval $(call flow_backend_rules,lane,kf_lane,$(FLOW_LANE_SETTINGS) $(FLOW_LANE_SDC)))
+$(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC)))
+
+# Timing views are written one corner a session, since with several corners
+# loaded the fast view takes the slow clock-to-output.
+# $(call flow_views_rule,PREFIX,LEVEL,FOLDER)
+FLOW_ABSTRACT_SOURCE ?= 6_final
+FLOW_VIEW_CORNERS = slow typical fast
+flow_view_files = $(addprefix $(3)/$(2),.lef _slow.lib _typical.lib _fast.lib .gds)
+define flow_views_rule
+$(1)-views: $(1)-final
+	@$$(call flow_stage,$(2),views,$$(FLOW_BUILD)/$(2)/stamps/final $$(OPALEYE_ROOT)/flow/views.tcl,\
+	  $$(call flow_view_files,,$(2),$(3)),\
+	  $$(foreach corner,$$(FLOW_VIEW_CORNERS),$$(call flow_orfs,$(2),run RUN_SCRIPT=$$(OPALEYE_ROOT)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$(corner) CORNERS=$$(corner) ABSTRACT_SOURCE=$$(FLOW_ABSTRACT_SOURCE)) &&) \
+	  mkdir -p $(3) && \
+	  cp $$(addprefix $$(call flow_results,$(2))/$(2),.lef _slow.lib _typical.lib _fast.lib) $(3)/ && \
+	  cp $$(call flow_results,$(2))/6_final.gds $(3)/$(2).gds)
+endef
+$(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS)))
+$(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views))

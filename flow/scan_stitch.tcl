@@ -198,8 +198,25 @@ foreach unit $units {
   set band [expr {int(($y - $low) / $height)}]
   lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $members]
 }
+set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+# At the top, the gated trees end up hundreds of picoseconds apart, and every
+# hop of a chain from one tree to another is a hold path with no logic on it.
+# There the serpentine runs through one clock net's flops after another, so
+# that a chain changes tree only between groups.
+if {[info exists ::env(OPALEYE_SCAN_BY_CLOCK)] && $::env(OPALEYE_SCAN_BY_CLOCK)} {
+  set groups [dict create]
+  foreach unit $keyed {
+    set clock [[[lindex $unit 2 0] findITerm CLK] getNet]
+    dict lappend groups [expr {$clock eq "NULL" ? "" : [$clock getName]}] $unit
+  }
+  set keyed {}
+  foreach name [lsort [dict keys $groups]] {
+    lappend keyed {*}[dict get $groups $name]
+  }
+}
 set ordered {}
-foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+foreach unit $keyed {
   lappend ordered {*}[lindex $unit 2]
 }
 

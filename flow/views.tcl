@@ -1,4 +1,4 @@
-# Lane abstract and the timing view of one corner
+# Abstract and timing view of one corner, for either level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(ABSTRACT_SOURCE)
@@ -19,7 +19,7 @@ if {[string index $stage 0] >= 4} {
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
-set view $::env(RESULTS_DIR)/kf_lane_$corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner $view
 
 # Before the tree is built, the clock gates drive their registers unbuffered,
@@ -33,12 +33,12 @@ if {[string index $stage 0] < 4} {
   close $file
   set pattern {(timing_type : (?:min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[-0-9.eE+]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[-0-9.eE+]+}
   if {[regsub -all $pattern $text {\10\20} text] != 2} {
-    error "lane_views.tcl: $view has not exactly two clock tree paths"
+    error "views.tcl: $view has not exactly two clock tree paths"
   }
   set file [open $view w]
   puts -nonewline $file $text
   close $file
 }
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/kf_lane.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }

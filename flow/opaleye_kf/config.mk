@@ -33,3 +33,5 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
+# Chains keep to one clock net at a time (scan_stitch.tcl).
+export OPALEYE_SCAN_BY_CLOCK = 1
