@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
--include scripts/sim.mk scripts/gate.mk scripts/phys.mk
+include scripts/sim.mk scripts/gate.mk scripts/phys.mk
 
 LANE_RESULTS = build/kf_lane/results/asap7/kf_lane/base
 TOP_RESULTS = build/opaleye_kf/results/asap7/opaleye_kf/base

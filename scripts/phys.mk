@@ -1,0 +1,31 @@
+# Whole-design physical checks and flat timing on the final databases of both levels
+
+PYTHON ?= python3
+PHYS_TOP_RESULTS ?= build/opaleye_kf/results/asap7/opaleye_kf/base
+PHYS_LANE_RESULTS ?= build/kf_lane/results/asap7/kf_lane/base
+PHYS_OUT ?= build/phys
+PHYS_JOBS ?= 2
+
+PHYS_CHECKS = openroad -no_splash -python -exit scripts/physical_checks.py \
+  --top-odb $(PHYS_TOP_RESULTS)/6_final.odb --lane-odb $(PHYS_LANE_RESULTS)/6_final.odb \
+  --top-synth $(PHYS_TOP_RESULTS)/1_synth.odb --lane-synth $(PHYS_LANE_RESULTS)/1_synth.odb
+
+PHYS_FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --jobs $(PHYS_JOBS) \
+  --top-netlist $(PHYS_TOP_RESULTS)/6_final.v --lane-netlist $(PHYS_LANE_RESULTS)/6_final.v \
+  --top-spef $(PHYS_TOP_RESULTS)/6_final.spef --lane-spef $(PHYS_LANE_RESULTS)/6_final.spef
+
+.PHONY: physical-checks physical-checks-selftest flat-timing flat-timing-selftest
+
+# clock gating, Vt mix, utilization and plain channels
+physical-checks:
+	$(PHYS_CHECKS)
+
+physical-checks-selftest:
+	$(PHYS_CHECKS) --self-test
+
+# every mode at SS and FF, the lanes as netlists with their own parasitics
+flat-timing:
+	$(PHYS_FLAT_TIMING) --out $(PHYS_OUT)/flat_timing
+
+flat-timing-selftest:
+	$(PHYS_FLAT_TIMING) --out $(PHYS_OUT)/flat_timing_selftest --self-test
