@@ -86,11 +86,25 @@ if {$mode eq "shift"} {
 }
 
 # The implementation mode times the static test inputs as ordinary inputs
-# from the core clock, so that their large trees are built to one cycle.
-# They count from the mean clock arrival like every other port, or hold
-# repair after the tree would delay them by the whole insertion delay.
+# from the core clock, so that their large trees are built to one cycle. They
+# leave at the clock's source, because they also reach the root gates near the
+# root. Their hold is not checked, because they never change while the clock
+# runs, and a check against the built tree would delay them by its whole
+# insertion delay.
 if {$mode eq "implementation"} {
-  set_input_delay {*}$core 0 [get_ports {test_mode scan_en mbist_mode}]
+  set static [get_ports {test_mode scan_en mbist_mode}]
+  set_input_delay -clock core_clk 0 $static
+  set_false_path -hold -from $static
+}
+
+# In the flow's session with both corners loaded, the control clock takes the
+# slow corner's latency up to its gate at the fast corner too, so every
+# crossing between the core and control clocks looks up to 400 ps short of
+# hold, and repair after the tree stalled on thousands of such endpoints. The
+# flow leaves their hold to the sign-off modes, which time one corner at a time.
+if {$mode eq "implementation" && [llength [get_clocks -quiet ctrl_clk]]} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
+  set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks core_clk]
 }
 
 proc external {outside delay inputs outputs} {
@@ -141,6 +155,14 @@ external $core $scan_delay_ps($clock) [get_ports {scan_in[*]}] [get_ports {scan_
 set lockups [get_cells -quiet *_scan_lockup_*]
 if {$mode ne "shift" && [llength $lockups]} {
   set_false_path -setup -from $lockups -to [get_ports {scan_out[*]}]
+}
+
+# For the same reason the setup check from the scan inputs is dropped outside
+# shift. Those paths end in the lanes' timing views, which keep the scan
+# input's setup arc whatever scan_en holds, and the shift mode times them on
+# the scan clock.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # asynchronous inputs

@@ -693,6 +693,28 @@ No SRAM is enabled in idle outside MBIST. The testbench's idle run checks this
 with assertions in the macro models (``tb/macros/``), which flag any access
 after the first 40 ns of the run.
 
+Clock tree
+----------
+
+The tree builder balances every register of the core clock, including those
+below the root gates, the fine gates and the collar gates, by adding delay
+buffers to the shallower branches. The control clock is taken out of the SDC
+while the tree is built, because the builder does not follow a generated clock
+back to its master and would otherwise balance the divider gate as a leaf and
+hang the whole control tree below it. The SDC is read again once the tree is
+built, and the port budgets then count from the tree's mean arrival.
+
+The memories are taken off the tree before it is built, because the builder
+would put them on a macro tree of their own that clocks them well ahead of
+their registers. Afterwards each memory gets a clock buffer of its own beside
+its clock pin, fed from the nearest net of its own clock's tree. A memory never
+moves to another clock, so its gating is unchanged. The clock wires are
+estimated on M5 before routing.
+
+A scan chain at the top runs through the flip-flops of one clock net at a time,
+because the gated trees there end up a few hundred picoseconds apart, and every
+hop of a chain between trees is a hold path with no logic on it.
+
 Resets
 ------
 

@@ -100,7 +100,9 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-repair_timing_helper
+# The top bounds the setup passes: its root gate enables lose the tree's
+# insertion delay, and passes on them gain nothing (flow/opaleye_kf/config.mk).
+repair_timing_helper {*}[expr {[info exists ::env(OPALEYE_CTS_REPAIR_ARGS)] ? $::env(OPALEYE_CTS_REPAIR_ARGS) : ""}]
 detailed_placement
 check_placement -verbose
 report_tns

@@ -1,5 +1,6 @@
 include = "signoff/kf_lane.limits.toml"
 design = "designs/kf_lane.json"
+patience = 4
 
 [files]
 synth = "build/kf_lane/results/asap7/kf_lane/base/1_2_yosys.v"

@@ -1,4 +1,4 @@
-include = "signoff/opaleye_kf.limits.toml"
+include = ["signoff/opaleye_kf.limits.toml", "signoff/opaleye_kf.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -35,3 +35,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 # Chains keep to one clock net at a time (scan_stitch.tcl).
 export OPALEYE_SCAN_BY_CLOCK = 1
+
+# clock tree
+# Setup repair after the tree stopped gaining after a few dozen passes, on the
+# lane root gates' enables, which lose the tree's insertion delay, and went on
+# at about ten passes a minute.
+export OPALEYE_CTS_REPAIR_ARGS = -max_iterations 100
