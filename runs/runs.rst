@@ -1,13 +1,17 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and 25 ps setup uncertainty, in ``func`` (``mbist`` gave the
-same figures in every run here), from ``scripts/placed_timing.tcl`` with
-placement parasitics. Hold is with ideal clocks, before any tree. Overflow is the
-global placer's weighted routing congestion at the end of its routability
-passes (1.0 is its target; global routing has not run). Nothing has been routed, so no run has a DRC
-count. Area is standard cells and taps.
+One row per run that decided something, and one per stage of the routing runs.
+For the placement runs, slack is at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV and 25 ps setup uncertainty, in ``func`` (``mbist`` gave the same figures in
+every run here), from ``scripts/placed_timing.tcl`` with placement parasitics,
+and hold is with ideal clocks. For the routing runs, slack is the flow's own
+after its repair at each stage, with both corners loaded, propagated clocks and
+the implementation mode's constraints, and hold is against the flow's 15 ps
+margin. Overflow is the global placer's weighted routing congestion for the
+placement runs, and the global router's for the routing runs. DRC is the
+detailed router's violation count; no run has reached a DRC deck. Area is
+standard cells and taps.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +96,53 @@ count. Area is standard cells and taps.
      - not routed
      - 5,809
      - ``runs/top-place-4.rst``
+   * - lane-route-1
+     - ``kf_lane``
+     - clock tree
+     - +0.5
+     - 0.0
+     - met (15 ps margin)
+     - 
+     - not routed
+     - 14,094
+     - ``runs/lane-route-1.rst``
+   * - lane-route-1
+     - ``kf_lane``
+     - global routing
+     - 0.0
+     - 0.0
+     - met (15 ps margin)
+     - 0 (M2 41%, M3 37%)
+     - not routed
+     - 14,168
+     - ``runs/lane-route-1.rst``
+   * - lane-route-1
+     - ``kf_lane``
+     - detailed routing, 7 passes
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 14,168
+     - ``runs/lane-route-1.rst``
+   * - top-route-1
+     - ``opaleye_kf``
+     - clock tree
+     - -159
+     - -18.6
+     - -250
+     - 
+     - not routed
+     - 7,012
+     - ``runs/top-route-1.rst``
+   * - top-route-1
+     - ``opaleye_kf``
+     - global routing (did not converge)
+     - not read
+     - not read
+     - not read
+     - not cleared after 60 passes
+     - not routed
+     - 7,012
+     - ``runs/top-route-1.rst``

@@ -8,44 +8,58 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Placed refit lane](doc/pictures/kf_lane_placed.png)
+![Routed refit lane](doc/pictures/kf_lane_routed.png)
 
-The picture shows the placed lane (run lane-place-3, colours by unit: the Kalman
-ring in orange, the union in blue; the four register files are the blocks on the
-outer edge). The placed top is in `doc/pictures/opaleye_kf_placed.png`.
+The picture shows the routed lane (run lane-route-1, the flow's own picture of
+its routing: the four register files are the blocks on the west edge). The same
+lane coloured by unit is in `doc/pictures/kf_lane_global_routed.png`. The top after its clock
+tree is in `doc/pictures/opaleye_kf_clock_tree.png`: the four lanes in dark grey,
+the SRAMs in the spine and arms, and the top's logic in the strips beside them.
 
-**This design is not signed off.** The work so far has reached placement of both
-levels; routing, GDS and the full sign-off run have not been done yet.
+**This design is not signed off.** The lane has been routed to GDS with no
+router violation (run lane-route-1, `doc/pictures/kf_lane_routed.png`) and has
+been through one whole `signoff run`, whose misses stand in `signoff/pending`.
+The top has been through its clock tree, but its global routing did not
+converge (run top-route-1), so the top has no routed database, GDS, hand-off
+view or `signoff run` yet.
+
+**RTL freeze.** The RTL of both levels is frozen from this commit on: an RTL
+change now needs a reason from a report, a review or a failing test. The
+outlines that the starting utilizations give are 351.54 x 351.54 um
+(123,580 um2) for the top and 156.6 x 162.0 um (25,369 um2) for the lane.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Slack is at the slow corner with 5% OCV and 25 ps uncertainty, after
-placement and before the clock tree; the specification's targets apply at
-sign-off, after routing, which has not been reached.
+run. Placement slack is at the slow corner with 5% OCV and 25 ps uncertainty;
+slack after the clock tree is the flow's own, both corners loaded, with the
+implementation mode's constraints. The specification's targets apply at
+sign-off, which has not been reached.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane -34 ps, top -48 ps (placed, `func` and `mbist`; within the 5% allowed at placement) | lane-place-3, top-place-4 |
-| hold 8 ps uncertainty at SS and FF | not measured (no clock tree yet) | |
+| core clock 850 MHz (1.176 ns), setup at SS | lane 0.0 ps after global routing; top -159 ps after the clock tree (clock gate enables) | lane-route-1, top-route-1 |
+| hold 8 ps uncertainty at SS and FF | lane met with the flow's 15 ps margin after global routing; top -250 ps after the clock tree | lane-route-1, top-route-1 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload`, `make function-top` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
-| size about 26,000 instances per lane, 18,000 top | lane 84,876 synthesized, 83,243 placed; top 37,663 synthesized, 37,510 placed; about 370,000 in all | lane-place-3, top-place-4 |
+| size about 26,000 instances per lane, 18,000 top | lane 84,876 synthesized, 100,027 after global routing; top 37,663 synthesized, 49,345 after the clock tree; about 450,000 in all | lane-route-1, top-route-1 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
-| SLVT at most 32% of instances | lane 0.0%, top 21.6% | lane-place-3, top-place-4 |
-| starting utilization 54% lane, 55% top | lane 53.8% at the start, 53.6% placed; top 55.1% at the start, 55.9% placed | lane-place-3, top-place-4 |
-| plain channels at most 12 um, pins by edge, macro orientation | `scripts/check_floorplan.py` passes on both placed levels | lane-place-3, top-place-4 |
-| at least 92% of flip-flops behind clock gates | lane 98.99%, top 99.4% on yosys netlists of the RTL; not yet measured on a final netlist | RTL synthesis |
-| no SRAM enabled in idle outside MBIST | holds: the macro models flag any access in the idle run | bench `test=idle` |
-| idle power at most 15% of full load, quarter load at most 40% | not measured (needs the final netlist) | |
-| static IR drop at most 3% per rail at 1.25 times workload power | not measured (no routed grid) | |
-| MBIST passing on the final netlist | passes on the RTL, and catches an injected fault in each of the 26 macros; not run on a netlist | bench `test=mbist`, `test=mbist_fault` |
-| bench, coverage, mutants | 11 runs pass; lines 98.8%, branches 98.0%; mutants 29 of 30, control 17 of 20 | `make function-top` |
-| DRC, LVS, routing, antennas | not run | |
+| SLVT at most 32% of instances | 2.2% of all instances (lane 0%, top 21.6%), placed | lane-place-3, top-place-4, `make physical-checks` |
+| starting utilization 54% lane, 55% top | lane 53.8% at the start, 53.6% placed, 59.8% after the tree; top 55.1% at the start, 55.9% placed | lane-place-3, top-place-4, `make physical-checks` |
+| plain channels at most 12 um, pins by edge, macro orientation | widest plain band 2.6 um; `scripts/check_floorplan.py` passes on both placed levels | `make physical-checks`, top-place-4 |
+| at least 92% of flip-flops behind clock gates | 99.91% of 62,443, placed (fine gates alone 98.81%) | `make physical-checks` |
+| no SRAM enabled in idle outside MBIST | holds on the RTL: the macro models flag any access in the idle run | bench `test=idle` |
+| idle power at most 15% of full load, quarter load at most 40% | idle 0.7%, quarter 31.6% of 145.4 mW, on the lane after its tree and the placed top, without parasitics | `make power-ratio` |
+| static IR drop at most 3% per rail at 1.25 times workload power | not measured (no routed grid); bump feed points in `signoff/opaleye_kf.bumps.toml` | |
+| MBIST passing on the final netlist | passes on the RTL and catches an injected fault in each of the 26 macros; no final netlist yet | bench `test=mbist`, `test=mbist_fault` |
+| scan chains of at most 1,500 | 56 chains, lanes 1,137 to 1,138, top 981 to 982; a pattern shifts through every chain of the netlists after the lane's tree | `make scan-shift-lane scan-shift-top` |
+| no control output unknown after reset | holds in the four-state simulation (workload, idle and core-reset runs) | `make four-state` |
+| bench, coverage, mutants | 11 runs pass; coverage lines 99.1% and branches 98.4% at the top, 98.1% and 96.4% in the lane; mutants 29 of 30, control 17 of 20 | `make function` |
+| DRC, LVS, antennas, power, IR | not run (no final database) | |
 
 Open items stand in `signoff/pending`: the lane's size (80,329 cells without
-buffers against at most 78,000) and the r-z chi-square accuracy of the fixed-point
-fit on 61 of 2,268 bench tracks.
+buffers against at most 78,000), the r-z chi-square accuracy of the fixed-point
+fit on 61 of 2,268 bench tracks, and the routing and timing misses above.
 
 ## Using this repository
 
@@ -57,20 +71,42 @@ Verilator, Icarus Verilog and Python 3.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the checks that CI runs (below) |
-| `make function` | `signoff run --only lock,design,bench,mutants` at both levels |
+| `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make lane-place`, `make top-place` | the flow of each level through placement, restartable by stage |
-| `make lane-views` | the lane's LEF and its slow and fast timing views for the top |
+| `make lane-route`, `make lane-final`, `make top-final` | clock tree, routing, fill, final report and GDS of each level |
+| `make lane-views`, `make top-views` | LEF, GDS and a Liberty view per corner, each corner in a session of its own |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on the lane and then on the top, and the project's own checks (`make -k signoff` runs every part) |
+| `make own-checks` | the project's own checks below, with their self-tests |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
+The project's own checks cover what the sign-off command does not judge. Each
+has a self-test that plants a fault and must fail.
+
+| command | check |
+|---|---|
+| `make four-state` | Icarus, four-state and without random starts: no control output unknown after reset |
+| `make scan-shift-lane`, `make scan-shift-top` | every scan chain traced in the netlist and shifted in Verilator, bit by bit, with its own inversion |
+| `make power-ratio` | idle and quarter-load standard-cell power against full load, from the bench's activity on the netlist |
+| `make physical-checks` | clock-gate share, SLVT share, utilization of both levels and plain channel widths |
+| `make flat-timing` | both netlists timed together with each lane copy's parasitics, in every mode at SS and FF |
+
+MBIST on the final netlist and the SRAM idle rule are checked by the sign-off
+command's gate-level simulation, which runs every bench run (`mbist`,
+`mbist_fault` and `idle` among them) on the final netlist, so no own script
+repeats them. The four-state simulation runs the bench in Icarus from a copy
+in which two constructs that Icarus does not take (a variable used before its
+declaration and a `ref` task argument) are rewritten by the script.
+
 `make ci` runs, in order: a check that `tests/cases/` is what the model gives;
-`signoff run --only lock,design,bench,mutants` at both levels; the lane flow
-through global placement with `flow/check_flow.py`, which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply; `scripts/check_floorplan.py` on the placed lane and its
+`signoff run --only lock,design,bench,mutants,coverage` at both levels; the
+lane flow through global placement with `flow/check_flow.py`, which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply; `scripts/check_floorplan.py` on the placed lane and its
 self-test; `signoff run --early` on the lane's placed database and on the top's
-synthesized netlist. From an empty build folder it took 52 minutes on this 15-core
-machine, over the 20 minutes aimed at: about 17 in the mutants and 26 in the
-lane's synthesis and placement.
+synthesized netlist. From an empty build folder it took 52 minutes before
+coverage was added (over the 20 minutes aimed at): about 17 in the mutants and
+26 in the lane's synthesis and placement.
 
 ## Layout of the repository
 
