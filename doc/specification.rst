@@ -1111,6 +1111,16 @@ These are the specification's targets. Every one of them must hold at sign-off.
      - no SRAM enabled in idle outside MBIST
 
 
+RTL freeze
+==========
+
+The RTL of both levels is frozen from the commit that declares it in the
+README. A change to it from then on needs a reason from a report, a review or a
+failing test, named in its commit. The outlines that the starting utilizations
+give are 351.54 x 351.54 um (123,580 um2) for the top and 156.6 x 162.0 um
+(25,369 um2) for each lane.
+
+
 Risks
 =====
 

@@ -65,3 +65,8 @@ model = ["tb/macros/fakeram_256x128.sv"]
 module = "kf_kalman"
 text = ["else if (p00_sum > 40'sd268435455)", "else if (p11_sum > 40'sd268435455)"]
 reason = "P00 and P11 only ever shrink, because each gain is its PH times the positive reciprocal of S, so K0 PH0 and K1 PH1 are never negative and a sum never passes the 28-bit maximum of the old value. The in-range arm has its coverage point on the same line and drops out with it."
+
+[[allow]]
+what = "constant_output"
+names = ["ret_data[0]", "ret_data[1]", "ret_data[2]", "ret_data[3]", "ret_data[4]", "ret_data[5]", "ret_data[6]", "ret_data[7]"]
+reason = "the eight reserved bits of the track word, which the word format fixes at zero"

@@ -80,3 +80,8 @@ reason = "scan chains are stitched after placement by the project's own script"
 module = "kf_kalman"
 text = ["else if (p00_sum > 40'sd268435455)", "else if (p11_sum > 40'sd268435455)"]
 reason = "P00 and P11 only ever shrink, because each gain is its PH times the positive reciprocal of S, so K0 PH0 and K1 PH1 are never negative and a sum never passes the 28-bit maximum of the old value. The in-range arm has its coverage point on the same line and drops out with it."
+
+[[allow]]
+what = "constant_output"
+names = ["track_data[0]", "track_data[1]", "track_data[2]", "track_data[3]", "track_data[4]", "track_data[5]", "track_data[6]", "track_data[7]"]
+reason = "the eight reserved bits of the track word, which the word format fixes at zero"
