@@ -52,8 +52,8 @@ Findings
        core cycles, and the ``ctrl_clk`` divider reset only while both resets
        are asserted.
      - core_reset (one lane idle and one busy, then a transfer in the first
-       cycle after release) and mbist (from idle); the four-state reset
-       simulation is planned and not yet written
+       cycle after release) and mbist (from idle); ``make four-state`` finds no
+       control output unknown after reset in Icarus
    * - DR-4
      - A core reset lands while stubs of event 7 and candidates of event 6 are
        half sent. From then on candidate event k is paired with stub event
@@ -170,8 +170,8 @@ Their fixes are part of the design.
      - Each gate enable is forced on by the reset of the domain that it clocks.
        MBIST forces on only the root gates and the gates of the collars and the
        MBIST logic.
-     - ctrl_reset and mbist; the four-state reset simulation is planned and not
-       yet written
+     - ctrl_reset and mbist; ``make four-state`` finds no control output unknown
+       after reset in Icarus
    * - DR-14
      - An asynchronous reset assertion reaches synchronous logic while the
        other domain samples it, so bits of one register can reset in different

@@ -77,6 +77,33 @@ is 383 mm (M2 118 mm, M3 190 mm, M4 68 mm, M5 10 mm) with 863,386 vias.
      - 
      - 0
 
+Sign-off run
+------------
+
+``signoff run signoff/kf_lane.toml -j 12 --record`` on the routed lane took 30
+minutes and ended in SIGNOFF FAIL, with 20 checks passed: bench, gatesim (every
+run on the synthesized and the final netlist), equiv, crossings, coverage,
+mutants, placement, macros, grid, routing, parasitics, corners, power
+(58.7 mW), DRC, LVS, sdc, constrained and exceptions among them. Its figures are
+in ``runs/signoff.csv``. The misses, each in ``signoff/pending``::
+
+   FAIL  slack        setup/func/SS: -0.036864 ns, 7 of 27548 endpoints miss
+   FAIL  electrical   slew/func/SS: 26 pins over; worst u_output/_7471_/B 0.368 ns (at most 0.32)
+                      port_buffers: scan_out[4], scan_out[5], scan_out[6]
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.06541 ns (at most 0.0588)
+   FAIL  ir           drop/VDD: 1.4304 % (at most 0.5), 10 mV at u_rphi_file/u_macro
+   FAIL  rtl          outputs: disp_track_credit; registers: 5903 of 10872
+   FAIL  structure    constant_output: ret_data[7:0]
+   OPEN  size         80329 cells (at most 78000)
+
+The worst setup path launches from an ungated register that the tree builder
+put behind 13 delay buffers, 158 ps later than the union register that captures
+it. The reserved bits of the track word are constant by the word format and are
+now listed as allowed, and structure then passes (``--only structure``). The rtl
+check's unmatched points begin at the write address and enable of the two list
+register files, while equiv and every gate-level bench run pass; its cause is
+not found yet.
+
 Next run
 --------
 
@@ -87,4 +114,6 @@ M2 and M3 (in a ``PRE_GLOBAL_ROUTE_TCL`` hook, so that the placer keeps its
 own) to push wiring up, and stops the detailed router after a bounded number of
 passes, leaving any last markers to a scripted ECO on the routed database. The
 hold buffers on scan inputs would shrink with chains that keep to one clock net
-at a time, as the top's do now.
+at a time, as the top's do now. A scripted ECO on the routed database would
+repair the slew and setup misses and buffer the three scan outputs, and the
+register files need straps of their own to reach the M6 pins.

@@ -38,28 +38,33 @@ sign-off, which has not been reached.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane 0.0 ps after global routing; top -159 ps after the clock tree (clock gate enables) | lane-route-1, top-route-1 |
-| hold 8 ps uncertainty at SS and FF | lane met with the flow's 15 ps margin after global routing; top -250 ps after the clock tree | lane-route-1, top-route-1 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane -36.9 ps on 7 endpoints at sign-off; top -159 ps after the clock tree (clock gate enables) | lane-route-1 sign-off run, top-route-1 |
+| hold 8 ps uncertainty at SS and FF | lane +0.4 ps at sign-off, every mode and corner; top -250 ps after the clock tree | lane-route-1 sign-off run, top-route-1 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload`, `make function-top` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size about 26,000 instances per lane, 18,000 top | lane 84,876 synthesized, 100,027 after global routing; top 37,663 synthesized, 49,345 after the clock tree; about 450,000 in all | lane-route-1, top-route-1 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
-| SLVT at most 32% of instances | 2.2% of all instances (lane 0%, top 21.6%), placed | lane-place-3, top-place-4, `make physical-checks` |
-| starting utilization 54% lane, 55% top | lane 53.8% at the start, 53.6% placed, 59.8% after the tree; top 55.1% at the start, 55.9% placed | lane-place-3, top-place-4, `make physical-checks` |
+| SLVT at most 32% of instances | 2.0% of all instances (lane 0%, top 19.3%), on the routed lane and the top after its tree | `make physical-checks` |
+| starting utilization 54% lane, 55% top | lane 53.8% at the start, 60.1% routed; top 55.1% at the start, 61.7% after the tree | `make physical-checks` |
 | plain channels at most 12 um, pins by edge, macro orientation | widest plain band 2.6 um; `scripts/check_floorplan.py` passes on both placed levels | `make physical-checks`, top-place-4 |
-| at least 92% of flip-flops behind clock gates | 99.91% of 62,443, placed (fine gates alone 98.81%) | `make physical-checks` |
-| no SRAM enabled in idle outside MBIST | holds on the RTL: the macro models flag any access in the idle run | bench `test=idle` |
+| at least 92% of flip-flops behind clock gates | 99.91% of 62,443 (fine gates alone 98.81%), on the routed lane and the top after its tree | `make physical-checks` |
+| no SRAM enabled in idle outside MBIST | holds on the RTL and on the lane's final netlist: the macro models flag any access in the idle run | bench `test=idle`, lane-route-1 sign-off run |
 | idle power at most 15% of full load, quarter load at most 40% | idle 0.7%, quarter 31.6% of 145.4 mW, on the lane after its tree and the placed top, without parasitics | `make power-ratio` |
-| static IR drop at most 3% per rail at 1.25 times workload power | not measured (no routed grid); bump feed points in `signoff/opaleye_kf.bumps.toml` | |
-| MBIST passing on the final netlist | passes on the RTL and catches an injected fault in each of the 26 macros; no final netlist yet | bench `test=mbist`, `test=mbist_fault` |
-| scan chains of at most 1,500 | 56 chains, lanes 1,137 to 1,138, top 981 to 982; a pattern shifts through every chain of the netlists after the lane's tree | `make scan-shift-lane scan-shift-top` |
+| static IR drop at most 3% per rail at 1.25 times workload power | lane 1.43% against its 0.5% share, at the west register files; top not routed, bump feed points in `signoff/opaleye_kf.bumps.toml` | lane-route-1 sign-off run |
+| MBIST passing on the final netlist | lane: every bench run, `mbist` and `mbist_fault` among them, passes on the lane's final netlist (gatesim); top: no final netlist yet | lane-route-1 sign-off run |
+| scan chains of at most 1,500 | 56 chains, lanes 1,137 to 1,138, top 981 to 982; a pattern shifts through every chain of the lane's final netlist, and of the top's placed netlist with the lanes' | `make scan-shift-lane scan-shift-top` |
 | no control output unknown after reset | holds in the four-state simulation (workload, idle and core-reset runs) | `make four-state` |
 | bench, coverage, mutants | 11 runs pass; coverage lines 99.1% and branches 98.4% at the top, 98.1% and 96.4% in the lane; mutants 29 of 30, control 17 of 20 | `make function` |
-| DRC, LVS, antennas, power, IR | not run (no final database) | |
+| DRC, LVS, routing, power | lane: DRC, LVS and routing pass, 58.7 mW at the workload; top not run | lane-route-1 sign-off run |
 
-Open items stand in `signoff/pending`: the lane's size (80,329 cells without
-buffers against at most 78,000), the r-z chi-square accuracy of the fixed-point
-fit on 61 of 2,268 bench tracks, and the routing and timing misses above.
+Open items stand in `signoff/pending`, each with its figure: the lane's size
+(80,329 cells without buffers against at most 78,000), the lane's sign-off misses
+(setup, slew, three scan outputs without a port buffer, port skew, IR drop, and
+the rtl check's unmatched points behind the list register files), the top's
+routing and timing after its tree, the own checks not yet run on final
+netlists, and the r-z chi-square accuracy of the fixed-point fit on 61 of 2,268
+bench tracks. The figures of this README come from commit c5bee15 and the runs
+it names.
 
 ## Using this repository
 
