@@ -12,8 +12,8 @@ level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), wit
 
 The picture shows the routed lane (run lane-route-1, the flow's own picture of
 its routing: the four register files are the blocks on the west edge). The same
-lane coloured by unit is in `doc/pictures/kf_lane_global_routed.png`. The top after its clock
-tree is in `doc/pictures/opaleye_kf_clock_tree.png`: the four lanes in dark grey,
+lane coloured by unit is in `doc/pictures/kf_lane_global_routed.png`. The top
+after its clock tree is in `doc/pictures/opaleye_kf_clock_tree.png`: the four lanes in dark grey,
 the SRAMs in the spine and arms, and the top's logic in the strips beside them.
 
 **This design is not signed off.** The lane has been routed to GDS with no
@@ -23,7 +23,7 @@ The top has been through its clock tree, but its global routing did not
 converge (run top-route-1), so the top has no routed database, GDS, hand-off
 view or `signoff run` yet.
 
-**RTL freeze.** The RTL of both levels is frozen from this commit on: an RTL
+**RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on: an RTL
 change now needs a reason from a report, a review or a failing test. The
 outlines that the starting utilizations give are 351.54 x 351.54 um
 (123,580 um2) for the top and 156.6 x 162.0 um (25,369 um2) for the lane.
@@ -31,10 +31,10 @@ outlines that the starting utilizations give are 351.54 x 351.54 um
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Placement slack is at the slow corner with 5% OCV and 25 ps uncertainty;
-slack after the clock tree is the flow's own, both corners loaded, with the
-implementation mode's constraints. The specification's targets apply at
-sign-off, which has not been reached.
+run. The lane's slack is the sign-off command's, on the routed lane, at every
+mode and corner with 5% OCV. The top's is the flow's own after its clock tree,
+both corners loaded, with the implementation mode's constraints. The
+specification's targets apply at sign-off, which neither level has passed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
