@@ -12,7 +12,9 @@ include $(OPALEYE_ROOT)/flow/sources.mk
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # $(call flow_orfs,LEVEL,TARGETS)
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The flow's steps are run one at a time, also under 'make -j', since the
+# flow's step targets do not name each other's outputs.
+flow_orfs = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(OPALEYE_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) OPALEYE_ROOT=$(OPALEYE_ROOT) RTL_DIR=$(RTL_DIR) \
   LANE_VIEWS=$(LANE_VIEWS) \
@@ -30,8 +32,10 @@ LANE_VIEWS = $(FLOW_BUILD)/kf_lane/views
 FLOW_LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,kf_lane.lef kf_lane_slow.lib kf_lane_typical.lib kf_lane_fast.lib kf_lane.gds)
 FLOW_SETTINGS = $(OPALEYE_ROOT)/flow/asap7.mk $(OPALEYE_ROOT)/flow/sources.mk \
   $(OPALEYE_ROOT)/flow/stage.py
-FLOW_LANE_SETTINGS = $(FLOW_SETTINGS) $(OPALEYE_ROOT)/flow/kf_lane/config.mk
+FLOW_LANE_SETTINGS = $(FLOW_SETTINGS) $(OPALEYE_ROOT)/flow/kf_lane/config.mk \
+  $(OPALEYE_ROOT)/flow/synth_arrays.tcl
 FLOW_TOP_SETTINGS = $(FLOW_SETTINGS) $(OPALEYE_ROOT)/flow/opaleye_kf/config.mk \
+  $(OPALEYE_ROOT)/flow/pre_global_route_top.tcl \
   $(OPALEYE_ROOT)/flow/synth_blackbox.tcl
 FLOW_LANE_SDC = $(OPALEYE_ROOT)/constraints/kf_lane.sdc $(OPALEYE_ROOT)/constraints/kf_lane.vars.tcl
 FLOW_TOP_SDC = $(OPALEYE_ROOT)/constraints/opaleye_kf.sdc $(OPALEYE_ROOT)/constraints/opaleye_kf.vars.tcl

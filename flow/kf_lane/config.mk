@@ -14,6 +14,9 @@ export ASAP7_USE_VT = RVT LVT
 export VERILOG_FILES = $(LANE_RTL)
 export SDC_FILE = $(OPALEYE_ROOT)/constraints/kf_lane.sdc
 
+# synthesis
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_arrays.tcl
+
 # macros
 LANE_MACROS = fakeregfile_64x64 fakeregfile_32x46
 export ADDITIONAL_LEFS = $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
