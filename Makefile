@@ -4,13 +4,13 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-include flow/flow.mk
+include flow/flow.mk flow/eco.mk
 include scripts/sim.mk scripts/gate.mk scripts/phys.mk
 
 LANE_RESULTS = build/kf_lane/results/asap7/kf_lane/base
 TOP_RESULTS = build/opaleye_kf/results/asap7/opaleye_kf/base
 
-.PHONY: ci cases cases-check function function-top function-lane early-lane early-top floorplan-check-selftest
+.PHONY: ci ci-parts cases cases-check function function-top function-lane early-lane early-top floorplan-check-selftest
 
 # stimulus and expected output of the bench
 cases:
@@ -40,7 +40,12 @@ floorplan-check-selftest: lane-gpl
 cases-check:
 	$(PYTHON) model/cases.py --check
 
-ci: cases-check function lane-ci floorplan-check-selftest early-lane early-top
+# The parts run side by side, four cores each; the lane's synthesis and
+# placement are the longest of them.
+ci:
+	$(MAKE) -j 4 SIGNOFF_CORES=4 FLOW_CORES=4 ci-parts
+
+ci-parts: cases-check function lane-ci floorplan-check-selftest early-lane early-top
 
 # hand-off views of both levels: GDS, abstract, Liberty per corner, netlist,
 # parasitics and the flow's final SDC

@@ -103,15 +103,19 @@ repeats them. The four-state simulation runs the bench in Icarus from a copy
 in which two constructs that Icarus does not take (a variable used before its
 declaration and a `ref` task argument) are rewritten by the script.
 
-`make ci` runs, in order: a check that `tests/cases/` is what the model gives;
-`signoff run --only lock,design,bench,mutants,coverage` at both levels; the
-lane flow through global placement with `flow/check_flow.py`, which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply; `scripts/check_floorplan.py` on the placed lane and its
-self-test; `signoff run --early` on the lane's placed database and on the top's
-synthesized netlist. From an empty build folder it took 52 minutes before
-coverage was added (over the 20 minutes aimed at): about 17 in the mutants and
-26 in the lane's synthesis and placement.
+`make ci` runs these parts side by side, four at a time on four cores each: a
+check that `tests/cases/` is what the model gives; `signoff run --only
+lock,design,bench,mutants,coverage` at both levels; the lane flow through global
+placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply;
+`scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
+--early` on the lane's placed database and on the top's synthesized netlist.
+Run one after the other from an empty build folder they took 52 minutes before
+coverage was added. Side by side, the lane's synthesis and placement with the
+checks after them took 23 minutes, while the bench, mutants and coverage of both
+levels ran next to them in at most 16 (a run of the parts from an empty build
+folder of a copy of this tree); the whole `make ci` has not been timed in one
+piece.
 
 ## Layout of the repository
 
