@@ -116,15 +116,14 @@ proc stitch {block flops input output} {
     connect_pin [$inst findITerm SI] $previous
     set previous [output_net $block [$inst findITerm QN]]
   }
-  # A functional output already on the last net gets a buffer of its own.
-  if {[llength [$previous getBTerms]]} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${output}_scan_buffer"]
-    [$buffer findITerm A] connect $previous
-    set previous [odb::dbNet_create $block "${output}_scan"]
-    [$buffer findITerm Y] connect $previous
-    $buffer setLocation {*}[centre [lindex $flops end]]
-    $buffer setPlacementStatus PLACED
-  }
+  # Every scan output gets a buffer of its own, also where the last net
+  # already carries a functional output.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${output}_scan_buffer"]
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block "${output}_scan"]
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation {*}[centre [lindex $flops end]]
+  $buffer setPlacementStatus PLACED
   drive_port $block $output $previous
   prune_loads $block $head
 }
@@ -280,8 +279,12 @@ foreach inst $lanes {
     set lockup [odb::dbInst_create $block $latch "${name}_scan_lockup_$bit"]
     [$lockup findITerm D] connect $from_lane
     [$lockup findITerm CLK] connect $clock
-    set to_port [odb::dbNet_create $block "scan_out_${chain}_lockup"]
-    [$lockup findITerm Q] connect $to_port
+    set from_lockup [odb::dbNet_create $block "scan_out_${chain}_lockup"]
+    [$lockup findITerm Q] connect $from_lockup
+    set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "${name}_scan_out_buffer_$bit"]
+    set to_port [odb::dbNet_create $block "scan_out_${chain}_buffer"]
+    [$port_buffer findITerm A] connect $from_lockup
+    [$port_buffer findITerm Y] connect $to_port
     drive_port $block "scan_out\[$chain\]" $to_port
 
     # The latch goes just outside the lane, beside the lane's pin.
@@ -290,6 +293,8 @@ foreach inst $lanes {
     set x [expr {[$pin xMin] > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $gap : [$box xMin] - $gap}]
     $lockup setLocation $x [$pin yMin]
     $lockup setPlacementStatus PLACED
+    $port_buffer setLocation $x [$pin yMin]
+    $port_buffer setPlacementStatus PLACED
     puts $report "chain $chain: through $name, lockup [$lockup getName]"
   }
 }

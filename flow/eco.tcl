@@ -1,0 +1,226 @@
+# Refit lane ECO on the routed database: port buffers, slew and setup repair
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/5_route.odb ../base/5_route.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+
+# routed parasitics
+# They come from the final stage of the routed lane, because extraction in
+# this session drops the router's patches and the detailed router then meets
+# violations all over the die. The kit has one set of extraction rules, so
+# both corners read one file.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/../base/6_final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+remove_fillers
+
+# Every cell as routed, to tell the new, resized, moved and rewired ones later.
+# The threshold voltage flavours of a cell share one layout, so a swap between
+# them keeps its wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+proc cell_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  return [list [footprint $inst] [$inst getLocation] $nets]
+}
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [cell_state $inst]
+}
+
+global_route -start_incremental
+
+# output port buffers
+# Every output port that switches needs a buffer of its own. The buffer is
+# placed at the pin and the legalizer moves it to the nearest free site.
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} continue
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer "eco_port_buffer_[regsub -all {\W} $name _]"]
+  set port_net [odb::dbNet_create $block "eco_port_[regsub -all {\W} $name _]"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts "eco: $name was driven by [$driver getName], now by [$buffer getName]"
+}
+
+# port registers
+# Registers on port paths must sit within 5% of the period of their mean clock
+# arrival. The late ones are all on the ungated branch, behind the delay
+# buffers that balance it against the gated trees, so each is moved one buffer
+# up its own branch, which keeps its gating.
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}
+}
+proc clock_arrival {inst} {
+  get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+}
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk test_mode scan_en}} continue
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set queue [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {[[$inst getMaster] isBlock]} continue
+      if {[is_register $inst]} {
+        dict set port_registers [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+}
+set total 0.0
+dict for {name inst} $port_registers {
+  set total [expr {$total + [clock_arrival $inst]}]
+}
+set mean [expr {$total / [dict size $port_registers]}]
+set window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $mean] ps"
+dict for {name inst} $port_registers {
+  set arrival [clock_arrival $inst]
+  if {abs($arrival - $mean) <= $window} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$arrival < $mean || $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "eco.tcl: port register $name at [format %.1f $arrival] ps has no buffer above its clock pin"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$buffer findITerm A] getNet]
+  puts "eco: $name from [format %.1f $arrival] to [format %.1f [clock_arrival $inst]] ps, on [[$clock_pin getNet] getName]"
+}
+
+# slew and setup repair
+# Registers keep their size: a resized register would send its scan enable,
+# a net across the whole lane, back to the router. The setup margin covers the
+# difference between the estimated parasitics of the rerouted nets and their
+# extracted ones.
+set_dont_touch [all_registers]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin 2
+}
+unset_dont_touch [all_registers]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# legalization of the new and resized cells
+# Every other cell is locked, so that no routed cell moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} continue
+  if {[lindex [dict get $routed $name] 0] ne [footprint $inst]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved
+# A cell that stayed in place keeps the wires of the pins that kept their nets.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [cell_state $inst]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $state} continue
+  set kept [expr {[dict exists $routed $name] && [lrange [dict get $routed $name] 0 1] eq [lrange $state 0 1]}]
+  foreach iterm [$inst getITerms] old [expr {$kept ? [lindex [dict get $routed $name] 2] : {}}] {
+    set net [$iterm getNet]
+    if {$kept && $net ne "NULL" && [$net getName] eq $old} continue
+    foreach dirty [list $net [expr {$old eq "" ? "NULL" : [$block findNet $old]}]] {
+      if {$dirty eq "NULL" || [$dirty getSigType] in {POWER GROUND}} continue
+      dict set changed [$dirty getName] $dirty
+    }
+  }
+}
+puts "eco: [dict size $changed] nets to route again, [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added"
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+global_route -end_incremental
+
+# detailed routing
+# The router can find a pin of an untouched net with no access point left
+# beside the new wires (DRT-1231). That net's wires are then destroyed too, and
+# the router runs again. The error carries only its number, so the pin is read
+# from the router's log.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt > 3 || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> owner pin]} {
+    error $message
+  }
+  set net [[[$block findInst $owner] findITerm $pin] getNet]
+  puts "eco: no access point at $owner/$pin, routing [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {![design_is_routed]} {
+  error "eco.tcl: nets are left unrouted"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
