@@ -31,6 +31,10 @@ MACRO_HALO = 1.08
 # over the core; at the top, over the core less the four lane outlines, so
 # that the lanes' own cells count only in the lane.
 UTILIZATION = {"kf_lane": 0.54, "opaleye_kf": 0.55}
+# The top is sized at 51%. At 55% its spine and arms overflowed global routing
+# in every arrangement tried, 45,000 to 107,000 edges before the clock tree
+# (runs/top-floorplan-trials.rst).
+SIZING = {"kf_lane": 0.54, "opaleye_kf": 0.51}
 MAX_CHANNEL = 12.0
 
 # Lane shape
@@ -244,13 +248,13 @@ def top_plan(block, sizes, lane_lef, bank_pattern):
     # outline
     # The core is a square of side C with a lane in each corner, so the top
     # logic has C^2 - 4 w h, and C = 2 w + spine = 2 h + arm. The area gives
-    # C = sqrt(4 w h + (cells + SRAMs) / 55%), the spine C - 2 w and the arm
+    # C = sqrt(4 w h + (cells + SRAMs) / 51%), the spine C - 2 w and the arm
     # C - 2 h. The arm must still hold a bank row and its pins, and the spine
     # the candidate-store column; where either binds, the die grows and the
     # top runs below its utilization until the lane shape is mended.
     sram_area = sum(m["width"] * m["height"] for m in banks + stores)
     cells = sizes["cell_area"] + sizes["scan_growth"]
-    need = (cells + sram_area) / UTILIZATION["opaleye_kf"]
+    need = (cells + sram_area) / SIZING["opaleye_kf"]
     by_area = math.sqrt(4 * lane_width * lane_height + need)
     arm_min = bank_height + 2 * MACRO_HALO + ARM_ROOM
     spine_min = store_width + 2 * MACRO_HALO + SPINE_STRIP
@@ -271,7 +275,7 @@ def top_plan(block, sizes, lane_lef, bank_pattern):
         print(f"floorplan: WARNING the arm needs {arm_min:.2f} um and the spine {spine_min:.2f} um, "
               f"so the core is {side:.2f} um where the area asks {by_area:.2f} um; a lane of "
               f"the same area at most {height - lane_width * lane_height / height:.1f} um taller "
-              f"than wide would hold {100 * UTILIZATION['opaleye_kf']:.0f}%")
+              f"than wide would hold {100 * SIZING['opaleye_kf']:.0f}%")
     spine = (round(MARGIN + lane_width, 6), round(die - MARGIN - lane_width, 6))
     arm = (round(low + lane_height, 6), high)
     middle = die / 2
