@@ -36,9 +36,24 @@ proc opaleye_net_driver_xy {net} {
 }
 
 # Each memory gets a clock buffer of its own beside its clock pin, fed from
-# the net of its own clock's tree that passes nearest. The buffer stands in
-# for the last level of the tree, so the memory sees about the edge of the
-# registers around it without a long wire from a distant leaf.
+# the nearest leaf net of its own clock's tree, one that drives registers, so
+# the memory sees about the edge of the registers around it without a long
+# wire from a distant leaf. A net higher in the tree can pass nearer but is
+# hundreds of picoseconds early, which the top's candidate stores lost on
+# their address setup (run top-route-2).
+proc opaleye_leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match "BUF*" $master] && ![string match "CLKBUF*" $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set buffer_master [[ord::get_db] findMaster $::env(OPALEYE_MACRO_CLOCK_BUFFER)]
 set units [$block getDbUnitsPerMicron]
 set hung 0
@@ -57,6 +72,9 @@ foreach entry $::opaleye_macro_clocks {
   set best $net
   set best_distance -1
   foreach candidate [opaleye_tree_nets $net] {
+    if {![opaleye_leaf_net $candidate]} {
+      continue
+    }
     set xy [opaleye_net_driver_xy $candidate]
     if {$xy eq {}} {
       continue
@@ -99,6 +117,93 @@ read_sdc $::env(OPALEYE_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Root gate enables
+# The tree builder balances a root gate's enable register with every other
+# register, at about the insertion delay of the gated subtrees, so the enable
+# reaches its gate that much late. Each register named in
+# OPALEYE_ENABLE_REGISTERS that misses setup on its output moves to an earlier
+# net of the ungated tree, by half the difference between the slack of its
+# input and that of its output, so both end with the same slack. Only the
+# registers that feed nothing but their gate are named, since an earlier
+# launch takes hold margin from every path that leaves the register.
+proc opaleye_ungated_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match "BUF*" $master] && ![string match "CLKBUF*" $master]} {
+      continue
+    }
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend nets {*}[opaleye_ungated_nets [$out getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc opaleye_worst_slack {pins} {
+  set worst {}
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+if {[info exists ::env(OPALEYE_ENABLE_REGISTERS)]} {
+  set root_net [[$block findBTerm $::env(OPALEYE_ROOT_CLOCK_PORT)] getNet]
+  set taps {}
+  foreach net [opaleye_ungated_nets $root_net] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set arrival [get_property [get_pins $driver] arrival_max_rise]
+        lappend taps [list $net $arrival [lrange [$iterm getAvgXY] 1 2]]
+      }
+    }
+  }
+  set registers [get_cells $::env(OPALEYE_ENABLE_REGISTERS)]
+  if {[llength $registers] == 0} {
+    error "post_cts.tcl: no register matches $::env(OPALEYE_ENABLE_REGISTERS)"
+  }
+  foreach cell $registers {
+    set name [get_full_name $cell]
+    set output_slack [opaleye_worst_slack [get_pins -of_objects $cell -filter "direction==output"]]
+    set input_slack [opaleye_worst_slack [get_pins $name/D]]
+    set shift [expr {($input_slack - $output_slack) / 2.0}]
+    if {$output_slack >= 0 || $shift <= 0} {
+      continue
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set target [expr {$arrival - $shift}]
+    set clock_iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+    lassign [$clock_iterm getAvgXY] ok rx ry
+    set best {}
+    set best_cost -1
+    foreach tap $taps {
+      lassign $tap net tap_arrival xy
+      lassign $xy x y
+      set cost [expr {abs($tap_arrival - $target) + 0.2 * (abs($x - $rx) + abs($y - $ry)) / double($units)}]
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
+    }
+    lassign $best net tap_arrival
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    puts [format "post_cts: %s from %.0f ps to %s at %.0f ps (slack in %.0f, out %.0f)" \
+      $name $arrival [$net getName] $tap_arrival $input_slack $output_slack]
+  }
+  estimate_parasitics -placement
+}
 
 # The top bounds the setup passes: its root gate enables lose the tree's
 # insertion delay, and passes on them gain nothing (flow/opaleye_kf/config.mk).

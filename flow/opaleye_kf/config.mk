@@ -41,3 +41,29 @@ export OPALEYE_SCAN_BY_CLOCK = 1
 # lane root gates' enables, which lose the tree's insertion delay, and went on
 # at about ten passes a minute.
 export OPALEYE_CTS_REPAIR_ARGS = -max_iterations 100
+# The root gates' enable registers move to an earlier net of the ungated tree
+# after it is built (post_cts.tcl).
+export OPALEYE_ENABLE_REGISTERS = u_clock/*clock_on*
+export OPALEYE_ROOT_CLOCK_PORT = clk
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_top.tcl
+# The router stops after ten passes against overflow and goes on to detailed
+# routing with what is left, which the run record counts. The detailed router
+# stops after five passes, so that a first routed top, with whatever
+# violations are left, reaches the sign-off run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The repair after global routing reroutes incrementally after each step,
+# which ran to tens of minutes a step on the overflow left; the top keeps the
+# repair of its clock tree stage for this pass.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 5
+
+# clock tree
+# With the builder's own choice, every small subtree of the finder's pair
+# gates got BUFx24 buffers, which filled one spot of the spine to 94% and
+# left global routing 193 tracks over in one cell (run top-route-2). The top
+# builds its tree from smaller buffers and without the double-spacing rule on
+# the root nets, which the router otherwise takes off net by net, a round of
+# passes each.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
