@@ -929,10 +929,14 @@ below, which follow the first synthesis.
        the first lane (151.2 x 167.4 um) a square die needed a 14 um arm for
        55%, lower than a stub bank, so the die grew to 362.9 um and the top was
        39% full (``runs/top-place-1-3.rst``). The lane was then made one strap
-       pitch taller than wide (156.6 x 162.0 um). The floorplan script now gives
-       a 351.54 um square die with a 36.2 um spine and a 24.8 um arm, and the
-       top's own area is 55.1% full at the start and 55.9% after placement
-       (``runs/top-place-4.rst``).
+       pitch taller than wide (156.6 x 162.0 um). At 55% the floorplan script
+       gives a 351.54 um square die with a 36.2 um spine and a 24.8 um arm, 55.1%
+       full at the start (``runs/top-place-4.rst``). That top did not route: its
+       spine and arms overflowed global routing by 44,843 edges before the clock
+       tree, and by 10,226 with less of M4 to M7 held in reserve
+       (``runs/top-floorplan-trials.rst``). The script therefore sizes the top at
+       51%, which gives a 353.70 um square die (125,104 um2) with a 38.3 um spine
+       and a 27.0 um arm, 51.3% full at the start. The 55% target stays open.
    * - lane pins
      - every lane port is on the spine edge (167.4 um), with the clock at its
        middle. The 384 lane signals on M4 at every second track take about
@@ -1117,8 +1121,9 @@ RTL freeze
 The RTL of both levels is frozen from the commit that declares it in the
 README. A change to it from then on needs a reason from a report, a review or a
 failing test, named in its commit. The outlines that the starting utilizations
-give are 351.54 x 351.54 um (123,580 um2) for the top and 156.6 x 162.0 um
-(25,369 um2) for each lane.
+give are 351.54 x 351.54 um (123,580 um2) for the top at 55% and 156.6 x
+162.0 um (25,369 um2) for each lane. The top is built at 51.3%, 353.70 x
+353.70 um (125,104 um2), since it did not route at 55% (Main sizes).
 
 
 Risks

@@ -146,3 +146,73 @@ standard cells and taps.
      - not routed
      - 7,012
      - ``runs/top-route-1.rst``
+   * - lane-eco-1
+     - ``kf_lane``
+     - ECO repairs; detailed routing stopped by DRT-1231
+     - +12.1
+     - 0.0
+     - +2.3
+     - 
+     - not routed
+     - not read
+     - ``runs/lane-eco-1.rst``
+   * - top-route-2
+     - ``opaleye_kf``
+     - placement
+     - not read
+     - not read
+     - not read
+     - 707 (probe before the tree, trial U with layers)
+     - not routed
+     - 5,807
+     - ``runs/top-route-2.rst``
+   * - top-route-2a
+     - ``opaleye_kf``
+     - clock tree (platform's buffers)
+     - -105
+     - -0.6
+     - -293
+     - 
+     - not routed
+     - 7,153
+     - ``runs/top-route-2.rst``
+   * - top-route-2a
+     - ``opaleye_kf``
+     - global routing (stopped)
+     - not read
+     - not read
+     - not read
+     - 39,541 after 25 passes
+     - not routed
+     - 7,153
+     - ``runs/top-route-2.rst``
+   * - top-route-2
+     - ``opaleye_kf``
+     - clock tree (BUFx4 to BUFx12f)
+     - -369
+     - -32.1
+     - -539
+     - 
+     - not routed
+     - 6,728
+     - ``runs/top-route-2.rst``
+   * - top-route-2
+     - ``opaleye_kf``
+     - global routing
+     - not read
+     - not read
+     - not read
+     - 5,691 after 10 passes, kept
+     - not routed
+     - 6,728
+     - ``runs/top-route-2.rst``
+   * - top-route-2
+     - ``opaleye_kf``
+     - detailed routing (five passes)
+     - not read
+     - not read
+     - not read
+     - 
+     - 5,537
+     - 6,728
+     - ``runs/top-route-2.rst``

@@ -79,6 +79,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make lane-place`, `make top-place` | the flow of each level through placement, restartable by stage |
 | `make lane-route`, `make lane-final`, `make top-final` | clock tree, routing, fill, final report and GDS of each level |
+| `make lane-eco`, `make lane-eco-final` | the scripted ECO on the routed lane (`flow/eco.tcl`) as the flow variant `eco`, then its fill, final report and GDS; not yet run to the end |
 | `make lane-views`, `make top-views` | LEF, GDS and a Liberty view per corner, each corner in a session of its own |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on the lane and then on the top, and the project's own checks (`make -k signoff` runs every part) |
