@@ -117,10 +117,12 @@ proc stitch {block flops input output} {
     set previous [output_net $block [$inst findITerm QN]]
   }
   # Every scan output gets a buffer of its own, also where the last net
-  # already carries a functional output.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${output}_scan_buffer"]
+  # already carries a functional output. Its names lose the port's brackets,
+  # which the parasitics writer escapes differently from the netlist writer.
+  regsub -all {\W} $output _ plain
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${plain}_scan_buffer"]
   [$buffer findITerm A] connect $previous
-  set previous [odb::dbNet_create $block "${output}_scan"]
+  set previous [odb::dbNet_create $block "${plain}_scan"]
   [$buffer findITerm Y] connect $previous
   $buffer setLocation {*}[centre [lindex $flops end]]
   $buffer setPlacementStatus PLACED

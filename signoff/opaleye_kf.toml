@@ -85,3 +85,25 @@ reason = "P00 and P11 only ever shrink, because each gain is its PH times the po
 what = "constant_output"
 names = ["track_data[0]", "track_data[1]", "track_data[2]", "track_data[3]", "track_data[4]", "track_data[5]", "track_data[6]", "track_data[7]"]
 reason = "the eight reserved bits of the track word, which the word format fixes at zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "the AXI4-Lite responses are always OKAY, as the interface document gives"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are word-aligned and 16 bits wide, so the two low address bits, the upper half-word and its strobes are not read"
+
+[[allow]]
+what = "latch"
+names = ["u_lane*_scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves a lane, one per chain, inserted by flow/scan_stitch.tcl"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan inputs, held outside shift; in func and mbist scan_en is low, so no flip-flop selects them"

@@ -12,16 +12,19 @@ level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), wit
 
 The picture shows the routed lane (run lane-route-1, the flow's own picture of
 its routing: the four register files are the blocks on the west edge). The same
-lane coloured by unit is in `doc/pictures/kf_lane_global_routed.png`. The top
-after its clock tree is in `doc/pictures/opaleye_kf_clock_tree.png`: the four lanes in dark grey,
-the SRAMs in the spine and arms, and the top's logic in the strips beside them.
+lane coloured by unit is in `doc/pictures/kf_lane_global_routed.png`. The routed
+top is in `doc/pictures/opaleye_kf_routed.png` (run top-route-2, the flow's own
+picture): the four lanes, the spine and the two arms, with the router's markers
+where violations are left, mostly beside the lower candidate store and where
+the arms meet the spine.
 
-**This design is not signed off.** The lane has been routed to GDS with no
-router violation (run lane-route-1, `doc/pictures/kf_lane_routed.png`) and has
-been through one whole `signoff run`, whose misses stand in `signoff/pending`.
-The top has been through its clock tree, but its global routing did not
-converge (run top-route-1), so the top has no routed database, GDS, hand-off
-view or `signoff run` yet.
+**This design is not signed off.** Both levels have been through one whole
+`signoff run`, whose misses stand in `signoff/pending`. The lane was routed to
+GDS with no router violation (run lane-route-1). The top was routed as a first,
+dirty pass (run top-route-2): sized at 51% rather than the specification's 55%,
+at which it does not route (`runs/top-floorplan-trials.rst`), with its global
+overflow kept and detailed routing stopped after five passes with 5,537
+violations, so that its sign-off run shows every miss.
 
 **RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on: an RTL
 change now needs a reason from a report, a review or a failing test. The
