@@ -216,3 +216,13 @@ standard cells and taps.
      - 5,537
      - 6,728
      - ``runs/top-route-2.rst``
+   * - top-route-2
+     - ``opaleye_kf``
+     - sign-off run (DRC not finished)
+     - -369.8
+     - -67.6
+     - -385.9
+     - 
+     - 4 of 38 routing items
+     - 6,728
+     - ``runs/top-route-2.rst``

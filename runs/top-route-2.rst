@@ -76,6 +76,42 @@ The 5,537 left are end-of-line keep-outs (2,243), shorts (1,770), metal spacing
 routing stops with these violations on purpose, so that the whole
 sign-off run can be made on a routed top and every miss be known.
 
+Sign-off run
+------------
+
+``signoff run signoff/opaleye_kf.toml -j 11 --record`` ran whole on this top,
+with the lane's views and GDS of run lane-route-1. It passed lock, placement,
+grid, size, design, equiv, corners, macros, bench, gatesim (22 of 22, so MBIST
+and the idle rule hold on the top's final netlist), exceptions, constrained,
+sdc, coverage, mutants and rtl, and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - structure
+     - 48 lockup latches, 4 fixed AXI response bits and 22 unread AXI input bits not listed; now listed with reasons, ``--only structure`` passes
+   * - crossings
+     - the scan inputs into the lanes unlisted in func and mbist; now listed as static, ``--only crossings`` passes
+   * - parasitics, power, ir
+     - 16 scan-output buffer nets without parasitics, whose bracketed names the two writers escape differently, so power and IR could not read the SPEF
+   * - electrical
+     - 327 pins over the 0.32 ns slew limit at SS, worst 0.857 ns
+   * - slack
+     - setup -369.8 ps at SS on 737 of 17,650 endpoints; hold -385.9 ps at SS, -186.9 ps at FF
+   * - clocks
+     - port skew 251 ps against 58.8 ps; clock slew 185.8 ps against 60 ps at TT
+   * - routing
+     - 4 of 38 items, the router's violations
+   * - lvs
+     - 72 shorts, VDD to VSS among them
+
+The DRC deck was still running in its windows when the session closed, so the
+run has no DRC figure. ``make flat-timing`` on both final netlists gave the
+same setup (-369.8 ps) and a worse hold (-440.8 ps at SS, -215.6 ps at FF);
+``make physical-checks`` and ``make scan-shift-top`` passed on the routed top.
+
 Next run
 --------
 

@@ -29,45 +29,52 @@ violations, so that its sign-off run shows every miss.
 **RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on: an RTL
 change now needs a reason from a report, a review or a failing test. The
 outlines that the starting utilizations give are 351.54 x 351.54 um
-(123,580 um2) for the top and 156.6 x 162.0 um (25,369 um2) for the lane.
+(123,580 um2) for the top and 156.6 x 162.0 um (25,369 um2) for the lane. The
+top is built at 51.3%, 353.70 x 353.70 um (125,104 um2), since it did not route
+at 55%.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. The lane's slack is the sign-off command's, on the routed lane, at every
-mode and corner with 5% OCV. The top's is the flow's own after its clock tree,
-both corners loaded, with the implementation mode's constraints. The
-specification's targets apply at sign-off, which neither level has passed.
+run. Slack of both levels is the sign-off command's, on the routed lane of
+lane-route-1 and the routed top of top-route-2, at every mode and corner with 5%
+OCV, the top timed with the lane's Liberty views; `make flat-timing` times both
+final netlists together. The specification's targets apply at sign-off, which
+neither level has passed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane -36.9 ps on 7 endpoints at sign-off; top -159 ps after the clock tree (clock gate enables) | lane-route-1 sign-off run, top-route-1 |
-| hold 8 ps uncertainty at SS and FF | lane +0.4 ps at sign-off, every mode and corner; top -250 ps after the clock tree | lane-route-1 sign-off run, top-route-1 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane -36.9 ps on 7 endpoints at sign-off; top -369.8 ps on 737 of 17,650 endpoints at sign-off, the same flat across both levels | lane-route-1 and top-route-2 sign-off runs, `make flat-timing` |
+| hold 8 ps uncertainty at SS and FF | lane +0.4 ps at sign-off, every mode and corner; top -385.9 ps at SS, -186.9 ps at FF at sign-off (input-port registers late on the tree); flat -440.8 ps | lane-route-1 and top-route-2 sign-off runs, `make flat-timing` |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload`, `make function-top` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
-| size about 26,000 instances per lane, 18,000 top | lane 84,876 synthesized, 100,027 after global routing; top 37,663 synthesized, 49,345 after the clock tree; about 450,000 in all | lane-route-1, top-route-1 |
+| size about 26,000 instances per lane, 18,000 top | lane 84,876 synthesized, 100,027 after global routing; top 37,663 synthesized, 51,119 after the clock tree; 435,467 counted in all | lane-route-1, top-route-2, `make physical-checks` |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
-| SLVT at most 32% of instances | 2.0% of all instances (lane 0%, top 19.3%), on the routed lane and the top after its tree | `make physical-checks` |
-| starting utilization 54% lane, 55% top | lane 53.8% at the start, 60.1% routed; top 55.1% at the start, 61.7% after the tree | `make physical-checks` |
-| plain channels at most 12 um, pins by edge, macro orientation | widest plain band 2.6 um; `scripts/check_floorplan.py` passes on both placed levels | `make physical-checks`, top-place-4 |
-| at least 92% of flip-flops behind clock gates | 99.91% of 62,443 (fine gates alone 98.81%), on the routed lane and the top after its tree | `make physical-checks` |
+| SLVT at most 32% of instances | 2.0% of all instances (lane 0%, top 19.1%), on the routed lane and the routed top | `make physical-checks` |
+| starting utilization 54% lane, 55% top | lane 53.8% at the start, 60.1% routed; top built at 51.3% (55% did not route), 56.2% routed | `make physical-checks`, `runs/top-floorplan-trials.rst` |
+| plain channels at most 12 um, pins by edge, macro orientation | widest plain band 2.6 um in the lane, 2.2 um at the top; `scripts/check_floorplan.py` passes on the placed lane | `make physical-checks` |
+| at least 92% of flip-flops behind clock gates | 99.91% of 62,443 (fine gates alone 98.81%), on the routed lane and the routed top | `make physical-checks` |
 | no SRAM enabled in idle outside MBIST | holds on the RTL and on the lane's final netlist: the macro models flag any access in the idle run | bench `test=idle`, lane-route-1 sign-off run |
 | idle power at most 15% of full load, quarter load at most 40% | idle 0.7%, quarter 31.6% of 145.4 mW, on the lane after its tree and the placed top, without parasitics | `make power-ratio` |
-| static IR drop at most 3% per rail at 1.25 times workload power | lane 1.43% against its 0.5% share, at the west register files; top not routed, bump feed points in `signoff/opaleye_kf.bumps.toml` | lane-route-1 sign-off run |
-| MBIST passing on the final netlist | lane: every bench run, `mbist` and `mbist_fault` among them, passes on the lane's final netlist (gatesim); top: no final netlist yet | lane-route-1 sign-off run |
-| scan chains of at most 1,500 | 56 chains, lanes 1,137 to 1,138, top 981 to 982; a pattern shifts through every chain of the lane's final netlist, and of the top's placed netlist with the lanes' | `make scan-shift-lane scan-shift-top` |
+| static IR drop at most 3% per rail at 1.25 times workload power | lane 1.43% against its 0.5% share, at the west register files; top not measured (its sign-off run could not read the parasitics, see `signoff/pending`) | lane-route-1 and top-route-2 sign-off runs |
+| MBIST passing on the final netlist | every bench run, `mbist` and `mbist_fault` among them, passes on the final netlists of the lane and of the top (gatesim, 22 of 22 at the top) | lane-route-1 and top-route-2 sign-off runs |
+| scan chains of at most 1,500 | 56 chains, lanes 1,137 to 1,138, top 981 to 982; a pattern shifts through every chain of the final netlists of both levels (62,443 flops, longest 1,138) | `make scan-shift-lane scan-shift-top` |
 | no control output unknown after reset | holds in the four-state simulation (workload, idle and core-reset runs) | `make four-state` |
 | bench, coverage, mutants | 11 runs pass; coverage lines 99.1% and branches 98.4% at the top, 98.1% and 96.4% in the lane; mutants 29 of 30, control 17 of 20 | `make function` |
-| DRC, LVS, routing, power | lane: DRC, LVS and routing pass, 58.7 mW at the workload; top not run | lane-route-1 sign-off run |
+| DRC, LVS, routing, power | lane: DRC, LVS and routing pass, 58.7 mW at the workload; top: routing 4 of 38 items, LVS 72 shorts, power not read (parasitics), DRC see `signoff/pending` | lane-route-1 and top-route-2 sign-off runs |
 
 Open items stand in `signoff/pending`, each with its figure: the lane's size
-(80,329 cells without buffers against at most 78,000), the lane's sign-off misses
+(80,329 cells without buffers against at most 78,000); the lane's sign-off misses
 (setup, slew, three scan outputs without a port buffer, port skew, IR drop, and
-the rtl check's unmatched points behind the list register files), the top's
-routing and timing after its tree, the own checks not yet run on final
-netlists, and the r-z chi-square accuracy of the fixed-point fit on 61 of 2,268
-bench tracks. The figures of this README come from commit c5bee15 and the runs
-it names.
+the rtl check, whose cause is mended in synthesis but not yet in a rebuilt
+lane); the top's utilization (51.3% against 55%); the top's sign-off misses
+from its dirty first route (routing, LVS shorts, setup, hold, slew, port skew,
+clock slew, parasitics, and power and IR that could not run); the flat timing
+and power ratio; and the r-z chi-square accuracy of the fixed-point fit on 61
+of 2,268 bench tracks. The lane's ECO stage (`flow/eco.tcl`) is written but
+has not routed. The figures of this README come from the sign-off runs of
+lane-route-1 and top-route-2 (flow as in commit ed42571, with the lane built by
+the flow of commit 598ff89).
 
 ## Using this repository
 
