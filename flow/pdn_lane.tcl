@@ -17,7 +17,15 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# register files, whose M4 rails meet the M5 straps
+# register files
+# Their supply pins are M4 rails across the whole 8.36 um width. The lane's
+# M5 straps, 5.4 um apart, met each rail once or twice, and the static drop
+# reached 1.43% at the west register files against 0.5% (sign-off run of
+# lane-route-1). Over each register file the macro grid lays M5 straps of its
+# own at a fifth of that pitch, each joined to every rail below and to the M6
+# straps above.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_32x46} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.36 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
