@@ -205,6 +205,247 @@ if {[info exists ::env(OPALEYE_ENABLE_REGISTERS)]} {
   estimate_parasitics -placement
 }
 
+source [file join [file dirname [info script]] port_registers.tcl]
+
+proc opaleye_subtree_top {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc opaleye_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+# Gated subtrees
+# The tree builder balances a clock gate's input with the registers, so every
+# register behind a gate arrives the gate and its own subtree later than the
+# free ones. On the top the registers then fell into two groups, 900 to
+# 1,150 ps (the free registers, level with the lanes' own) and 1,250 to
+# 1,450 ps (behind the gates of the input ports, the return and the stub
+# store), and hold repair at the input ports stopped at -463 ps after 6,369
+# buffers (top-route-3, first tree). Where OPALEYE_GATE_WINDOW is set, each
+# gate whose registers, its nested gates' included, lie on average further
+# than that share of the period from the mean of all registers moves its clock
+# input to the net of its own parent subtree whose driver comes nearest the
+# arrival that would put them on the mean, a few gates to a net. Gates nearer
+# the root go first, and three passes follow the mean as it moves. The lanes'
+# gates stay, since the builder balanced them against the lanes' own trees,
+# and so do the control clock's gates, whose registers have a mean of their
+# own.
+proc opaleye_is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+proc opaleye_gate_registers {net} {
+  set registers {}
+  foreach tree_net [opaleye_ungated_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[opaleye_is_gate $inst]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend registers {*}[opaleye_gate_registers [[$inst findITerm GCLK] getNet]]
+        }
+      } elseif {[$inst findITerm CLK] eq $iterm} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+# Whether a subtree clocks a hardened block, whose own tree the builder has
+# balanced against the registers from the block's timing view. The memories,
+# hung on leaf nets above, are not counted.
+proc opaleye_clocks_block {net memories} {
+  foreach tree_net [opaleye_ungated_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![[$inst getMaster] isBlock]} continue
+      if {![dict exists $memories [$inst getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc opaleye_gate_depth {inst} {
+  set depth 0
+  set net [opaleye_subtree_top [[$inst findITerm CLK] getNet]]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![opaleye_is_gate $driver]} {
+      return $depth
+    }
+    incr depth
+    set net [opaleye_subtree_top [[$driver findITerm CLK] getNet]]
+  }
+}
+
+if {[info exists ::env(OPALEYE_GATE_WINDOW)]} {
+  set period [get_property [get_clocks core_clk] period]
+  set window [expr {$::env(OPALEYE_GATE_WINDOW) * $period}]
+  set by_depth [dict create]
+  foreach inst [$block getInsts] {
+    if {![opaleye_is_gate $inst]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} continue
+    set top_pin [opaleye_driver_pin [opaleye_subtree_top $clock_net]]
+    if {[info exists ::env(OPALEYE_PORT_REGISTER_SKIP)] && [string match $::env(OPALEYE_PORT_REGISTER_SKIP) $top_pin]} continue
+    if {[info exists ::env(OPALEYE_PORT_REGISTER_SKIP)] && [string match $::env(OPALEYE_PORT_REGISTER_SKIP) "[$inst getName]/GCLK"]} continue
+    if {[opaleye_clocks_block [[$inst findITerm GCLK] getNet] $macro_leaves]} continue
+    dict lappend by_depth [opaleye_gate_depth $inst] $inst
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # Sign-off takes each register's arrival midway between its early and
+    # late one; the late arrivals read here are 5% over that.
+    set mean [expr {[mean_clock_arrival core_clk slow] * 1.05}]
+    set taken [dict create]
+    set moved 0
+    set outside 0
+    foreach depth [lsort -integer [dict keys $by_depth]] {
+      foreach inst [dict get $by_depth $depth] {
+        set registers [opaleye_gate_registers [[$inst findITerm GCLK] getNet]]
+        if {![llength $registers]} continue
+        set total 0.0
+        foreach register $registers {
+          set total [expr {$total + [opaleye_clock_arrival $register]}]
+        }
+        set shift [expr {$total / [llength $registers] - $mean}]
+        if {abs($shift) <= $window} continue
+        incr outside
+        set clock_iterm [$inst findITerm CLK]
+        set net [$clock_iterm getNet]
+        set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        set own [opaleye_driver_pin $net]
+        set last [expr {$own eq "" ? 0.0 : $arrival - [get_property [get_pins $own] arrival_max_rise]}]
+        set target [expr {$arrival - $shift}]
+        lassign [$clock_iterm getAvgXY] ok gx gy
+        set best ""
+        set best_cost [expr {abs($shift)}]
+        foreach candidate [opaleye_ungated_nets [opaleye_subtree_top $net]] {
+          if {$candidate eq $net} continue
+          if {[dict exists $taken [$candidate getName]] && [dict get $taken [$candidate getName]] >= 6} continue
+          set pin [opaleye_driver_pin $candidate]
+          if {$pin eq ""} continue
+          lassign [opaleye_net_driver_xy $candidate] x y
+          set distance [expr {(abs($x - $gx) + abs($y - $gy)) / double($units)}]
+          set estimate [expr {[get_property [get_pins $pin] arrival_max_rise] + $last + 0.1 * $distance}]
+          set cost [expr {abs($estimate - $target) + 0.2 * $distance}]
+          if {$cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+          }
+        }
+        if {$best eq ""} continue
+        $clock_iterm disconnect
+        $clock_iterm connect $best
+        dict incr taken [$best getName]
+        incr moved
+        puts [format "post_cts: gate %s, %d registers %.0f ps off the mean, from %.0f ps to %s" \
+          [$inst getName] [llength $registers] $shift $arrival [$best getName]]
+      }
+      estimate_parasitics -placement
+    }
+    puts [format "post_cts: gate pass %d, mean arrival %.1f ps, %d gates outside %.1f ps, %d moved" \
+      $pass $mean $outside $window $moved]
+  }
+}
+
+# Port registers
+# The port budgets count from the mean clock arrival of all registers, and
+# the tree builder leaves the registers on port paths wherever their branch
+# ends: the top's input registers sat 140 ps after the mean, which hold repair
+# answered with 1,877 buffers and sign-off still read -293 ps (run
+# top-route-2). Where OPALEYE_PORT_REGISTER_WINDOW is set, each port register
+# further from the mean than that share of the period moves to the net of its
+# own subtree (below the same gate) whose driver, with the register's own last
+# stage added, comes nearest the mean, a few registers to a net. Subtrees of
+# another clock (OPALEYE_PORT_REGISTER_SKIP, the control clock's gate) have a
+# mean of their own and are left as built.
+
+if {[info exists ::env(OPALEYE_PORT_REGISTER_WINDOW)]} {
+  set period [get_property [get_clocks core_clk] period]
+  set window [expr {$::env(OPALEYE_PORT_REGISTER_WINDOW) * $period}]
+  # Sign-off takes each register's arrival midway between its early and late
+  # one; the late arrivals read here are 5% over that.
+  set mean [expr {[mean_clock_arrival core_clk slow] * 1.05}]
+  set port_registers [opaleye_port_registers $block]
+  set taken [dict create]
+  set moved 0
+  set left 0
+  dict for {name inst} $port_registers {
+    set arrival [opaleye_clock_arrival $inst]
+    if {abs($arrival - $mean) <= $window} continue
+    set clock_iterm [$inst findITerm CLK]
+    set net [$clock_iterm getNet]
+    set own [opaleye_driver_pin $net]
+    set top_pin [opaleye_driver_pin [opaleye_subtree_top $net]]
+    if {[info exists ::env(OPALEYE_PORT_REGISTER_SKIP)] && [string match $::env(OPALEYE_PORT_REGISTER_SKIP) $top_pin]} {
+      continue
+    }
+    if {$own eq ""} {
+      incr left
+      continue
+    }
+    set last [expr {$arrival - [get_property [get_pins $own] arrival_max_rise]}]
+    lassign [$clock_iterm getAvgXY] ok rx ry
+    set best ""
+    set best_cost [expr {abs($arrival - $mean)}]
+    foreach candidate [opaleye_ungated_nets [opaleye_subtree_top $net]] {
+      if {$candidate eq $net || ([dict exists $taken [$candidate getName]] && [dict get $taken [$candidate getName]] >= 4)} continue
+      set pin [opaleye_driver_pin $candidate]
+      if {$pin eq ""} continue
+      lassign [opaleye_net_driver_xy $candidate] x y
+      set distance [expr {(abs($x - $rx) + abs($y - $ry)) / double($units)}]
+      set estimate [expr {[get_property [get_pins $pin] arrival_max_rise] + $last + 0.1 * $distance}]
+      set cost [expr {abs($estimate - $mean) + 0.2 * $distance}]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      incr left
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    dict incr taken [$best getName]
+    incr moved
+  }
+  estimate_parasitics -placement
+  set after 0
+  dict for {name inst} $port_registers {
+    if {abs([opaleye_clock_arrival $inst] - $mean) > $window} {
+      incr after
+    }
+  }
+  puts [format "post_cts: %d port registers, mean arrival %.1f ps, %d moved, %d without a better net, %d still outside %.1f ps" \
+    [dict size $port_registers] $mean $moved $left $after $window]
+}
+
 # The top bounds the setup passes: its root gate enables lose the tree's
 # insertion delay, and passes on them gain nothing (flow/opaleye_kf/config.mk).
 repair_timing_helper {*}[expr {[info exists ::env(OPALEYE_CTS_REPAIR_ARGS)] ? $::env(OPALEYE_CTS_REPAIR_ARGS) : ""}]

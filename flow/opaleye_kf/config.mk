@@ -45,6 +45,15 @@ export OPALEYE_CTS_REPAIR_ARGS = -max_iterations 100
 # after it is built (post_cts.tcl).
 export OPALEYE_ENABLE_REGISTERS = u_clock/*clock_on*
 export OPALEYE_ROOT_CLOCK_PORT = clk
+# Gates whose registers lie on average over 3% of the period from the mean
+# clock arrival move their clock input within their parent subtree
+# (post_cts.tcl).
+export OPALEYE_GATE_WINDOW = 0.03
+# Port registers move to within 3% of the period of the mean clock arrival,
+# inside their own subtree, before repair (post_cts.tcl); the control clock's
+# registers keep their place.
+export OPALEYE_PORT_REGISTER_WINDOW = 0.03
+export OPALEYE_PORT_REGISTER_SKIP = u_clock?u_ctrl_gate?*
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_top.tcl
@@ -62,8 +71,10 @@ export DETAILED_ROUTE_END_ITERATION = 5
 # clock tree
 # With the builder's own choice, every small subtree of the finder's pair
 # gates got BUFx24 buffers, which filled one spot of the spine to 94% and
-# left global routing 193 tracks over in one cell (run top-route-2). The top
-# builds its tree from smaller buffers and without the double-spacing rule on
-# the root nets, which the router otherwise takes off net by net, a round of
-# passes each.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# left global routing 193 tracks over in one cell (run top-route-2, tree 2a).
+# A tree of BUFx4 to BUFx12f alone routed, but its branches spread so far apart
+# that setup fell from -105 to -369 ps and hold repair took 6,456 buffers
+# (tree 2b). The builder keeps its own buffers on the trunk, and the clusters
+# at the leaves get BUFx8. The double-spacing rule on the root nets stays off,
+# since the router otherwise takes it off net by net, a round of passes each.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_buffer BUFx8_ASAP7_75t_R
