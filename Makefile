@@ -52,12 +52,13 @@ ci-parts: cases-check function lane-ci floorplan-check-selftest early-lane early
 HANDOFF = build/handoff
 .PHONY: handoff signoff signoff-lane signoff-top own-checks
 handoff: lane-views top-views
-	for level in kf_lane opaleye_kf; do \
+	for final in kf_lane/eco opaleye_kf/base; do \
+	  level=$${final%/*} && variant=$${final#*/} && \
 	  mkdir -p $(HANDOFF)/$$level && \
 	  cp build/$$level/views/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib $(HANDOFF)/$$level/ && \
-	  cp build/$$level/results/asap7/$$level/base/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp build/$$level/results/asap7/$$level/base/6_final.sdc $(HANDOFF)/$$level/$$level.sdc || exit 1; \
+	  cp build/$$level/results/asap7/$$level/$$variant/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/results/asap7/$$level/$$variant/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp build/$$level/results/asap7/$$level/$$variant/6_final.sdc $(HANDOFF)/$$level/$$level.sdc || exit 1; \
 	done
 
 # Sign-off: both levels rebuilt to GDS, the sign-off command on the lane and

@@ -15,7 +15,7 @@ lane-eco lane-eco-final: FLOW_CORES := $(FLOW_ECO_CORES)
 # that goes first.
 lane-eco: lane-final
 	@$(call flow_stage,kf_lane,eco,$(FLOW_BUILD)/kf_lane/stamps/final $(FLOW_LANE_SETTINGS) \
-	  $(FLOW_LANE_SDC) $(OPALEYE_ROOT)/flow/eco.tcl $(OPALEYE_ROOT)/flow/eco.mk,\
+	  $(FLOW_LANE_SDC) $(addprefix $(OPALEYE_ROOT)/flow/,eco.tcl eco.mk port_registers.tcl),\
 	  $(flow_eco_results)/5_route.odb $(flow_eco_results)/5_route.sdc,\
 	  rm -f $(flow_eco_results)/5_route.odb $(flow_eco_results)/5_route.sdc && \
 	  $(call flow_orfs,kf_lane,FLOW_VARIANT=eco run RUN_SCRIPT=$(OPALEYE_ROOT)/flow/eco.tcl \

@@ -73,47 +73,13 @@ foreach bterm [$block getBTerms] {
 # arrival. The late ones are all on the ungated branch, behind the delay
 # buffers that balance it against the gated trees, so each is moved one buffer
 # up its own branch, which keeps its gating.
-proc is_register {inst} {
-  expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}
-}
-proc clock_arrival {inst} {
-  get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
-}
-set port_registers [dict create]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] in {clk test_mode scan_en}} continue
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set queue [list [$bterm getNet]]
-  set seen [dict create]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      if {[[$inst getMaster] isBlock]} continue
-      if {[is_register $inst]} {
-        dict set port_registers [$inst getName] $inst
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend queue [$other getNet]
-        }
-      }
-    }
-  }
-}
-set total 0.0
-dict for {name inst} $port_registers {
-  set total [expr {$total + [clock_arrival $inst]}]
-}
-set mean [expr {$total / [dict size $port_registers]}]
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [opaleye_port_registers $block]
+set mean [opaleye_mean_arrival $port_registers]
 set window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $mean] ps"
 dict for {name inst} $port_registers {
-  set arrival [clock_arrival $inst]
+  set arrival [opaleye_clock_arrival $inst]
   if {abs($arrival - $mean) <= $window} continue
   set clock_pin [$inst findITerm CLK]
   set leaf [$clock_pin getNet]
@@ -123,12 +89,15 @@ dict for {name inst} $port_registers {
       set buffer [$iterm getInst]
     }
   }
+  # An early register, or one hung straight on a gate, stays where it is, and
+  # the sign-off port skew check reads it.
   if {$arrival < $mean || $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-    error "eco.tcl: port register $name at [format %.1f $arrival] ps has no buffer above its clock pin"
+    puts "eco: port register $name at [format %.1f $arrival] ps left on its clock net"
+    continue
   }
   $clock_pin disconnect
   $clock_pin connect [[$buffer findITerm A] getNet]
-  puts "eco: $name from [format %.1f $arrival] to [format %.1f [clock_arrival $inst]] ps, on [[$clock_pin getNet] getName]"
+  puts "eco: $name from [format %.1f $arrival] to [format %.1f [opaleye_clock_arrival $inst]] ps, on [[$clock_pin getNet] getName]"
 }
 
 # slew and setup repair

@@ -17,7 +17,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 flow_orfs = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(OPALEYE_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) OPALEYE_ROOT=$(OPALEYE_ROOT) RTL_DIR=$(RTL_DIR) \
-  LANE_VIEWS=$(LANE_VIEWS) \
+  LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
   NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(2)
 
 # $(call flow_stage,LEVEL,NAME,INPUTS,OUTPUTS,COMMAND)
@@ -29,11 +29,13 @@ flow_stage = if $(PYTHON) $(OPALEYE_ROOT)/flow/stage.py check $(flow_stage_args)
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 LANE_VIEWS = $(FLOW_BUILD)/kf_lane/views
-FLOW_LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,kf_lane.lef kf_lane_slow.lib kf_lane_typical.lib kf_lane_fast.lib kf_lane.gds)
+# The top reads the lane's abstract and timing views from synthesis on, and
+# its GDS only when the final stage merges it.
+FLOW_LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,kf_lane.lef kf_lane_slow.lib kf_lane_typical.lib kf_lane_fast.lib)
 FLOW_SETTINGS = $(OPALEYE_ROOT)/flow/asap7.mk $(OPALEYE_ROOT)/flow/sources.mk \
   $(OPALEYE_ROOT)/flow/stage.py
 FLOW_LANE_SETTINGS = $(FLOW_SETTINGS) $(OPALEYE_ROOT)/flow/kf_lane/config.mk \
-  $(OPALEYE_ROOT)/flow/synth_arrays.tcl
+  $(OPALEYE_ROOT)/flow/synth_arrays.tcl $(OPALEYE_ROOT)/flow/pre_global_route_lane.tcl
 FLOW_TOP_SETTINGS = $(FLOW_SETTINGS) $(OPALEYE_ROOT)/flow/opaleye_kf/config.mk \
   $(OPALEYE_ROOT)/flow/pre_global_route_top.tcl \
   $(OPALEYE_ROOT)/flow/synth_blackbox.tcl
@@ -120,8 +122,8 @@ top-check: top-gpl
 	  --odb $(call flow_results,opaleye_kf)/3_3_place_gp.odb --global-placement
 
 # Clock tree, routing and the final database of either level
-# $(call flow_backend_rules,PREFIX,LEVEL,SETTINGS)
-FLOW_CTS_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl)
+# $(call flow_backend_rules,PREFIX,LEVEL,SETTINGS,FINAL_INPUTS)
+FLOW_CTS_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl port_registers.tcl)
 FLOW_FINAL_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,pre_final_report.tcl)
 define flow_backend_rules
 $(1)-cts: $(1)-place
@@ -138,28 +140,49 @@ $(1)-route: $(1)-grt
 	  $$(call flow_orfs,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
 $(1)-final: $(1)-route
-	@$$(call flow_stage,$(2),final,$$(FLOW_BUILD)/$(2)/stamps/route $(3) $$(FLOW_FINAL_SCRIPTS),\
+	@$$(call flow_stage,$(2),final,$$(FLOW_BUILD)/$(2)/stamps/route $(3) $$(FLOW_FINAL_SCRIPTS) $(4),\
 	  $$(addprefix $$(call flow_results,$(2))/,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc),\
 	  $$(call flow_orfs,$(2),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 endef
 $(eval $(call flow_backend_rules,lane,kf_lane,$(FLOW_LANE_SETTINGS) $(FLOW_LANE_SDC)))
-$(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC)))
+$(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC),$(LANE_VIEWS)/kf_lane.gds))
 
 # Timing views are written one corner a session, since with several corners
-# loaded the fast view takes the slow clock-to-output.
-# $(call flow_views_rule,PREFIX,LEVEL,FOLDER)
+# loaded the fast view takes the slow clock-to-output. The lane's views come
+# from its scripted ECO (flow/eco.mk), the ORFS variant eco, and the top's from
+# its final stage.
+# $(call flow_views_rule,PREFIX,LEVEL,FOLDER,FINAL_TARGET,FINAL_STAMP,VARIANT)
 FLOW_ABSTRACT_SOURCE ?= 6_final
 FLOW_VIEW_CORNERS = slow typical fast
 flow_view_files = $(addprefix $(3)/$(2),.lef _slow.lib _typical.lib _fast.lib .gds)
+flow_variant_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(2)
 define flow_views_rule
-$(1)-views: $(1)-final
-	@$$(call flow_stage,$(2),views,$$(FLOW_BUILD)/$(2)/stamps/final $$(OPALEYE_ROOT)/flow/views.tcl,\
+$(1)-views: $(4)
+	@$$(call flow_stage,$(2),views,$$(FLOW_BUILD)/$(2)/stamps/$(5) $$(OPALEYE_ROOT)/flow/views.tcl,\
 	  $$(call flow_view_files,,$(2),$(3)),\
-	  $$(foreach corner,$$(FLOW_VIEW_CORNERS),$$(call flow_orfs,$(2),run RUN_SCRIPT=$$(OPALEYE_ROOT)/flow/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$(corner) CORNERS=$$(corner) ABSTRACT_SOURCE=$$(FLOW_ABSTRACT_SOURCE)) &&) \
+	  $$(foreach corner,$$(FLOW_VIEW_CORNERS),$$(call flow_orfs,$(2),FLOW_VARIANT=$(6) run \
+	    RUN_SCRIPT=$$(OPALEYE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$(corner) \
+	    CORNERS=$$(corner) ABSTRACT_SOURCE=$$(FLOW_ABSTRACT_SOURCE)) &&) \
 	  mkdir -p $(3) && \
-	  cp $$(addprefix $$(call flow_results,$(2))/$(2),.lef _slow.lib _typical.lib _fast.lib) $(3)/ && \
-	  cp $$(call flow_results,$(2))/6_final.gds $(3)/$(2).gds)
+	  cp $$(addprefix $$(call flow_variant_results,$(2),$(6))/$(2),.lef _slow.lib _typical.lib _fast.lib) $(3)/ && \
+	  cp $$(call flow_variant_results,$(2),$(6))/6_final.gds $(3)/$(2).gds)
 endef
-$(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS)))
-$(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views))
+$(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS),lane-eco-final,eco-final,eco))
+$(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views,top-final,final,base))
+
+# Views of the lane from its clock tree database, in a folder of their own, so
+# that the top can be placed and routed while the lane is routed:
+# 'make lane-views-cts', then 'make top-route LANE_VIEWS=build/kf_lane/views_cts'.
+# The top's final stage, its timing and its sign-off take the routed lane's
+# views. The tree-stage view gives the lane a clock latency some tens of
+# picoseconds over the routed lane's, so a top built on it is timed again on
+# the final views.
+.PHONY: lane-views-cts
+LANE_CTS_VIEWS = $(FLOW_BUILD)/kf_lane/views_cts
+lane-views-cts: lane-cts
+	@$(call flow_stage,kf_lane,views-cts,$(FLOW_BUILD)/kf_lane/stamps/cts $(OPALEYE_ROOT)/flow/views.tcl,\
+	  $(addprefix $(LANE_CTS_VIEWS)/kf_lane,.lef _slow.lib _typical.lib _fast.lib),\
+	  $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_orfs,kf_lane,run RUN_SCRIPT=$(OPALEYE_ROOT)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_cts_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=4_cts) &&) \
+	  mkdir -p $(LANE_CTS_VIEWS) && \
+	  cp $(addprefix $(call flow_results,kf_lane)/kf_lane,.lef _slow.lib _typical.lib _fast.lib) $(LANE_CTS_VIEWS)/)

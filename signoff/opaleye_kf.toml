@@ -67,7 +67,7 @@ model = ["tb/macros/fakeregfile_32x46.sv"]
 [[macro]]
 name = "kf_lane"
 lef = "build/kf_lane/views/kf_lane.lef"
-gds = "build/kf_lane/results/asap7/kf_lane/base/6_final.gds"
+gds = "build/kf_lane/views/kf_lane.gds"
 lib = { slow = "build/kf_lane/views/kf_lane_slow.lib", fast = "build/kf_lane/views/kf_lane_fast.lib", typical = "build/kf_lane/views/kf_lane_typical.lib" }
 
 [[inserted]]
