@@ -52,7 +52,7 @@ ci-parts: cases-check function lane-ci floorplan-check-selftest early-lane early
 HANDOFF = build/handoff
 .PHONY: handoff signoff signoff-lane signoff-top own-checks
 handoff: lane-views top-views
-	for final in kf_lane/eco opaleye_kf/base; do \
+	for final in kf_lane/base opaleye_kf/base; do \
 	  level=$${final%/*} && variant=$${final#*/} && \
 	  mkdir -p $(HANDOFF)/$$level && \
 	  cp build/$$level/views/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib $(HANDOFF)/$$level/ && \

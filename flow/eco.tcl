@@ -107,7 +107,11 @@ dict for {name inst} $port_registers {
 # extracted ones.
 set_dont_touch [all_registers]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Taking a buffer out joins its nets, whose new tree is built from the
+# incremental global routes, which hold only part of a detailed-routed net:
+# the repair stopped there (RSZ-0074, a net of 40 pins with a route to 2, run
+# lane-route-2). Buffers stay.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin 2
 }

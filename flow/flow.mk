@@ -148,9 +148,9 @@ $(eval $(call flow_backend_rules,lane,kf_lane,$(FLOW_LANE_SETTINGS) $(FLOW_LANE_
 $(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC),$(LANE_VIEWS)/kf_lane.gds))
 
 # Timing views are written one corner a session, since with several corners
-# loaded the fast view takes the slow clock-to-output. The lane's views come
-# from its scripted ECO (flow/eco.mk), the ORFS variant eco, and the top's from
-# its final stage.
+# loaded the fast view takes the slow clock-to-output. Both levels' views come
+# from their final stage; the rule takes the ORFS variant too, so that the
+# lane's can come from its scripted ECO (flow/eco.mk) once that routes.
 # $(call flow_views_rule,PREFIX,LEVEL,FOLDER,FINAL_TARGET,FINAL_STAMP,VARIANT)
 FLOW_ABSTRACT_SOURCE ?= 6_final
 FLOW_VIEW_CORNERS = slow typical fast
@@ -167,7 +167,7 @@ $(1)-views: $(4)
 	  cp $$(addprefix $$(call flow_variant_results,$(2),$(6))/$(2),.lef _slow.lib _typical.lib _fast.lib) $(3)/ && \
 	  cp $$(call flow_variant_results,$(2),$(6))/6_final.gds $(3)/$(2).gds)
 endef
-$(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS),lane-eco-final,eco-final,eco))
+$(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS),lane-final,final,base))
 $(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views,top-final,final,base))
 
 # Views of the lane from its clock tree database, in a folder of their own, so
