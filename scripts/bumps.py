@@ -4,12 +4,16 @@
 import argparse
 import pathlib
 
-# The top grid (flow/pdn_top.tcl) puts VDD straps 1.6 um wide at 12.5 um and
-# VSS straps at 37.5 um, every 50 um, on M8 (rows) and M9 (columns).
-DIE = 351.54
+# The top grid (flow/pdn_top.tcl) puts straps 1.6 um wide every 50 um on M8
+# (rows) and M9 (columns), 25 um apart by net. On the die of 353.70 um square
+# the grid starts at the core's origin, and the straps stand with their lower
+# edges at 12.78 um (VSS) and 37.78 um (VDD), as read from the final database
+# of run top-route-3; the sign-off run of that top found no wire under bumps
+# placed for VDD at 12.5 um.
+DIE = 353.70
 PITCH = 50.0
-VDD_CENTRE = 12.5 + 0.8
-VSS_CENTRE = 37.5 + 0.8
+VDD_CENTRE = 37.78 + 0.8
+VSS_CENTRE = 12.78 + 0.8
 PAD = 16.0
 POINTS = 5
 
