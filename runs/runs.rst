@@ -10,8 +10,9 @@ after its repair at each stage, with both corners loaded, propagated clocks and
 the implementation mode's constraints, and hold is against the flow's 15 ps
 margin. Overflow is the global placer's weighted routing congestion for the
 placement runs, and the global router's for the routing runs. DRC is the
-detailed router's violation count; no run has reached a DRC deck. Area is
-standard cells and taps.
+detailed router's violation count, or on a sign-off row what that run's routing
+and DRC checks found. On a sign-off row slack and hold are the sign-off
+command's worst over modes and corners. Area is standard cells and taps.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +227,113 @@ standard cells and taps.
      - 4 of 38 routing items
      - 6,728
      - ``runs/top-route-2.rst``
+   * - lane-route-2
+     - ``kf_lane``
+     - clock tree, chains by place (stopped)
+     - not read
+     - not read
+     - -16.8 after 12,571 buffers
+     - 
+     - not routed
+     - not read
+     - ``runs/lane-route-2.rst``
+   * - lane-route-2
+     - ``kf_lane``
+     - clock tree
+     - +2.0
+     - 0.0
+     - +15.0 (2,723 buffers)
+     - 
+     - not routed
+     - 13,534
+     - ``runs/lane-route-2.rst``
+   * - lane-route-2
+     - ``kf_lane``
+     - global routing
+     - +1.0
+     - 0.0
+     - +15.0
+     - 0
+     - not routed
+     - 13,567
+     - ``runs/lane-route-2.rst``
+   * - lane-route-2
+     - ``kf_lane``
+     - detailed routing, pass 7
+     - not read
+     - not read
+     - not read
+     - 
+     - 0
+     - 13,567
+     - ``runs/lane-route-2.rst``
+   * - lane-route-2
+     - ``kf_lane``
+     - ECO repair before routing (routing killed, out of memory)
+     - +12.4
+     - 0.0
+     - +3.0
+     - 
+     - not routed
+     - not read
+     - ``runs/lane-route-2.rst``
+   * - lane-route-2
+     - ``kf_lane``
+     - sign-off run
+     - -8.9
+     - -0.07
+     - -4.3 (FF)
+     - 
+     - 0 (DRC passes)
+     - 13,485
+     - ``runs/lane-route-2.rst``
+   * - top-route-3a
+     - ``opaleye_kf``
+     - clock tree, port registers moved (stopped)
+     - -349
+     - -12.3
+     - -463 (6,369 buffers)
+     - 
+     - not routed
+     - not read
+     - ``runs/top-route-3.rst``
+   * - top-route-3
+     - ``opaleye_kf``
+     - clock tree, gates and port registers moved
+     - -258
+     - -8.8
+     - -462 (2,289 buffers)
+     - 
+     - not routed
+     - 6,793
+     - ``runs/top-route-3.rst``
+   * - top-route-3
+     - ``opaleye_kf``
+     - global routing
+     - not read
+     - not read
+     - not read
+     - 6,699 after 10 passes, kept
+     - not routed
+     - 6,793
+     - ``runs/top-route-3.rst``
+   * - top-route-3
+     - ``opaleye_kf``
+     - detailed routing (five passes)
+     - not read
+     - not read
+     - not read
+     - 
+     - 9,913
+     - 6,793
+     - ``runs/top-route-3.rst``
+   * - top-route-3
+     - ``opaleye_kf``
+     - sign-off run
+     - -316.2
+     - -28.8
+     - -463.4
+     - 
+     - 4 of 38 routing items; 1,007 DRC markers
+     - 6,793
+     - ``runs/top-route-3.rst``

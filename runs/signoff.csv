@@ -2,15 +2,31 @@ name,figure,value
 kf_lane,bench_cycles,5778
 kf_lane,bench_cycles_per_six_stub_track,3
 kf_lane,bench_tracks_per_slot,91.89
-kf_lane,cell_area_um2,14086.5
+kf_lane,cell_area_um2,13485.1
 kf_lane,core_area_um2,24685.7
 kf_lane,die_area_um2,25369.2
 kf_lane,excepted_endpoints,0
 kf_lane,exceptions,9
-kf_lane,hold_slack_ns,0.000393
+kf_lane,hold_slack_ns,-0.004278
 kf_lane,period_ns,1.176
-kf_lane,power_mw,58.6731
-kf_lane,setup_slack_ns,-0.036864
-kf_lane,synth_cells,84876
-kf_lane,timed_endpoints,83082
-kf_lane,wire_length_um,383172
+kf_lane,power_mw,58.4613
+kf_lane,setup_slack_ns,-0.008904
+kf_lane,synth_cells,84851
+kf_lane,timed_endpoints,83022
+kf_lane,wire_length_um,400950
+opaleye_kf,bench_cycles,5778
+opaleye_kf,bench_cycles_per_six_stub_track,3
+opaleye_kf,bench_tracks_per_slot,91.89
+opaleye_kf,cell_area_um2,6659.84
+opaleye_kf,core_area_um2,123580
+opaleye_kf,die_area_um2,125104
+opaleye_kf,excepted_endpoints,226
+opaleye_kf,exceptions,13
+opaleye_kf,hold_slack_ns,-0.463403
+opaleye_kf,max_delays_ns,1.176
+opaleye_kf,period_ns,1.176
+opaleye_kf,power_mw,56.2842
+opaleye_kf,setup_slack_ns,-0.31622
+opaleye_kf,synth_cells,37489
+opaleye_kf,timed_endpoints,53567
+opaleye_kf,wire_length_um,587477
