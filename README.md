@@ -134,6 +134,23 @@ A rehearsal of `.ci/run` on a clone of commit ad81b6c, with an empty HOME and
 an empty build folder, passed in 15 minutes 46 seconds (exit 0), on a machine
 that was running other jobs beside it.
 
+## Known weaknesses of the flow
+
+- `make -n` is not a dry run here: the recipes call make, so the stage checks
+  run, and a stale stage's stamp is deleted.
+- `flow/eco.mk` pins the ECO to six threads with a target-specific value,
+  which `FLOW_CORES` on the command line overrides; the ECO's routing can then
+  follow the thread count.
+- `flow/post_cts.tcl` is an input of both levels' tree stages, so a change made
+  for the top makes the lane's tree stage and all after it stale. In run
+  lane-route-2 those stamps were recorded again by hand, since the changes do
+  not run on the lane (lines of 0.0 minutes in `build/kf_lane/stages.log`).
+- The tap search of the gate and port-register moves in `flow/post_cts.tcl`
+  is written twice (the duplicates tool lists it).
+- The top was placed and routed on the lane's tree-stage views
+  (`make lane-views-cts`), whose abstract differs from the routed lane's, which
+  sign-off's macros check reports.
+
 ## Layout of the repository
 
 | folder | contents |
