@@ -23,7 +23,7 @@ State (x0, x1), covariance (P00, P01, P11), measurement m = x1 + h x0.
                then one Newton step
     K0         s22        dx0 = K0 res >> 14                      (PH0 y1) >> (e-1), saturated
     K1         s22        dx1 = K1 res >> 16                      (PH1 y1) >> e, saturated
-    chi-square u20        2^-8, saturating                        term (rc^2 y1) >> (e+8), rc = res >> 2 (s16)
+    chi-square u20        2^-8, saturating                        term (rc^2 y1) >> (e+8), rc = res >> 2 (s18)
     output     u12        2^-4, saturating at 4095
 
 The covariance update is P00 -= K0 PH0 >> 17, P01 -= K0 PH1 >> 17, P11 -= K1 PH1 >> 16.
@@ -46,7 +46,7 @@ S_BITS = 32
 S_MIN = 1 << 8
 RES_BITS = 20
 GAIN_BITS = 22
-RC_BITS = 16
+RC_BITS = 18
 CHI_BITS = 20
 CHI_OUT_BITS = 12
 SEED_INDEX_BITS = 6

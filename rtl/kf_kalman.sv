@@ -385,7 +385,7 @@ module kf_kalman (
   logic [31:0]        p_sum_d;
   logic [31:0]        p_carry_d;
   logic signed [17:0] rc_shifted;
-  logic [15:0]        rc_abs_d;
+  logic [17:0]        rc_abs_d;
 
   kf_carry_save_multiply #(
     .A_WIDTH(16),
@@ -402,21 +402,14 @@ module kf_kalman (
 
   assign rc_shifted = 18'(res_q[3] >>> 2);
 
-  always_comb begin
-    if (rc_shifted > 18'sd32767) begin
-      rc_abs_d = 16'd32767;
-    end else if (rc_shifted < -18'sd32768) begin
-      rc_abs_d = 16'd32768;
-    end else if (rc_shifted < 0) begin
-      rc_abs_d = 16'(-rc_shifted);
-    end else begin
-      rc_abs_d = rc_shifted[15:0];
-    end
-  end
+  // res >> 2 of an s20 residual always fits s18, so |rc| fits 18 bits
+  // unsigned (2^17 at the most) and never saturates. At 16 bits it saturated
+  // on r-z residuals over 8 cm and left the r-z chi-square low by up to 17.8.
+  assign rc_abs_d = rc_shifted < 0 ? 18'(-rc_shifted) : 18'(rc_shifted);
 
   logic [31:0] p_sum_q4;
   logic [31:0] p_carry_q4;
-  logic [15:0] rc_abs_q4;
+  logic [17:0] rc_abs_q4;
 
   always_ff @(posedge clk) begin
     p_sum_q4 <= p_sum_d;
@@ -426,17 +419,17 @@ module kf_kalman (
 
   // stage 5: p >> 15, rc^2
   logic [31:0] p_full;
-  logic [31:0] rq_sum_d;
-  logic [31:0] rq_carry_d;
+  logic [35:0] rq_sum_d;
+  logic [35:0] rq_carry_d;
 
   assign p_full = p_sum_q4 + p_carry_q4;
 
   kf_carry_save_multiply #(
-    .A_WIDTH(16),
-    .B_WIDTH(16),
+    .A_WIDTH(18),
+    .B_WIDTH(18),
     .A_SIGNED(1'b0),
     .B_SIGNED(1'b0),
-    .WIDTH(32)
+    .WIDTH(36)
   ) u_rc_square (
     .a(rc_abs_q4),
     .b(rc_abs_q4),
@@ -445,8 +438,8 @@ module kf_kalman (
   );
 
   logic [16:0] pq_q5;
-  logic [31:0] rq_sum_q5;
-  logic [31:0] rq_carry_q5;
+  logic [35:0] rq_sum_q5;
+  logic [35:0] rq_carry_q5;
 
   always_ff @(posedge clk) begin
     pq_q5 <= 17'(p_full >> 15);
@@ -476,14 +469,14 @@ module kf_kalman (
   logic [32:0] q_carry_q6;
   logic [16:0] q_q7;
   logic [16:0] y1_q8;
-  logic [30:0] rsq_q [6:8];
+  logic [34:0] rsq_q [6:8];
 
   assign q_full = q_sum_q6 + q_carry_q6;
 
   always_ff @(posedge clk) begin
     q_sum_q6 <= q_sum_d;
     q_carry_q6 <= q_carry_d;
-    rsq_q[6] <= 31'(rq_sum_q5 + rq_carry_q5);
+    rsq_q[6] <= 35'(rq_sum_q5 + rq_carry_q5);
     q_q7 <= 17'(q_full >> 16);
     rsq_q[7] <= rsq_q[6];
     y1_q8 <= {y0_q[7], 1'b0} - q_q7;
@@ -495,8 +488,8 @@ module kf_kalman (
   logic [45:0]        k0_carry_d;
   logic [45:0]        k1_sum_d;
   logic [45:0]        k1_carry_d;
-  logic [47:0]        cq_sum_d;
-  logic [47:0]        cq_carry_d;
+  logic [51:0]        cq_sum_d;
+  logic [51:0]        cq_carry_d;
 
   // PH0 y1
   kf_carry_save_multiply #(
@@ -528,11 +521,11 @@ module kf_kalman (
 
   // rc^2 y1
   kf_carry_save_multiply #(
-    .A_WIDTH(31),
+    .A_WIDTH(35),
     .B_WIDTH(17),
     .A_SIGNED(1'b0),
     .B_SIGNED(1'b0),
-    .WIDTH(48)
+    .WIDTH(52)
   ) u_rsq_y1 (
     .a(rsq_q[8]),
     .b(y1_q8),
@@ -544,11 +537,11 @@ module kf_kalman (
   logic [45:0]        k0_carry_q9;
   logic [45:0]        k1_sum_q9;
   logic [45:0]        k1_carry_q9;
-  logic [47:0]        cq_sum_q9;
-  logic [47:0]        cq_carry_q9;
+  logic [51:0]        cq_sum_q9;
+  logic [51:0]        cq_carry_q9;
   logic signed [45:0] k0_full_q10;
   logic signed [45:0] k1_full_q10;
-  logic [47:0]        cq_q10;
+  logic [51:0]        cq_q10;
 
   always_ff @(posedge clk) begin
     k0_sum_q9 <= k0_sum_d;
@@ -565,7 +558,7 @@ module kf_kalman (
   // stage 11: exponent shift and saturation
   logic signed [45:0] k0_shifted;
   logic signed [45:0] k1_shifted;
-  logic [47:0]        term_shifted;
+  logic [51:0]        term_shifted;
   logic signed [21:0] k0_d;
   logic signed [21:0] k1_d;
   logic [19:0]        term_d;
@@ -585,7 +578,7 @@ module kf_kalman (
 
   assign k0_d = saturate_gain(k0_shifted);
   assign k1_d = saturate_gain(k1_shifted);
-  assign term_d = (term_shifted > 48'hF_FFFF) ? 20'hF_FFFF : term_shifted[19:0];
+  assign term_d = (term_shifted > 52'hF_FFFF) ? 20'hF_FFFF : term_shifted[19:0];
 
   logic signed [21:0] k0_q11;
   logic signed [21:0] k1_q11;
