@@ -32,6 +32,7 @@ def main():
     args = parser.parse_args()
 
     stamp = pathlib.Path(args.stamp)
+    started = stamp.with_name(stamp.name + ".started")
     wanted = digest(args.inputs, args.outputs)
     missing = [name for name in args.outputs if not pathlib.Path(name).is_file()]
 
@@ -40,13 +41,21 @@ def main():
             print(f"{args.name}: up to date")
             return 0
         stamp.unlink(missing_ok=True)
+        started.parent.mkdir(parents=True, exist_ok=True)
+        started.write_text(wanted + "\n")
         print(f"{args.name}: running")
         return 1
 
-    # The inputs are hashed again after the run, so an edit made while the
-    # stage ran leaves it stale.
+    # The stamp takes the inputs as they were when the stage started, so an
+    # edit made while it ran leaves it stale.
     if missing:
         sys.exit(f"{args.name}: the stage wrote no {' '.join(missing)}")
+    if not started.is_file():
+        sys.exit(f"{args.name}: no record of the inputs the stage started with")
+    if started.read_text().strip() != wanted:
+        started.unlink()
+        sys.exit(f"{args.name}: its inputs changed while it ran, so it is left stale; run it again")
+    started.unlink()
     minutes = (time.time() - args.started) / 60 if args.started else 0.0
     line = f"{time.strftime('%Y-%m-%d %H:%M:%S')} {args.name} done in {minutes:.1f} min"
     print(line)
