@@ -31,10 +31,9 @@ MACRO_HALO = 1.08
 # over the core; at the top, over the core less the four lane outlines, so
 # that the lanes' own cells count only in the lane.
 UTILIZATION = {"kf_lane": 0.54, "opaleye_kf": 0.55}
-# The top is sized at 51%. At 55% its spine and arms overflowed global routing
-# in every arrangement tried, 45,000 to 107,000 edges before the clock tree
-# (runs/top-floorplan-trials.rst).
-SIZING = {"kf_lane": 0.54, "opaleye_kf": 0.51}
+# Both levels are sized at their target utilization, which gives the outlines
+# that the limits hold as goals (die_area_um2).
+SIZING = {"kf_lane": 0.54, "opaleye_kf": 0.55}
 MAX_CHANNEL = 12.0
 
 # Lane shape
@@ -46,15 +45,25 @@ MAX_CHANNEL = 12.0
 # is a lane one strap pitch (5.4 um) taller than wide.
 LANE_SKEW = 5.4
 
-# top arms: a buffer channel on the pin side of each stub bank, and a strip
-# for the input registers at the west and output registers at the east end
+# top arms: a buffer channel on the pin side of each stub bank
 BANK_CHANNEL = 6.0
-INPUT_STRIP = 6.0
 ARM_ROOM = ROW_PAIR
 # Spine: the candidate-store column and a strip of logic beside it
 SPINE_STRIP = 12.0
+# Lane origins at the top are whole sites and whole M5 track pitches in x
+# (0.054 and 0.048 um), so that the lanes' south-edge pins meet the top's M5
+# tracks in every orientation.
+LANE_X_STEP = 0.432
 # Pins on one layer keep one free track between neighbours.
 PIN_SPACING_TRACKS = 2
+# Lane pin groups: the corner group starts this far inside the core corner,
+# groups are parted by GROUP_GAP, and the bank_ pins spread over the length of
+# one arm's row of four stub banks with their channels, measured from the
+# lane's spine edge.
+CORNER_INSET = 0.5
+GROUP_GAP = 2.0
+STUB_BANK_WIDTH = 16.72
+LANE_BANK_ROW = 4 * (STUB_BANK_WIDTH + BANK_CHANNEL)
 
 # pins
 TRACK = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064), "M7": (0.016, 0.064)}
@@ -179,15 +188,47 @@ def lane_plan(block, sizes):
                        "pins": "east"})
         y += up(macro["height"] + 2 * MACRO_HALO, ROW_PAIR)
 
-    # Every port is on the spine side (east), with the clock at the middle.
+    # Pins by interface (the plan's closure section). In the R0 lane the south
+    # edge faces the arm and the east edge the spine, and the south-east corner
+    # is the one nearest the junction in every orientation at the top.
+    # - ret_ on the south edge and disp_ and cfg_ on the east edge, packed
+    #   from that corner, so that they do not run along the spine;
+    # - bank_ on the south edge, spread over the length of the arm's bank row
+    #   west of the ret_ group, so that each lane reaches both of its banks;
+    # - the MBIST, reset, test and scan pins on the east edge above the
+    #   corner group, toward the top logic in the spine;
+    # - the clock at the middle of the east edge.
     ports = [bterm.getName() for bterm in block.getBTerms()
              if bterm.getSigType() not in ("POWER", "GROUND")]
-    names = ordered([p for p in ports if p != "clk"], LANE_PIN_ORDER)
-    half = len(names) // 2
-    middle = snap(die_height / 2 - TRACK["M4"][0], TRACK["M4"][1]) + TRACK["M4"][0]
     die = (die_width, die_height)
-    pins = edge_pins(names[:half], "east", MARGIN, middle - 0.5, ["M4"], die)
-    pins.update(edge_pins(names[half:], "east", middle + 0.5, die_height - MARGIN, ["M4"], die))
+    groups = {"bank": [], "ret": [], "corner_east": [], "east": []}
+    for name in ports:
+        if name == "clk":
+            continue
+        if name.startswith("bank_"):
+            groups["bank"].append(name)
+        elif name.startswith("ret_"):
+            groups["ret"].append(name)
+        elif name.startswith(("disp_", "cfg_")):
+            groups["corner_east"].append(name)
+        else:
+            groups["east"].append(name)
+    groups = {key: ordered(names, LANE_PIN_ORDER) for key, names in groups.items()}
+    pitch = {layer: PIN_SPACING_TRACKS * TRACK[layer][1] for layer in TRACK}
+    corner_x = die_width - MARGIN - CORNER_INSET
+    corner_y = MARGIN + CORNER_INSET
+    ret_start = corner_x - len(groups["ret"]) * pitch["M5"]
+    disp_end = corner_y + len(groups["corner_east"]) * pitch["M4"]
+    east_end = disp_end + GROUP_GAP + len(groups["east"]) * pitch["M4"]
+    bank_end = ret_start - GROUP_GAP
+    bank_start = bank_end - LANE_BANK_ROW
+    middle = snap(die_height / 2 - TRACK["M4"][0], TRACK["M4"][1]) + TRACK["M4"][0]
+    if bank_end - bank_start < len(groups["bank"]) * pitch["M5"] or east_end > middle - 1.0:
+        sys.exit("floorplan: the lane's pin groups do not fit their edges")
+    pins = edge_pins(groups["ret"], "south", ret_start, corner_x, ["M5"], die)
+    pins.update(edge_pins(groups["bank"], "south", bank_start, bank_end, ["M5"], die))
+    pins.update(edge_pins(groups["corner_east"], "east", corner_y, disp_end, ["M4"], die))
+    pins.update(edge_pins(groups["east"], "east", disp_end + GROUP_GAP, east_end, ["M4"], die))
     pins["clk"] = {"layer": "M4", "x": die_width, "y": middle, "edge": "east"}
 
     return {
@@ -202,7 +243,7 @@ def lane_plan(block, sizes):
         "partitions": [],
         "macros": macros,
         "pins": pins,
-        "pin_edges": {"east": ["M4"]},
+        "pin_edges": {"east": ["M4"], "south": ["M5"]},
         "signal_layers": ["M1", "M2", "M3", "M4", "M5"],
         "halo": MACRO_HALO,
         "max_channel": MAX_CHANNEL,
@@ -231,6 +272,23 @@ def lane_size(lef):
     return float(match[1]), float(match[2])
 
 
+def lane_pins_from_corner(lef, prefix):
+    """How far the lane's south-edge pins of one interface reach from its
+    south-east corner, in um, from the lane abstract."""
+    text = pathlib.Path(lef).read_text()
+    width, _ = lane_size(lef)
+    reach = 0.0
+    for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
+        if not name.startswith(prefix):
+            continue
+        for x0, y0, x1, y1 in re.findall(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", body):
+            if float(y0) < 1e-3:
+                reach = max(reach, width - float(x0))
+    if reach == 0.0:
+        sys.exit(f"floorplan: no {prefix} pins on the south edge of the lane abstract {lef}")
+    return reach
+
+
 def top_plan(block, sizes, lane_lef, bank_pattern):
     lane_width, lane_height = lane_size(lane_lef)
     lanes = sorted((m for m in sizes["macros"] if m["master"] == "kf_lane"), key=lambda m: m["name"])
@@ -243,6 +301,9 @@ def top_plan(block, sizes, lane_lef, bank_pattern):
         sys.exit(f"floorplan: expected 8 stub banks and 2 candidate stores, "
                  f"found {len(banks)} and {len(stores)}")
     bank_width, bank_height = banks[0]["width"], banks[0]["height"]
+    if abs(bank_width - STUB_BANK_WIDTH) > 1e-6:
+        sys.exit(f"floorplan: the lane's bank pins are spread for stub banks {STUB_BANK_WIDTH} um "
+                 f"wide, the banks are {bank_width} um")
     store_width, store_height = stores[0]["width"], stores[0]["height"]
 
     # outline
@@ -261,8 +322,9 @@ def top_plan(block, sizes, lane_lef, bank_pattern):
     side = max(by_area, 2 * lane_height + arm_min, 2 * lane_width + spine_min)
     side = snap(side, ROW_PAIR) if side == by_area else up(side, ROW_PAIR)
 
-    # Lanes sit on the top's rows, and their M4 pins on its tracks, or the
-    # macro placer shifts them off the plan. The arm takes up the rest.
+    # Lanes sit on the top's rows and sites, and their M4 and M5 pins on its
+    # tracks, or the macro placer shifts them off the plan. The arm and the
+    # spine take up the rest.
     while True:
         die = round(side + 2 * MARGIN, 6)
         low = lane_origin(MARGIN, True, lane_height, True)
@@ -276,59 +338,67 @@ def top_plan(block, sizes, lane_lef, bank_pattern):
               f"so the core is {side:.2f} um where the area asks {by_area:.2f} um; a lane of "
               f"the same area at most {height - lane_width * lane_height / height:.1f} um taller "
               f"than wide would hold {100 * SIZING['opaleye_kf']:.0f}%")
-    spine = (round(MARGIN + lane_width, 6), round(die - MARGIN - lane_width, 6))
+    west = up(MARGIN, LANE_X_STEP)
+    east = down(die - MARGIN - lane_width, LANE_X_STEP)
+    spine = (round(west + lane_width, 6), east)
     arm = (round(low + lane_height, 6), high)
     middle = die / 2
-    overhang = max(0.0, 4 * (bank_width + BANK_CHANNEL) + INPUT_STRIP - lane_width)
 
     # lanes
     macros = [
-        {"name": "u_lane0", "x": MARGIN, "y": high, "orient": "R0", "pins": "east"},
-        {"name": "u_lane1", "x": spine[1], "y": high, "orient": "MY", "pins": "west"},
-        {"name": "u_lane2", "x": MARGIN, "y": low, "orient": "MX", "pins": "east"},
-        {"name": "u_lane3", "x": spine[1], "y": low, "orient": "R180", "pins": "west"},
+        {"name": "u_lane0", "x": west, "y": high, "orient": "R0", "pins": "east"},
+        {"name": "u_lane1", "x": east, "y": high, "orient": "MY", "pins": "west"},
+        {"name": "u_lane2", "x": west, "y": low, "orient": "MX", "pins": "east"},
+        {"name": "u_lane3", "x": east, "y": low, "orient": "R180", "pins": "west"},
     ]
     for macro in macros:
         macro.update({"master": "kf_lane", "width": lane_width, "height": lane_height})
 
-    # Candidate stores in one column on the east side of the spine, facing the
-    # spine logic, with the arms' height left open between them so that both
-    # arms reach the spine below M5. Only the two halos part them from the
-    # eastern lanes, so no row is left in between.
-    store_x = down(spine[1] - 2 * MACRO_HALO - store_width, SITE)
-    upper = MARGIN + up(arm[1] - MARGIN, ROW_PAIR)
-    lower = MARGIN + down(arm[0] - store_height - MARGIN, ROW_PAIR)
-    if upper + store_height > die - MARGIN or lower < MARGIN:
-        sys.exit("floorplan: the candidate-store column does not fit the spine")
-    for store, y in zip(stores, (upper, lower)):
+    # Candidate stores
+    # One column on the east side of the spine's upper half, facing the spine
+    # logic, from the top edge down. It reaches into the junction, so the
+    # lower half of the spine next to the junction has its full width for the
+    # candidate path (the finder above all), with no SRAM beside it.
+    store_x = down(spine[1] - MACRO_HALO - store_width, SITE)
+    y = MARGIN + down(die - 2 * MARGIN - MACRO_HALO - store_height, ROW_PAIR)
+    for store in stores:
         macros.append({"name": store["name"], "master": store["master"], "x": store_x, "y": y,
                        "orient": "R0", "width": store_width, "height": store_height,
                        "pins": "west"})
+        y = MARGIN + down(y - MARGIN - 2 * MACRO_HALO - store_height, ROW_PAIR)
+    if y + store_height + 2 * MACRO_HALO < arm[0]:
+        sys.exit("floorplan: the candidate-store column reaches below the junction")
 
-    # Stub banks in one row per arm, each facing the spine with a channel for
-    # its address and data buffers on that side: west arm u_lane0 and u_lane2,
-    # east arm u_lane1 and u_lane3.
-    by_lane = {}
+    # Stub banks
+    # One row a arm, interleaved by lane (buffer 0 of the upper lane, buffer 0
+    # of the lower one, then buffer 1 of each), so that both lanes on an arm
+    # reach their own banks within one bank pitch. The lanes spread their bank_
+    # pins over the same span. Each bank faces the spine with a channel for
+    # its buffers on that side, and the row ends short of the lane's ret_ pins
+    # at the corner.
+    by_name = {}
     for bank in banks:
         match = re.search(bank_pattern, bank["name"])
         if not match:
             sys.exit(f"floorplan: stub bank {bank['name']} does not match {bank_pattern}")
-        by_lane.setdefault(int(match["lane"]), []).append(bank)
+        by_name[(int(match["buffer"]), int(match["lane"]))] = bank
     bank_y = snap((arm[0] + arm[1] - bank_height) / 2 - MARGIN, ROW_PAIR) + MARGIN
-    west = sorted(by_lane.get(0, []) + by_lane.get(2, []), key=lambda m: m["name"])
-    east = sorted(by_lane.get(1, []) + by_lane.get(3, []), key=lambda m: m["name"])
-    if len(west) != 4 or len(east) != 4:
-        sys.exit("floorplan: each arm needs the four banks of its two lanes")
-    for index, bank in enumerate(west):
-        x = down(spine[0] + overhang - (index + 1) * (bank_width + BANK_CHANNEL), SITE)
-        macros.append({"name": bank["name"], "master": bank["master"], "x": x, "y": bank_y,
-                       "orient": "MY", "width": bank_width, "height": bank_height,
-                       "pins": "east"})
-    for index, bank in enumerate(east):
-        x = up(spine[1] - overhang + BANK_CHANNEL + index * (bank_width + BANK_CHANNEL), SITE)
-        macros.append({"name": bank["name"], "master": bank["master"], "x": x, "y": bank_y,
-                       "orient": "R0", "width": bank_width, "height": bank_height,
-                       "pins": "west"})
+    row_end = lane_pins_from_corner(lane_lef, "ret_") + GROUP_GAP
+    for lanes_of_arm, side_sign in (((0, 2), -1), ((1, 3), 1)):
+        order = [(buffer, lane) for buffer in (0, 1) for lane in lanes_of_arm]
+        for index, key in enumerate(order):
+            if key not in by_name:
+                sys.exit(f"floorplan: no stub bank for buffer {key[0]} of lane {key[1]}")
+            bank = by_name[key]
+            if side_sign < 0:
+                x = down(spine[0] - row_end - (index + 1) * (bank_width + BANK_CHANNEL), SITE)
+                orient, pins = "MY", "east"
+            else:
+                x = up(spine[1] + row_end + BANK_CHANNEL + index * (bank_width + BANK_CHANNEL), SITE)
+                orient, pins = "R0", "west"
+            macros.append({"name": bank["name"], "master": bank["master"], "x": x, "y": bank_y,
+                           "orient": orient, "width": bank_width, "height": bank_height,
+                           "pins": pins, "lane": key[1], "buffer": key[0]})
 
     # pins
     ports = [bterm.getName() for bterm in block.getBTerms()
@@ -396,7 +466,8 @@ def main():
     parser.add_argument("--results", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lane-lef")
-    parser.add_argument("--bank-pattern", default=r"lane\D{0,2}(?P<lane>[0-3])")
+    parser.add_argument("--bank-pattern",
+                        default=r"buffer\D{0,2}(?P<buffer>[01]).*lane\D{0,2}(?P<lane>[0-3])")
     args = parser.parse_args()
 
     database, block = load(args.results)

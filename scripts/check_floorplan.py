@@ -3,7 +3,8 @@
 
 With --self-test it first breaks the database in memory (a turned macro, a pin
 on the wrong edge and layer, a cut chain, a cell on a macro, a core cut by a
-fifth) and passes only if every one of those faults is reported.
+fifth, and a lane bank_ pin off the arm edge or two banks of one lane side by
+side) and passes only if every one of those faults is reported.
 """
 
 import argparse
@@ -24,6 +25,10 @@ UTILIZATION_SPREAD = 0.04
 # than this means the outline no longer fits the logic.
 PLACED_GROWTH = 0.10
 CLOCK_OFFSET = 1.0
+# The lane's ret_, disp_ and cfg_ pins lie within this distance (x plus y) of
+# its corner at the junction.
+CORNER_REACH = 40.0
+BANK_PATTERN = r"buffer\D{0,2}(?P<buffer>[01]).*lane\D{0,2}(?P<lane>[0-3])"
 LEVELS = ["kf_lane", "opaleye_kf"]
 
 
@@ -211,6 +216,86 @@ def check_pins(design, failures, figures):
     figures["pins"] = len(planned)
 
 
+def lane_interfaces(names, edge_of, near_corner):
+    """Faults of the lane's pins by interface: bank_ on the arm edge, and ret_,
+    disp_ and cfg_ at the corner nearest the junction."""
+    faults = []
+    for name in names:
+        if name.startswith("bank_") and edge_of(name) != "arm":
+            faults.append(f"pin {name}: a bank_ pin off the edge that faces the arm")
+        if name.startswith(("ret_", "disp_", "cfg_")) and not near_corner(name):
+            faults.append(f"pin {name}: more than {CORNER_REACH} um from the corner at the junction")
+    return faults
+
+
+def check_interfaces(design, level, failures, figures):
+    """Lane pins by interface, and at the top the stub banks interleaved by
+    lane along each arm."""
+    if level == "kf_lane":
+        die = design.box(design.block.getDieArea())
+        places = {}
+        for bterm in design.block.getBTerms():
+            boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+            if boxes:
+                x0, y0, x1, y1 = design.box(boxes[0])
+                places[bterm.getName()] = ((x0 + x1) / 2, (y0 + y1) / 2)
+
+        def edge_of(name):
+            return "arm" if places[name][1] <= die[1] + 0.5 else "other"
+
+        def near_corner(name):
+            x, y = places[name]
+            return die[2] - x + y - die[1] <= CORNER_REACH
+
+        failures.extend(lane_interfaces(sorted(places), edge_of, near_corner))
+        return
+
+    middle = (design.block.getDieArea().yMin() + design.block.getDieArea().yMax()) / 2
+    centre_x = (design.block.getDieArea().xMin() + design.block.getDieArea().xMax()) / 2
+    for inst in design.block.getInsts():
+        if inst.getMaster().getName() != "kf_lane":
+            continue
+        box = inst.getBBox()
+        arm_y = box.yMin() if abs(box.yMin() - middle) < abs(box.yMax() - middle) else box.yMax()
+        corner_x = box.xMin() if abs(box.xMin() - centre_x) < abs(box.xMax() - centre_x) else box.xMax()
+        places = {}
+        for iterm in inst.getITerms():
+            shapes = iterm.getGeometries() if hasattr(iterm, "getGeometries") else []
+            if not shapes:
+                found, x, y = iterm.getAvgXY()
+                if not found:
+                    continue
+            else:
+                x = sum((shape.xMin() + shape.xMax()) / 2 for shape in shapes) / len(shapes)
+                y = sum((shape.yMin() + shape.yMax()) / 2 for shape in shapes) / len(shapes)
+            places[iterm.getMTerm().getName()] = (x, y)
+
+        def edge_of(name):
+            return "arm" if abs(places[name][1] - arm_y) <= design.dbu else "other"
+
+        def near_corner(name):
+            x, y = places[name]
+            return design.um(abs(x - corner_x) + abs(y - arm_y)) <= CORNER_REACH
+
+        failures.extend(f"{inst.getName()}: {line}"
+                        for line in lane_interfaces(sorted(places), edge_of, near_corner))
+
+    arms = {}
+    for inst in design.block.getInsts():
+        match = re.search(BANK_PATTERN, inst.getName())
+        if inst.getMaster().getName() != "fakeram7_128x64" or not match:
+            continue
+        box = inst.getBBox()
+        arm = "west" if box.xMax() < centre_x else "east"
+        arms.setdefault(arm, []).append((box.xMin(), int(match["lane"])))
+    for arm, banks in sorted(arms.items()):
+        lanes = [lane for _, lane in sorted(banks)]
+        if len(lanes) != 4 or any(a == b for a, b in zip(lanes, lanes[1:])):
+            failures.append(f"banks: the {arm} arm row is not interleaved by lane ({lanes})")
+    figures["bank_rows"] = " ".join(f"{arm}:{''.join(str(lane) for _, lane in sorted(banks))}"
+                                    for arm, banks in sorted(arms.items()))
+
+
 def check_layers(design, level, failures, figures):
     limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())["routing"]
     config = (ROOT / "flow" / level / "config.mk").read_text()
@@ -351,6 +436,7 @@ def run_checks(design, level, legal):
     boxes, _ = check_macros(design, failures, figures)
     check_keepouts(design, boxes, failures, figures, legal)
     check_pins(design, failures, figures)
+    check_interfaces(design, level, failures, figures)
     check_layers(design, level, failures, figures)
     check_chains(design, level, failures, figures)
     return failures, figures
@@ -373,6 +459,27 @@ def break_design(design):
     odb.dbBox.create(pin, layer, 0, 0, 20, 20)
     pin.setPlacementStatus("PLACED")
     expected.append("pin clk: on the")
+    if block.findBTerm("bank_ren") is not None:
+        bterm = block.findBTerm("bank_ren")
+        odb.dbBPin.destroy(bterm.getBPins()[0])
+        pin = odb.dbBPin.create(bterm)
+        die = block.getDieArea()
+        odb.dbBox.create(pin, design.database.getTech().findLayer("M5"), die.xMax() // 2,
+                         die.yMax() - 240, die.xMax() // 2 + 24, die.yMax())
+        pin.setPlacementStatus("PLACED")
+        expected.append("pin bank_ren: a bank_ pin off the edge")
+    banks = sorted((inst for inst in block.getInsts() if re.search(BANK_PATTERN, inst.getName())),
+                   key=lambda inst: inst.getBBox().xMin())
+    # The two westmost banks trade places, which puts two banks of one lane
+    # side by side.
+    if len(banks) == 8:
+        first, second = banks[0], banks[1]
+        for inst in (first, second):
+            inst.setPlacementStatus("PLACED")
+        a, b = first.getLocation(), second.getLocation()
+        first.setLocation(*b)
+        second.setLocation(*a)
+        expected.append("banks: the west arm row is not interleaved")
     flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
     flop.findITerm("SI").disconnect()
     expected.append("scan: chain")
