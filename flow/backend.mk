@@ -7,7 +7,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export OPALEYE_SDC = $(SDC_FILE)
-export OPALEYE_MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_R
+export OPALEYE_MACRO_CLOCK_BUFFER ?= BUFx24_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 # Repair after the tree stalled for over a thousand passes on the last few

@@ -7,8 +7,8 @@ flow_eco_results = $(FLOW_BUILD)/kf_lane/results/asap7/kf_lane/eco
 FLOW_ECO_FILES = $(addprefix $(flow_eco_results)/,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc)
 
 # The detailed router's result can follow the thread count, so the ECO runs at
-# a fixed one whatever FLOW_CORES says.
-lane-eco lane-eco-final: FLOW_CORES := $(FLOW_ECO_CORES)
+# a fixed one, also where FLOW_CORES is given on the command line.
+lane-eco lane-eco-final: override FLOW_CORES := $(FLOW_ECO_CORES)
 
 # The ECO reads the routed database and the parasitics extracted from it in
 # the final stage. A failed run would leave the last one's database behind, so

@@ -123,7 +123,8 @@ top-check: top-gpl
 
 # Clock tree, routing and the final database of either level
 # $(call flow_backend_rules,PREFIX,LEVEL,SETTINGS,FINAL_INPUTS)
-FLOW_CTS_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl port_registers.tcl)
+FLOW_CTS_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl)
+FLOW_TOP_CTS_SCRIPTS = $(wildcard $(addprefix $(OPALEYE_ROOT)/flow/,pre_cts_top.tcl post_cts_top.tcl port_registers.tcl))
 FLOW_FINAL_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,pre_final_report.tcl)
 define flow_backend_rules
 $(1)-cts: $(1)-place
@@ -145,12 +146,12 @@ $(1)-final: $(1)-route
 	  $$(call flow_orfs,$(2),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 endef
 $(eval $(call flow_backend_rules,lane,kf_lane,$(FLOW_LANE_SETTINGS) $(FLOW_LANE_SDC)))
-$(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC),$(LANE_VIEWS)/kf_lane.gds))
+$(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC) $(FLOW_TOP_CTS_SCRIPTS),$(LANE_VIEWS)/kf_lane.gds))
 
 # Timing views are written one corner a session, since with several corners
-# loaded the fast view takes the slow clock-to-output. Both levels' views come
-# from their final stage; the rule takes the ORFS variant too, so that the
-# lane's can come from its scripted ECO (flow/eco.mk) once that routes.
+# loaded the fast view takes the slow clock-to-output. The lane's views come
+# from its scripted ECO (ORFS variant eco, flow/eco.mk), the top's from its
+# final stage.
 # $(call flow_views_rule,PREFIX,LEVEL,FOLDER,FINAL_TARGET,FINAL_STAMP,VARIANT)
 FLOW_ABSTRACT_SOURCE ?= 6_final
 FLOW_VIEW_CORNERS = slow typical fast
@@ -167,8 +168,19 @@ $(1)-views: $(4)
 	  cp $$(addprefix $$(call flow_variant_results,$(2),$(6))/$(2),.lef _slow.lib _typical.lib _fast.lib) $(3)/ && \
 	  cp $$(call flow_variant_results,$(2),$(6))/6_final.gds $(3)/$(2).gds)
 endef
-$(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS),lane-final,final,base))
+$(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS),lane-eco-final,eco-final,eco))
 $(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views,top-final,final,base))
+
+# Global-routing probe of the top's placed or tree-stage database, with its
+# congestion map: 'make top-probe PROBE_STAGE=3_place' (or 4_cts).
+.PHONY: top-probe
+PROBE_STAGE ?= 4_cts
+top-probe:
+	$(call flow_orfs,opaleye_kf,run RUN_SCRIPT=$(OPALEYE_ROOT)/flow/grt_probe.tcl \
+	  RUN_LOG_NAME_STEM=probe_$(PROBE_STAGE) OPALEYE_PROBE_STAGE=$(PROBE_STAGE))
+	openroad -no_splash -python -exit $(OPALEYE_ROOT)/scripts/layout_picture.py \
+	  $(call flow_results,opaleye_kf)/$(PROBE_STAGE).odb $(FLOW_BUILD)/opaleye_kf/probe_$(PROBE_STAGE).png 2 \
+	  $(FLOW_BUILD)/opaleye_kf/reports/asap7/opaleye_kf/base/probe_$(PROBE_STAGE).rpt
 
 # Views of the lane from its clock tree database, in a folder of their own, so
 # that the top can be placed and routed while the lane is routed:

@@ -37,3 +37,8 @@ puts "pre_cts: [llength $::opaleye_macro_clocks] memory clock pins taken off the
 if {[llength [get_clocks -quiet ctrl_clk]]} {
   delete_generated_clock [get_clocks ctrl_clk]
 }
+
+# Level-specific work ahead of the tree
+if {[info exists ::env(OPALEYE_PRE_CTS_LEVEL_TCL)]} {
+  source $::env(OPALEYE_PRE_CTS_LEVEL_TCL)
+}

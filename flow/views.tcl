@@ -40,5 +40,26 @@ if {[string index $stage 0] < 4} {
   close $file
 }
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Layers the parent routes over
+  # The abstract obstructs every occupied layer whole. On the layers named in
+  # OPALEYE_ABSTRACT_OPEN_LAYERS the block holds only its supply straps, which
+  # stand in the abstract as pins, so their obstruction is taken out and the
+  # parent can route between the straps.
+  if {[info exists ::env(OPALEYE_ABSTRACT_OPEN_LAYERS)]} {
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    foreach layer $::env(OPALEYE_ABSTRACT_OPEN_LAYERS) {
+      set pattern "(\n  OBS\n(?:    LAYER \[^\n\]*\n(?:     RECT \[^\n\]*\n)+)*?)    LAYER $layer ;\n(?:     RECT \[^\n\]*\n)+"
+      if {[regsub $pattern $text {\1} text] != 1} {
+        error "views.tcl: $lef has no obstruction on $layer to open"
+      }
+    }
+    set file [open $lef w]
+    puts -nonewline $file $text
+    close $file
+  }
 }

@@ -1,7 +1,11 @@
 # Placement picture of a database, cells coloured by the unit that holds them
 #
-# Run as: openroad -no_splash -python -exit scripts/layout_picture.py DATABASE PNG [PIXELS_PER_UM]
+# Run as: openroad -no_splash -python -exit scripts/layout_picture.py DATABASE PNG
+#   [PIXELS_PER_UM] [CONGESTION_REPORT]
+# With a global router's congestion report, every overflowing cell of the
+# routing grid is painted yellow over the cells.
 
+import re
 import struct
 import sys
 import zlib
@@ -9,10 +13,13 @@ import zlib
 import odb
 
 PALETTE = [
-    (230, 85, 13), (49, 130, 189), (49, 163, 84), (117, 107, 177), (222, 45, 38),
-    (253, 174, 107), (107, 174, 214), (161, 217, 155), (188, 189, 220), (99, 99, 99),
-    (140, 86, 75), (227, 119, 194),
+    ("orange", (230, 85, 13)), ("blue", (49, 130, 189)), ("green", (49, 163, 84)),
+    ("purple", (117, 107, 177)), ("red", (222, 45, 38)), ("light orange", (253, 174, 107)),
+    ("light blue", (107, 174, 214)), ("light green", (161, 217, 155)),
+    ("lavender", (188, 189, 220)), ("dark grey", (99, 99, 99)), ("brown", (140, 86, 75)),
+    ("pink", (227, 119, 194)),
 ]
+OVERFLOW = (255, 230, 0)
 MACRO = (60, 60, 60)
 MEMORY = (120, 120, 170)
 BACKGROUND = (255, 255, 255)
@@ -43,6 +50,7 @@ def write_png(path, width, height, rows):
 
 database_path, picture_path = sys.argv[1], sys.argv[2]
 scale = float(sys.argv[3]) if len(sys.argv) > 3 else 2.0
+congestion = sys.argv[4] if len(sys.argv) > 4 else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -74,7 +82,8 @@ for instance in cells:
         unit = unit_of(instance.getName())
         counts[unit] = counts.get(unit, 0) + 1
 largest = sorted(counts, key=counts.get, reverse=True)[:len(PALETTE)]
-units = {unit: PALETTE[rank] for rank, unit in enumerate(largest)}
+units = {unit: PALETTE[rank][1] for rank, unit in enumerate(largest)}
+names = {unit: PALETTE[rank][0] for rank, unit in enumerate(largest)}
 
 for instance in cells:
     if instance.getMaster().isBlock():
@@ -82,6 +91,16 @@ for instance in cells:
         fill(instance.getBBox(), MEMORY if memory else MACRO)
     else:
         fill(instance.getBBox(), units.get(unit_of(instance.getName()), OTHER))
+
+overflowing = 0
+if congestion:
+    with open(congestion) as report:
+        for line in report:
+            match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if match:
+                x0, y0, x1, y1 = (round(float(value) * units_per_um) for value in match.groups())
+                fill(odb.Rect(x0, y0, x1, y1), OVERFLOW)
+                overflowing += 1
 
 for x in range(width):
     pixels[0][3 * x:3 * x + 3] = bytes(OUTLINE)
@@ -91,6 +110,9 @@ for y in range(height):
     pixels[y][3 * width - 3:3 * width] = bytes(OUTLINE)
 
 write_png(picture_path, width, height, pixels)
+print("key: SRAMs slate blue, hardened lanes charcoal, the other units light grey")
 for unit in largest:
-    print(f"{unit}: {counts[unit]} cells, rgb{units[unit]}")
+    print(f"key: {unit} {names[unit]}, {counts[unit]} cells")
+if congestion:
+    print(f"key: {overflowing} overflowing routing cells yellow")
 print(f"wrote {picture_path}, {width} x {height} pixels")

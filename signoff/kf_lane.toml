@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/kf_lane/results/asap7/kf_lane/base/1_2_yosys.v"
-odb = "build/kf_lane/results/asap7/kf_lane/base/6_final.odb"
-gds = "build/kf_lane/results/asap7/kf_lane/base/6_final.gds"
+odb = "build/kf_lane/results/asap7/kf_lane/eco/6_final.odb"
+gds = "build/kf_lane/results/asap7/kf_lane/eco/6_final.gds"
 
 # First split of every path across the lane edge: half the period on each side.
 [[timing.port]]

@@ -29,6 +29,25 @@ export ADDITIONAL_LIBS = $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM
 # stage of run lane-route-2, first attempt).
 export OPALEYE_SCAN_BY_CLOCK = 1
 
+# clock tree
+# Leaf clusters of at most 16 registers within 30 um on LVT BUFx8, LVT
+# buffers above them, and every gating level balanced. With the builder's
+# defaults the tree reached 526 ps at SS with 64 ps of port-register skew and
+# 86 ps of clock slew at TT in the slot table (sign-off run of lane-route-2).
+# The tree stays on M4 and M5 at double spacing, since the top routes over the
+# lane on M6.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -sink_clustering_buffer BUFx8_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export OPALEYE_CLOCK_NDR_SPACING = M1:M3 *1 M4:M5 *2
+export OPALEYE_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+
+# views
+# M6 holds only the supply straps, so the top routes over the lane between
+# them on M6 and reaches M7 (flow/views.tcl).
+export OPALEYE_ABSTRACT_OPEN_LAYERS = M6
+
 # floorplan and power grid
 export PDN_TCL = $(FLOW_DIR)/pdn_lane.tcl
 export MIN_ROUTING_LAYER = M2
