@@ -139,10 +139,15 @@ module opaleye_kf_tb;
   // March C- over 256 addresses: ten operations per address, one per cycle at most
   localparam int MARCH_OPERATIONS = 2560;
 
+  // A range with its low end above its high end never comes from the generator. It fills
+  // the range memory before loading, so a missing or short range file is caught.
+  localparam logic [47:0] RANGE_UNLOADED = {12'hFFF, 12'h000, 12'hFFF, 12'h000};
+
   // case memories
   logic [71:0]  stub_memory [STUB_WORDS];
   logic [135:0] cand_memory [CAND_WORDS];
   logic [127:0] expect_memory [EXPECT_WORDS];
+  logic [47:0]  range_memory [EXPECT_WORDS];
   logic [63:0]  script_memory [SCRIPT_WORDS];
 
   string test_name;
@@ -330,6 +335,16 @@ module opaleye_kf_tb;
     end
   endtask
 
+  // chi-squares against the double-precision fit, LSB 2^-4
+  task automatic check_chi_square(input string view, input logic [11:0] value, input logic [11:0] low,
+                                  input logic [11:0] high, input logic [127:0] word);
+    if (value < low || value > high) begin
+      fail($sformatf("event %0d of segment %0d: chi2 %0s %0.4f outside %0.4f to %0.4f of the double fit: %0s",
+                     segment_event, segment, view, real'(value) / 16.0, real'(low) / 16.0, real'(high) / 16.0,
+                     track_fields(word)));
+    end
+  endtask
+
   task automatic finish_event();
     int count;
     count = int'(expect_memory[header_index][15:0]);
@@ -344,6 +359,7 @@ module opaleye_kf_tb;
 
   task automatic receive_word(input logic [127:0] word);
     logic [127:0] header;
+    logic [47:0]  chi_range;
     logic [3:0]   tag;
     int           count;
     int           found;
@@ -387,6 +403,9 @@ module opaleye_kf_tb;
       report_mismatch(word, count);
     end else begin
       matched[found] = 1'b1;
+      chi_range = range_memory[header_index + 1 + found];
+      check_chi_square("r-phi", word[52:41], chi_range[47:36], chi_range[35:24], word);
+      check_chi_square("r-z", word[40:29], chi_range[23:12], chi_range[11:0], word);
     end
     tracks_received++;
     if (popcount8(word[28:21]) == 8) begin
@@ -734,6 +753,16 @@ module opaleye_kf_tb;
     end
     if (expect_count > 0) begin
       $readmemh({case_prefix, ".expect.hex"}, expect_memory, 0, expect_count - 1);
+      for (int entry = 0; entry < expect_count; entry++) begin
+        range_memory[entry] = RANGE_UNLOADED;
+      end
+      $readmemh({case_prefix, ".chi2.hex"}, range_memory, 0, expect_count - 1);
+    end
+    for (int entry = 0; entry < expect_count; entry++) begin
+      if (range_memory[entry][47:36] > range_memory[entry][35:24] || range_memory[entry][23:12] > range_memory[entry][11:0]) begin
+        $display("BENCH FAIL [%0s] %0s.chi2.hex missing, short or malformed at word %0d", test_name, case_prefix, entry);
+        $finish;
+      end
     end
 
     // index the segments and events
