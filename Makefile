@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk flow/eco.mk
 include scripts/sim.mk scripts/gate.mk scripts/phys.mk
+include scripts/handoff.mk
 
 LANE_RESULTS = build/kf_lane/results/asap7/kf_lane/base
 TOP_RESULTS = build/opaleye_kf/results/asap7/opaleye_kf/base
@@ -47,19 +48,10 @@ ci:
 
 ci-parts: cases-check function lane-ci floorplan-check-selftest early-lane early-top
 
-# hand-off views of both levels: GDS, abstract, Liberty per corner, netlist,
-# parasitics and the flow's final SDC
-HANDOFF = build/handoff
+# hand-off views of both levels in build/handoff, with their manifest
+# (scripts/handoff.mk)
 .PHONY: handoff signoff signoff-lane signoff-top own-checks
-handoff: lane-views top-views
-	for final in kf_lane/base opaleye_kf/base; do \
-	  level=$${final%/*} && variant=$${final#*/} && \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/views/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib $(HANDOFF)/$$level/ && \
-	  cp build/$$level/results/asap7/$$level/$$variant/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/results/asap7/$$level/$$variant/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp build/$$level/results/asap7/$$level/$$variant/6_final.sdc $(HANDOFF)/$$level/$$level.sdc || exit 1; \
-	done
+handoff: handoff-manifest
 
 # Sign-off: both levels rebuilt to GDS, the sign-off command on the lane and
 # then on the top, and the project's own checks. 'make -k signoff' runs every

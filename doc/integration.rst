@@ -2,21 +2,164 @@
 Integration notes
 =================
 
-``opaleye_kf`` is a square hard block in ASAP7, with one clock pin, two reset
-pins, stream ports on the west and east edges and control and test ports on the
-south edge. The ports and their rules are in ``doc/interface.rst``, and the
-design in ``doc/specification.rst``. The placed top is 351.54 um
-square, with lanes of 156.6 x 162.0 um (``runs/top-place-4.rst``), far above the
-first estimate of 230 um. The pin places
-given here follow the block's LEF once it is built.
+``opaleye_kf`` is a square hard block in ASAP7 that holds four copies of the
+hardened refit lane ``kf_lane``. It has one clock pin and two reset pins, its
+stream ports on the west and east edges, and its control and test ports on the
+south edge. It is fed from bumps on its own M8 and M9 grid. What the ports do is
+given in ``doc/interface.rst``, and the design in ``doc/specification.rst``.
+
+The figures below come from the final databases of runs lane-route-2 (the lane)
+and top-route-3 (the top) and from their sign-off runs. The closure runs now
+under way move the lane's pins, rebuild both clock trees and widen the top's
+grid, so the pin places, the clock insertion delays and the drop figures given
+here will be replaced by those of the closure runs. The ports, budgets, modes and
+resets do not change.
 
 
-Clocks
-======
+Hand-off views
+==============
 
-The block takes one clock on ``clk``: 850 MHz in functional use and for MBIST,
-and 100 MHz for scan shift. The clock must run whenever a reset is asserted,
-because every flip-flop past the reset synchronizers has a synchronous reset.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/``
+(``HANDOFF`` names another folder) and lists every file in
+``build/handoff/MANIFEST.txt`` with its size, SHA-256, the database and flow
+stage it came from, and the commit of the tree that wrote it (``-dirty`` where
+the tree differs from that commit). The final database of each level is chosen
+by ``HANDOFF_VARIANT_kf_lane`` (``eco``, the lane's scripted ECO) and
+``HANDOFF_VARIANT_opaleye_kf`` (``base``), and ``HANDOFF_RUN_kf_lane`` and
+``HANDOFF_RUN_opaleye_kf`` name their runs in the manifest. The views must come
+from that database, so the target fails when a view differs from what
+``flow/views.tcl`` wrote beside it. After the sign-off runs, ``make
+ir-pictures`` adds the drop pictures and lists them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - the final GDS. The top's holds the four lanes merged.
+   * - ``LEVEL.lef``
+     - abstract. The lane's of run lane-route-2 obstructs M1 to M6. From the
+       closure runs on it leaves M6 open between its supply straps, so that the
+       top can route over the lanes on M6 and M7.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C), each written in an OpenROAD session with that corner
+       alone, with no driving cell on the inputs and no source latency on the
+       clock
+   * - ``LEVEL.v``
+     - the final netlist without supply pins, scan chains included
+   * - ``LEVEL_pg.v``
+     - the same netlist with ``VDD`` and ``VSS`` on every cell and block,
+       fill, tap and decap cells included
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics extracted from the final database with OpenRCX and the
+       platform's rules. ASAP7 has one set of extraction rules, so the three
+       files hold the same extraction.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - the constraints of each mode as sign-off times them
+       (``constraints/LEVEL.sdc`` with that mode), read on the final database
+       with its parasitics at SS and written out resolved. Each port budget
+       refers to the register nearest the mean clock arrival
+       (``-reference_pin``).
+   * - ``LEVEL_ir.png``, ``LEVEL_ir_worst.txt``
+     - the static drop map and the worst instances of each supply net, from the
+       sign-off ``ir`` check (``make ir-pictures``)
+
+The top's netlist instantiates ``kf_lane`` four times, so a timing run on it
+reads the lane's Liberty view of the same corner, or the lane's netlist and
+parasitics for flat timing. Read back on its own database with the SS views and
+parasitics, each level's ``func`` file gives the setup and hold slack of its
+sign-off run at SS (lane -8.9 and +17.4 ps, top -316.2 and -463.4 ps, runs
+lane-route-2 and top-route-3). The power table is in ``doc/power.rst``.
+
+
+Pins
+====
+
+The block measures 353.70 um square (run top-route-3, sized at 51.3% starting
+utilization because it did not route at the specification's 55%). Every signal
+pin sits on the die edge. The tables give the pins of that run and will be
+replaced by the closure run's.
+
+.. list-table:: ``opaleye_kf`` pins (run top-route-3)
+   :header-rows: 1
+   :widths: 10 38 16 36
+
+   * - edge
+     - ports
+     - layers
+     - place along the edge
+   * - west
+     - ``cand_valid``, ``cand_ready``, ``cand_data`` (130 pins)
+     - M4 and M6, 65 each
+     - y 164.1 to 180.6 um
+   * - west
+     - ``stub_valid``, ``stub_ready``, ``stub_data`` (66 pins)
+     - M4 and M6
+     - y 180.7 to 189.0 um
+   * - east
+     - ``track_valid``, ``track_ready``, ``track_data`` (130 pins)
+     - M4 and M6
+     - y 164.2 to 189.0 um
+   * - south
+     - ``clk``
+     - M5
+     - x 176.84 um
+   * - south
+     - ``core_rst_n``, ``ctrl_rst_n``
+     - M5
+     - x 168.44 and 178.33 um
+   * - south
+     - AXI4-Lite, 106 pins
+     - M5 and M7
+     - x 168.6 to 186.1 um
+   * - south
+     - ``ctrl_phase``
+     - M7
+     - x 186.26 um
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[55:0]``, ``scan_out[55:0]``
+     - M5 and M7
+     - x 158.8 to 195.0 um
+   * - south
+     - ``mbist_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - M5 and M7
+     - x 167.8 to 168.3 um
+
+The lane's pins all stand on its M4, on the edge that faces the spine in its R0
+orientation (east): ``bank_`` at y 1.3 to 26.7 um, ``mbist_`` 27.1 to 32.1,
+``cfg_`` 32.5 to 41.6, reset and test 42.0 to 42.9, ``disp_`` 48.3 to 102.0,
+``ret_`` 107.3 to 160.7 and ``clk`` at 81.0 um, with the scan pins spread among
+them. The closure plan moves ``bank_`` to the edge that faces the arm and
+gathers ``disp_``, ``ret_`` and ``cfg_`` at the corner nearest the junction.
+
+
+Supply and bumps
+================
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and signed off
+at 0.63 V for setup. Its grid runs on M8 (rows) and M9 (columns), with straps
+1.6 um wide every 50 um, VDD and VSS 25 um apart. Both nets are block pins on
+their M9 straps (seven each). The top's M7 straps feed the lanes' M6 straps
+where they cross.
+
+The bumps stand on a 50 um grid of 7 x 7 sites, VDD and VSS alternating like a
+checkerboard, 25 VDD and 24 VSS. With columns i and rows j counted from 0 at the
+lower left, bump (i, j) has its centre at x = 38.58 + 50 i um and
+y = 13.58 + 50 j um, and it is VDD where i + j is even. A VDD bump lands on an
+M9 VDD strap, and a VSS bump on an M8 VSS strap, each over a 16 um pad. These
+places come from ``scripts/bumps.py`` for the 353.70 um die of run top-route-3.
+
+
+Clock
+=====
+
+The block takes one clock on ``clk``: 850 MHz (1.176 ns) in functional use and
+for MBIST, and 100 MHz for scan shift. The clock must run whenever a reset is
+asserted, because every flip-flop past the reset synchronizers has a synchronous
+reset. The constraints carry 25 ps of setup and 8 ps of hold uncertainty.
 
 The 425 MHz control clock is made inside the block, as the core clock through a
 clock gate that opens every second cycle. It is synchronous to ``clk`` and rises
@@ -29,10 +172,50 @@ either reset has ended. The AXI master can run on the core clock and use
 block's AXI outputs only at the core edges that end a cycle with ``ctrl_phase``
 high.
 
+The insertion delay from ``clk`` to the registers is given below as the mean
+arrival that sign-off measures and as the earliest and latest register of the
+Liberty view's clock tree path, which includes the constraints' 5% on-chip
+variation. The top's tree of run top-route-3 is the one
+that missed setup, hold and port skew, and the closure plan rebuilds it, so these
+figures will change most.
+
+.. list-table:: Clock insertion delay (ps), runs lane-route-2 and top-route-3
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - clock at the registers
+     - SS
+     - TT
+     - FF
+   * - ``opaleye_kf``, ``core_clk``, mean
+     - 1,006
+     - 764
+     - 629
+   * - ``opaleye_kf``, ``ctrl_clk``, mean
+     - 1,058
+     - 788
+     - 638
+   * - ``opaleye_kf``, earliest to latest
+     - 764 to 1,554
+     - 609 to 1,087
+     - 260 to 830
+   * - ``kf_lane``, ``clk``, mean
+     - 526
+     - 380
+     - 297
+   * - ``kf_lane``, earliest to latest
+     - 451 to 694
+     - 315 to 473
+     - 239 to 358
+
+
+Port budgets
+============
+
 The time allowed outside the block is counted from the mean clock arrival at the
-block's port registers, whose insertion delay is in the block's Liberty view. The
-block's constraints take a ``BUFx4`` driver on every input and a 10 fF load on
-every output.
+block's port registers, for inputs and outputs alike, so that a change of the
+insertion delay does not change the budget. The block's constraints take a
+``BUFx4`` driver on every input and a 10 fF load on every output.
 
 .. list-table::
    :header-rows: 1
@@ -61,117 +244,136 @@ every output.
      - 4,000 ps of 10,000 ps in shift
    * - ``core_rst_n``, ``ctrl_rst_n``, ``mbist_start``
      - none
-     - asynchronous, synchronized inside
+     - asynchronous, synchronized inside, at most 1,176 ps from the pin to
+       its first synchronizer stage
    * - ``test_mode``, ``scan_en``, ``mbist_mode``
      - none
      - static in each mode
 
-The minimum delay outside is 0 for every clocked port.
+The minimum delay outside is 0 for every clocked port. In run top-route-3 the
+top's port registers spread 232 ps about their mean at SS against the 58.8 ps
+that sign-off allows, so the budgets above do not yet hold at every port
+register.
 
 
 Resets
 ======
 
 ``core_rst_n`` and ``ctrl_rst_n`` are asynchronous, active low, and must each be
-held low for at least eight core cycles. At power-up both are asserted together,
-which also resets the control clock divider. Either one can later be pulsed
-alone: a core reset empties the data path and keeps the control registers, and a
-control reset returns the registers to their reset values while traffic goes on.
-The sources should follow the ready outputs after a reset rather than count
-cycles.
+held low for at least eight core cycles with the clock running. At power-up both
+are asserted together, which also resets the control clock divider. Either one
+can later be pulsed alone: a core reset empties the data path and keeps the
+control registers, and a control reset returns the registers to their reset
+values while traffic goes on. While a domain is in reset its ready outputs are
+low, and the sources should follow the ready outputs after a reset rather than
+count cycles.
 
 
-Memory test and scan
-====================
+Test modes
+==========
 
-To run the memory test, stop both input streams, wait until the last event has
-left on ``track_``, and raise ``mbist_mode``. Then raise ``mbist_start`` and hold
-it high for at least two core cycles, because it is sampled by a synchronizer.
-When ``mbist_done`` is high, ``mbist_fail`` gives the result, which can also be
-read in ``MBIST_STATUS``. Lowering ``mbist_mode`` clears both. A core reset
-then comes before new traffic, and the control registers keep their values
-through the test and the reset.
+The block has three modes, each with its own constraints in the hand-off:
+``func``, ``shift`` and ``mbist``. ``test_mode`` and ``scan_en`` are low in
+``func`` and ``mbist``, and ``mbist_mode`` is low in ``func`` and ``shift``.
 
-Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, over 56
-chains of at most 1,500 flip-flops on ``scan_in[55:0]`` and ``scan_out[55:0]``.
-Chains 0 to 47 pass through the lanes, twelve per lane, with a lockup latch
-where a chain leaves a lane. Chains 48 to 55 stay in the top's own logic. In
-functional use and in MBIST, ``test_mode`` and ``scan_en`` must be held low.
-
-
-Pins
-====
+Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high.
+``test_mode`` opens every clock gate. There are 56 chains on ``scan_in[55:0]``
+and ``scan_out[55:0]``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 14 36
+   :widths: 20 40 40
 
-   * - edge
-     - ports
-     - layers
-     - place
-   * - west
-     - ``stub_*``, ``cand_*`` (196 signals)
-     - M4, M6
-     - on the west arm, at mid-height
-   * - east
-     - ``track_*`` (130 signals)
-     - M4, M6
-     - on the east arm, at mid-height
-   * - south
-     - ``clk``, resets, ``axi_*``, ``ctrl_phase``, test and MBIST ports (228
-       signals)
-     - M5, M7
-     - where the spine meets the south edge
+   * - chains
+     - through
+     - flip-flops per chain
+   * - 12k to 12k+11
+     - lane k (``u_lane0`` to ``u_lane3``)
+     - 1,136 to 1,137, with a lockup latch where the chain leaves the lane
+   * - 48 to 55
+     - the top's own logic
+     - at most 982
 
-The data ports face the neighbouring blocks of the trigger processor: the stub
-and candidate sources on the west, and the track consumer on the east.
+A load or unload of the longest chain takes 1,137 shift cycles, 11.4 us at
+100 MHz. ``make scan-shift-lane`` and ``make scan-shift-top`` shift a pattern
+through every chain of the final netlists.
 
+For the memory test, stop both input streams, wait until the last event has left
+on ``track_``, and raise ``mbist_mode``. Then raise ``mbist_start`` and hold it
+high for at least two core cycles, because it is sampled by a synchronizer.
+March C- then runs on all 26 macros in parallel at the core clock, and
+``mbist_done`` rises 2,579 core cycles (3.0 us) after ``mbist_start`` rises (the
+bench's ``mbist`` run on the netlist). ``mbist_fail`` is then the result, which
+can also be read in ``MBIST_STATUS``. Lowering ``mbist_mode`` clears both. A
+core reset then comes before new traffic, and the control registers keep their
+values through the test and the reset.
 
-Power
-=====
-
-The block has one supply (``VDD``, ``VSS``), 0.7 V nominal, signed off at
-0.63 V for setup. Its grid runs on M8 and M9 and takes its supply from bumps on a
-50 um grid, VDD and VSS alternating. Within the block the static drop is at most
-2.4% at the power of the sustained workload (3% at 1.25 times that power), shared
-as 1.9% in the top grid and 0.5% inside each lane. The chip's bumps and package
-are taken as ideal, so their own drop must fit the chip's budget outside these
-figures.
-
-The power figures of the block (full load, quarter load and idle) come from the
-testbench's activity on the final netlist. The SRAM macros have no
-characterized power and only typical timing views, so their power is taken as
-1.0 mW per lane register file, 1.5 mW per stub bank and 3.5 mW per candidate
-store at full access, and every figure that rests on them is an estimate.
+The bench's ``mbist`` and ``mbist_fault`` runs pass on the final netlists of
+both levels in the sign-off command's gate-level simulation, from three random
+starts and from all ones (sign-off runs of lane-route-2 and top-route-3).
+``make mbist-final`` prints those results and fails unless the sign-off run
+judged the database that is handed off.
 
 
-Views
-=====
+Power and IR drop
+=================
 
-The Makefile builds the hand-off views of both levels from a clean checkout.
+The power at full load, quarter load and idle of each level and of the whole
+block is in ``doc/power.rst``.
 
-.. list-table::
+The static drop limit is 3% per rail at 1.25 times the workload power, that is
+2.4% at the workload power, shared as 1.9% in the top grid and 0.5% inside a
+lane. The chip's bumps and package are taken as ideal, so their own drop must
+fit the chip's budget outside these figures.
+
+.. list-table:: Static drop at the workload power (sign-off ``ir`` check)
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 14 16 54
 
-   * - view
-     - content
-   * - GDS
-     - the top with the four lanes merged, and the lane alone
-   * - LEF
-     - abstracts of the top and the lane. The lane's abstract blocks M1 to
-       M6.
-   * - Liberty
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written
-       in a session with one corner and without a driving cell on the clock
-       port. Paths through the SRAM macros are estimates.
-   * - netlist
-     - the final Verilog netlist of each level, scan chains included
-   * - SPEF
-     - parasitics of each level at each corner
-   * - SDC
-     - one file for each level, holding the modes ``func``, ``shift`` and
-       ``mbist``, chosen by the variable ``SIGNOFF_MODE``
+   * - level
+     - net
+     - worst drop
+     - where, and run
+   * - ``kf_lane``
+     - VDD
+     - 4.61 mV, 0.66%
+     - the clock buffer of the r-z register file on the west edge (sign-off
+       run of lane-route-2, fed along its M6 pins)
+   * - ``kf_lane``
+     - VSS
+     - 4.41 mV, 0.63%
+     - the same buffer
+   * - ``opaleye_kf``
+     - VDD
+     - 129 mV, 18.4%
+     - ``u_lane2``, with the bumps above on the die of top-route-3
+       (``signoff run --only ir``)
+   * - ``opaleye_kf``
+     - VSS
+     - 39 mV, 5.6%
+     - ``u_lane1``, the same run
 
-Which targets were met at sign-off, and which stand open, is listed in the README.
+Both levels are over their shares. The closure plan widens the top's M8 and M9
+straps and feeds the lanes at the top's strap crossings. ``make ir-pictures``
+draws the drop map of each level and lists its worst instances from the sign-off
+run's outputs.
+
+
+Estimates
+=========
+
+The SRAM macros have no characterized power and only typical timing views. Every
+figure that rests on them is an estimate:
+
+- the SRAM power in ``doc/power.rst``, taken as the specification's figure per
+  macro at its access rate, and every total that includes it;
+- the static drop figures and pictures, which rest on the sign-off command's
+  power, in which the SRAMs carry the figures that the sign-off configuration
+  gives them;
+- every timing arc through an SRAM in the Liberty views, and the slack of paths
+  through the SRAMs, which come from typical-only views derated by 10% at every
+  corner.
+
+At the top each lane enters the drop analysis as one block, drawing the power of
+its own sign-off run at its centre, and its timing from the lane's Liberty view
+rather than its netlist. ``make flat-timing`` times both netlists together.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle and quarter-load standard-cell power against full load, from the bench's runs on the netlists."""
+"""Idle and quarter-load standard-cell power against full load, and the power of each level, from the bench's runs on the netlists."""
 
 import argparse
 import json
@@ -30,6 +30,12 @@ IDLE_LIMIT = 0.15
 QUARTER_LIMIT = 0.40
 PERIOD_NS = 1.176
 MACROS = ["fakeram7_128x64", "fakeram_256x128", "fakeregfile_64x64", "fakeregfile_32x46"]
+# The SRAMs have no characterized power, so the table takes the specification's
+# figure for each macro at full access (mW), scaled by how often it is enabled.
+SRAM_MW = {"fakeregfile_32x46": 1.0, "fakeregfile_64x64": 1.0, "fakeram7_128x64": 1.5, "fakeram_256x128": 3.5}
+ENABLES = {"fakeram7_128x64": ["ce_in"], "fakeram_256x128": ["ce_in"],
+           "fakeregfile_64x64": ["ren_in", "wen_in"], "fakeregfile_32x46": ["ren_in", "wen_in"]}
+RUN_TITLES = {"workload": "full load", "quarter": "quarter load", "idle": "idle"}
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 # Nets that the simulation leaves out (constants, unloaded outputs) are a small
 # share; more than this means the scope or the names did not match.
@@ -242,11 +248,56 @@ def write_power_script(folder, stem, top_netlist, lane_netlist, top_spef, lane_s
               "  close $source",
               "  puts \"nets annotated $annotated of [dict size $nets], $missing unknown\"",
               "}",
+              "",
+              "# every leaf instance by level (a lane or the top), macros apart",
+              "set leaves {}",
+              "set macros {}",
+              "foreach instance [sta::network_leaf_instances] {",
+              "  set name [get_full_name $instance]",
+              "  set level [expr {[regexp {^(u_lane\\d)/} $name -> lane] ? $lane : \"opaleye_kf\"}]",
+              "  set cell [get_property $instance ref_name]",
+              "  set kind [expr {$cell in {%s} ? \"macro\" : \"cells\"}]" % " ".join(MACROS),
+              "  lappend leaves [list $instance $level $kind]",
+              "  if {$kind eq \"macro\"} {",
+              "    lappend macros [list $instance $level $cell]",
+              "  }",
+              "}",
+              "",
+              "proc level_power {run} {",
+              "  global leaves macros",
+              "  set scene [sta::cmd_scene]",
+              "  array set sums {}",
+              "  foreach leaf $leaves {",
+              "    lassign $leaf instance level kind",
+              "    lassign [sta::instance_power $instance $scene] internal switching leakage",
+              "    if {![info exists sums($level,$kind)]} {",
+              "      set sums($level,$kind) {0.0 0.0 0.0}",
+              "    }",
+              "    lassign $sums($level,$kind) sum_internal sum_switching sum_leakage",
+              "    set sums($level,$kind) [list [expr {$sum_internal + $internal}] \\",
+              "      [expr {$sum_switching + $switching}] [expr {$sum_leakage + $leakage}]]",
+              "  }",
+              "  foreach key [lsort [array names sums]] {",
+              "    puts \"level $run [string map {, { }} $key] $sums($key)\"",
+              "  }",
+              "  foreach macro $macros {",
+              "    lassign $macro instance level cell",
+              "    set duties {}",
+              "    foreach pin [get_pins -of_objects $instance] {",
+              "      set port [get_property $pin lib_pin_name]",
+              "      if {$port in {ce_in ren_in wen_in}} {",
+              "        lappend duties $port [lindex [get_property $pin activity] 1]",
+              "      }",
+              "    }",
+              "    puts \"access $run $level $cell [get_full_name $instance] $duties\"",
+              "  }",
+              "}",
               ""]
     for name, activity in activities:
         lines += ["puts \"activity %s\"" % name,
                   "annotate %s" % activity,
-                  "report_power -digits 6", ""]
+                  "report_power -digits 6",
+                  "level_power %s" % name, ""]
     path = folder / ("%s.tcl" % stem)
     path.write_text("\n".join(lines) + "\n")
     return path
@@ -268,7 +319,14 @@ def parse_power(text, names):
         if not counts:
             raise Failure("no annotation count for %s" % name)
         share = int(counts.group(1)) / max(1, int(counts.group(2)))
-        results[name] = (groups, share)
+        levels = {}
+        for match in re.finditer(r"^level %s (\S+) (cells|macro) (\S+) (\S+) (\S+)$" % name, body, re.M):
+            levels[(match.group(1), match.group(2))] = [float(value) for value in match.groups()[2:]]
+        accesses = []
+        for match in re.finditer(r"^access %s (\S+) (\S+) (\S+) ?(.*)$" % name, body, re.M):
+            duties = dict(zip(match.group(4).split()[::2], (float(value) for value in match.group(4).split()[1::2])))
+            accesses.append((match.group(1), match.group(2), match.group(3), duties))
+        results[name] = (groups, share, levels, accesses)
     missing = [name for name in names if name not in results]
     if missing:
         raise Failure("no power report for %s" % ", ".join(missing))
@@ -296,7 +354,7 @@ def judge(results, idle_limit, quarter_limit):
     failures = []
     cells = {}
     for run in RUNS:
-        groups, share = results[run]
+        groups, share = results[run][:2]
         cells[run] = groups["Total"] - groups["Macro"]
         ratio = cells[run] / cells["workload"] if cells["workload"] > 0 else float("nan")
         print("%-10s %12.3f %12.3f %11.1f%% %9.1f%%" % (run, 1e3 * cells[run], 1e3 * groups["Macro"],
@@ -316,6 +374,75 @@ def judge(results, idle_limit, quarter_limit):
     return failures
 
 
+def level_table(results):
+    """mW by run and level: internal, switching and leakage of the standard cells, and the SRAMs."""
+    table = {}
+    for run in RUNS:
+        _, _, levels, accesses = results[run]
+        names = sorted({level for level, _ in levels})
+        lanes = [name for name in names if name in LANES]
+        if "opaleye_kf" not in names or lanes != LANES:
+            raise Failure("the power of %s has no figures for the top and all four lanes" % run)
+        sram = dict.fromkeys(names, 0.0)
+        for level, cell, _, duties in accesses:
+            missing = [port for port in ENABLES[cell] if port not in duties]
+            if missing:
+                raise Failure("%s: a %s has no activity on %s" % (run, cell, ", ".join(missing)))
+            rate = sum(duties[port] for port in ENABLES[cell]) / len(ENABLES[cell])
+            sram[level] += SRAM_MW[cell] * rate
+        rows = {}
+        for name in names:
+            internal, switching, leakage = (1e3 * value for value in levels[(name, "cells")])
+            rows[name] = [internal, switching, leakage, internal + switching + leakage, sram[name]]
+        rows["kf_lane"] = [sum(rows[lane][column] for lane in LANES) / len(LANES) for column in range(5)]
+        rows["whole"] = [rows["opaleye_kf"][column] + sum(rows[lane][column] for lane in LANES)
+                         for column in range(5)]
+        groups = results[run][0]
+        total = 1e3 * (groups["Total"] - groups["Macro"])
+        if abs(rows["whole"][3] - total) > 0.005 * total:
+            raise Failure("%s: the levels' standard cells add up to %.3f mW, the design's to %.3f mW"
+                          % (run, rows["whole"][3], total))
+        table[run] = rows
+    return table
+
+
+def git_commit():
+    command = ["git", "-C", str(ROOT), "--no-optional-locks"]
+    head = subprocess.run(command + ["rev-parse", "HEAD"], capture_output=True, text=True)
+    status = subprocess.run(command + ["status", "--porcelain"], capture_output=True, text=True)
+    if head.returncode != 0 or status.returncode != 0:
+        raise Failure("no git commit for the table: %s" % (head.stderr or status.stderr).strip())
+    return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
+
+
+def write_table(path, table, paths, run_label):
+    def stamp(file):
+        return time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(file.stat().st_mtime))
+
+    commit = git_commit()
+    source = "the final netlists of %s" % run_label if run_label else "the final netlists"
+    lines = [".. Generated by scripts/power_ratio.py --table (make power-table), do not edit.", "",
+             "From %s (``kf_lane`` 6_final.v of %s, ``opaleye_kf`` 6_final.v of %s), tree at commit %s, written "
+             "on %s." % (source, stamp(paths["lane_netlist"]), stamp(paths["top_netlist"]), commit,
+                         time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime())), "",
+             ".. list-table:: Power at TT (0.7 V, 25 C) in mW, SRAM figures estimated",
+             "   :header-rows: 1", "",
+             "   * - run", "     - level", "     - internal", "     - switching", "     - leakage",
+             "     - standard cells", "     - SRAM (estimate)", "     - total"]
+    labels = [("opaleye_kf", "``opaleye_kf`` own logic"), ("kf_lane", "``kf_lane``, one copy (mean of four)"),
+              ("whole", "whole block")]
+    for run in RUNS:
+        for level, label in labels:
+            values = table[run][level]
+            lines += ["   * - %s" % RUN_TITLES[run], "     - %s" % label]
+            lines += ["     - %.2f" % value for value in values + [values[3] + values[4]]]
+    cells = {run: table[run]["whole"][3] for run in RUNS}
+    lines += ["", "Standard cells of the whole block in idle are %.1f%% of full load, and at quarter load %.1f%%."
+              % (100 * cells["idle"] / cells["workload"], 100 * cells["quarter"] / cells["workload"]), ""]
+    path.write_text("\n".join(lines))
+    print("power_ratio: table written to %s" % path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", type=pathlib.Path, required=True)
@@ -329,6 +456,8 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="keep the build and activity of an earlier run")
     parser.add_argument("--simulate-only", action="store_true", help="stop once the activity is written")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--table", type=pathlib.Path, help="also write the power of each level to this file")
+    parser.add_argument("--run-label", default="", help="the runs that made the netlists, for the table")
     arguments = parser.parse_args()
 
     folder = arguments.out.resolve()
@@ -390,8 +519,12 @@ def main():
                 return 1
             print("power_ratio: PASS self-test, swapped activity fails the limits")
             return 0
-        results = analyse(folder, "power", paths, [(run, activities[run]) for run in RUNS])
+        # The table's analysis has files of its own, so that it can run beside the check.
+        stem = "power_table" if arguments.table else "power"
+        results = analyse(folder, stem, paths, [(run, activities[run]) for run in RUNS])
         failures = judge(results, arguments.idle_limit, arguments.quarter_limit)
+        if arguments.table:
+            write_table(arguments.table, level_table(results), paths, arguments.run_label)
     except (Failure, scan_shift.Failure, ValueError, RuntimeError, OSError) as failure:
         print("power_ratio: FAIL, %s" % failure)
         return 1
