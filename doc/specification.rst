@@ -547,7 +547,7 @@ infinity), and the results are rounded half up to the track word LSBs.
      - 2^-8
      - 2^-8
      - saturating. Each term is (rc rc y1) >> (e + 8), with rc = res >> 2
-       (s16).
+       (s18).
    * - chi-square out
      - u12
      - 2^-4
@@ -607,21 +607,34 @@ units, and the typical figure is the median of the absolute error.
      - 0.23
      - 0.04
    * - chi-square r-z
-     - 16.1
+     - 0.08
      - 0.04
-     - 17.8
+     - 0.08
      - 0.04
 
 Every parameter is within 0.9 LSB, which is at most 0.05 of the double fit's own
-error, and every r-phi chi-square is within its bound. The r-z chi-square fails
-the check on 61 of the 2,268 tracks (45 in the workload run, 16 in six_stub).
-These are tracks with a poor r-z fit (31 to 86 in the double fit), whose
-fixed-point chi-square comes out 0.7 to 17.8 low. The cause is the 16-bit
-residual ``rc`` of the chi-square term, which saturates at 8 cm in r-z. The
-state update uses the full residual, so the parameters are not affected. With
-``rc`` two bits wider every track passes. This miss stands open, and the RTL
-(``kf_kalman``) saturates ``rc`` in the same way. On the other tracks the r-z
-chi-square is within 0.54.
+error, and the model accepts all 2,268 tracks. The residual ``rc`` of the
+chi-square term is 18 bits wide, so it holds every 20-bit residual shifted by
+two and never saturates. With a 16-bit ``rc`` it saturated at 8 cm in r-z, and
+61 of these tracks (45 in the workload run, 16 in six_stub), all with a poor r-z
+fit of 31 to 86 in the double fit, came out 0.7 to 17.8 low. The state update
+takes the full residual, so the parameters did not change with the width.
+
+The accuracy target holds for tracks of four or more stubs, and the testbench
+checks it on every such track of every run. ``model/cases.py`` writes the allowed
+range of both chi-square fields of each expected track into
+``tests/cases/*.chi2.hex``, beside the expected output, and a received track
+whose chi-square lies outside it fails the run like a wrong word. With the
+16-bit ``rc`` the check fails on 72 tracks of four runs. Tracks of one to three
+stubs are not judged, because a view then has at most one degree of freedom and
+its last innovation variance is a difference of nearly equal terms. On the
+bench they miss the bound in the model's own fit: three three-stub tracks of the
+backpressure run come out 0.27 to 0.52 high in r-phi (bound 0.20 to 0.30), and
+11 tracks of one and two stubs in the saturation events of the limits run, whose
+initial covariance is the largest that the registers hold, are far off. The
+parameters of 98 such short or saturated tracks are also more than 2 LSB from
+the double fit (up to 6.3 LSB in curvature). These are listed weaknesses of the
+fit for short tracks (``runs/bench-chi-square.rst``).
 
 The figures come from the model alone, run from the top of the checkout::
 
@@ -649,7 +662,8 @@ The figures come from the model alone, run from the top of the checkout::
    EOF
 
 Run over one of the two runs at a time (``for run in (cases.workload,)``), it
-gives the columns of the table.
+gives the columns of the table. The case generator prints, for each run, the
+number of tracks whose chi-square lies outside the range.
 
 
 Clocks, resets and gating
@@ -839,38 +853,77 @@ Floorplan
 
 The die is square. A vertical spine of top logic runs down the middle, and a
 horizontal arm of top logic runs at mid-height on each side. The lanes fill the
-four quadrants as flipped copies, so that every lane faces the spine with the same
-edge.
+four quadrants as flipped copies, so that every lane faces the spine with the
+same edge and the arm with the same edge. Where spine and arms cross we call it
+the junction.
 
 ::
 
           +------------+-------+------------+
-          |  u_lane0   |       |  u_lane1   |
-          |   (R0)     |       |   (MY)     |
-          |151.2x167.4 |       |            |
-   west   +------------+ spine +------------+   east
-   pins   | west arm   | 63 um | east arm   |   pins
-          | banks 0, 2 |  wide | banks 1, 3 |
-          +------------+       +------------+
-          |  u_lane2   |       |  u_lane3   |
+          |  u_lane0   | store |  u_lane1   |
+          |   (R0)     | column|   (MY)     |
+          |156.6x162.0 |       |            |
+   west   +------------+       +------------+   east
+   pins   | west arm   | junct.| east arm   |   pins
+          | banks 0,2  |       | banks 1,3  |
+          +------------+ cand. +------------+
+          |  u_lane2   | path  |  u_lane3   |
           |   (MX)     |       |  (R180)    |
           +------------+-------+------------+
                     south: control and test pins
 
-The lane abstracts block M1 to M6, so no top signal crosses a lane below M7. The
-west arm takes the stub and candidate pins, the stub write path and one row of
-four stub banks (the two of ``u_lane0`` and the two of ``u_lane2``), each read by
-the lane above or below it. The east arm holds the banks of ``u_lane1`` and
-``u_lane3``, the return stage and the track pins. The spine holds the duplicate
-finder, the candidate stores in one column, the dispatcher, the return arbiter,
-control, MBIST and the clock root. Control and test pins sit on the south edge
-where the spine meets it. Any gap between a lane and another object that holds no
-logic is at most 12 um.
+The lane abstract obstructs M1 to M5 over the whole lane. On M6 it holds only
+the lane's supply straps, so the top routes horizontally on M6 between them and
+reaches M7 over every lane. The west arm takes the stub and candidate pins, the
+stub write path and one row of four stub banks, interleaved by lane:
+``u_lane0`` buffer 0, ``u_lane2`` buffer 0, ``u_lane0`` buffer 1 and
+``u_lane2`` buffer 1, counted from the junction. The east arm holds the banks of
+``u_lane1`` and ``u_lane3`` in the same order, the return stage and the track
+pins. The spine's upper half holds the column of the two candidate stores on its
+east side, which reaches down into the junction. The lower half, next to the
+junction, is left to the candidate path (mostly the duplicate finder) over the
+full width of the spine, with no SRAM beside it. The dispatcher and the return
+arbiter sit between the finder, the stores and the lane corners, and control,
+MBIST and the clock root below them. Control and test pins sit on the south edge
+where the spine meets it. Any gap between a lane and another object that holds
+no logic is at most 12 um.
+
+Lane pins are placed by interface. In the R0 lane the south edge faces the arm
+and the east edge the spine, and the south-east corner is the one at the
+junction. Every orientation maps these edges and that corner the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge and layer
+     - place
+   * - ``bank_``
+     - south, M5
+     - spread over the span of the arm's bank row, so that each lane reaches
+       both of its banks within one bank pitch
+   * - ``ret_``
+     - south, M5
+     - packed from the junction corner
+   * - ``disp_``, ``cfg_``
+     - east, M4
+     - packed from the junction corner
+   * - ``mbist_``, ``rst_n``, ``test_mode``, ``scan_``
+     - east, M4
+     - above the corner group
+   * - ``clk``
+     - east, M4
+     - middle of the edge
+
+Mirroring in x keeps y and mirroring in y keeps x, so the two lanes on one arm
+have their ``bank_`` pins at the same place along it. The interleaved bank row
+is what lets both lanes reach their own banks. The lane origins are whole sites
+and whole M5 pitches in x (0.432 um steps) and meet the M4 tracks in y, so the
+pins of every copy fall on the top's tracks.
 
 Inside a lane, the union sits by the pins, the four macros are flush with the
 lane's outer edge with their pins toward the core, and the Kalman datapath fills
-the outer part of the lane. The output stage returns to the pins. Each lane's
-clock pin is at the middle of its spine edge.
+the outer part of the lane. The output stage returns to the pins.
 
 Main sizes
 ----------
@@ -930,17 +983,21 @@ below, which follow the first synthesis.
        55%, lower than a stub bank, so the die grew to 362.9 um and the top was
        39% full (``runs/top-place-1-3.rst``). The lane was then made one strap
        pitch taller than wide (156.6 x 162.0 um). At 55% the floorplan script
-       gives a 351.54 um square die with a 36.2 um spine and a 24.8 um arm, 55.1%
-       full at the start (``runs/top-place-4.rst``). That top did not route: its
-       spine and arms overflowed global routing by 44,843 edges before the clock
-       tree, and by 10,226 with less of M4 to M7 held in reserve
-       (``runs/top-floorplan-trials.rst``). The script therefore sizes the top at
-       51%, which gives a 353.70 um square die (125,104 um2) with a 38.3 um spine
-       and a 27.0 um arm, 51.3% full at the start. The 55% target stays open.
+       gives a 351.54 um square die (123,581 um2), which the limits hold as a
+       goal. The lane origins on 0.432 um steps leave a 35.64 um spine and a
+       24.84 um arm, 55.1% full at the start. The first tops at this outline
+       did not route (``runs/top-floorplan-trials.rst``), and tops at 51%
+       (353.70 um) routed with thousands of violations in the spine
+       (``runs/top-route-3.rst``). The present floorplan gathers the lane
+       interfaces at the junction and frees the lower half of the spine for the
+       candidate path (``runs/closure-1.rst``).
    * - lane pins
-     - every lane port is on the spine edge (167.4 um), with the clock at its
-       middle. The 384 lane signals on M4 at every second track take about
-       37 um of it, and the script spreads them over the whole edge.
+     - 384 lane signals. The 192 south pins (62 ``bank_``, 130 ``ret_``) and
+       the 191 east pins (151 ``disp_`` and ``cfg_``, 40 test, reset and
+       MBIST) sit on every second track of M5 and M4. The ``ret_`` group takes
+       12.5 um of the south edge from the corner, the ``disp_`` and ``cfg_``
+       group 14.5 um of the east edge, and the ``bank_`` pins spread over
+       the 90.9 um of the bank row.
 
 Layers and power
 ----------------
@@ -958,6 +1015,125 @@ drop, because a lane is fed from the top's grid. We give 1.9% to the top grid,
 which carries the current of the whole die from the bumps, and 0.5% to the inside
 of a lane, whose current only runs from its M6 straps to the rails. At the
 typical supply of 0.7 V that is 13.3 mV and 3.5 mV.
+
+Power grid
+----------
+
+The top grid carries the current of the whole die from the bumps down to the
+top's rails and to the lanes' M6 straps, which are the lanes' supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - layer
+     - straps
+     - role
+   * - M1, M2
+     - 0.018 um rails on every row
+     - standard cells
+   * - M5
+     - 0.12 um, VDD and VSS every 5.4 um
+     - rails and the SRAMs' M4 pins
+   * - M6
+     - 0.288 um, VDD and VSS every 5.4 um, outside the lanes
+     - top logic
+   * - M7
+     - 0.544 um, a VDD and a VSS strap 0.256 um apart, the pair every
+       10.71 um, with a pair on the centre line of each lane column
+     - feeds the lanes' M6 straps where they cross
+   * - M8
+     - 2.0 um, a VDD and a VSS strap 1.0 um apart, the pair every 6.25 um,
+       with a pair centred on each bump row
+     - mesh
+   * - M9
+     - as M8, vertical, with a pair centred on each bump column
+     - mesh, bump landing and the top's supply pins
+
+Bumps stand on a 50 um grid centred on the die, as many per row and column as
+fit with their pads, with VDD where the row and column indices add up to an
+even number. On the 351.54 um die that is 7 x 7 bumps from 25.77 um, 25 on VDD
+and 24 on VSS. The specification gives the pitch but not the pad, and we take a
+16 um pad. Each bump row and column has a pair of straps centred on it with VDD
+on the low side, so under every pad a strap of its own net crosses another of
+its own net 1.5 um from the centre, on both layers. At the 6.25 um pitch a
+second strap of its own net lies within the pad 4.75 um away on the other side,
+and the bump is fed along both (``signoff/opaleye_kf.bumps.toml``, ten points a
+bump). ``flow/pdn_top.tcl`` and ``scripts/bumps.py`` derive the bumps and the
+straps from the die outline by the same rule, and ``scripts/bumps.py --check``
+tests a built database against both generated files.
+
+Current. Sign-off charges the top grid with 290.3 mW at the workload: each lane
+with its own run's 58.5 mW (run lane-route-2) and the top's own cells and
+memories with 56.3 mW (run top-route-3), where the memories carry their Liberty
+power plus the specification's figures. That is more than the 205 mW that the
+bench's activity gives for the whole die in place (170.3 mW of standard cells
+and 35 mW of memories), so the grid is sized for 290.3 mW. At 1.25 times that
+power and 0.7 V each rail carries 518 mA, 21.6 mA for each VSS bump. The top's
+share of the limit at 1.25 times the workload is 1.9% x 1.25 = 2.4% (16.6 mV),
+the same criterion as 1.9% (13.3 mV) at the workload power.
+
+Mesh. A layer of straps of width w every p for one net has a sheet resistance
+of r p / w along the straps, with r = 0.40 ohm per square on M7 to M9 in
+sign-off's extraction. The current of one bump spreads from its pad (radius
+about 8 um) over its share of the die (5,000 um2, a circle of 40 um radius),
+and the drop to the edge of the share is about I Rs (ln(40 / 8) - 1/2) / 2 pi,
+or 0.18 I Rs. For example, the previous grid had 1.6 um straps every 50 um per
+net (12.5 ohm per square), which gives 0.18 x 17.3 mA x 12.5 ohm = 39 mV at the
+workload. That is what sign-off read on VSS, whose bumps sat on their M8 straps
+(run top-route-3). The layers below M8 and the lanes' feed take about 6 mV at
+1.25 times the workload (run top-grid-1, with M7 to M9 made ideal), which leaves
+about 10 mV for the mesh, so Rs must stay below 10 mV / (0.18 x 21.6 mA), that
+is 2.6 ohm per square, or 16% of each layer per net. The drop analysis, however,
+draws a lane's current at the middle of each of its M6 straps, so each lane
+loads the mesh as a line down its centre rather than over its area, which
+roughly doubles the mesh drop. We therefore make the mesh as dense as the rules
+allow. M8 and M9 straps are at most 2.0 um wide, and straps of 1 um or more
+need 1.0 um between them, so a pair takes 5.0 um. The densest pitch that
+divides 50 um and leaves 1.0 um between pairs is 6.25 um, which covers 32% of
+each layer per net (1.25 ohm per square). With pairs every 10 um instead, and
+bumps fed along one strap, the analysis read 22.4 mV on VDD at 1.25 times the
+workload, against 15.5 mV at 6.25 um.
+
+Lane feed. The M7 pairs cross the lanes' M6 straps about every 11 um. Their
+pitch is stretched from 10.8 um so that both lane columns get a pair on their
+centre line (192.78 um apart on the 351.54 um die, 18 pitches of 10.71 um),
+because the analysis loads each M6 strap at its middle. A lane's VDD strap
+carries about 0.018 mA per um (58.5 mW at 0.7 V over 30 straps of 154 um), and
+over the 1.32 ohm per um of a 0.288 um M6 strap a stretch of L = 10.71 um
+between feeds drops i r L^2 / 8 = 0.33 mV (0.05%), inside the lane's 0.5%. The
+lane's own analysis takes its feeds at these crossings
+(``signoff/kf_lane.sources.toml``, in lane coordinates) rather than along whole
+straps, so the drop along the lane's M6 is counted once, in the lane. The
+mirrored copies swap the VDD and VSS strap of each pair, so their crossings
+differ by 0.8 um. Every copy has 901 feeds and the same longest stretch, and the
+file holds those of ``u_lane0``.
+
+The analysis of run top-grid-1, on a placed top of the 351.54 um outline with
+the power of the last sign-off runs, gave the figures below. They rest on the
+memories' assumed power and on a placement that the new floorplan will change,
+so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 42
+
+   * - rail
+     - workload
+     - 1.25 x workload
+     - worst place
+   * - VDD
+     - 11.0 mV (1.57%)
+     - 13.7 mV (1.96%)
+     - ``u_lane1`` (the lane as the analysis models it)
+   * - VSS
+     - 11.2 mV (1.61%)
+     - 14.0 mV (2.00%)
+     - the stub bank of ``u_lane2``, buffer 1, in the west arm
+   * - share
+     - 13.3 mV (1.9%)
+     - 16.6 mV (2.4%)
+     -
 
 
 Size

@@ -1,4 +1,4 @@
-include = "signoff/kf_lane.limits.toml"
+include = ["signoff/kf_lane.limits.toml", "signoff/kf_lane.sources.toml"]
 design = "designs/kf_lane.json"
 patience = 4
 
