@@ -225,6 +225,79 @@ plan.
        that both tracks fitted.
      - the model's invariant check in every run, and duplicates
 
+Closure review
+==============
+
+The first full pass (runs lane-route-2 and top-route-3) changed the floorplan,
+the clock structure and the grid. The changed plan was reviewed in the same way
+before the closure runs, and these are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - DR-17
+     - A lane clock wire on M6 would run between the lane's supply straps, on
+       the tracks that the top now uses over the lanes. It would either short
+       to a top wire on the same track or take the track from the top, and a
+       top signal beside it would couple to it with no extraction holding that
+       coupling.
+     - high
+     - The lane routes its clock, like every signal, on M1 to M5, with the
+       clock nets at double spacing on M4 and M5 (``flow/kf_lane/config.mk``).
+     - the lane's sign-off routing check (no signal above M5), and the top's
+       macros check on the lane abstract
+   * - DR-18
+     - In run top-route-3, 6,344 of the 6,699 overflowing edges lay on M3, M5
+       and M7, the vertical layers. The 351.54 um outline narrows the spine by
+       about 2 um, some 60 M3, 45 M5 and 34 M7 tracks in each cross-section.
+       Opening M6 over the lanes adds horizontal tracks only.
+     - high
+     - The lanes' ``disp_``, ``ret_`` and ``cfg_`` pins gather at the lane
+       corner at the junction, so their wires no longer run along the spine.
+       The bank traffic stays in the arms, and M6 over the lanes stays open so
+       that M7 over them can be reached.
+     - global-route probe with the tree built on the 351.54 um outline
+       (``runs/closure-1.rst``)
+   * - DR-19
+     - The junction is about 36 x 25 um (900 um2), while the candidate path
+       synthesizes to 15,396 cells, about 3,900 um2 at 55%. A 168 um column of
+       candidate stores in a 162 um half of the spine either crosses the
+       junction, leaving 19.5 um beside it, or is split from the finder, which
+       trial F showed to be worse (82,362 edges).
+     - high
+     - The candidate path takes the full width of the lower half of the spine
+       next to the junction, and the store column stands in the upper half and
+       reaches into the junction (``flow/floorplan.py``).
+     - the same probe, and detailed routing of the spine
+       (``runs/closure-1.rst``)
+   * - DR-20
+     - A lane at 58.5 mW loads each 0.288 um VDD strap on M6 with about
+       0.018 mA per um at 1.3 ohm per um. Fed every 50 um, the strap drops
+       about 7.3 mV (1.05%) between feeds, twice the lane's 0.5% share. A lane
+       analysis fed along whole M6 straps counts none of it, and the top counts
+       none inside the lane.
+     - high
+     - The lane's drop analysis takes its feeds where the top's M7 straps
+       cross its M6 straps (``signoff/kf_lane.sources.toml``), and the top keeps
+       that crossing pitch at about 10.7 um.
+     - the lane's sign-off ir check with those feeds
+   * - DR-21
+     - Mirroring about x keeps x, so ``u_lane0`` and ``u_lane2`` have their
+       ``bank_`` pins at the same place along the west arm. With the row of four
+       banks grouped by lane, one lane's 62 bank signals cross about 48 um over
+       the other lane's banks, where M1 to M4 are blocked.
+     - medium
+     - Each arm's bank row is interleaved by lane, and each lane spreads its
+       ``bank_`` pins over the row.
+     - the floorplan check (bank order and pin edges, with a self-test fault
+       for each) and the global-route probe
+
 The finder also departs from the plan in two ways that change no result at the
 ports beyond the order of members and the cycles taken.
 

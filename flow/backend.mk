@@ -8,6 +8,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export OPALEYE_SDC = $(SDC_FILE)
 export OPALEYE_MACRO_CLOCK_BUFFER ?= BUFx24_ASAP7_75t_R
+# the macros' row halo (1.08 um) and a micron more
+export OPALEYE_MACRO_CLOCK_CLEARANCE = 2.16
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 # Repair after the tree stalled for over a thousand passes on the last few

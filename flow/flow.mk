@@ -182,6 +182,14 @@ top-probe:
 	  $(call flow_results,opaleye_kf)/$(PROBE_STAGE).odb $(FLOW_BUILD)/opaleye_kf/probe_$(PROBE_STAGE).png 2 \
 	  $(FLOW_BUILD)/opaleye_kf/reports/asap7/opaleye_kf/base/probe_$(PROBE_STAGE).rpt
 
+# The lane's port budgets as the top's paths use them, by interface
+# (make lane-budgets BUDGET_STAGE=4_cts, or a later stage of the top)
+.PHONY: lane-budgets
+BUDGET_STAGE ?= 6_final
+lane-budgets:
+	$(call flow_orfs,opaleye_kf,run RUN_SCRIPT=$(OPALEYE_ROOT)/scripts/lane_budgets.tcl \
+	  RUN_LOG_NAME_STEM=lane_budgets_$(BUDGET_STAGE) OPALEYE_BUDGET_STAGE=$(BUDGET_STAGE))
+
 # Views of the lane from its clock tree database, in a folder of their own, so
 # that the top can be placed and routed while the lane is routed:
 # 'make lane-views-cts', then 'make top-route LANE_VIEWS=build/kf_lane/views_cts'.

@@ -9,7 +9,10 @@ pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/probe_$stage.rpt
 
-set_propagated_clock [all_clocks]
+# Before the tree the clocks stay ideal.
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

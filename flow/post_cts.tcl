@@ -98,7 +98,7 @@ foreach entry $::opaleye_macro_clocks {
   # standard-cell grid. In the halo it drew its current through cut rails and
   # took the lane's worst static drop (sign-off run of lane-route-2).
   set box [$inst getBBox]
-  set clearance [expr {round(($::env(MACRO_ROWS_HALO_X) + 1.0) * $units)}]
+  set clearance [expr {round($::env(OPALEYE_MACRO_CLOCK_CLEARANCE) * $units)}]
   if {abs($mx - [$box xMin]) < abs($mx - [$box xMax])} {
     set x [expr {max([$box xMin] - $clearance - 2 * $units, 0)}]
   } else {
