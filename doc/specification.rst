@@ -721,9 +721,34 @@ built, and the port budgets then count from the tree's mean arrival.
 The memories are taken off the tree before it is built, because the builder
 would put them on a macro tree of their own that clocks them well ahead of
 their registers. Afterwards each memory gets a clock buffer of its own beside
-its clock pin, fed from the nearest net of its own clock's tree. A memory never
-moves to another clock, so its gating is unchanged. The clock wires are
-estimated on M5 before routing.
+its clock pin, just beyond the macro's halo, fed from the nearest net of its own
+clock's tree. A memory never moves to another clock, so its gating is
+unchanged. The clock wires are estimated on M5 before routing.
+
+In the lane the tree is built for low insertion and spread. Leaf clusters hold
+at most 16 registers within 30 um on an LVT BUFx8, the buffers above them are
+LVT BUFx8 to BUFx16f, and the builder balances the number of gate levels on
+every branch. The clock nets take double spacing on M4 and M5 once the tree is
+repaired, and never leave M4 and M5, because the top routes over the lane on
+M6. The lane's timing view gives this clock tree path from the lane's clock pin
+to its registers, with the 5% OCV derate (run closure-1, tree stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest register
+     - latest register
+   * - SS
+     - 382 ps
+     - 506 ps
+   * - FF
+     - 234 ps
+     - 329 ps
+
+Without the derate that is an insertion of about 400 to 480 ps at SS, so the
+spread among the lane's registers is about 80 ps. The top balances its own
+registers to the middle of this range.
 
 A scan chain at the top runs through the flip-flops of one clock net at a time,
 because the gated trees there end up a few hundred picoseconds apart, and every
