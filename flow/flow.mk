@@ -44,6 +44,12 @@ FLOW_TOP_SDC = $(OPALEYE_ROOT)/constraints/opaleye_kf.sdc $(OPALEYE_ROOT)/constr
 FLOW_FLOORPLAN_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,floorplan.py pins.tcl macros.tcl \
   scan_swap.tcl pdn_checks.tcl)
 FLOW_CHECK_FLOORPLAN = openroad -no_splash -python -exit $(OPALEYE_ROOT)/scripts/check_floorplan.py
+# The committed bump and lane feed points must lie on the built grid: after a
+# floorplan change, write them again with 'python3 scripts/bumps.py'.
+FLOW_CHECK_BUMPS = openroad -no_splash -python -exit $(OPALEYE_ROOT)/scripts/bumps.py \
+  --floorplan $(FLOW_BUILD)/opaleye_kf/floorplan.json --lane-lef $(LANE_VIEWS)/kf_lane.lef \
+  --bumps $(OPALEYE_ROOT)/signoff/opaleye_kf.bumps.toml \
+  --lane-sources $(OPALEYE_ROOT)/signoff/kf_lane.sources.toml
 FLOW_SYNTH_STEPS = do-yosys-canonicalize do-yosys do-1_synth
 FLOW_FLOORPLAN_STEPS = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -102,10 +108,12 @@ top-synth: top-netlist lane-views
 
 top-floorplan: top-synth
 	@$(call flow_stage,opaleye_kf,floorplan,$(FLOW_BUILD)/opaleye_kf/stamps/synth $(FLOW_TOP_SETTINGS) \
-	  $(FLOW_FLOORPLAN_SCRIPTS) $(addprefix $(OPALEYE_ROOT)/flow/,pdn_top.tcl trim_rows.tcl) $(FLOW_TOP_SDC),\
+	  $(FLOW_FLOORPLAN_SCRIPTS) $(addprefix $(OPALEYE_ROOT)/flow/,pdn_top.tcl trim_rows.tcl) $(FLOW_TOP_SDC) \
+	  $(addprefix $(OPALEYE_ROOT)/,scripts/bumps.py signoff/opaleye_kf.bumps.toml signoff/kf_lane.sources.toml),\
 	  $(call flow_results,opaleye_kf)/2_floorplan.odb,\
 	  $(call flow_floorplan_data,opaleye_kf,--lane-lef $(LANE_VIEWS)/kf_lane.lef) && \
-	  $(call flow_orfs,opaleye_kf,$(FLOW_FLOORPLAN_STEPS)))
+	  $(call flow_orfs,opaleye_kf,$(FLOW_FLOORPLAN_STEPS)) && \
+	  $(FLOW_CHECK_BUMPS) --check $(call flow_results,opaleye_kf)/2_floorplan.odb)
 
 top-gpl: top-floorplan
 	@$(call flow_stage,opaleye_kf,gpl,$(FLOW_BUILD)/opaleye_kf/stamps/floorplan $(FLOW_TOP_SETTINGS) \
