@@ -40,9 +40,10 @@ ir-pictures`` adds the drop pictures and lists them too.
    * - ``LEVEL.gds``
      - the final GDS. The top's holds the four lanes merged.
    * - ``LEVEL.lef``
-     - abstract. The lane's of run lane-route-2 obstructs M1 to M6. From the
-       closure runs on it leaves M6 open between its supply straps, so that the
-       top can route over the lanes on M6 and M7.
+     - abstract. The lane's obstructs M1 to M5 whole and leaves M6 open
+       between its supply straps, so that the top can route over the lanes on
+       M6 and M7 (run closure-1; the lane of run lane-route-2 obstructed M1 to
+       M6).
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
        (0.77 V, 0 C), each written in an OpenROAD session with that corner
@@ -128,12 +129,13 @@ replaced by the closure run's.
      - M5 and M7
      - x 167.8 to 168.3 um
 
-The lane's pins all stand on its M4, on the edge that faces the spine in its R0
-orientation (east): ``bank_`` at y 1.3 to 26.7 um, ``mbist_`` 27.1 to 32.1,
-``cfg_`` 32.5 to 41.6, reset and test 42.0 to 42.9, ``disp_`` 48.3 to 102.0,
-``ret_`` 107.3 to 160.7 and ``clk`` at 81.0 um, with the scan pins spread among
-them. The closure plan moves ``bank_`` to the edge that faces the arm and
-gathers ``disp_``, ``ret_`` and ``cfg_`` at the corner nearest the junction.
+The lane's pins stand by interface, in its R0 orientation (run closure-1):
+``bank_`` on the south edge on M5 at x 50.4 to 139.8 um, ``ret_`` on the south
+edge on M5 at x 142.6 to 155.0 um, ``cfg_`` and ``disp_`` on the east edge on
+M4 at y 1.6 to 16.0 um, the MBIST, reset, test and scan pins on the east edge at
+y 18.1 to 21.9 um, and ``clk`` on the east edge at y 81.0 um. The south edge
+faces the arm and the south-east corner the junction in every orientation at the
+top.
 
 
 Supply and bumps
