@@ -55,3 +55,20 @@ proc opaleye_mean_arrival {registers} {
   }
   expr {$total / [dict size $registers]}
 }
+
+# Late (or early) arrival of the clock's rising edge at a pin, in ps at one
+# corner
+proc opaleye_arrival {pin corner {side max}} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise $side]
+  set arrival {}
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
+      set time [expr {[$path arrival] * 1e12}]
+      set arrival [expr {$arrival eq {} ? $time : ($side eq "max" ? max($arrival, $time) : min($arrival, $time))}]
+    }
+  }
+  $paths finish
+  return $arrival
+}

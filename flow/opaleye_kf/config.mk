@@ -37,44 +37,41 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export OPALEYE_SCAN_BY_CLOCK = 1
 
 # clock tree
+# The trunk from the clock port to the junction and on to the root gates is
+# placed by pre_cts_top.tcl, and the builder makes only the trees below it.
+# post_cts_top.tcl then delays the top's subtrees at their roots to the
+# lanes' insertion, which it reads from the lane's timing views.
+export OPALEYE_PRE_CTS_LEVEL_TCL = $(FLOW_DIR)/pre_cts_top.tcl
+export OPALEYE_POST_CTS_LEVEL_TCL = $(FLOW_DIR)/post_cts_top.tcl
+export OPALEYE_ROOT_CLOCK_PORT = clk
+export OPALEYE_ROOT_GATES = u_clock/*
+export OPALEYE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
+export OPALEYE_TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
+export OPALEYE_TRUNK_SEGMENT = 30
+export OPALEYE_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+# With 1 the root gates' enable registers are clocked from the trunk beside
+# their gates, which needs their wake logic one gate deep. In this RTL it is
+# over ten levels deep and misses setup by 411 ps after repair, so they stay
+# on the balanced tree, and their short path to the gate loses the insertion
+# instead (runs/top-clock-trunk.rst).
+export OPALEYE_TRUNK_ENABLE_REGISTERS = 0
 # Setup repair after the tree stopped gaining after a few dozen passes, on the
 # lane root gates' enables, which lose the tree's insertion delay, and went on
 # at about ten passes a minute.
 export OPALEYE_CTS_REPAIR_ARGS = -max_iterations 100
-# The root gates' enable registers move to an earlier net of the ungated tree
-# after it is built (post_cts.tcl).
-export OPALEYE_ENABLE_REGISTERS = u_clock/*clock_on*
-export OPALEYE_ROOT_CLOCK_PORT = clk
-# Gates whose registers lie on average over 3% of the period from the mean
-# clock arrival move their clock input within their parent subtree
-# (post_cts.tcl).
-export OPALEYE_GATE_WINDOW = 0.03
-# Port registers move to within 3% of the period of the mean clock arrival,
-# inside their own subtree, before repair (post_cts.tcl); the control clock's
-# registers keep their place.
-export OPALEYE_PORT_REGISTER_WINDOW = 0.03
-export OPALEYE_PORT_REGISTER_SKIP = u_clock?u_ctrl_gate?*
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_top.tcl
-# The router stops after ten passes against overflow and goes on to detailed
-# routing with what is left, which the run record counts. The detailed router
-# stops after five passes, so that a first routed top, with whatever
-# violations are left, reaches the sign-off run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The repair after global routing reroutes incrementally after each step,
-# which ran to tens of minutes a step on the overflow left; the top keeps the
-# repair of its clock tree stage for this pass.
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 5
+# The stage stops on any overflow left after the router's passes, since the
+# floorplan is judged by a global-route probe before routing (make top-probe).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
 # clock tree
-# With the builder's own choice, every small subtree of the finder's pair
-# gates got BUFx24 buffers, which filled one spot of the spine to 94% and
-# left global routing 193 tracks over in one cell (run top-route-2, tree 2a).
-# A tree of BUFx4 to BUFx12f alone routed, but its branches spread so far apart
-# that setup fell from -105 to -369 ps and hold repair took 6,456 buffers
-# (tree 2b). The builder keeps its own buffers on the trunk, and the clusters
-# at the leaves get BUFx8. The double-spacing rule on the root nets stays off,
-# since the router otherwise takes it off net by net, a round of passes each.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_buffer BUFx8_ASAP7_75t_R
+# Leaf clusters of at most 16 registers within 30 um. With the builder's
+# default clusters, 15 of the ungated registers hung 90 um from their leaf
+# buffer and had 183 ps of clock slew at SS. The double-spacing rule on the
+# root nets stays off, since the router otherwise takes it off net by net, a
+# round of passes each (run top-route-2).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -sink_clustering_buffer BUFx8_ASAP7_75t_R
