@@ -101,21 +101,25 @@ dict for {name inst} $port_registers {
 }
 
 # slew and setup repair
-# Registers keep their size: a resized register would send its scan enable,
-# a net across the whole lane, back to the router. The setup margin covers the
-# difference between the estimated parasitics of the rerouted nets and their
-# extracted ones.
-set_dont_touch [all_registers]
+# Slew repair may split the loads of a net, so the registers are still free
+# there: with them untouchable it stopped on a net that fed scan inputs
+# (RSZ-3006, run closure-1). In setup repair they keep their size, since a
+# resized register would send its scan enable, a net across the whole lane,
+# back to the router. The setup margin covers the difference between the
+# estimated parasitics of the rerouted nets and their extracted ones.
 repair_design -slew_margin 10 -cap_margin 10
+set_dont_touch [all_registers]
 # Taking a buffer out joins its nets, whose new tree is built from the
 # incremental global routes, which hold only part of a detailed-routed net:
 # the repair stopped there (RSZ-0074, a net of 40 pins with a route to 2, run
 # lane-route-2). Buffers stay.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+unset_dont_touch [all_registers]
+
+# Hold buffers go in front of register inputs, so the registers are free again.
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin 2
 }
-unset_dont_touch [all_registers]
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

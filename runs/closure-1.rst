@@ -61,6 +61,24 @@ scan input of the slot table at +6.4 ps against the 15 ps margin, did not move
 in the last 200 passes. During those passes the router took the double-spacing
 rule off 10 clock nets to ease congestion (GRT-0273).
 
+Detailed routing of the lane
+----------------------------
+
+Detailed routing took 1 hour 6 minutes on eight threads (peak 14.5 GB) and
+ended with no violation after its seventh pass, against 1 hour 41 minutes and
+29.6 GB in lane-route-2::
+
+   [INFO DRT-0199]   Number of violations = 21407.
+   [INFO DRT-0199]   Number of violations = 1886.
+   [INFO DRT-0199]   Number of violations = 992.
+   [INFO DRT-0199]   Number of violations = 23.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Signal wire is 405,781 um (M2 110 mm, M3 184 mm, M4 87 mm, M5 24 mm, nothing
+above M5). The final stage took 3.6 minutes.
+
 Top floorplan probes at 55%
 ---------------------------
 
@@ -102,3 +120,117 @@ The picture shows the second probe's placement (key from
 ``scripts/layout_picture.py``: candidate path orange, return blue, stub store
 green, AXI purple, input stage red, counters light orange, SRAMs slate blue,
 lanes charcoal, overflowing routing cells yellow).
+
+Top probes with the tree
+------------------------
+
+The placed top of the second probe then had its clock tree built in two ways,
+each in a build folder of its own from the same commit, and was routed
+globally on its tree database (``make top-probe``, ten passes against
+overflow). The first used the committed tree settings without the top's own
+clock scripts (the builder's tree alone); the second the designed trunk of
+``flow/pre_cts_top.tcl`` and ``flow/post_cts_top.tcl``
+(``runs/top-clock-trunk.rst``). Slack is the flow's after the repair of the tree
+stage, with placement parasitics, and then the probe's with global-route
+parasitics before any repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - hold buffers
+     - after the tree stage (setup / hold)
+     - overflow (M4 / M6)
+     - at global route (setup / hold)
+   * - builder alone
+     - 6,834
+     - -277.4 / -314.5 ps
+     - 609 (194 / 408)
+     - -454.8 / -397.5 ps
+   * - designed trunk
+     - 5,895
+     - -53.7 / -126.4 ps
+     - 170 (29 / 131)
+     - -113.2 / -311.4 ps
+
+With the trunk its eight ends arrive within 5.3 ps of one another at SS
+(376.4 to 381.7 ps) and 3.4 ps at FF. The root delays of
+``post_cts_top.tcl`` are strings of BUFx4 (one adds 40.8 ps at SS), up to 12
+of them on the path unit's register groups, because the lanes' registers sit
+about 1,050 ps down the clock at SS and the top's own subtrees are short. The
+builder's tree overflowed over the first bank of the east arm, where its hold
+buffers crowd the return path. The trunk's overflow lies in single routing
+cells over the east banks and over the lanes on M6. Neither is the probe with
+no overflow that detailed routing needs, so the top was not routed in this run.
+
+.. image:: pictures/closure-1-tree-probe-trunk.png
+
+Lane budgets from the placed top
+--------------------------------
+
+``make lane-budgets BUDGET_STAGE=4_cts`` on the trunk's tree database gives the
+budgets that the top's paths leave the lanes, per interface, in ps from the
+mean clock arrival (1,107.9 ps at SS, 679.0 ps at FF). For inputs, max is when
+the top's data reaches the lane pin at SS and min the earliest at FF. For
+outputs, max is how much of the cycle the top's path from the pin takes at SS,
+and min is the set_output_delay -min that the top's hold at FF asks for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - max
+     - min
+     - worst pins
+   * - ``bank_`` in
+     - 624.3
+     - -18.2
+     - ``u_lane3/bank_data[36]``, ``u_lane0/bank_data[52]``
+   * - ``bank_`` out
+     - 829.9
+     - -94.1
+     - ``u_lane2/bank_addr[0]``, ``u_lane3/bank_addr[1]``
+   * - ``cfg_`` in
+     - 478.3
+     - -46.8
+     - ``u_lane0/cfg_data[6]``, ``u_lane2/cfg_valid``
+   * - ``disp_`` in
+     - 368.6
+     - -68.5
+     - ``u_lane3/disp_data[13]``, ``u_lane3/disp_valid``
+   * - ``disp_`` out
+     - 495.8
+     - 121.2
+     - ``u_lane0/disp_word_credit``
+   * - ``ret_`` in
+     - 155.2
+     - -88.2
+     - ``u_lane1/ret_credit``, ``u_lane2/ret_credit``
+   * - ``ret_`` out
+     - 644.7
+     - -171.4
+     - ``u_lane1/ret_valid``, ``u_lane3/ret_data[47]``
+   * - ``mbist_`` in
+     - 475.0
+     - -94.1
+     - ``u_lane1/mbist_mode``, ``u_lane2/mbist_addr[4]``
+
+The lane is still built with the first split, 588 ps each way and 0 ps for
+hold. Against it, the top's bank reads (624 ps in) and bank addresses (830 ps
+out, straight to the SRAM pins) take more than half, and the return outputs
+need 171 ps of hold past the mean edge. On the top of top-route-3 the same
+script read 754 ps for ``bank_`` in and -92.8 ps of hold for ``ret_`` out. These
+budgets go into the lane's constraints with its next rebuild, since every lane
+stage reads them.
+
+Not run or open
+---------------
+
+- The top was not routed. Its probes ran on the lane's tree-stage views, and
+  the final top must be built on the final lane's views.
+- The root gates' enable registers stay on the balanced tree: their wake logic
+  is about 14 cells deep (``runs/top-clock-trunk.rst``), so clocking them from
+  the trunk as the plan has it needs the wake registered inside the units, an
+  RTL change after freeze that this run did not make.
+- The lane's insertion (about 440 ps at SS without derate) is over the 300 ps
+  that the plan calls typical, and the top's root delays grow with it.
