@@ -750,6 +750,23 @@ Without the derate that is an insertion of about 400 to 480 ps at SS, so the
 spread among the lane's registers is about 80 ps. The top balances its own
 registers to the middle of this range.
 
+At the top the clock runs from the ``clk`` port on the south edge to a root
+buffer at the junction, and from there on eight branches of equal length (five
+BUFx12f each) to the four lanes' root gates, each placed beside its lane's clock
+pin, to the stub, path and control gates, and to the root of the ungated
+registers (``flow/pre_cts_top.tcl``). The tree builder then builds only the
+trees below these ends. After it, each unit's subtrees get strings of BUFx4 at
+their roots so that the top's registers arrive with the lanes' registers, whose
+insertion the script takes from the lane's timing view
+(``flow/post_cts_top.tcl``). On the top of run closure-1 at SS the eight ends
+arrive at 376 to 382 ps and the lanes' registers at about 1,050 ps. On the
+placed top of the older floorplan the top's registers came within about 30 ps
+of one another and the port registers within 58.8 ps of their mean. The root gates' enable registers
+stay on the balanced tree, so the path from each to its gate loses the
+insertion of the trunk and of the gate's own branch. Clocking them from the
+trunk would need their wake logic one gate deep, and in the present RTL it is
+about 14 cells deep (``runs/top-clock-trunk.rst``).
+
 A scan chain at the top runs through the flip-flops of one clock net at a time,
 because the gated trees there end up a few hundred picoseconds apart, and every
 hop of a chain between trees is a hold path with no logic on it.

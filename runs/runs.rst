@@ -337,3 +337,63 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 4 of 38 routing items; 1,007 DRC markers
      - 6,793
      - ``runs/top-route-3.rst``
+   * - closure-1
+     - ``kf_lane``
+     - clock tree
+     - +3.0
+     - 0
+     - +15.0 (1,398 buffers)
+     - 
+     - not routed
+     - not read
+     - ``runs/closure-1.rst``
+   * - closure-1
+     - ``kf_lane``
+     - global routing
+     - +6.1
+     - 0
+     - +6.4 (297 buffers)
+     - 0
+     - not routed
+     - not read
+     - ``runs/closure-1.rst``
+   * - closure-1
+     - ``kf_lane``
+     - detailed routing (seven passes)
+     - not read
+     - not read
+     - not read
+     - 
+     - 0
+     - not read
+     - ``runs/closure-1.rst``
+   * - closure-1
+     - ``opaleye_kf``
+     - global-route probe, placed (lane abstract with M6 open)
+     - not timed
+     - not timed
+     - not timed
+     - 46
+     - not routed
+     - not read
+     - ``runs/closure-1.rst``
+   * - closure-1
+     - ``opaleye_kf``
+     - global-route probe, builder's tree
+     - -454.8
+     - -14.0
+     - -397.5 (6,834 buffers)
+     - 609
+     - not routed
+     - not read
+     - ``runs/closure-1.rst``
+   * - closure-1
+     - ``opaleye_kf``
+     - global-route probe, designed trunk
+     - -113.2
+     - -1.1
+     - -311.4 (5,895 buffers)
+     - 170
+     - not routed
+     - not read
+     - ``runs/closure-1.rst``
