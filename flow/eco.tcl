@@ -68,6 +68,34 @@ foreach bterm [$block getBTerms] {
   puts "eco: $name was driven by [$driver getName], now by [$buffer getName]"
 }
 
+# input port buffers
+# Every input port that meets logic gets a buffer of its own at the pin.
+# Hold repair buffers most scan inputs, and the two it left went straight into
+# a scan flop (sign-off run of closure-1 before the ECO).
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] eq "clk"} continue
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer "eco_input_buffer_[regsub -all {\W} $name _]"]
+  set port_net [odb::dbNet_create $block "eco_input_[regsub -all {\W} $name _]"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts "eco: input $name now buffered by [$buffer getName]"
+}
+
 # port registers
 # Registers on port paths must sit within 5% of the period of their mean clock
 # arrival. The late ones are all on the ungated branch, behind the delay
