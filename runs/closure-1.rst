@@ -3,8 +3,8 @@ Closure, first run
 
 This run rebuilt the lane with every change that the first full pass asked of
 it, and probed the top's new floorplan at 55% on the lane's tree-stage views.
-The lane ran through ``make lane-final`` at ``FLOW_CORES=8`` and its ECO at its
-fixed six threads; the top probes ran at four threads in a separate build
+The lane ran on the flow of commit 86d1777 through ``make lane-final`` at
+``FLOW_CORES=8`` and its ECO at its fixed six threads; the top probes ran at four threads in a separate build
 folder with a copy of the checkout, because the top's clock scripts were being
 rewritten beside them.
 
@@ -78,6 +78,85 @@ ended with no violation after its seventh pass, against 1 hour 41 minutes and
 
 Signal wire is 405,781 um (M2 110 mm, M3 184 mm, M4 87 mm, M5 24 mm, nothing
 above M5). The final stage took 3.6 minutes.
+
+ECO and sign-off of the lane
+---------------------------
+
+The scripted ECO (``make lane-views``, six threads) first stopped in slew
+repair: with every register untouchable, ``repair_design`` could not split the
+loads of a net that fed scan inputs (RSZ-3006). Slew repair now runs before the
+registers are made untouchable, and hold repair after they are free again. The
+second ECO read setup +9.2 ps and hold -9.1 ps on the routed lane, moved the
+port registers ``mbist_fail`` and ``mbist_mode_q`` from 466 ps to 410 ps of
+clock arrival, inserted 10 buffers for 21 slew misses, resized one cell for
+setup and inserted 6 hold buffers, and ended at +14.1 ps setup and +2.0 ps hold
+in the flow's view. It routed 40 nets again in five passes (403, 5, 2, 1, 0
+violations) in 39 minutes.
+
+``signoff run signoff/kf_lane.toml -j 7 --record`` on the ECO's final database
+took 20 minutes and ended in SIGNOFF FAIL with 24 checks passed. A run on the
+final stage before the ECO (a copy of the configuration that named the base
+variant's database) gave the before column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lane-route-2
+     - closure-1, before the ECO
+     - closure-1, after the ECO
+   * - setup at SS
+     - -8.9 ps, 14 endpoints
+     - met
+     - -26.7 ps, 4 endpoints (scan inputs)
+   * - hold at FF
+     - -4.3 ps, 4 endpoints
+     - -9.1 ps, 1 endpoint
+     - -4.5 ps, 1 endpoint
+   * - clock slew at TT (at most 60 ps)
+     - 85.9 ps, 4 pins
+     - 112.2 ps, 3 pins
+     - 115.1 ps, 3 pins
+   * - port skew at SS (at most 58.8 ps)
+     - 63.7 ps
+     - 65.3 ps
+     - passes
+   * - slew at SS (at most 0.32 ns)
+     - passes
+     - 69 pins, worst 0.469 ns
+     - 12 pins, worst 0.452 ns
+   * - input ports with no buffer
+     - none
+     - ``scan_in[2]``, ``scan_in[4]``
+     - the same
+   * - static drop, VDD / VSS (at most 0.5%)
+     - 0.66% / 0.63%
+     - 0.693% / 0.725%
+     - 0.693% / 0.725%
+   * - power at the workload
+     - 58.5 mW
+     - not read
+     - 55.4 mW
+
+Every other check passes after the ECO, among them equiv, LVS, DRC, routing,
+grid, parasitics, crossings, macros, gatesim (22 of 22), bench, coverage,
+mutants and size (86,607 synthesized cells, 82,057 without buffers and ties,
+against 1.5 times the corrected 85,000).
+
+The causes, each listed in ``signoff/pending``:
+
+- Setup: ``scan_in[2]`` goes straight into a scan flop, with the ECO's hold
+  buffers for FF in front of it, against the first-split input budget of
+  588 ps. The ECO now buffers every input port that meets logic (commit
+  48b898f, after this run, not yet run).
+- Clock slew: the ECO moved ``mbist_fail`` to an earlier clock net for port
+  skew, at the end of a long wire, and two slot-table registers sit at the far
+  end of a 58 um leaf cluster of a BUFx16f (the cluster limit of 30 um held at
+  the tree, not after the repairs moved cells).
+- Static drop: with the lane fed only where the top's M7 straps cross its M6
+  straps (451 VDD and 450 VSS feed points), the worst point is the r-z register
+  file's own pins on the west edge. The register-file clock buffers are no
+  longer the worst place.
 
 Top floorplan probes at 55%
 ---------------------------

@@ -397,3 +397,23 @@ command's worst over modes and corners. Area is standard cells and taps.
      - not routed
      - not read
      - ``runs/closure-1.rst``
+   * - closure-1
+     - ``kf_lane``
+     - ECO (five routing passes)
+     - +14.1
+     - 0
+     - +2.0 (6 buffers)
+     - 
+     - 0
+     - not read
+     - ``runs/closure-1.rst``
+   * - closure-1
+     - ``kf_lane``
+     - sign-off run
+     - -26.7
+     - -0.04
+     - -4.5 (FF)
+     - 
+     - 0 (DRC passes)
+     - 13,216
+     - ``runs/closure-1.rst``

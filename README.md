@@ -20,7 +20,17 @@ designed clock trunk its global routing keeps 170 overflowing edges. The top's
 last whole sign-off run is still that of run top-route-3 (51.3%, an older
 floorplan and clock tree), whose misses stand in `signoff/pending`.
 
-LANE_SIGNOFF_PARAGRAPH
+The lane's sign-off run of closure-1 (`signoff run signoff/kf_lane.toml`, on
+the ECO's final database) passes 24 checks, among them equiv, LVS, DRC, routing,
+grid, parasitics, crossings, macros, gatesim (22 of 22), bench, coverage,
+mutants, size (86,607 synthesized cells against the corrected 85,000 x 1.5) and
+power (55.4 mW). It misses setup by 26.7 ps on 4 scan-input paths, hold by
+4.5 ps at FF on one path, clock slew by 55 ps at TT on 3 pins, the slew limit on
+12 pins and a port buffer on 2 scan inputs, and the static drop by 0.23 points
+(0.725% against its 0.5% share with the new feed points). Port skew now passes.
+Each miss stands in `signoff/pending` with its cause. The lane of closure-1 was
+built with the flow of commit 86d1777; the ECO's input port buffers (commit
+48b898f) came after it and have not run.
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
@@ -63,7 +73,25 @@ neither level has passed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-TARGET_ROWS
+| core clock 850 MHz (1.176 ns), setup at SS | lane -26.7 ps on 4 of 27,594 endpoints (scan inputs); top -316.2 ps on 500 of 17,650 endpoints | closure-1 lane sign-off run; top-route-3 |
+| hold 8 ps uncertainty at SS and FF | lane -4.5 ps at FF on 1 endpoint, met at SS; top -463.4 ps at SS, -244.3 ps at FF | closure-1 lane sign-off run; top-route-3 |
+| eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
+| cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
+| size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,611 synthesized (size check within 1.5 times the figure); top 37,489 synthesized | closure-1, top-route-3 |
+| outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square in run closure-1 (probes only), 353.70 um (125,104 um2) as last routed | closure-1, top-route-3 |
+| `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
+| SLVT at most 32% of instances | lane 0%; top 20.1% (top-route-3) | `make physical-checks` |
+| starting utilization 54% lane, 55% top | lane 54.4% planned; top 55.1% planned at 351.54 um, placed and globally routed with 170 overflowing edges on its tree, not routed | closure-1 |
+| pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane with the interface items, and its self-test reports a planted `bank_` pin off the arm edge | closure-1 |
+| at least 92% of flip-flops behind clock gates | 99.91% of 62,403 (fine gates alone 98.83%) | `make physical-checks` on the finals of lane-route-2 and top-route-3 |
+| no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
+| idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings; top 18.4% VDD / 5.6% VSS on the old grid (top-route-3), 1.57% / 1.61% estimated for the new bump mesh on a placed 351.54 um top (run top-grid-1) | closure-1 lane sign-off run, top-route-3, top-grid-1 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 115.1 ps on 3 of 13,670 pins, port skew within its limit; top 161.4 ps and 232 ps (top-route-3) | closure-1 lane sign-off run, top-route-3 |
+| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation at both levels | gatesim of each level's sign-off run |
+| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
+| bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
+| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top: routing 4 of 38 items, LVS 84 shorts, DRC 1,007 markers (top-route-3) | closure-1 lane sign-off run, top-route-3 |
 
 Open items stand in `signoff/pending`, each with its figure and cause.
 
