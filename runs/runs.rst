@@ -417,3 +417,33 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 0 (DRC passes)
      - 13,216
      - ``runs/closure-1.rst``
+   * - top-clock-trunk
+     - ``opaleye_kf``
+     - clock tree trials on the placed top of top-route-3 (designed trunk, enables balanced)
+     - -90
+     - not read
+     - -149 (385 buffers)
+     - 
+     - not routed
+     - not read
+     - ``runs/top-clock-trunk.rst``
+   * - top-grid-1
+     - ``opaleye_kf``
+     - static drop estimate of the new bump mesh on a placed 351.54 um top
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - not read
+     - ``runs/top-grid-1.rst``
+   * - bench-chi-square
+     - both
+     - bench with the chi-square judged against the double fit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``runs/bench-chi-square.rst``
