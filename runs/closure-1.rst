@@ -145,10 +145,20 @@ against 1.5 times the corrected 85,000).
 
 The causes, each listed in ``signoff/pending``:
 
-- Setup: ``scan_in[2]`` goes straight into a scan flop, with the ECO's hold
-  buffers for FF in front of it, against the first-split input budget of
-  588 ps. The ECO now buffers every input port that meets logic (commit
-  48b898f, after this run, not yet run).
+- Setup: the chain of ``scan_in[2]`` starts at a flop of the Kalman ring far
+  from the pin, and the port drives that wire through a hold buffer (HB4xp67)
+  and a weak wire buffer (HB1xp67), at 0.43 ns of slew and 217 ps of delay,
+  against the first-split input budget of 588 ps::
+
+     0.5880    0.9932 ^ input external delay
+     0.1412    1.1510 ^ hold9140/Y (HB4xp67_ASAP7_75t_R)
+     0.2171    1.3681 ^ wire9139/Y (HB1xp67_ASAP7_75t_R)
+     0.0465    1.4146 ^ u_kalman/ph0_q[3][15]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+    -0.0267   slack (VIOLATED)
+
+  The ECO now buffers every input port that meets logic (commit 48b898f,
+  after this run, not yet run), and the scan stitch should start each chain
+  near its pin.
 - Clock slew: the ECO moved ``mbist_fail`` to an earlier clock net for port
   skew, at the end of a long wire, and two slot-table registers sit at the far
   end of a 58 um leaf cluster of a BUFx16f (the cluster limit of 30 um held at
