@@ -77,7 +77,7 @@ neither level has passed.
 | hold 8 ps uncertainty at SS and FF | lane -4.5 ps at FF on 1 endpoint, met at SS; top -463.4 ps at SS, -244.3 ps at FF | closure-1 lane sign-off run; top-route-3 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
-| size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,611 synthesized (size check within 1.5 times the figure); top 37,489 synthesized | closure-1, top-route-3 |
+| size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square in run closure-1 (probes only), 353.70 um (125,104 um2) as last routed | closure-1, top-route-3 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
 | SLVT at most 32% of instances | lane 0%; top 20.1% (top-route-3) | `make physical-checks` |
@@ -89,11 +89,13 @@ neither level has passed.
 | static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings; top 18.4% VDD / 5.6% VSS on the old grid (top-route-3), 1.57% / 1.61% estimated for the new bump mesh on a placed 351.54 um top (run top-grid-1) | closure-1 lane sign-off run, top-route-3, top-grid-1 |
 | clock slew at most 60 ps, port skew within 5% of the period | lane 115.1 ps on 3 of 13,670 pins, port skew within its limit; top 161.4 ps and 232 ps (top-route-3) | closure-1 lane sign-off run, top-route-3 |
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation at both levels | gatesim of each level's sign-off run |
-| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
+| scan chains of at most 1,500 | 12 chains per lane (longest 1,140 in closure-1), 56 at the top; the shift simulation passed through every chain of the finals of lane-route-2 and top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
 | DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top: routing 4 of 38 items, LVS 84 shorts, DRC 1,007 markers (top-route-3) | closure-1 lane sign-off run, top-route-3 |
 
-Open items stand in `signoff/pending`, each with its figure and cause.
+Open items stand in `signoff/pending`, each with its figure and cause. The
+project's own checks (`make own-checks`) last ran on the finals of lane-route-2
+and top-route-3; they were not run on the lane of closure-1.
 
 ## Using this repository
 
