@@ -41,59 +41,50 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# output port buffers
-# Every output port that switches needs a buffer of its own. The buffer is
-# placed at the pin and the legalizer moves it to the nearest free site.
+# port buffers
+# Every output port that switches, and every input port that meets logic,
+# gets a buffer of its own. The buffer is placed at the pin and the legalizer
+# moves it to the nearest free site. Hold repair buffers most scan inputs, and
+# the two it left went straight into a scan flop (sign-off run of closure-1).
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
+proc eco_buffer_port {bterm} {
+  set block [$bterm getBlock]
+  set name [regsub -all {\W} [$bterm getName] _]
   set net [$bterm getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} continue
-  set name [$bterm getName]
-  set buffer [odb::dbInst_create $block $port_buffer "eco_port_buffer_[regsub -all {\W} $name _]"]
-  set port_net [odb::dbNet_create $block "eco_port_[regsub -all {\W} $name _]"]
+  set buffer [odb::dbInst_create $block $::port_buffer "eco_port_buffer_$name"]
+  set port_net [odb::dbNet_create $block "eco_port_$name"]
   $bterm disconnect
   $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
-  puts "eco: $name was driven by [$driver getName], now by [$buffer getName]"
+  puts "eco: [$bterm getName] buffered by [$buffer getName]"
 }
+set ::port_buffer $port_buffer
 
-# input port buffers
-# Every input port that meets logic gets a buffer of its own at the pin.
-# Hold repair buffers most scan inputs, and the two it left went straight into
-# a scan flop (sign-off run of closure-1 before the ECO).
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
-  if {[$bterm getName] eq "clk"} continue
-  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+  if {[$bterm getNet] eq "NULL"} continue
   set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|TIE)} $master]} {
+      set bare 1
+    }
+    if {[$bterm getIoType] eq "INPUT" && ![regexp {^BUF} $master]} {
       set bare 1
     }
   }
-  if {!$bare} continue
-  set name [$bterm getName]
-  set buffer [odb::dbInst_create $block $port_buffer "eco_input_buffer_[regsub -all {\W} $name _]"]
-  set port_net [odb::dbNet_create $block "eco_input_[regsub -all {\W} $name _]"]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [$pin xMin] [$pin yMin]
-  $buffer setPlacementStatus PLACED
-  puts "eco: input $name now buffered by [$buffer getName]"
+  if {$bare} {
+    eco_buffer_port $bterm
+  }
 }
 
 # port registers
