@@ -4,15 +4,16 @@ Closure, first run
 This run rebuilt the lane with every change that the first full pass asked of
 it, and probed the top's new floorplan at 55% on the lane's tree-stage views.
 The lane ran on the flow of commit 86d1777 through ``make lane-final`` at
-``FLOW_CORES=8`` and its ECO at its fixed six threads; the top probes ran at four threads in a separate build
-folder with a copy of the checkout, because the top's clock scripts were being
-rewritten beside them.
+``FLOW_CORES=8`` and its ECO at its fixed six threads. The top probes ran at
+four threads in build folders of their own with copies of the checkout,
+because the top's clock scripts were being rewritten beside them.
 
 What changed in the lane
 ------------------------
 
 - The chi-square residual ``rc`` is 18 bits wide (``runs/bench-chi-square.rst``).
-  Synthesis gives 86,611 cells (84,851 with the 16-bit residual).
+  Synthesis gives 86,607 cells by the sign-off size check (84,851 with the
+  16-bit residual).
 - Pins by interface (``flow/floorplan.py``): ``bank_`` on the south edge over
   the bank row, ``ret_`` on the south and ``disp_`` and ``cfg_`` on the east
   edge packed from the junction corner, the test, reset and MBIST pins above
