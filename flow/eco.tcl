@@ -52,15 +52,22 @@ proc eco_buffer_port {bterm} {
   set name [regsub -all {\W} [$bterm getName] _]
   set net [$bterm getNet]
   set buffer [odb::dbInst_create $block $::port_buffer "eco_port_buffer_$name"]
-  set port_net [odb::dbNet_create $block "eco_port_$name"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner [odb::dbNet_create $block "eco_port_$name"]
+
+  # The port keeps its own net, which the netlist names after the port, and
+  # every cell pin on it moves to the inner net. With the port moved instead,
+  # the written netlist joined the old net to the port and the buffer fought
+  # it (structure check of closure-1's second ECO).
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "OUTPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  } else {
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
   }
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$pin xMin] [$pin yMin]
