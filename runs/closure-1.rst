@@ -158,8 +158,8 @@ The causes, each listed in ``signoff/pending``:
     -0.0267   slack (VIOLATED)
 
   The ECO now buffers every input port that meets logic (commit 48b898f,
-  after this run, not yet run), and the scan stitch should start each chain
-  near its pin.
+  fixed in 08df537 after the second ECO below), and the scan stitch should
+  start each chain near its pin.
 - Clock slew: the ECO moved ``mbist_fail`` to an earlier clock net for port
   skew, at the end of a long wire, and two slot-table registers sit at the far
   end of a 58 um leaf cluster of a BUFx16f (the cluster limit of 30 um held at
@@ -168,6 +168,27 @@ The causes, each listed in ``signoff/pending``:
   straps (451 VDD and 450 VSS feed points), the worst point is the r-z register
   file's own pins on the west edge. The register-file clock buffers are no
   longer the worst place.
+
+Second ECO
+----------
+
+``make top-cts`` on the final lane views, started at the end of the run, found
+the ECO stage stale after the input-buffer change of ``flow/eco.tcl`` and ran
+it again, with ``eco-final`` and the views after it. The ECO buffered
+``scan_in[2]`` and ``scan_in[4]``, inserted 9 buffers for slew and 7 for hold,
+and routed 43 nets again in six passes (428, 5, 2, 1, 1, 0) in 40 minutes. A
+sign-off run on it was stopped after its first checks, because the structure
+check failed: the procedure had moved each port to a new net, and the written
+netlist joined the old net, which bears the port's name, to the port, so the
+new buffer fought ``scan_in[2]`` and ``scan_in[4]`` and two hold buffers were
+left undriven. The checks that had finished read setup -8.8 ps (the scan-input
+paths no longer among the worst; ``u_input_buffer/read_pointer[2]`` to
+``u_union/pending[7]`` was), hold -6.0 ps at FF, 11 slew pins at SS and no
+unbuffered port, on a netlist that is not the layout's. The procedure now keeps
+each port on its own net and moves the cell pins (commit 08df537, tried in a
+scratch session, not yet run as a stage). The lane database in the build folder
+is this faulty second ECO; the figures above and ``runs/signoff.csv`` are those
+of the first.
 
 Top floorplan probes at 55%
 ---------------------------

@@ -29,8 +29,10 @@ power (55.4 mW). It misses setup by 26.7 ps on 4 scan-input paths, hold by
 12 pins and a port buffer on 2 scan inputs, and the static drop by 0.23 points
 (0.725% against its 0.5% share with the new feed points). Port skew now passes.
 Each miss stands in `signoff/pending` with its cause. The lane of closure-1 was
-built with the flow of commit 86d1777; the ECO's input port buffers (commit
-48b898f) came after it and have not run.
+built with the flow of commit 86d1777. A second ECO with input port buffers ran
+at the end of the session with a fault in its port nets (fixed in commit
+08df537, not rerun), so the lane database left in the build folder is not the
+one judged; see `runs/closure-1.rst`.
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
