@@ -169,6 +169,12 @@ lane's ECO run.
   strings of BUFx4 at their roots (up to 12), because the lanes' registers sit
   about 1,050 ps down the clock; the root gates' enable registers stay on the
   balanced tree (`runs/top-clock-trunk.rst`).
+- The duplicates tool lists two pairs of like-shaped lines in the top's clock
+  scripts (`flow/pre_cts_top.tcl` with itself and with `flow/post_cts_top.tcl`:
+  the buffer creation and the load centre); they are not folded yet.
+- The lane's ECO moves late port registers one buffer up their branch, which
+  met port skew in run closure-1 but left `mbist_fail` at the end of a long
+  clock wire (115 ps of clock slew at TT).
 - The bench judges the chi-square against the double fit only on tracks of
   four or more stubs. On shorter tracks the fixed-point fit misses the bound
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
