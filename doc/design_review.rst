@@ -250,8 +250,8 @@ before the closure runs, and these are its findings.
      - high
      - The lane routes its clock, like every signal, on M1 to M5, with the
        clock nets at double spacing on M4 and M5 (``flow/kf_lane/config.mk``).
-     - the lane's sign-off routing check (no signal above M5), and the top's
-       macros check on the lane abstract
+     - the lane's sign-off routing check (no signal above M5, run
+       closure-1); the top's macros check on this abstract is still to run
    * - DR-18
      - In run top-route-3, 6,344 of the 6,699 overflowing edges lay on M3, M5
        and M7, the vertical layers. The 351.54 um outline narrows the spine by
@@ -274,8 +274,8 @@ before the closure runs, and these are its findings.
      - The candidate path takes the full width of the lower half of the spine
        next to the junction, and the store column stands in the upper half and
        reaches into the junction (``flow/floorplan.py``).
-     - the same probe, and detailed routing of the spine
-       (``runs/closure-1.rst``)
+     - the same probe (``runs/closure-1.rst``); detailed routing of the spine
+       is still to run
    * - DR-20
      - A lane at 58.5 mW loads each 0.288 um VDD strap on M6 with about
        0.018 mA per um at 1.3 ohm per um. Fed every 50 um, the strap drops
@@ -286,7 +286,7 @@ before the closure runs, and these are its findings.
      - The lane's drop analysis takes its feeds where the top's M7 straps
        cross its M6 straps (``signoff/kf_lane.sources.toml``), and the top keeps
        that crossing pitch at about 10.7 um.
-     - the lane's sign-off ir check with those feeds
+     - the lane's sign-off ir check with those feeds (run closure-1)
    * - DR-21
      - Mirroring about x keeps x, so ``u_lane0`` and ``u_lane2`` have their
        ``bank_`` pins at the same place along the west arm. With the row of four
@@ -296,7 +296,8 @@ before the closure runs, and these are its findings.
      - Each arm's bank row is interleaved by lane, and each lane spreads its
        ``bank_`` pins over the row.
      - the floorplan check (bank order and pin edges, with a self-test fault
-       for each) and the global-route probe
+       for each; the bank order is checked at the top, which has not been
+       through the check yet) and the global-route probe (run closure-1)
 
 The finder also departs from the plan in two ways that change no result at the
 ports beyond the order of members and the cycles taken.
