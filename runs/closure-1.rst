@@ -334,6 +334,20 @@ script read 754 ps for ``bank_`` in and -92.8 ps of hold for ``ret_`` out. These
 budgets go into the lane's constraints with its next rebuild, since every lane
 stage reads them.
 
+Floorplan check of the top
+--------------------------
+
+The top was placed once more in the main build folder on the lane's final
+views, at the end of the run (``make top-cts``, which the session's end
+stopped in its tree stage). ``scripts/check_floorplan.py`` on its global
+placement passes: starting utilization 55.1% (55.5% placed), SLVT 22.0%, both
+bank rows interleaved by lane (west 2, 0, 2, 0 and east 1, 3, 1, 3 from the
+die edge), every lane's ``bank_`` pins on its arm edge and its ``ret_``,
+``disp_`` and ``cfg_`` pins within 40 um of its junction corner, 56 chains of at
+most 982 flops. Its self-test at the top first missed the planted bank swap,
+because it picked the banks by name and found the cells inside their wrappers
+too; it now takes only the bank macros and reports the swap (6 of 6 faults).
+
 Not run or open
 ---------------
 

@@ -260,15 +260,9 @@ def check_interfaces(design, level, failures, figures):
         corner_x = box.xMin() if abs(box.xMin() - centre_x) < abs(box.xMax() - centre_x) else box.xMax()
         places = {}
         for iterm in inst.getITerms():
-            shapes = iterm.getGeometries() if hasattr(iterm, "getGeometries") else []
-            if not shapes:
-                found, x, y = iterm.getAvgXY()
-                if not found:
-                    continue
-            else:
-                x = sum((shape.xMin() + shape.xMax()) / 2 for shape in shapes) / len(shapes)
-                y = sum((shape.yMin() + shape.yMax()) / 2 for shape in shapes) / len(shapes)
-            places[iterm.getMTerm().getName()] = (x, y)
+            found, x, y = iterm.getAvgXY()
+            if found:
+                places[iterm.getMTerm().getName()] = (x, y)
 
         def edge_of(name):
             return "arm" if abs(places[name][1] - arm_y) <= design.dbu else "other"
@@ -468,7 +462,8 @@ def break_design(design):
                          die.yMax() - 240, die.xMax() // 2 + 24, die.yMax())
         pin.setPlacementStatus("PLACED")
         expected.append("pin bank_ren: a bank_ pin off the edge")
-    banks = sorted((inst for inst in block.getInsts() if re.search(BANK_PATTERN, inst.getName())),
+    banks = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram7_128x64"
+                    and re.search(BANK_PATTERN, inst.getName())),
                    key=lambda inst: inst.getBBox().xMin())
     # The two westmost banks trade places, which puts two banks of one lane
     # side by side.
