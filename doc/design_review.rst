@@ -296,8 +296,8 @@ before the closure runs, and these are its findings.
      - Each arm's bank row is interleaved by lane, and each lane spreads its
        ``bank_`` pins over the row.
      - the floorplan check (bank order and pin edges, with a self-test fault
-       for each; the bank order is checked at the top, which has not been
-       through the check yet) and the global-route probe (run closure-1)
+       for each, passing on the placed lane and top of run closure-1) and the
+       global-route probe (run closure-1)
 
 The finder also departs from the plan in two ways that change no result at the
 ports beyond the order of members and the cycles taken.

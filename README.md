@@ -84,7 +84,7 @@ neither level has passed.
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
 | SLVT at most 32% of instances | lane 0%; top 20.1% (top-route-3) | `make physical-checks` |
 | starting utilization 54% lane, 55% top | lane 54.4% planned; top 55.1% planned at 351.54 um, placed and globally routed with 170 overflowing edges on its tree, not routed | closure-1 |
-| pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane with the interface items, and its self-test reports a planted `bank_` pin off the arm edge | closure-1 |
+| pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,403 (fine gates alone 98.83%) | `make physical-checks` on the finals of lane-route-2 and top-route-3 |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
