@@ -338,8 +338,8 @@ Floorplan check of the top
 --------------------------
 
 The top was placed once more in the main build folder on the lane's final
-views, at the end of the run (``make top-cts``, which the session's end
-stopped in its tree stage). ``scripts/check_floorplan.py`` on its global
+views, at the end of the run (``make top-cts``, stopped in its tree stage to
+free the machine for a rehearsal of CI). ``scripts/check_floorplan.py`` on its global
 placement passes: starting utilization 55.1% (55.5% placed), SLVT 22.0%, both
 bank rows interleaved by lane (west 2, 0, 2, 0 and east 1, 3, 1, 3 from the
 die edge), every lane's ``bank_`` pins on its arm edge and its ``ret_``,
