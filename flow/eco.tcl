@@ -104,6 +104,7 @@ set port_registers [opaleye_port_registers $block]
 set mean [opaleye_mean_arrival $port_registers]
 set window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $mean] ps"
+set ::rehung [dict create]
 dict for {name inst} $port_registers {
   set arrival [opaleye_clock_arrival $inst]
   if {abs($arrival - $mean) <= $window} continue
@@ -123,7 +124,53 @@ dict for {name inst} $port_registers {
   }
   $clock_pin disconnect
   $clock_pin connect [[$buffer findITerm A] getNet]
+  dict set ::rehung $name 1
   puts "eco: $name from [format %.1f $arrival] to [format %.1f [opaleye_clock_arrival $inst]] ps, on [[$clock_pin getNet] getName]"
+}
+
+# registers far from their clock net
+# A register whose clock pin lies far from every other pin of its clock net
+# is reached by a long wire, and its clock slew breaks the limit of 60 ps at
+# TT: the two moved port registers above (115 ps, 85 um from the net they
+# joined) and a slot-table register at the far end of a 58 um leaf cluster
+# (sign-off run of closure-1). Such a register is moved next to its clock
+# net's driver, and the legalizer finds it a site there; its data nets are
+# routed again. The slow corner's clock slew is within 3 ps of TT's on these
+# wires, so the slow corner picks them. A register hung on a new net above
+# has no extracted wire yet, so distance alone picks it.
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set far_clock_um 25.0
+set far_clock_slew 55.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![opaleye_is_register $inst] || [[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+  if {$slew <= $far_clock_slew && ![dict exists $::rehung [$inst getName]]} continue
+  lassign [eco_centre $inst] x y
+  set nearest 1e12
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || [dict exists $::rehung [$other getName]]} continue
+    if {[$iterm isOutputSignal]} {
+      set driver $other
+    }
+    lassign [eco_centre $other] ox oy
+    set nearest [expr {min($nearest, abs($ox - $x) + abs($oy - $y))}]
+  }
+  if {$driver eq "" || $nearest / $dbu <= $far_clock_um} {
+    puts "eco: [$inst getName] clock slew [format %.1f $slew] ps, [format %.1f [expr {$nearest / $dbu}]] um from its net, left"
+    continue
+  }
+  $inst setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+  $inst setPlacementStatus PLACED
+  puts "eco: [$inst getName] clock slew [format %.1f $slew] ps, [format %.1f [expr {$nearest / $dbu}]] um from its net, moved to its driver [$driver getName]"
 }
 
 # slew and setup repair
@@ -134,6 +181,56 @@ dict for {name inst} $port_registers {
 # back to the router. The setup margin covers the difference between the
 # estimated parasitics of the rerouted nets and their extracted ones.
 repair_design -slew_margin 10 -cap_margin 10
+
+# Slew repair estimates the wires of the nets it reads, and left routed nets
+# whose extracted wire broke the limit: a 68 um net of an OA21x2 at 0.452 ns
+# (sign-off run of closure-1). Each net still over the limit on the extracted
+# view gets a buffer beside its driver, which then drives the wire.
+set slew_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
+proc eco_buffer_driver {net} {
+  set block [$net getBlock]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    return 0
+  }
+  set name [regsub -all {\W} [$net getName] _]
+  set buffer [odb::dbInst_create $block $::slew_buffer "eco_slew_buffer_$name"]
+  set inner [odb::dbNet_create $block "eco_slew_$name"]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [[$driver getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$net getName] buffered at its driver [[$driver getInst] getName] by [$buffer getName]"
+  return 1
+}
+set ::slew_buffer $slew_buffer
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    error "eco.tcl: slew report names an unknown pin $pin_name"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict set slew_nets [$net getName] $net
+}
+dict for {name net} $slew_nets {
+  eco_buffer_driver $net
+}
 set_dont_touch [all_registers]
 # Taking a buffer out joins its nets, whose new tree is built from the
 # incremental global routes, which hold only part of a detailed-routed net:
@@ -143,20 +240,22 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 unset_dont_touch [all_registers]
 
 # Hold buffers go in front of register inputs, so the registers are free again.
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin 2
+# The flow's view read 2 ps where sign-off read -4.5 ps at FF (sign-off run of
+# closure-1), so hold is repaired to 10 ps.
+if {[sta::worst_slack_cmd min] < 10} {
+  repair_timing -hold -hold_margin 10
 }
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# legalization of the new and resized cells
+# legalization of the new, resized and moved cells
 # Every other cell is locked, so that no routed cell moves.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $routed $name]} continue
-  if {[lindex [dict get $routed $name] 0] ne [footprint $inst]} continue
+  if {[lrange [dict get $routed $name] 0 1] ne [list [footprint $inst] [$inst getLocation]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
