@@ -6,7 +6,9 @@ load_design $stage.odb $stage.sdc
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+# The stage's own settings, so that the probe judges what the stage will do,
+# kept going on overflow so that its map is written.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/probe_$stage.rpt
 
 # Before the tree the clocks stay ideal.
@@ -17,3 +19,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# The worst paths with their clock paths, to tell a data path from a clock
+# that the routes made late
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
