@@ -1,10 +1,16 @@
 # Global routing layers of the top
 #
-# Over the lanes the top has M6, between the lanes' straps, and M7. M4 to M7
+# Over the lanes the top has M6, between the lanes' straps, and M7. M4 and M5
 # keep a tenth of their tracks in reserve rather than the platform's quarter,
 # which took an earlier placed top from 15,554 overflowing edges to 707
 # (runs/top-floorplan-trials.rst). M2 and M3 keep the quarter for pin access.
-set_global_routing_layer_adjustment M4-M7 0.10
+# M6 and M7 keep none: they are 12% and 5% used, and with a tenth in reserve
+# the router's 30 passes cleared the last 170 overflowing edges only by
+# detouring nets, clock nets among them at four to ten times their length
+# (slack -621.6 ps setup and -651.5 ps hold at global route); with none, it
+# cleared them in 13 passes with 1% more wire (probes of run closure-2).
+set_global_routing_layer_adjustment M4-M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # The flow's incremental routing after the main pass is called without
 # -allow_congestion, so the stage stopped on the overflow that the main pass
