@@ -263,7 +263,9 @@ before the closure runs, and these are its findings.
        The bank traffic stays in the arms, and M6 over the lanes stays open so
        that M7 over them can be reached.
      - global-route probe with the tree built on the 351.54 um outline
-       (``runs/closure-1.rst``)
+       (``runs/closure-1.rst``, 170 overflowing edges) and the top's global
+       routing stage on the final lane views with M6 and M7 kept free of
+       reserve (run closure-2, no overflow; ``runs/closure-2.rst``)
    * - DR-19
      - The junction is about 36 x 25 um (900 um2), while the candidate path
        synthesizes to 15,396 cells, about 3,900 um2 at 55%. A 168 um column of
@@ -274,8 +276,9 @@ before the closure runs, and these are its findings.
      - The candidate path takes the full width of the lower half of the spine
        next to the junction, and the store column stands in the upper half and
        reaches into the junction (``flow/floorplan.py``).
-     - the same probe (``runs/closure-1.rst``); detailed routing of the spine
-       is still to run
+     - the same probe (``runs/closure-1.rst``) and the global routing stage
+       of run closure-2 (no overflow); detailed routing of the spine in run
+       closure-2 (``runs/closure-2.rst``)
    * - DR-20
      - A lane at 58.5 mW loads each 0.288 um VDD strap on M6 with about
        0.018 mA per um at 1.3 ohm per um. Fed every 50 um, the strap drops
@@ -286,7 +289,8 @@ before the closure runs, and these are its findings.
      - The lane's drop analysis takes its feeds where the top's M7 straps
        cross its M6 straps (``signoff/kf_lane.sources.toml``), and the top keeps
        that crossing pitch at about 10.7 um.
-     - the lane's sign-off ir check with those feeds (run closure-1)
+     - the lane's sign-off ir check with those feeds (runs closure-1 and
+       closure-2: 0.693% VDD and 0.725% VSS, over the lane's share)
    * - DR-21
      - Mirroring about x keeps x, so ``u_lane0`` and ``u_lane2`` have their
        ``bank_`` pins at the same place along the west arm. With the row of four

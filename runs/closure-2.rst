@@ -1,0 +1,199 @@
+Closure, second run
+===================
+
+This run took the lane's ECO through the fixes that the sign-off of run
+closure-1 asked for, signed the lane off again, settled the top's global
+routing on probes, and built the top on the final lane's views for the first
+time at 55%. The lane's ECO ran at its fixed six threads (``make lane-views``,
+flow of commit 66aff35), the top at eight (``make -o lane-views top-final``,
+flow of commit bc2cf56 and later, named below). The probes and trials ran at
+four threads in build folders of their own, on copies of the checkout and on
+the placed and tree-stage top of run closure-1 with the lane's tree-stage
+views.
+
+Lane ECO
+--------
+
+``flow/eco.tcl`` gained three steps (commit 66aff35), each tried first in a
+scratch session on the routed lane:
+
+- Registers far from their clock net: a register whose clock pin lies more
+  than 25 um from every other pin of its clock net, with more than 55 ps of
+  clock slew at SS or newly hung on a net by the port-register step, moves
+  beside its clock net's driver. It took the two ``mbist`` port registers (79
+  and 65 um from the net that the port-register step hangs them on) and the
+  slot-table register at the end of a 58 um leaf cluster (115.3 ps at SS).
+- Nets that the slew repair leaves over the limit on the extracted view get a
+  BUFx6f beside their driver. ``repair_design`` judges the wires it reads on
+  their estimate, and left four routed nets at up to 0.452 ns (a 68 um net of
+  an OA21x2 among them); all four were buffered.
+- Hold is repaired to a 10 ps margin (was 2 ps): the flow's view read 2 ps
+  where sign-off read -4.5 ps at FF.
+
+The legalizer now locks only cells that kept both footprint and place, since
+moved registers must find a site. The ECO buffered ``scan_in[2]`` and
+``scan_in[4]`` (the procedure of commit 08df537, whose first run this is),
+inserted 9 buffers for slew in repair and 4 at drivers, 44 for hold, and
+routed 135 nets again: five passes (682, 24, 14, 0, 0 violations) in 32
+minutes at 15.9 GB peak; the stage took 38.8 minutes.
+
+Lane sign-off
+-------------
+
+``signoff run signoff/kf_lane.toml -j 6 --record`` on the ECO's database
+(19.5 minutes; ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - closure-1
+     - closure-2
+   * - setup (worst over modes, SS)
+     - -26.7 ps, 4 endpoints
+     - +14.9 ps
+   * - hold (FF)
+     - -4.5 ps, 1 endpoint
+     - +0.1 ps
+   * - clock slew at TT
+     - 115.1 ps on 3 pins
+     - within 60 ps
+   * - port skew
+     - within 58.8 ps
+     - within 58.8 ps
+   * - slew pins over 0.32 ns (SS / TT / FF)
+     - 12 / 7 / 6, worst 0.452 ns
+     - 6 / 1 / 1, worst 0.426 ns
+   * - unbuffered ports
+     - ``scan_in[2]``, ``scan_in[4]``
+     - none
+   * - static drop VDD / VSS
+     - 0.693% / 0.725%
+     - 0.693% / 0.725%
+   * - power
+     - 55.36 mW
+     - 55.35 mW
+
+Every other check passes (equiv, LVS, DRC, routing, grid, parasitics,
+crossings, macros, gatesim 22 of 22, bench, coverage, mutants, size,
+structure, exceptions, SDC). The verdict is SIGNOFF FAIL on the five pending
+rows that no longer fail (now removed from ``signoff/pending``), the six slew
+pins and the open drop. Hold at FF has 0.1 ps of margin where the flow's view
+had 10 ps: the two views differ by about 10 ps at FF, which the next ECO's
+margin has to cover.
+
+The six slew pins: ``u_kalman/x0_q[4][20]`` SI at 0.426 ns, the first flop of
+a scan chain far from its port, which the ECO's BUFx2 port buffer now drives
+over that wire, and ``_191_/A`` at 0.370 ns, a net that ``repair_design``
+buffered on its estimated wire. The ECO judges the nets it changed on
+estimates, so the next ECO takes a stronger port buffer and a larger slew
+margin; it was not rerun here, because any lane ECO makes the top's stages
+stale, and the top was building on these views.
+
+The drop map (``scripts/ir_picture.py``) puts the worst points at the two
+west register files (r-z 0.693% / 0.725%, r-phi 0.636% / 0.638%) and their
+clock buffers and tie cells (0.52%); the rest of the lane is below 0.45%.
+The feed points over the register files are 1 um from them, so the drop is
+in the path from the files' M4 rails through the macro grid's M5 straps to
+the lane's M6 straps, which the next lane floorplan must strengthen.
+
+``make scan-shift-lane`` on the ECO's netlist: 12 chains, 13,670 flops,
+longest 1,140, every chain shifts (PASS).
+
+Top global routing probes
+-------------------------
+
+``flow/grt_probe.tcl`` now routes with the stage's own settings and prints the
+worst setup and hold paths with their clock paths (commit 202b710). On the
+trunk-tree database of run closure-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - M4 / M5 reserve
+     - M6 / M7 reserve
+     - passes
+     - overflow
+     - wire (um)
+     - setup / hold at global route
+   * - closure-1
+     - 10%
+     - 10%
+     - 10 (probe's own)
+     - 170
+     - 622,783
+     - -113.2 / -311.4 ps
+   * - stage settings
+     - 10%
+     - 10%
+     - 30
+     - 0
+     - 666,198
+     - -621.6 / -651.5 ps
+   * - B
+     - 10%
+     - 0
+     - 13
+     - 0
+     - 629,530
+     - -156.0 / -260.4 ps
+
+With a tenth of M6 and M7 in reserve, the router cleared the last overflow
+only by detouring nets over its 30 passes: the stub banks' leaf clock net grew
+from 47 to 149 fF, the ICG of the finder's entry-data clock drove 64 fF at
+1.05 ns of slew, and a bank's clock buffer took 670 ps. A two-pass run of the
+same database (``report_net`` before and after) shows the nets at their
+placement length, on M6 and M7. M6 and M7 are 12% and 5% used, so their
+reserve is taken off (commit bc2cf56): probe B then routes clean in 13 passes
+with 1% more wire than the probe that kept 170 overflowing edges. Its worst
+setup path is a lane's ``ret_valid`` into a return-entry gate enable through
+an AO21x1 at 0.69 ns of slew, which the stage's repair after global routing
+takes; its worst hold path is inside the return unit. A probe with 5% on M4 to
+M7 was stopped at its 16th pass, still routing.
+
+Top tree trials
+---------------
+
+A tree-stage trial with SLVT delay buffers at the subtree roots (BUFx4 SLVT,
+23.3 ps at SS and 12.8 ps at FF, against 40.8 and 18.5 ps for RVT; Liberty
+puts its SS-to-FF ratio nearer the lanes') gave 7,077 hold buffers against
+5,895 with RVT, and hold -147.9 ps after repair at a stub bank's address pin.
+The delay strings are not the main source of hold work: of the 3,300 hold
+buffers named ``hold*`` in the RVT trunk's tree database, 1,070 lie on paths
+inside the candidate path, 1,011 on the lanes' ``ret_`` outputs of lanes 1 and
+3 into the return unit, 451 inside the return unit and 191 from the input
+stage into the candidate path. The RVT buffers stay.
+
+A second trial resized every clock gate of the top to ICGx4 before the tree
+(a setting of a copy of ``flow/pre_cts_top.tcl``, not committed): 4,972 hold
+buffers at the tree stage against 5,895, setup -109.7 ps against -53.7 ps
+there, and -145.1 / -247.1 ps at global route against -156.0 / -260.4 ps
+(probe B's settings). The worst hold path at global route is a lane's
+``ret_data`` into a return-entry register at FF: the lane launches at 264 ps
+(clock pin) plus 361 ps (its view), and the entry register's clock arrives at
+865 ps, after 158 ps into the entry gate over a 68 fF net, two builder levels
+of 99 and 100 ps over 63 and 40 fF nets, and 149 ps of slew at the register.
+The return unit's entries lie along the east arm, and the builder's subtrees
+below their gates span it with unbuffered wires of 200 to 400 um. The larger
+gate alone does not cure that; the subtrees need buffers along their wires,
+which is the next tree change of the top.
+
+A third trial added ``-distance_between_buffers 50`` to the builder's
+arguments on top of the ICGx4 gates: 4,971 hold buffers and -41.0 / -130.7 ps
+at the tree stage, but -245.0 / -359.8 ps at global route. Its worst paths are
+again return-unit clocks: an entry gate reached after 179.5 ps at SS and two
+builder levels of 166 and 125 ps over 52 fF nets, and a NAND2x1 driving
+36.5 fF at 0.42 ns of slew into the ungated group's path. The builder's
+wire buffering acts on its own trunk, not on the subtrees of the gates, so
+this setting is not taken. What the three trials share is the return unit's
+placement: its entries for each lane lie along the east arm between the
+junction, where the lanes' ``ret_`` pins are, and the east edge, where the
+track outputs leave, so each entry's clock subtree spans up to a few hundred
+microns. Keeping each lane's entries near that lane's junction corner (a
+placement region) is the change that the next top floorplan has to try.
+
+Top on the final lane views
+---------------------------
+
+Not yet written: see the sections below as the run goes on.

@@ -171,9 +171,19 @@ an empty build folder, passed in 12 minutes 47 seconds (exit 0).
 - The duplicates tool lists two pairs of like-shaped lines in the top's clock
   scripts (`flow/pre_cts_top.tcl` with itself and with `flow/post_cts_top.tcl`:
   the buffer creation and the load centre); they are not folded yet.
-- The lane's ECO moves late port registers one buffer up their branch, which
-  met port skew in run closure-1 but left `mbist_fail` at the end of a long
-  clock wire (115 ps of clock slew at TT).
+- The lane's ECO judges the nets that it changes on estimated parasitics, so
+  its port buffer (BUFx2) and one net that its slew repair buffered still
+  break the slew limit on the extracted routes (6 pins at SS in run
+  closure-2). A stronger port buffer and a larger slew margin are the next
+  ECO's, with the next lane rebuild.
+- The lane's hold at FF has 0.1 ps to spare at sign-off (run closure-2) where
+  the flow's view had the ECO's 10 ps margin: the two views differ by about
+  10 ps at FF.
+- The repair after the top's global routing ran for more than an hour in run
+  closure-2, one hold pass after another at under one second each.
+- The top's clock subtrees below the return unit's entry gates span the east
+  arm with unbuffered wires of a few hundred microns, and about 5,800 hold
+  buffers go in at the top's tree stage (`runs/closure-2.rst`).
 - The bench judges the chi-square against the double fit only on tracks of
   four or more stubs. On shorter tracks the fixed-point fit misses the bound
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
