@@ -338,13 +338,14 @@ fit the chip's budget outside these figures.
      - where, and run
    * - ``kf_lane``
      - VDD
-     - 4.61 mV, 0.66%
-     - the clock buffer of the r-z register file on the west edge (sign-off
-       run of lane-route-2, fed along its M6 pins)
+     - 4.85 mV, 0.693%
+     - the r-z register file's pins on the west edge (sign-off run of
+       closure-2, fed where the top's M7 straps cross the lane's M6 straps);
+       the r-phi register file next, at 0.636%
    * - ``kf_lane``
      - VSS
-     - 4.41 mV, 0.63%
-     - the same buffer
+     - 5.07 mV, 0.725%
+     - the same register file
    * - ``opaleye_kf``
      - VDD
      - 129 mV, 18.4%
@@ -355,10 +356,16 @@ fit the chip's budget outside these figures.
      - 39 mV, 5.6%
      - ``u_lane1``, the same run
 
-Both levels are over their shares. The closure plan widens the top's M8 and M9
-straps and feeds the lanes at the top's strap crossings. ``make ir-pictures``
-draws the drop map of each level and lists its worst instances from the sign-off
-run's outputs.
+Both levels are over their shares. The top's M8 and M9 straps have been
+widened into a mesh under the bumps (``flow/pdn_top.tcl``) since the top row's
+run; the lane's drop lies in the path from its west register files' rails to
+its M6 straps. ``make ir-pictures`` draws the drop map of each level and lists
+its worst instances from the sign-off run's outputs.
+
+.. image:: pictures/kf_lane_ir.png
+
+The lane's drop map of the sign-off run of closure-2 (``make ir-pictures``):
+the two bright spots on the west edge are the r-z and r-phi register files.
 
 
 Estimates

@@ -196,4 +196,52 @@ placement region) is the change that the next top floorplan has to try.
 Top on the final lane views
 ---------------------------
 
-Not yet written: see the sections below as the run goes on.
+``make -o lane-views top-final`` (commit bc2cf56, eight threads) built the top
+from synthesis on the lane views of this run's ECO:
+
+- Floorplan at 351.54 um, placed: ``make top-check`` passes (starting
+  utilization 55.1%, placed 55.4%, SLVT 22.0%, bank rows west 2020 and east
+  1313, 56 scan chains of at most 982 flops); the bump check of the floorplan
+  stage passes (49 bumps, 901 lane feeds).
+- Tree stage (6.5 minutes): trunk ends 376.1 to 382.7 ps at SS, the top's
+  7,510 core registers 873.1 to 1,082.9 ps (mean 955.3 ps) against the lanes'
+  registers at 967.2 ps, the port registers within 127.5 ps of the mean
+  (limit 58.8 ps). 5,848 hold buffers; setup -56.1 ps and hold -139.0 ps after
+  the stage's repair.
+- Global routing: no overflow in 13 passes, 652,790 um. The repair after it
+  fixed 108 slew violations (105 buffers in 69 nets) and then repaired hold
+  from -437.1 ps (TNS -94.6 ns) with global-route parasitics, one hold pass at
+  a time: after 2,940 passes and 110 minutes TNS was -12.8 ns, the worst
+  endpoint unchanged, and the pace under 0.02 ns a minute. The stage was
+  stopped there, so the top of this run has no routed database, and its
+  sign-off did not run.
+
+``make top-probe`` on the same tree database gives the paths behind that
+hold: at SS the return unit's output gate (an ICGx1) drives 27 fF at 427 ps
+of slew and takes 321.5 ps, and the root buffer of its subtree 169 ps more, so
+the output registers are clocked about 500 ps after the registers that feed
+them (-429.8 ps hold; setup -368.7 ps). The tree trials above showed the same
+pattern at the return's entry gates.
+
+Routability probe
+-----------------
+
+To judge the floorplan's routing apart from the timing repair, the same tree
+database was globally and detailed routed in a scratch session with the
+stage's settings and no repair between them (``detailed_route`` as the flow
+calls it, six threads): no overflow, 652,790 um after global routing, and the
+detailed router's passes left 16,025, 4,804, then 70, 46 and 46 violations,
+and 0 after the last pass, in 31 minutes at 13.6 GB peak (548,968 vias; M6
+96,284 um and M7 95,210 um of wire over the lanes). Run top-route-3 had left
+9,913 violations after five passes on the old floorplan, 8,716 of them in one
+square of the spine beside the lower candidate store; here the spine routes
+clean. This database has no timing repair after global routing and was not
+judged by sign-off.
+
+.. image:: pictures/closure-2-top-route-probe.png
+
+The routed probe (key from ``scripts/layout_picture.py``: candidate path
+orange, return blue, top-level cells green, stub store purple, AXI red, input
+stage light orange, counters light blue, SRAMs slate blue, lanes charcoal).
+The return unit sits at the junction and again at the east end of the east
+arm, where the track outputs leave.
