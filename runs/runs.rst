@@ -417,6 +417,66 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 0 (DRC passes)
      - 13,216
      - ``runs/closure-1.rst``
+   * - closure-2
+     - ``kf_lane``
+     - ECO (five routing passes)
+     - +14.1
+     - 0
+     - +10.1 (44 buffers)
+     - 
+     - 0
+     - not read
+     - ``runs/closure-2.rst``
+   * - closure-2
+     - ``kf_lane``
+     - sign-off run
+     - +14.9
+     - 0
+     - +0.1 (FF)
+     - 
+     - 0 (DRC passes)
+     - 13,221
+     - ``runs/closure-2.rst``
+   * - closure-2
+     - ``opaleye_kf``
+     - global-route probe, designed trunk, no M6/M7 reserve (probe B)
+     - -156.0
+     - -0.7
+     - -260.4 (5,895 buffers)
+     - 0
+     - not routed
+     - not read
+     - ``runs/closure-2.rst``
+   * - closure-2
+     - ``opaleye_kf``
+     - tree stage on the final lane views
+     - -56.1
+     - -0.1
+     - -139.0 (5,848 buffers)
+     - 
+     - not routed
+     - not read
+     - ``runs/closure-2.rst``
+   * - closure-2
+     - ``opaleye_kf``
+     - global routing, repair stopped after 110 minutes
+     - not read
+     - not read
+     - -437.1 (TNS -12.8 ns)
+     - 0
+     - not routed
+     - not read
+     - ``runs/closure-2.rst``
+   * - closure-2
+     - ``opaleye_kf``
+     - routability probe: tree database routed without repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - ``runs/closure-2.rst``
    * - top-clock-trunk
      - ``opaleye_kf``
      - clock tree trials on the placed top of top-route-3 (designed trunk, enables balanced)

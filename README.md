@@ -10,36 +10,36 @@ level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), wit
 
 ![Refit lane of run closure-1, final stage](doc/pictures/kf_lane_final.png)
 
-**This design is not signed off.** The lane was rebuilt in run closure-1 with
-the closure changes (pins by interface, an abstract open on M6, a new clock
-tree, the 18-bit chi-square residual, the ECO as its final stage) and routed
-to GDS with no router violation; its sign-off run is recorded below. The top's
-new floorplan at the specification's 55% (351.54 um square) has been placed and
-globally routed on the lane's tree-stage views, but not routed: with the
-designed clock trunk its global routing keeps 170 overflowing edges. The top's
-last whole sign-off run is still that of run top-route-3 (51.3%, an older
-floorplan and clock tree), whose misses stand in `signoff/pending`.
+**This design is not signed off.** The lane of run closure-2 (the closure
+changes of run closure-1 plus a second ECO) passes every sign-off check but
+two: 6 pins over the slew limit at SS (worst 0.426 ns against 0.32 ns) and the
+static drop at its west register files (0.725% against its 0.5% share). Setup
+(+14.9 ps), hold (+0.1 ps at FF), clock slew and port skew now pass. The top
+was built on that lane's views at the specification's 55% (351.54 um square):
+its tree database routes globally with no overflow and, in a scratch session
+without the timing repair, detailed-routes to zero router violations in 31
+minutes, where the old floorplan left 9,913. Its own stage run did not reach
+a routed database: the hold repair after global routing was stopped after
+110 minutes at -12.8 ns of TNS, behind clock gates of the return unit that
+drive long wires (`runs/closure-2.rst`). The top's last whole sign-off run is
+still that of run top-route-3 (51.3%, an older floorplan and clock tree), whose
+misses stand in `signoff/pending`.
 
-The lane's sign-off run of closure-1 (`signoff run signoff/kf_lane.toml`, on
-the ECO's final database) passes 24 checks, among them equiv, LVS, DRC, routing,
-grid, parasitics, crossings, macros, gatesim (22 of 22), bench, coverage,
-mutants, size (86,607 synthesized cells against the corrected 85,000 x 1.5) and
-power (55.4 mW). It misses setup by 26.7 ps on 4 scan-input paths, hold by
-4.5 ps at FF on one path, clock slew by 55 ps at TT on 3 pins, the slew limit on
-12 pins and a port buffer on 2 scan inputs, and the static drop by 0.23 points
-(0.725% against its 0.5% share with the new feed points). Port skew now passes.
-Each miss stands in `signoff/pending` with its cause. The lane of closure-1 was
-built with the flow of commit 86d1777. A second ECO with input port buffers ran
-at the end of the session with a fault in its port nets (fixed in commit
-08df537, not rerun), so the lane database left in the build folder is not the
-one judged; see `runs/closure-1.rst`.
+The lane's sign-off run of closure-2 (`signoff run signoff/kf_lane.toml
+--record`, on the ECO's final database) passes 24 checks, among them equiv,
+LVS, DRC, routing, grid, parasitics, crossings, macros, slack, clocks,
+gatesim (22 of 22), bench, coverage, mutants, size (86,607 synthesized cells
+against the corrected 85,000 x 1.5) and power (55.4 mW); it fails electrical
+(the six slew pins) and leaves ir open, each with its row in
+`signoff/pending`. The lane was built with the flow of commit 86d1777 and its
+ECO of commit 66aff35.
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture
-(`runs/pictures/closure-1-tree-probe-trunk.png`) is the placed top of run
-closure-1 with its designed clock trunk, and yellow marks the routing cells
-that overflowed in its global-route probe.
+(`runs/pictures/closure-2-top-route-probe.png`) is the top of run closure-2 on
+the final lane views, routed in its routability probe; in the pictures of
+probes with overflow, yellow marks the routing cells over capacity.
 
 | colour | lane picture | top picture |
 |---|---|---|
@@ -56,7 +56,7 @@ that overflowed in its global-route probe.
 | charcoal | | the four lanes |
 | yellow | | routing cells over capacity in global routing |
 
-![Top of run closure-1, placed with the designed trunk](runs/pictures/closure-1-tree-probe-trunk.png)
+![Top of run closure-2, routability probe routed to zero violations](runs/pictures/closure-2-top-route-probe.png)
 
 **RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. One
 change has been made since, for a listed accuracy miss: the chi-square residual
@@ -67,37 +67,38 @@ lane and 351.54 x 351.54 um (123,581 um2) for the top.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Lane figures are the sign-off command's on the final lane of run closure-1
+run. Lane figures are the sign-off command's on the final lane of run closure-2
 unless a row says otherwise; top figures are from run top-route-3's sign-off
-run, the top's last, unless a row names closure-1. Slack is at every mode and
+run, the top's last, unless a row names closure-1 or closure-2. Slack is at every mode and
 corner with 5% OCV. The specification's targets apply at sign-off, which
 neither level has passed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane -26.7 ps on 4 of 27,594 endpoints (scan inputs); top -316.2 ps on 500 of 17,650 endpoints | closure-1 lane sign-off run; top-route-3 |
-| hold 8 ps uncertainty at SS and FF | lane -4.5 ps at FF on 1 endpoint, met at SS; top -463.4 ps at SS, -244.3 ps at FF | closure-1 lane sign-off run; top-route-3 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.9 ps; top -316.2 ps on 500 of 17,650 endpoints | closure-2 lane sign-off run; top-route-3 |
+| hold 8 ps uncertainty at SS and FF | lane met, +0.1 ps at FF; top -463.4 ps at SS, -244.3 ps at FF | closure-2 lane sign-off run; top-route-3 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
-| outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square in run closure-1 (probes only), 353.70 um (125,104 um2) as last routed | closure-1, top-route-3 |
+| outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2) in run closure-2, routed only in its routability probe; 353.70 um (125,104 um2) as last signed off | closure-2, top-route-3 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
 | SLVT at most 32% of instances | lane 0%; top 20.1% (top-route-3) | `make physical-checks` |
-| starting utilization 54% lane, 55% top | lane 54.4% planned; top 55.1% planned at 351.54 um, placed and globally routed with 170 overflowing edges on its tree, not routed | closure-1 |
+| starting utilization 54% lane, 55% top | lane 54.4% planned; top 55.1% planned at 351.54 um (55.4% placed): its tree database routes globally with no overflow and detailed-routes to zero violations in the routability probe | closure-2 |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,403 (fine gates alone 98.83%) | `make physical-checks` on the finals of lane-route-2 and top-route-3 |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings; top 18.4% VDD / 5.6% VSS on the old grid (top-route-3), 1.57% / 1.61% estimated for the new bump mesh on a placed 351.54 um top (run top-grid-1) | closure-1 lane sign-off run, top-route-3, top-grid-1 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane 115.1 ps on 3 of 13,670 pins, port skew within its limit; top 161.4 ps and 232 ps (top-route-3) | closure-1 lane sign-off run, top-route-3 |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings; top 18.4% VDD / 5.6% VSS on the old grid (top-route-3), 1.57% / 1.61% estimated for the new bump mesh on a placed 351.54 um top (run top-grid-1) | closure-2 lane sign-off run, top-route-3, top-grid-1 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane: both met; top 161.4 ps and 232 ps (top-route-3); the top's tree stage of closure-2 has its port registers within 127.5 ps of their mean | closure-2 lane sign-off run, top-route-3 |
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation at both levels | gatesim of each level's sign-off run |
-| scan chains of at most 1,500 | 12 chains per lane (longest 1,140 in closure-1), 56 at the top; the shift simulation passed through every chain of the finals of lane-route-2 and top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
+| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982); the shift simulation passed through every chain of the lane of closure-2 and of the top of top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top: routing 4 of 38 items, LVS 84 shorts, DRC 1,007 markers (top-route-3) | closure-1 lane sign-off run, top-route-3 |
+| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top: routing 4 of 38 items, LVS 84 shorts, DRC 1,007 markers (top-route-3); the top of closure-2 routes to zero router violations in its routability probe, not judged by sign-off | closure-2 lane sign-off run, top-route-3 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. The
 project's own checks (`make own-checks`) last ran on the finals of lane-route-2
-and top-route-3; they were not run on the lane of closure-1.
+and top-route-3; of them only the lane's scan shift ran on the lane of
+closure-2, since the top of closure-2 has no final netlist.
 
 ## Using this repository
 
