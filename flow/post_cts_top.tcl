@@ -332,3 +332,10 @@ foreach corner {slow fast} {
       $corner $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $ports $port_skew]
   }
 }
+
+# Supplies of the cells added since the floorplan
+# The tree builder's buffers and this script's and pre_cts_top.tcl's trunk and
+# delay buffers were left off the supply nets: the sign-off grid check of the
+# trial top of run closure-2 found 1,463 clock buffers with floating supply
+# pins. The rules of the floorplan's grid script connect them.
+global_connect

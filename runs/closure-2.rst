@@ -223,6 +223,81 @@ the output registers are clocked about 500 ps after the registers that feed
 them (-429.8 ps hold; setup -368.7 ps). The tree trials above showed the same
 pattern at the return's entry gates.
 
+Trial T: the top to GDS with a setup-only repair after global routing
+---------------------------------------------------------------------
+
+To get the top of this run to a final database in the session, the stage
+database of its tree (the same ``4_cts.odb``) was taken to GDS in a build
+folder of its own from a copy of commit ae7151c, whose only change wraps
+``repair_timing`` after global routing to repair setup alone (the stage's
+hold repair took about 2 s an endpoint). ORFS steps ``do-5_1_grt`` to
+``do-gds`` at eight threads: global routing with no overflow, setup repair in
+58 s, detailed routing to zero violations in 33.6 minutes (16,561, 5,088,
+4,325, then 129, 92, 65, 64, 64 and 0), fill, final report and GDS. This is
+a trial, not a stage of the flow, and its database is not in the main build
+folder.
+
+``signoff run signoff/opaleye_kf.toml --only
+placement,size,structure,macros,grid,routing,lvs,parasitics,corners,slack,clocks,electrical,power,ir,crossings``
+on it (no drc in that run; a drc run of its own is below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trial T (55%, closure-2)
+     - top-route-3 (51.3%)
+   * - routing
+     - passes (its pending row no longer fails)
+     - 4 of 38 items, 9,913 router violations
+   * - lvs
+     - passes, no short
+     - 84 shorts
+   * - macros
+     - lane abstract matches the lane's final views
+     - 10 differences (tree-stage abstract)
+   * - grid
+     - 1,463 clock buffers with supply pins on no net
+     - passed
+   * - setup (SS)
+     - -100.9 ps on 10 endpoints; output ``track_data[127]`` -170.2 ps
+     - -316.2 ps on 500 endpoints
+   * - hold
+     - -423.3 ps SS, -311.3 ps FF (2,969 endpoints at FF)
+     - -463.4 ps SS, -244.3 ps FF
+   * - port skew (SS)
+     - 377 ps, 197 of 371 port registers over
+     - 232 ps, 280 over
+   * - clock slew (TT)
+     - 423.3 ps on 513 of 7,903 pins
+     - 161.4 ps on 102 pins
+   * - slew pins (SS)
+     - 177, worst 0.696 ns
+     - 516, worst 0.712 ns
+   * - ir
+     - not counted: the floating clock buffers draw no current
+     - 18.4% / 5.6% (old grid)
+   * - power
+     - 274.3 mW
+     - 
+
+Placement, size, structure, crossings, parasitics, corners and power pass.
+The floating supply pins belong to every clock buffer that the tree builder,
+``flow/pre_cts_top.tcl`` and ``flow/post_cts_top.tcl`` made: nothing at the top
+called ``global_connect`` after the tree (the lane's ECO does, so the lane
+passes). ``flow/post_cts_top.tcl`` now ends with it; that change is in no
+built database yet. The timing and clock misses all lead to the return unit's
+gates and subtrees described above.
+
+``make physical-checks`` from the trial's checkout (lane of closure-2, top of
+trial T): clock gating 99.91% of 62,535 flops, SLVT 2.12% of all instances
+(18.91% at the top), utilization 54.4% / 56.6% for the lane and 55.1% / 60.7%
+for the top (starting / final, both within their items), and FAIL on plain
+channels: two bands with no logic in the upper spine between ``u_lane0`` and
+``u_lane1``, the 2.4 um gap between the two candidate-store SRAMs (19.0 um
+wide) and a 0.7 um sliver between the store column and the north die edge
+(35.6 um wide), both over the 12 um of the specification.
+
 Routability probe
 -----------------
 

@@ -21,9 +21,15 @@ without the timing repair, detailed-routes to zero router violations in 31
 minutes, where the old floorplan left 9,913. Its own stage run did not reach
 a routed database: the hold repair after global routing was stopped after
 110 minutes at -12.8 ns of TNS, behind clock gates of the return unit that
-drive long wires (`runs/closure-2.rst`). The top's last whole sign-off run is
-still that of run top-route-3 (51.3%, an older floorplan and clock tree), whose
-misses stand in `signoff/pending`.
+drive long wires (`runs/closure-2.rst`). A trial from the same tree database
+with a setup-only repair after global routing (trial T) went to GDS with no
+router violation, and sign-off (without drc in that run) passes routing, LVS
+(no short), macros, placement, size, structure and crossings on it, and fails
+setup (-100.9 ps on 10 endpoints), hold (-423.3 ps), port skew (377 ps), clock
+slew (423 ps at TT), 177 slew pins, and grid: 1,463 clock buffers were never
+connected to the supplies at the top, which also kept the drop analysis from
+running (fixed in `flow/post_cts_top.tcl`, not yet built). The pending rows of
+the top now carry trial T's figures.
 
 The lane's sign-off run of closure-2 (`signoff run signoff/kf_lane.toml
 --record`, on the ECO's final database) passes 24 checks, among them equiv,
