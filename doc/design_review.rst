@@ -250,8 +250,9 @@ before the closure runs, and these are its findings.
      - high
      - The lane routes its clock, like every signal, on M1 to M5, with the
        clock nets at double spacing on M4 and M5 (``flow/kf_lane/config.mk``).
-     - the lane's sign-off routing check (no signal above M5, run
-       closure-1); the top's macros check on this abstract is still to run
+     - the lane's sign-off routing check (no signal above M5, runs closure-1
+       and closure-2); the top's macros check on this abstract passes on the
+       trial top of closure-2 (trial T, ``runs/closure-2.rst``)
    * - DR-18
      - In run top-route-3, 6,344 of the 6,699 overflowing edges lay on M3, M5
        and M7, the vertical layers. The 351.54 um outline narrows the spine by
@@ -277,8 +278,10 @@ before the closure runs, and these are its findings.
        next to the junction, and the store column stands in the upper half and
        reaches into the junction (``flow/floorplan.py``).
      - the same probe (``runs/closure-1.rst``) and the global routing stage
-       of run closure-2 (no overflow); detailed routing of the spine in run
-       closure-2 (``runs/closure-2.rst``)
+       of run closure-2 (no overflow); detailed routing to zero violations,
+       the spine included, in the routability probe and trial T of run
+       closure-2, whose sign-off routing and LVS checks pass
+       (``runs/closure-2.rst``)
    * - DR-20
      - A lane at 58.5 mW loads each 0.288 um VDD strap on M6 with about
        0.018 mA per um at 1.3 ohm per um. Fed every 50 um, the strap drops
