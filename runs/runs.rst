@@ -477,6 +477,16 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 0
      - not read
      - ``runs/closure-2.rst``
+   * - closure-2
+     - ``opaleye_kf``
+     - trial T: tree database to GDS, setup-only repair after global routing; sign-off without drc
+     - -170.2
+     - -0.3
+     - -423.3
+     - 0
+     - 0 (routing and LVS pass)
+     - 6,669
+     - ``runs/closure-2.rst``
    * - top-clock-trunk
      - ``opaleye_kf``
      - clock tree trials on the placed top of top-route-3 (designed trunk, enables balanced)
