@@ -226,7 +226,7 @@ pattern at the return's entry gates.
 Trial T: the top to GDS with a setup-only repair after global routing
 ---------------------------------------------------------------------
 
-To get the top of this run to a final database in the session, the stage
+To get the top of this run to a final database within the run, the stage
 database of its tree (the same ``4_cts.odb``) was taken to GDS in a build
 folder of its own from a copy of commit ae7151c, whose only change wraps
 ``repair_timing`` after global routing to repair setup alone (the stage's
