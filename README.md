@@ -155,8 +155,8 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit ef9fba1, with an empty HOME and
-an empty build folder, passed in 12 minutes 54 seconds (exit 0).
+A rehearsal of `.ci/run` on a clone of commit 68b56cd, with an empty HOME and
+an empty build folder, passed in 13 minutes 21 seconds (exit 0).
 
 ## Known weaknesses of the flow
 
