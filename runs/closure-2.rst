@@ -239,7 +239,9 @@ folder.
 
 ``signoff run signoff/opaleye_kf.toml --only
 placement,size,structure,macros,grid,routing,lvs,parasitics,corners,slack,clocks,electrical,power,ir,crossings``
-on it (no drc in that run; a drc run of its own is below):
+on it, and ``signoff run signoff/opaleye_kf.toml --only drc`` beside it (35
+minutes; the deck ran on 260 of the die's 1,296 windows, with no marker in a
+judged rule, where top-route-3 had 1,007):
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +276,9 @@ on it (no drc in that run; a drc run of its own is below):
    * - slew pins (SS)
      - 177, worst 0.696 ns
      - 516, worst 0.712 ns
+   * - drc
+     - passes (260 windows)
+     - 1,007 markers in 14 rules
    * - ir
      - not counted: the floating clock buffers draw no current
      - 18.4% / 5.6% (old grid)

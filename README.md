@@ -23,8 +23,8 @@ a routed database: the hold repair after global routing was stopped after
 110 minutes at -12.8 ns of TNS, behind clock gates of the return unit that
 drive long wires (`runs/closure-2.rst`). A trial from the same tree database
 with a setup-only repair after global routing (trial T) went to GDS with no
-router violation, and sign-off (without drc in that run) passes routing, LVS
-(no short), macros, placement, size, structure and crossings on it, and fails
+router violation, and sign-off passes routing, LVS (no short), DRC (in a run
+of its own), macros, placement, size, structure and crossings on it, and fails
 setup (-100.9 ps on 10 endpoints), hold (-423.3 ps), port skew (377 ps), clock
 slew (423 ps at TT), 177 slew pins, and grid: 1,463 clock buffers were never
 connected to the supplies at the top, which also kept the drop analysis from
@@ -99,7 +99,7 @@ neither level has passed.
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation at both levels | gatesim of each level's sign-off run |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982); the shift simulation passed through every chain of the lane of closure-2 and of the top of top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top: routing 4 of 38 items, LVS 84 shorts, DRC 1,007 markers (top-route-3); the top of closure-2 routes to zero router violations in its routability probe, not judged by sign-off | closure-2 lane sign-off run, top-route-3 |
+| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top of trial T: routing, LVS and DRC pass (top-route-3: 4 of 38 routing items, 84 shorts, 1,007 DRC markers) | closure-2 lane sign-off run, trial T of closure-2 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. The
 project's own checks (`make own-checks`) last ran on the finals of lane-route-2
