@@ -484,7 +484,7 @@ command's worst over modes and corners. Area is standard cells and taps.
      - -0.3
      - -423.3
      - 0
-     - 0 (routing and LVS pass)
+     - 0 (routing, LVS and DRC pass)
      - 6,669
      - ``runs/closure-2.rst``
    * - top-clock-trunk
