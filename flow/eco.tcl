@@ -1,10 +1,14 @@
-# Refit lane ECO on the routed database: port buffers, slew and setup repair
+# ECO on the routed database of either level: port buffers, slew, setup and
+# hold repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
+# The session starts with every cell usable, and the lane's ECO of run
+# closure-3 took HB4xp67 hold buffers, which the flow keeps out.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # routed parasitics
 # They come from the final stage of the routed lane, because extraction in
@@ -46,7 +50,9 @@ global_route -start_incremental
 # gets a buffer of its own. The buffer is placed at the pin and the legalizer
 # moves it to the nearest free site. Hold repair buffers most scan inputs, and
 # the two it left went straight into a scan flop (sign-off run of closure-1).
-set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+# A BUFx2 there drove the wire to its scan flop at 0.426 ns of slew
+# (sign-off run of closure-2), so the buffer is a BUFx4f.
+set port_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
 proc eco_buffer_port {bterm} {
   set block [$bterm getBlock]
   set name [regsub -all {\W} [$bterm getName] _]
@@ -179,8 +185,10 @@ foreach inst [$block getInsts] {
 # (RSZ-3006, run closure-1). In setup repair they keep their size, since a
 # resized register would send its scan enable, a net across the whole lane,
 # back to the router. The setup margin covers the difference between the
-# estimated parasitics of the rerouted nets and their extracted ones.
-repair_design -slew_margin 10 -cap_margin 10
+# estimated parasitics of the rerouted nets and their extracted ones. With a
+# slew margin of 10% a net buffered here on its estimated wire still reached
+# 0.370 ns after routing (sign-off run of closure-2), so the margin is 30%.
+repair_design -slew_margin 30 -cap_margin 20
 
 # Slew repair estimates the wires of the nets it reads, and left routed nets
 # whose extracted wire broke the limit: a 68 um net of an OA21x2 at 0.452 ns
@@ -196,6 +204,12 @@ proc eco_buffer_driver {net} {
     }
   }
   if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    return 0
+  }
+  # A clock net is the tree's: a buffer here would move its registers' clock,
+  # so the net is left, and sign-off lists its slew.
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco: [$net getName] is a clock net, left"
     return 0
   }
   set name [regsub -all {\W} [$net getName] _]
@@ -241,9 +255,10 @@ unset_dont_touch [all_registers]
 
 # Hold buffers go in front of register inputs, so the registers are free again.
 # The flow's view read 2 ps where sign-off read -4.5 ps at FF (sign-off run of
-# closure-1), so hold is repaired to 10 ps.
-if {[sta::worst_slack_cmd min] < 10} {
-  repair_timing -hold -hold_margin 10
+# closure-1), and 10 ps where sign-off read 0.1 ps (closure-2), so hold is
+# repaired to 20 ps.
+if {[sta::worst_slack_cmd min] < 20} {
+  repair_timing -hold -hold_margin 20
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -260,7 +275,21 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+# A hold buffer can land over a memory whose nearest free sites are all taken:
+# on the top, 1,394 new and resized cells in the east arm, where the banks
+# stand between full gaps, found no site within the legalizer's default
+# reach with the routed cells locked, and 611 none with every cell free
+# (DPL-0036, trials of run closure-3). The legalizer then runs again with
+# every cell free and a reach of 100 um, and the nets of the cells it moves
+# are routed again.
+if {[catch {detailed_placement}]} {
+  puts "eco: legalization failed with the routed cells locked, so they are freed"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement -max_displacement {100 50}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

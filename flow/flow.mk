@@ -157,9 +157,9 @@ $(eval $(call flow_backend_rules,lane,kf_lane,$(FLOW_LANE_SETTINGS) $(FLOW_LANE_
 $(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC) $(FLOW_TOP_CTS_SCRIPTS),$(LANE_VIEWS)/kf_lane.gds))
 
 # Timing views are written one corner a session, since with several corners
-# loaded the fast view takes the slow clock-to-output. The lane's views come
-# from its scripted ECO (ORFS variant eco, flow/eco.mk), the top's from its
-# final stage.
+# loaded the fast view takes the slow clock-to-output. The views of either
+# level come from its scripted ECO (ORFS variant eco, flow/eco.mk and
+# flow/eco_top.mk).
 # $(call flow_views_rule,PREFIX,LEVEL,FOLDER,FINAL_TARGET,FINAL_STAMP,VARIANT)
 FLOW_ABSTRACT_SOURCE ?= 6_final
 FLOW_VIEW_CORNERS = slow typical fast
@@ -177,7 +177,7 @@ $(1)-views: $(4)
 	  cp $$(call flow_variant_results,$(2),$(6))/6_final.gds $(3)/$(2).gds)
 endef
 $(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS),lane-eco-final,eco-final,eco))
-$(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views,top-final,final,base))
+$(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views,top-eco-final,eco-final,eco))
 
 # Global-routing probe of the top's placed or tree-stage database, with its
 # congestion map: 'make top-probe PROBE_STAGE=3_place' (or 4_cts).

@@ -19,6 +19,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "probe: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints violated"
 # The worst paths with their clock paths, to tell a data path from a clock
 # that the routes made late
 report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1

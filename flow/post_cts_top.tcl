@@ -283,6 +283,17 @@ dict for {unit unit_means} $means {
   }
 }
 
+# Supplies of the cells added since the floorplan
+# The tree builder's buffers and this script's and pre_cts_top.tcl's trunk and
+# delay buffers were left off the supply nets: the sign-off grid check of the
+# trial top of run closure-2 found 1,463 clock buffers with floating supply
+# pins. The rules of the floorplan's grid script connect them here, ahead of
+# the do-not-touch marks below, which global_connect skips. The connections
+# leave the estimated parasitics out of step (EST-0104 in the repair that
+# follows), so they are estimated again.
+global_connect
+estimate_parasitics -placement
+
 # The clock buffers are kept as they are from here on. Setup repair swapped
 # 367 cells to faster flavours, clock buffers among them, and took the top's
 # registers 170 ps earlier than the lanes.
@@ -333,9 +344,3 @@ foreach corner {slow fast} {
   }
 }
 
-# Supplies of the cells added since the floorplan
-# The tree builder's buffers and this script's and pre_cts_top.tcl's trunk and
-# delay buffers were left off the supply nets: the sign-off grid check of the
-# trial top of run closure-2 found 1,463 clock buffers with floating supply
-# pins. The rules of the floorplan's grid script connect them.
-global_connect

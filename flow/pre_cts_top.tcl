@@ -8,6 +8,21 @@ set root_master [[ord::get_db] findMaster $::env(OPALEYE_TRUNK_ROOT_BUFFER)]
 
 source [file join [file dirname [info script]] port_registers.tcl]
 
+# Clock gates of the top
+# Each gate drives its subtree's root over a wire of tens of microns. An ICGx1
+# of the return unit took 161.5 ps at FF there, and its registers were clocked
+# 190 ps after the lane whose outputs they capture (run closure-2), so every
+# gate at the top takes the stronger cell before the tree is built.
+set gate_master [[ord::get_db] findMaster $::env(OPALEYE_TOP_GATE_CELL)]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr resized
+  }
+}
+puts "pre_cts_top: $resized clock gates resized to [$gate_master getName]"
+
 # Lanes and junction
 # The memories' clock pins are off the tree by now (pre_cts.tcl), so the
 # blocks with a connected clock pin are the lanes. The junction is the middle

@@ -22,3 +22,16 @@ proc global_route {args} {
   }
   uplevel 1 [list opaleye_global_route {*}$args]
 }
+
+# The repair after global routing takes setup alone, and hold is repaired by
+# the ECO on the routed top (flow/eco.tcl). With global-route parasitics each
+# hold buffer reroutes its nets on the spot, about 2 s an endpoint over 3,500
+# endpoints: the stage of run closure-2 was stopped after 110 minutes at
+# -12.8 ns TNS with its worst endpoint unchanged.
+rename repair_timing opaleye_repair_timing
+proc repair_timing {args} {
+  if {"-hold" ni $args && "-setup" ni $args} {
+    lappend args -setup
+  }
+  uplevel 1 [list opaleye_repair_timing {*}$args]
+}

@@ -9,7 +9,7 @@ HANDOFF_MODES = func shift mbist
 
 # final variant of each level, and the run that made it
 HANDOFF_VARIANT_kf_lane ?= eco
-HANDOFF_VARIANT_opaleye_kf ?= base
+HANDOFF_VARIANT_opaleye_kf ?= eco
 HANDOFF_VIEWS_kf_lane ?= $(LANE_VIEWS)
 HANDOFF_VIEWS_opaleye_kf ?= $(FLOW_BUILD)/opaleye_kf/views
 HANDOFF_RUN_kf_lane ?=

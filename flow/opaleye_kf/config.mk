@@ -49,6 +49,7 @@ export OPALEYE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
 export OPALEYE_TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 export OPALEYE_TRUNK_SEGMENT = 30
 export OPALEYE_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export OPALEYE_TOP_GATE_CELL = ICGx4_ASAP7_75t_R
 # With 1 the root gates' enable registers are clocked from the trunk beside
 # their gates, which needs their wake logic one gate deep. In this RTL it is
 # over ten levels deep and misses setup by 411 ps after repair, so they stay
