@@ -517,3 +517,33 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 
      - 
      - ``runs/bench-chi-square.rst``
+   * - closure-3
+     - ``kf_lane``
+     - ECO, 20 ps hold margin, first run (HB4xp67 hold buffers)
+     - +14.1
+     - 
+     - +20.0 (1,721 buffers)
+     - 
+     - 153
+     - not read
+     - ``runs/closure-3.rst``
+   * - closure-3
+     - ``kf_lane``
+     - ECO, 20 ps hold margin, flow's cells only
+     - 
+     - 
+     - 1,818 buffers
+     - 
+     - 719
+     - not read
+     - ``runs/closure-3.rst``
+   * - closure-3
+     - ``opaleye_kf``
+     - stages through detailed routing on the first ECO's lane views
+     - 
+     - 
+     - 5,996 buffers at the tree stage
+     - 
+     - 0
+     - not read
+     - ``runs/closure-3.rst``

@@ -31,6 +31,18 @@ connected to the supplies at the top, which also kept the drop analysis from
 running (fixed in `flow/post_cts_top.tcl`, not yet built). The pending rows of
 the top now carry trial T's figures.
 
+Run closure-3 (`runs/closure-3.rst`) changed the flow and did not sign off
+either level. The top now has ICGx4 clock gates, its clock buffers connected
+to the supplies, a setup-only repair after global routing and a scripted ECO
+stage (`make top-eco`); its stages ran through detailed routing with zero
+violations on an interim lane. Three placement-region trials for the return
+unit each congested the junction and were dropped; the top's hold and clock
+misses come from the tree builder's H-tree below the return's gates, whose
+leaf buffers sit up to 100 um from their registers. The lane's ECO was run
+twice with a 20 ps hold margin and ended with 153 and then 719 router
+violations; the lane database in the build folder is the second, not judged
+by sign-off, and the sign-off figures below are still those of closure-2.
+
 The lane's sign-off run of closure-2 (`signoff run signoff/kf_lane.toml
 --record`, on the ECO's final database) passes 24 checks, among them equiv,
 LVS, DRC, routing, grid, parasitics, crossings, macros, slack, clocks,
@@ -119,8 +131,8 @@ Verilator, Icarus Verilog and Python 3.
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make lane-place`, `make top-place` | the flow of each level through placement, restartable by stage |
 | `make lane-route`, `make lane-final`, `make top-final` | clock tree, routing, fill, final report and GDS of each level |
-| `make lane-eco`, `make lane-eco-final` | the scripted ECO on the routed lane (`flow/eco.tcl`, ORFS variant `eco`, six threads always), then its fill, final report and GDS: the lane's final database |
-| `make lane-views`, `make top-views` | LEF, GDS and a Liberty view per corner, each corner in a session of its own; the lane's from its ECO |
+| `make lane-eco`, `make lane-eco-final`, `make top-eco`, `make top-eco-final` | the scripted ECO on the routed level (`flow/eco.tcl`, ORFS variant `eco`, six threads always), then its fill, final report and GDS: the level's final database |
+| `make lane-views`, `make top-views` | LEF, GDS and a Liberty view per corner, each corner in a session of its own, from each level's ECO |
 | `make lane-views-cts` | the lane's views from its tree database in `build/kf_lane/views_cts`, for probes of the top while the lane routes (`LANE_VIEWS=$PWD/build/kf_lane/views_cts`) |
 | `make top-probe PROBE_STAGE=3_place` (or `4_cts`) | global routing of the top's placed or tree database with a congestion map over the placement picture (`flow/grt_probe.tcl`) |
 | `make lane-budgets BUDGET_STAGE=4_cts` | the lane interfaces' budgets as the top's paths use them (`scripts/lane_budgets.tcl`) |
@@ -196,6 +208,15 @@ an empty build folder, passed in 13 minutes 21 seconds (exit 0).
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
   or saturated tracks are more than 2 LSB off in their parameters
   (`runs/bench-chi-square.rst`).
+
+- The ECO retries the detailed router after a pin with no access point by
+  routing every changed net again, and with about 1,800 hold buffers in the
+  lane it ended with 153 and 719 violations (run closure-3).
+- The lane's final database of closure-2 was replaced in the build folder by
+  the ECO runs of closure-3; the closure-2 figures in the table stand for a
+  database that `make` no longer rebuilds with the committed `flow/eco.tcl`.
+- Hold repair at the top's ECO took about 13,000 buffers in a trial, so the
+  top's ECO runs its hold repair but cannot close the tree's skew with it.
 
 ## Layout of the repository
 
