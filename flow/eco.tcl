@@ -255,10 +255,13 @@ unset_dont_touch [all_registers]
 
 # Hold buffers go in front of register inputs, so the registers are free again.
 # The flow's view read 2 ps where sign-off read -4.5 ps at FF (sign-off run of
-# closure-1), and 10 ps where sign-off read 0.1 ps (closure-2), so hold is
-# repaired to 20 ps.
-if {[sta::worst_slack_cmd min] < 20} {
-  repair_timing -hold -hold_margin 20
+# closure-1), and 10 ps where sign-off read 0.1 ps (closure-2): sign-off's own
+# extraction reads hold 6.5 to 10 ps lower. A margin of 10 ps took 44 buffers
+# (closure-2) and one of 20 ps took about 1,800, whose reroute the detailed
+# router did not finish (run closure-3), so the margin is 14 ps.
+set hold_margin 14
+if {[sta::worst_slack_cmd min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -326,16 +329,37 @@ global_route -end_incremental
 # The router can find a pin of an untouched net with no access point left
 # beside the new wires (DRT-1231). That net's wires are then destroyed too, and
 # the router runs again. The error carries only its number, so the pin is read
-# from the router's log.
-for {set attempt 1} {1} {incr attempt} {
+# from the router's log. With about 1,800 hold buffers these retries ended with
+# 153 and 719 violations (run closure-3), so where the incremental route fails
+# or leaves violations, every signal wire is destroyed and the whole level is
+# routed again along the kept global routes, as the flow's own detailed route
+# did to zero violations.
+# The router prints its count after every pass: the last one stands.
+proc eco_route_violations {log} {
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {$counts eq ""} {
+    error "eco.tcl: the router printed no violation count"
+  }
+  return [lindex $counts end]
+}
+# The incremental route gets 20 passes (the ECO of closure-1 ended clean
+# after five, the flow's own route after seven), the full one the router's 64.
+proc eco_detailed_route {passes} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter $passes -verbose 1
+}
+set incremental_ok 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
-  } message]
+  set failed [catch {eco_detailed_route 20} message]
   set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt > 3 || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> owner pin]} {
+  if {!$failed} {
+    set violations [eco_route_violations $log]
+    puts "eco: incremental route attempt $attempt left $violations violations"
+    set incremental_ok [expr {$violations == 0}]
+    break
+  }
+  if {![regexp {Pin (\S+)/(\w+) does not have access point} $log -> owner pin]} {
     error $message
   }
   set net [[[$block findInst $owner] findITerm $pin] getNet]
@@ -343,6 +367,23 @@ for {set attempt 1} {1} {incr attempt} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+if {!$incremental_ok} {
+  puts "eco: the incremental route did not end clean, so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::teeStringBegin
+  set failed [catch {eco_detailed_route 64} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  set violations [eco_route_violations $log]
+  puts "eco: full route left $violations violations"
 }
 if {![design_is_routed]} {
   error "eco.tcl: nets are left unrouted"

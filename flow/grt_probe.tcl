@@ -8,8 +8,16 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 # The stage's own settings, so that the probe judges what the stage will do,
 # kept going on overflow so that its map is written.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/probe_$stage.rpt
+set report $::env(REPORTS_DIR)/probe_$stage.rpt
+file delete $report
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $report
+# The router writes the report only where routing cells overflow, and the
+# picture reads it, so a route without overflow leaves an empty one.
+if {![file exists $report]} {
+  set file [open $report w]
+  puts $file "# no overflowing routing cells after global routing of $stage"
+  close $file
+}
 
 # Before the tree the clocks stay ideal.
 if {[string index $stage 0] >= 4} {

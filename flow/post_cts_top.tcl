@@ -87,7 +87,7 @@ proc opaleye_mean {latencies pins corner} {
 }
 
 # Subtree roots
-# Every unit root (a root gate other than a lane's, or clock_ungated_root)
+# Every unit root (a root gate other than a lane's, or a clock_ungated_root_*)
 # drives the group buffers of pre_cts_top.tcl, through any buffers that the
 # tree builder put on a long wire. The other root gates are the lanes'. A
 # lane gate's net also clocks the scan lockup latches where the chains leave
@@ -101,7 +101,7 @@ proc opaleye_root_driver {inst} {
         set inst [$iterm getInst]
       }
     }
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst getName] eq "clock_ungated_root"} {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match clock_ungated_root_* [$inst getName]]} {
       return [list $inst $net]
     }
   }
@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^clock_group_(.+)_(gates|registers)_[0-9]$} [$inst getName] -> unit group]} {
     dict lappend groups $unit [list [$inst getName] [[$inst findITerm Y] getNet]]
     lassign [opaleye_root_driver $inst] driver net
-    set pin [expr {[$driver getName] eq "clock_ungated_root" ? "[$driver getName]/A" : "[$driver getName]/CLK"}]
+    set pin [expr {[string match clock_ungated_root_* [$driver getName]] ? "[$driver getName]/A" : "[$driver getName]/CLK"}]
     set own [$block findInst clock_unit_$unit]
     if {$own ne "NULL"} {
       set net [[$own findITerm Y] getNet]
@@ -182,45 +182,20 @@ foreach corner {slow fast} {
 # A string of buffers at a root delays its whole subtree. Within each unit
 # the groups are first brought to the latest of them, each at its own root,
 # and then the unit to the lanes at the unit's root, so that the delay that
-# all groups share is built once. The strings run from the root's driver
-# toward its loads.
+# all groups share is built once. The string goes in ahead of the root's
+# driver, at its input, so that the driver still drives the subtree and every
+# buffer of the string drives only the next one. Strings that ran from the
+# driver toward the loads took part of the wire, and one buffer measured at
+# one root added 53.3 ps at SS where others added about 40, so that every
+# other root came out short (trial E of run closure-4).
 proc opaleye_root_delay {name net count} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(OPALEYE_ROOT_DELAY_BUFFER)]
-  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
+      set driver [$iterm getInst]
     }
   }
-  lassign [$driver getAvgXY] ok x0 y0
-  set xs 0.0
-  set ys 0.0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] ok x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-    incr loads
-  }
-  # Each new buffer goes between the driver and the one made before it, so
-  # the first one sits nearest the loads.
-  set output $net
-  for {set i $count} {$i >= 1} {incr i -1} {
-    set share [expr {double($i) / ($count + 1)}]
-    set buffer_name clock_delay_${name}_[incr ::opaleye_delay_count]
-    set buffer [odb::dbInst_create $block $master $buffer_name]
-    set input [odb::dbNet_create $block ${buffer_name}_clock]
-    $input setSigType CLOCK
-    $driver disconnect
-    $driver connect $input
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    set output $input
-    $buffer setLocation [expr {round($x0 + $share * ($xs / $loads - $x0))}] [expr {round($y0 + $share * ($ys / $loads - $y0))}]
-    $buffer setPlacementStatus PLACED
-  }
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  opaleye_pin_delay $input $count $name
 }
 
 proc opaleye_group_means {latencies groups} {
@@ -235,12 +210,6 @@ proc opaleye_group_means {latencies groups} {
   return $means
 }
 
-set ::opaleye_delay_count 0
-set means [dict create]
-dict for {unit members} $groups {
-  dict set means $unit [opaleye_group_means $latencies $members]
-}
-
 # One buffer, at the first root that needs any, gives the delay of a stage
 # at both corners. The rest is counted from the latencies read at the start,
 # so that no count rests on an incremental update of the timer. A subtree
@@ -252,10 +221,105 @@ proc opaleye_stages {short stage} {
   expr {max(0, round(($slow * $slow_stage + $fast * $fast_stage) / ($slow_stage ** 2 + $fast_stage ** 2)))}
 }
 
+set ::opaleye_delay_count 0
+
+# Gates within their groups
+# The builder gives each gate's net a tree of its own and balances none of
+# them against another: the gates of one group arrived up to 197 ps apart at
+# FF, and 841 paths inside the candidate path missed hold by up to 131 ps
+# (trial A of run closure-4). Each gate right below a group buffer is
+# therefore delayed at its clock pin to the latest gate of its group, or to
+# the lanes' registers where these come first, by a string of root delay
+# buffers: as many as come nearest at both corners, counted with the delay of
+# one buffer measured at the first gate that needs any.
+proc opaleye_gate_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match clock_group_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+# A string of delay buffers ahead of a pin, beside it. The buffers are made
+# by opaleye_add_buffer of pre_cts_top.tcl, which the tree stage sourced in
+# this session before the builder ran.
+proc opaleye_pin_delay {iterm count {name gate}} {
+  set master [[ord::get_db] findMaster $::env(OPALEYE_ROOT_DELAY_BUFFER)]
+  lassign [$iterm getAvgXY] ok x y
+  set input [$iterm getNet]
+  for {set i 1} {$i <= $count} {incr i} {
+    set input [opaleye_add_buffer $master clock_delay_${name}_[incr ::opaleye_delay_count] [list $x $y] $input]
+  }
+  $iterm disconnect
+  $iterm connect $input
+}
+set gate_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set group [opaleye_gate_group $inst]
+  if {$group eq ""} continue
+  set registers [opaleye_registers_below [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} continue
+  dict lappend gate_groups $group [list $inst [opaleye_mean $latencies $registers slow] \
+    [opaleye_mean $latencies $registers fast] $registers]
+}
+set stage {}
+set gate_delays 0
+dict for {group gates} $gate_groups {
+  set goal_slow [expr {min([dict get $target slow], [tcl::mathfunc::max {*}[lmap gate $gates {lindex $gate 1}]])}]
+  set goal_fast [expr {min([dict get $target fast], [tcl::mathfunc::max {*}[lmap gate $gates {lindex $gate 2}]])}]
+  foreach gate $gates {
+    lassign $gate inst slow fast registers
+    set short [list [expr {$goal_slow - $slow}] [expr {$goal_fast - $fast}]]
+    if {$stage eq {} && [lindex $short 0] > 0 && [lindex $short 1] > 0} {
+      opaleye_pin_delay [$inst findITerm CLK] 1
+      incr gate_delays
+      estimate_parasitics -placement
+      set after_latencies [opaleye_latencies]
+      set stage [list [expr {[opaleye_mean $after_latencies $registers slow] - $slow}] \
+        [expr {[opaleye_mean $after_latencies $registers fast] - $fast}]]
+      set short [list [expr {[lindex $short 0] - [lindex $stage 0]}] [expr {[lindex $short 1] - [lindex $stage 1]}]]
+      puts [format "post_cts_top: one %s at a gate adds %.1f ps at SS and %.1f ps at FF" \
+        $::env(OPALEYE_ROOT_DELAY_BUFFER) {*}$stage]
+    }
+    set count [expr {$stage eq {} ? 0 : [opaleye_stages $short $stage]}]
+    if {$count} {
+      opaleye_pin_delay [$inst findITerm CLK] $count
+      incr gate_delays $count
+    }
+  }
+  puts [format "post_cts_top: %s, %d gates brought to %.1f ps at SS and %.1f ps at FF" \
+    $group [llength $gates] $goal_slow $goal_fast]
+}
+puts "post_cts_top: $gate_delays buffers at gates"
+estimate_parasitics -placement
+set latencies [opaleye_latencies]
+
+set means [dict create]
+dict for {unit members} $groups {
+  dict set means $unit [opaleye_group_means $latencies $members]
+}
+
+
 set stage {}
 dict for {unit unit_means} $means {
-  set latest_slow [tcl::mathfunc::max {*}[lmap {name mean} $unit_means {lindex $mean 0}]]
-  set latest_fast [tcl::mathfunc::max {*}[lmap {name mean} $unit_means {lindex $mean 1}]]
+  # A group later than the lanes' registers is not followed by the others.
+  set latest_slow [expr {min([dict get $target slow], [tcl::mathfunc::max {*}[lmap {name mean} $unit_means {lindex $mean 0}]])}]
+  set latest_fast [expr {min([dict get $target fast], [tcl::mathfunc::max {*}[lmap {name mean} $unit_means {lindex $mean 1}]])}]
   set nets [dict create {*}[concat {*}[dict get $groups $unit]]]
   set shorts [dict map {name mean} $unit_means {
     list [expr {$latest_slow - [lindex $mean 0]}] [expr {$latest_fast - [lindex $mean 1]}]

@@ -177,10 +177,15 @@ foreach iterm [$port_net getITerms] {
 
 # Branch ends
 # A lane gate sits beside its lane's clock pin, on the nearest row outside
-# the lane. The unit gates and the root buffer of the ungated registers sit
-# at the same trunk length from the junction, up or down the spine toward the
-# middle of their loads. The way back to their loads belongs to their
-# subtrees, whose insertion has to reach the lanes' own anyway.
+# the lane. The unit gates and the roots of the ungated loads sit at most the
+# lanes' trunk length from the junction, along the way to the middle of their
+# loads. The rest of the way belongs to their subtrees, whose insertion has
+# to reach the lanes' own anyway. The ungated loads (registers and the gates
+# of the units that have no root gate) had one root, and with it at the south
+# end of the spine the return unit's entry gates of lanes 1 and 3, in the east
+# arm, clocked their registers 264 ps after the lanes' registers at FF
+# (trial A of run closure-4). So each unit with enough ungated loads gets a
+# root of its own toward its loads, and the others join the largest.
 proc opaleye_lane_of {gate} {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -233,14 +238,52 @@ foreach gate $root_gates {
 }
 set trunk_length [tcl::mathfunc::max {*}[lmap branch $branches {opaleye_length [lindex $branch 1]}]]
 
-set ungated_middle [opaleye_load_middle $port_net]
+set enable_registers {}
+if {$::env(OPALEYE_TRUNK_ENABLE_REGISTERS)} {
+  set enable_registers [lmap gate $root_gates {expr {[opaleye_enable_register $gate] ne "NULL" ? [opaleye_enable_register $gate] : [continue]}}]
+}
+set ungated_loads [lmap iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  expr {[$iterm isInputSignal] && $inst ni $root_gates && $inst ni $enable_registers && [$inst getName] ne "clock_feed_0" ? $iterm : [continue]}
+}]
+proc opaleye_unit_of {inst} {
+  set name [$inst getName]
+  set cut [string first / $name]
+  expr {$cut < 0 ? "top" : [string range $name 0 [expr {$cut - 1}]]}
+}
+proc opaleye_iterms_middle {iterms} {
+  set xs 0.0
+  set ys 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  list [expr {round($xs / [llength $iterms])}] [expr {round($ys / [llength $iterms])}]
+}
+set by_unit [dict create]
+foreach iterm $ungated_loads {
+  dict lappend by_unit [opaleye_unit_of [$iterm getInst]] $iterm
+}
+set largest [lindex [lsort -integer -decreasing -index 1 [lmap {unit iterms} $by_unit {list $unit [llength $iterms]}]] 0 0]
+set ungated_roots [dict create]
+dict for {unit iterms} $by_unit {
+  dict lappend ungated_roots [expr {[llength $iterms] >= $::env(OPALEYE_UNGATED_ROOT_LOADS) ? $unit : $largest}] {*}$iterms
+}
+
 set ends [lmap gate $unit_gates {list $gate [opaleye_load_middle [[$gate findITerm GCLK] getNet]]}]
-lappend ends [list ungated $ungated_middle]
+dict for {unit iterms} $ungated_roots {
+  lappend ends [list ungated_$unit [opaleye_iterms_middle $iterms]]
+}
 foreach end $ends {
   lassign $end gate middle
-  set direction [expr {[lindex $middle 1] < [lindex $junction 1] ? -1 : 1}]
-  set point [opaleye_on_row [list [lindex $junction 0] [expr {[lindex $junction 1] + $direction * $trunk_length}]]]
-  lappend branches [list $gate [list $junction [list [lindex $junction 0] [lindex $point 1]] $point]]
+  lassign $junction jx jy
+  lassign $middle mx my
+  set corner [expr {abs($my - $jy) >= abs($mx - $jx) ? [list $jx $my] : [list $mx $jy]}]
+  set path [list $junction $corner $middle]
+  set point [opaleye_on_row [opaleye_along $path [expr {min($trunk_length, [opaleye_length $path])}]]]
+  set corner [expr {abs($my - $jy) >= abs($mx - $jx) ? [list $jx [lindex $point 1]] : [list [lindex $point 0] $jy]}]
+  lappend branches [list $gate [list $junction $corner $point]]
 }
 
 # Branches
@@ -250,14 +293,6 @@ foreach end $ends {
 set stages [expr {max(1, int(ceil(double($trunk_length) / $segment)))}]
 set tap_nets {}
 set index 0
-set enable_registers {}
-if {$::env(OPALEYE_TRUNK_ENABLE_REGISTERS)} {
-  set enable_registers [lmap gate $root_gates {expr {[opaleye_enable_register $gate] ne "NULL" ? [opaleye_enable_register $gate] : [continue]}}]
-}
-set ungated_loads [lmap iterm [$port_net getITerms] {
-  set inst [$iterm getInst]
-  expr {[$iterm isInputSignal] && $inst ni $root_gates && $inst ni $enable_registers && [$inst getName] ne "clock_feed_0" ? $iterm : [continue]}
-}]
 set unit_nets {}
 set trunk_ends {}
 foreach branch $branches {
@@ -269,23 +304,24 @@ foreach branch $branches {
       [opaleye_along $path [expr {$stage * $length / $stages}]] $net]
   }
   lassign [lindex $path end] x y
-  if {$gate eq "ungated"} {
-    # Root of the ungated registers and of the gates below them
-    set inst [odb::dbInst_create $block $trunk_master clock_ungated_root]
-    set tap [odb::dbNet_create $block clock_ungated]
+  if {[string match ungated_* $gate]} {
+    # Root of one unit's ungated registers and of the gates below them
+    set unit [string range $gate 8 end]
+    set inst [odb::dbInst_create $block $trunk_master clock_ungated_root_$unit]
+    set tap [odb::dbNet_create $block clock_ungated_$unit]
     $tap setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $tap
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    foreach iterm $ungated_loads {
+    foreach iterm [dict get $ungated_roots $unit] {
       $iterm disconnect
       $iterm connect $tap
     }
-    lappend unit_nets [list ungated $inst $tap]
+    lappend unit_nets [list $gate $inst $tap]
     lappend trunk_ends $inst
-    puts [format "pre_cts_top: branch %d to the ungated root, %d loads, at (%.1f, %.1f)" \
-      $index [llength $ungated_loads] [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    puts [format "pre_cts_top: branch %d to the ungated root of %s, %d loads, at (%.1f, %.1f)" \
+      $index $unit [llength [dict get $ungated_roots $unit]] [expr {$x / double($units)}] [expr {$y / double($units)}]]
   } else {
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
@@ -361,7 +397,7 @@ foreach entry $unit_nets {
   # A gate's output net also runs through the module ports, and a string of
   # buffers added on it after the tree was timed short in the same session.
   # A buffer of our own takes the groups, so that the net behind it is plain.
-  if {[$driver getName] ne "clock_ungated_root"} {
+  if {![string match clock_ungated_root_* [$driver getName]]} {
     set name clock_unit_$unit
     set inst [odb::dbInst_create $block $trunk_master $name]
     set unit_net [odb::dbNet_create $block ${name}_clock]
@@ -411,31 +447,210 @@ foreach entry $unit_nets {
   }]
   puts "pre_cts_top: $unit, [dict size $groups] groups ([join [lmap {group iterms} $groups {format "%s %d" $group [llength $iterms]}] {, }])"
 }
+
+# Cluster trees below the unit roots
+# The builder made no leaf clusters on the return unit's entry nets (about
+# 120 registers each, spread from x = 175 to 347 um), and its tree, which
+# halves the sinks' bounding box by sink count, left eight leaf buffers in a
+# bank gap driving registers up to 100 um away: 467 ps of clock slew and the
+# top's worst hold (probe N4 of run closure-3). Given leaf clusters of ours it
+# drove up to 13 of them from one buffer, and it drove a group's gates spread
+# over 150 um from one buffer too, over wires that took 57 to 121 ps at FF
+# (trials B to D of run closure-4). So the top's trees below the unit roots are
+# built here, net by net, from the deepest gate up:
+# - the registers of a net are split along the longer side of their box, at
+#   the widest gap where that gap is wide and at the median otherwise, until
+#   each part fits a leaf cluster, and each part hangs on a leaf buffer at its
+#   middle;
+# - the leaf buffers, or a group's gates, are clustered the same way into
+#   parts of at most eight within twice the diameter of the level below (80 um
+#   at most), each on a tree buffer, while a level has more than four buffers
+#   and clustering still joins some;
+# - the net's driver reaches each buffer of the last level through a chain of
+#   tree buffers of its own, one every trunk segment along the way, with the
+#   same number of buffers in every chain;
+# - a gate moves to the middle of its last level first, so that its chains
+#   are short and its group's chains cover the distance.
+# Every register of a net is then the same number of buffers below its gate.
+# The builder builds only the nets left over, the lanes' among them.
+proc opaleye_cluster_split {points size diameter gap} {
+  # points: {iterm x y} each; returns a list of parts
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && $width + $height <= $diameter} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set cut [expr {[llength $sorted] / 2}]
+  set widest 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$step > $widest} {
+      set widest $step
+      set at $i
+    }
+  }
+  if {$widest >= $gap} {
+    set cut $at
+  }
+  concat [opaleye_cluster_split [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter $gap] \
+    [opaleye_cluster_split [lrange $sorted $cut end] $size $diameter $gap]
+}
+proc opaleye_middle {points} {
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+# A clock buffer of the tree at a point, between two nets
+proc opaleye_tree_buffer {master name input point} {
+  opaleye_add_buffer $master $name $point $input
+  set inst [[ord::get_db_block] findInst $name]
+  lappend ::opaleye_cluster_insts $inst
+  return $inst
+}
+# One level: a buffer at the middle of each part, driving the part's pins.
+# Returns the buffers' input pins with their places.
+proc opaleye_cluster_level {net parts master prefix} {
+  set inputs {}
+  set index 0
+  foreach part $parts {
+    set inst [opaleye_tree_buffer $master ${prefix}_$index $net [opaleye_middle $part]]
+    set part_net [[$inst findITerm Y] getNet]
+    foreach point $part {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    lassign [$inst getLocation] x y
+    lappend inputs [list [$inst findITerm A] $x $y]
+    incr index
+  }
+  return $inputs
+}
+# The tree of one net whose loads are registers or gates alone; 0 where the
+# net has other loads
+proc opaleye_cluster_tree {net leaf_master tree_master segment units} {
+  set points {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] ne $iterm} {
+      return 0
+    }
+    if {![string match ICG* [$master getName]]} {
+      incr registers
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $iterm $x $y]
+  }
+  if {![llength $points] || ($registers && $registers != [llength $points])} {
+    return 0
+  }
+  set gap [expr {$::env(OPALEYE_LEAF_GAP) * $units}]
+  set diameter [expr {$::env(OPALEYE_LEAF_DIAMETER) * $units}]
+  set prefix "clock_tree_[regsub -all {\W} [$net getName] _]"
+  set level 0
+  if {$registers} {
+    set parts [opaleye_cluster_split $points $::env(OPALEYE_LEAF_SIZE) $diameter $gap]
+    set points [opaleye_cluster_level $net $parts $leaf_master ${prefix}_[incr level]]
+  }
+  while {[llength $points] > 4} {
+    set diameter [expr {min(2 * $diameter, 80 * $units)}]
+    set parts [opaleye_cluster_split $points 8 $diameter $gap]
+    if {[llength $parts] == [llength $points]} break
+    set points [opaleye_cluster_level $net $parts $tree_master ${prefix}_[incr level]]
+  }
+
+  set driver [opaleye_driver $net]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    lassign [opaleye_on_row [opaleye_middle $points]] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+  }
+  lassign [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getAvgXY] ok dx dy
+  set far 0
+  foreach point $points {
+    lassign $point iterm x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set count [expr {max(0, int(ceil(double($far) / $segment)) - 1)}]
+  set index 0
+  foreach point $points {
+    lassign $point iterm x y
+    set path [list [list $dx $dy] [list $x $dy] [list $x $y]]
+    set length [opaleye_length $path]
+    set input $net
+    for {set i 1} {$i <= $count} {incr i} {
+      set inst [opaleye_tree_buffer $tree_master ${prefix}_chain_${index}_$i $input \
+        [opaleye_along $path [expr {$i * $length / ($count + 1)}]]]
+      set input [[$inst findITerm Y] getNet]
+    }
+    $iterm disconnect
+    $iterm connect $input
+    incr index
+  }
+  dict incr ::opaleye_tree_shapes "[expr {$registers ? $level : "gates $level"}] levels, $count in each chain"
+  return 1
+}
+
+set leaf_master [[ord::get_db] findMaster $::env(OPALEYE_LEAF_BUFFER)]
+set tree_master [[ord::get_db] findMaster $::env(OPALEYE_TREE_BUFFER)]
+set gated_nets {}
+set queue $tap_nets
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL" && $gated ni $gated_nets} {
+        lappend gated_nets $gated
+        lappend queue $gated
+      }
+    }
+  }
+}
+set ::opaleye_cluster_insts {}
+set ::opaleye_tree_shapes [dict create]
+set built {}
+foreach net [concat [lreverse $gated_nets] $tap_nets] {
+  if {[opaleye_cluster_tree $net $leaf_master $tree_master $segment $units]} {
+    lappend built $net
+  }
+}
+puts "pre_cts_top: [llength $built] of [llength [concat $gated_nets $tap_nets]] nets given trees of\
+  [llength $::opaleye_cluster_insts] buffers"
+dict for {shape nets} $::opaleye_tree_shapes {
+  puts "pre_cts_top:   $nets nets of $shape"
+}
 detailed_placement
 
-# The trunk and the group buffers stay where they are: the tree builder
-# would otherwise move each gate and root buffer to the middle of its loads.
+# The trunk, the group buffers and the leaf buffers stay where they are: the
+# tree builder would otherwise move each gate and root buffer to the middle of
+# its loads.
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(feed|branch)_} [$inst getName]] || [$inst getName] eq "clock_root" || $inst in $trunk_ends} {
     $inst setPlacementStatus FIRM
   }
 }
+foreach inst $::opaleye_cluster_insts {
+  $inst setPlacementStatus FIRM
+}
 
 # Nets for the tree builder
-# The builder is given the nets below the trunk, each gate's output among
-# them, so that it leaves the trunk as placed. A gated net that is not listed
-# gets no tree.
+# The builder is given the nets below the trunk that have no tree of ours, so
+# that it leaves the trunk as placed. A gated net that is not listed gets no
+# tree.
 set clock_nets {}
-set queue $tap_nets
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[$net getName] in $clock_nets} continue
-  lappend clock_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend queue [[$inst findITerm GCLK] getNet]
-    }
+foreach net [concat $tap_nets $gated_nets] {
+  if {$net ni $built && [$net getName] ni $clock_nets} {
+    lappend clock_nets [$net getName]
   }
 }
 # The builder splits the names at spaces and takes each one as it stands.
@@ -450,7 +665,7 @@ foreach corner {slow fast} {
   set arrivals {}
   foreach branch $branches {
     set gate [lindex $branch 0]
-    set pin [expr {$gate eq "ungated" ? "clock_ungated_root/A" : "[$gate getName]/CLK"}]
+    set pin [expr {[string match ungated_* $gate] ? "clock_ungated_root_[string range $gate 8 end]/A" : "[$gate getName]/CLK"}]
     lappend arrivals [format %.1f [opaleye_arrival [get_pins $pin] $corner]]
   }
   puts "pre_cts_top: trunk ends at $corner, ps: $arrivals"

@@ -48,14 +48,32 @@ export OPALEYE_ROOT_GATES = u_clock/*
 export OPALEYE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
 export OPALEYE_TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 export OPALEYE_TRUNK_SEGMENT = 30
-export OPALEYE_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+# The delay strings and the trees below the unit roots are LVT, as the lanes'
+# trees are: a BUFx4 delays 1.70 times as much at SS as at FF in LVT (Liberty
+# tables at 10 ps and 5.76 fF), near the lanes' registers' 1.69, against 1.86
+# in RVT, whose strings left the top 38 ps early at FF where they met SS
+# (trial C of run closure-4).
+export OPALEYE_ROOT_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export OPALEYE_TOP_GATE_CELL = ICGx4_ASAP7_75t_R
+# Trees that pre_cts_top.tcl builds below the unit roots: leaf clusters of at
+# most 16 registers within 30 um (width and height together), split at a gap
+# of 10 um or more, each on a BUFx8, as the builder's own clusters below;
+# above them clusters of at most eight buffers within twice the diameter of
+# the level below, and chains from each net's driver, on BUFx12f.
+export OPALEYE_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export OPALEYE_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export OPALEYE_LEAF_SIZE = 16
+export OPALEYE_LEAF_DIAMETER = 30
+export OPALEYE_LEAF_GAP = 10
 # With 1 the root gates' enable registers are clocked from the trunk beside
 # their gates, which needs their wake logic one gate deep. In this RTL it is
 # over ten levels deep and misses setup by 411 ps after repair, so they stay
 # on the balanced tree, and their short path to the gate loses the insertion
 # instead (runs/top-clock-trunk.rst).
 export OPALEYE_TRUNK_ENABLE_REGISTERS = 0
+# A unit with at least this many loads on the ungated clock gets a trunk
+# branch and a root of its own toward them (pre_cts_top.tcl).
+export OPALEYE_UNGATED_ROOT_LOADS = 8
 # Setup repair after the tree stopped gaining after a few dozen passes, on the
 # lane root gates' enables, which lose the tree's insertion delay, and went on
 # at about ten passes a minute.
