@@ -468,7 +468,7 @@ foreach entry $unit_nets {
 #   and clustering still joins some;
 # - the net's driver reaches each buffer of the last level through a chain of
 #   tree buffers of its own, one every trunk segment along the way, with the
-#   same number of buffers in every chain;
+#   same number of buffers in every chain of a register net;
 # - a gate moves to the middle of its last level first, so that its chains
 #   are short and its group's chains cover the distance.
 # Every register of a net is then the same number of buffers below its gate.
@@ -579,12 +579,21 @@ proc opaleye_cluster_tree {net leaf_master tree_master segment units} {
     lassign $point iterm x y
     set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
   }
-  set count [expr {max(0, int(ceil(double($far) / $segment)) - 1)}]
+  set longest [expr {max(0, int(ceil(double($far) / $segment)) - 1)}]
+  set count $longest
   set index 0
   foreach point $points {
     lassign $point iterm x y
     set path [list [list $dx $dy] [list $x $dy] [list $x $y]]
     set length [opaleye_length $path]
+    # The chains to a group's gates are as long as each needs, since the
+    # gates are balanced one by one after the tree is built. With the longest
+    # chain's count in every chain, the near gates of the return unit's group
+    # waited for its farthest, and the group's output registers arrived 134
+    # ps after the mean at SS (trial G of run closure-4).
+    if {!$registers} {
+      set count [expr {max(0, int(ceil(double($length) / $segment)) - 1)}]
+    }
     set input $net
     for {set i 1} {$i <= $count} {incr i} {
       set inst [opaleye_tree_buffer $tree_master ${prefix}_chain_${index}_$i $input \
@@ -595,7 +604,7 @@ proc opaleye_cluster_tree {net leaf_master tree_master segment units} {
     $iterm connect $input
     incr index
   }
-  dict incr ::opaleye_tree_shapes "[expr {$registers ? $level : "gates $level"}] levels, $count in each chain"
+  dict incr ::opaleye_tree_shapes [expr {$registers ? "$level levels, $count in each chain" : "gates, $level levels, chains up to $longest"}]
   return 1
 }
 
