@@ -547,3 +547,73 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 0
      - not read
      - ``runs/closure-3.rst``
+   * - closure-4
+     - ``kf_lane``
+     - flow from an empty build folder through its final stage (global routing repair 40.7 min, detailed routing 54.4 min)
+     - 
+     - 
+     - 1,398 buffers at the tree stage
+     - none
+     - 0
+     - not read
+     - ``runs/closure-4.rst``
+   * - closure-4
+     - ``kf_lane``
+     - ECO at a 14 ps hold margin (161 hold buffers, 478 nets routed again in six passes)
+     - +14.1
+     - 
+     - +14.0
+     - 
+     - 0
+     - not read
+     - ``runs/closure-4.rst``
+   * - closure-4
+     - ``kf_lane``
+     - sign-off run on the ECO's final database (25 checks passed; electrical and ir open)
+     - +15.2
+     - 
+     - +6.3
+     - 
+     - 0
+     - 13,236
+     - ``runs/closure-4.rst``
+   * - closure-4
+     - ``opaleye_kf``
+     - trials A to H of the top's tree stage on the lane's tree-stage views (A and H shown)
+     - -110.1 (A), -22.5 (H)
+     - 
+     - 4,276 buffers (A), 2,740 (H)
+     - none at global route (A, B, C, F)
+     - not routed
+     - not read
+     - ``runs/closure-4.rst``
+   * - closure-4
+     - ``opaleye_kf``
+     - trial F routed on the lane's tree-stage views; slack read by a trial script with the final stage's parasitics
+     - -34.7
+     - 
+     - -128.1 (no hold repair after the tree stage)
+     - none
+     - 0
+     - not read
+     - ``runs/closure-4.rst``
+   * - closure-4
+     - ``opaleye_kf``
+     - stages through the final stage on the final lane views at 55% (tree stage 2,724 hold buffers; global routing 11.5 min; detailed routing 46.8 min)
+     - -21.9 (tree stage)
+     - 
+     - -121.9 (tree stage)
+     - none
+     - 1
+     - not read
+     - ``runs/closure-4.rst``
+   * - closure-4
+     - ``opaleye_kf``
+     - sign-off run of selected checks on the final stage before the ECO (11 checks passed, ir and grid among them)
+     - -13.6
+     - 
+     - -182.9
+     - 
+     - 1
+     - not read
+     - ``runs/closure-4.rst``

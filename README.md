@@ -8,73 +8,65 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Refit lane of run closure-1, final stage](doc/pictures/kf_lane_final.png)
+![Refit lane of run closure-4, final stage after its ECO](doc/pictures/kf_lane_final.png)
 
-**This design is not signed off.** The lane of run closure-2 (the closure
-changes of run closure-1 plus a second ECO) passes every sign-off check but
-two: 6 pins over the slew limit at SS (worst 0.426 ns against 0.32 ns) and the
-static drop at its west register files (0.725% against its 0.5% share). Setup
-(+14.9 ps), hold (+0.1 ps at FF), clock slew and port skew now pass. The top
-was built on that lane's views at the specification's 55% (351.54 um square):
-its tree database routes globally with no overflow and, in a scratch session
-without the timing repair, detailed-routes to zero router violations in 31
-minutes, where the old floorplan left 9,913. Its own stage run did not reach
-a routed database: the hold repair after global routing was stopped after
-110 minutes at -12.8 ns of TNS, behind clock gates of the return unit that
-drive long wires (`runs/closure-2.rst`). A trial from the same tree database
-with a setup-only repair after global routing (trial T) went to GDS with no
-router violation, and sign-off passes routing, LVS (no short), DRC (in a run
-of its own), macros, placement, size, structure and crossings on it, and fails
-setup (-100.9 ps on 10 endpoints), hold (-423.3 ps), port skew (377 ps), clock
-slew (423 ps at TT), 177 slew pins, and grid: 1,463 clock buffers were never
-connected to the supplies at the top, which also kept the drop analysis from
-running (fixed in `flow/post_cts_top.tcl`, not yet built). The pending rows of
-the top now carry trial T's figures.
+**This design is not signed off.** Run closure-4 (`runs/closure-4.rst`)
+rebuilt both levels from an empty build folder with the committed flow
+(commits 7364956 and c5ec2bc).
 
-Run closure-3 (`runs/closure-3.rst`) changed the flow and did not sign off
-either level. The top now has ICGx4 clock gates, its clock buffers connected
-to the supplies, a setup-only repair after global routing and a scripted ECO
-stage (`make top-eco`); its stages ran through detailed routing with zero
-violations on an interim lane. Three placement-region trials for the return
-unit each congested the junction and were dropped; the top's hold and clock
-misses come from the tree builder's H-tree below the return's gates, whose
-leaf buffers sit up to 100 um from their registers. The lane's ECO was run
-twice with a 20 ps hold margin and ended with 153 and then 719 router
-violations; the lane database in the build folder is the second, not judged
-by sign-off, and the sign-off figures below are still those of closure-2.
+The lane's sign-off run of closure-4 (`signoff run signoff/kf_lane.toml
+--record`, on the ECO's final database) passes 25 checks, among them equiv,
+LVS, DRC, routing (no router violation), grid, parasitics, crossings, macros,
+slack in every mode and corner (setup +15.2 ps, hold +6.3 ps at FF), clocks
+(port skew and clock slew), gatesim (22 of 22), bench, coverage, mutants,
+size and power (55.4 mW). It leaves two items open: 3 pins of one net over
+the slew limit at SS (worst 0.360 ns against 0.32 ns, behind a register that
+the ECO moved) and the static drop at its west register files (0.725%
+against its 0.5% share, unchanged since the grid is). Its ECO now repairs
+hold to 14 ps (161 buffers) and rerouted its 478 changed nets clean.
 
-The lane's sign-off run of closure-2 (`signoff run signoff/kf_lane.toml
---record`, on the ECO's final database) passes 24 checks, among them equiv,
-LVS, DRC, routing, grid, parasitics, crossings, macros, slack, clocks,
-gatesim (22 of 22), bench, coverage, mutants, size (86,607 synthesized cells
-against the corrected 85,000 x 1.5) and power (55.4 mW); it fails electrical
-(the six slew pins) and leaves ir open, each with its row in
-`signoff/pending`. The lane was built with the flow of commit 86d1777 and its
-ECO of commit 66aff35.
+The top was built by its own stages on those lane views at the
+specification's 55% (351.54 um square), with a new clock below the unit
+roots: clusters of registers, clusters of clusters and chains of buffers
+built by `flow/pre_cts_top.tcl`, a trunk branch per unit on the ungated
+clock, and LVT delay strings that bring each gate and group to the lanes'
+registers (`flow/post_cts_top.tcl`). Its tree stage took 2,724 hold buffers
+(5,996 in closure-3), global routing has no overflow, and detailed routing
+left one M2 spacing violation at a memory pin. A sign-off run of selected
+checks on its final stage before the ECO passes clock slew, IR drop (1.44% /
+1.56% against 1.9%), grid, LVS, macros, placement, size, corners,
+parasitics, sdc, constrained and exceptions, and fails setup (-13.6 ps on
+one endpoint), hold (-182.9 ps at FF on 1,244 endpoints: the flow leaves
+hold after routing to the ECO), port skew (92.6 ps at SS against 58.8 ps),
+86 slew pins and the one router violation. The top's ECO (2,456 hold
+buffers, 7,828 nets to route again) did not finish in this run, so the top
+has no final database of its ECO, no views and no full sign-off run; the
+pending rows carry the figures before the ECO.
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture
-(`runs/pictures/closure-2-top-route-probe.png`) is the top of run closure-2 on
-the final lane views, routed in its routability probe; in the pictures of
-probes with overflow, yellow marks the routing cells over capacity.
+(`runs/pictures/closure-4-top-final.png`) is the top of run closure-4 at its
+final stage before the ECO.
 
 | colour | lane picture | top picture |
 |---|---|---|
 | orange | `u_kalman` | `u_cand_path` (duplicate finder, candidate store logic, dispatcher) |
 | blue | `u_union` | `u_return` |
-| green | `u_output` | cells at the top level (clock trunk, root delays, scan and hold buffers) |
-| purple | `u_input_buffer` | `u_stub_store` |
+| green | `u_output` | `u_stub_store` |
+| purple | `u_input_buffer` | cells at the top level (clock trunk and trees, root delays, scan and hold buffers) |
 | red | cells at the lane's top level (scan and port buffers) | `u_axi` |
 | light orange | `u_feed` | `u_input` |
 | light blue | `u_slot_table` | `u_counters` |
 | light green | `u_prep` | `u_mbist` |
 | lavender | `u_config` | `u_clock` |
+| dark grey | the first list register file's wrapper | `u_reset` |
+| brown | the r-phi register file's wrapper | one scan lockup latch at the top level |
+| pink | the second list register file's wrapper | one scan input buffer at the top level |
 | slate blue | register files | SRAMs (stub banks in the arms, candidate stores in the spine) |
 | charcoal | | the four lanes |
-| yellow | | routing cells over capacity in global routing |
 
-![Top of run closure-2, routability probe routed to zero violations](runs/pictures/closure-2-top-route-probe.png)
+![Top of run closure-4, final stage before its ECO](runs/pictures/closure-4-top-final.png)
 
 **RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. One
 change has been made since, for a listed accuracy miss: the chi-square residual
@@ -85,38 +77,39 @@ lane and 351.54 x 351.54 um (123,581 um2) for the top.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Lane figures are the sign-off command's on the final lane of run closure-2
-unless a row says otherwise; top figures are from run top-route-3's sign-off
-run, the top's last, unless a row names closure-1 or closure-2. Slack is at every mode and
+run. Lane figures are the sign-off command's on the final lane of run closure-4
+unless a row says otherwise; top figures are from the sign-off run of selected
+checks on the top of run closure-4 before its ECO (its last) unless a row names
+another run. Slack is at every mode and
 corner with 5% OCV. The specification's targets apply at sign-off, which
 neither level has passed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.9 ps; top -316.2 ps on 500 of 17,650 endpoints | closure-2 lane sign-off run; top-route-3 |
-| hold 8 ps uncertainty at SS and FF | lane met, +0.1 ps at FF; top -463.4 ps at SS, -244.3 ps at FF | closure-2 lane sign-off run; top-route-3 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +15.2 ps; top -13.6 ps on 1 of 17,650 endpoints (before its ECO) | closure-4 sign-off runs |
+| hold 8 ps uncertainty at SS and FF | lane met, +6.3 ps at FF; top -140.5 ps at SS, -182.9 ps at FF on 1,244 endpoints (before its ECO, which repairs hold) | closure-4 sign-off runs |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
-| outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2) in run closure-2, routed only in its routability probe; 353.70 um (125,104 um2) as last signed off | closure-2, top-route-3 |
+| outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages to one router violation | closure-4 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
 | SLVT at most 32% of instances | lane 0%; top 20.1% (top-route-3) | `make physical-checks` |
-| starting utilization 54% lane, 55% top | lane 54.4% planned; top 55.1% planned at 351.54 um (55.4% placed): its tree database routes globally with no overflow and detailed-routes to zero violations in the routability probe | closure-2 |
+| starting utilization 54% lane, 55% top | lane 54.4% planned; top 55.1% planned at 351.54 um: global routing without overflow and detailed routing to one violation in its own stages; `make physical-checks` not run on it | closure-2, closure-4 |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,403 (fine gates alone 98.83%) | `make physical-checks` on the finals of lane-route-2 and top-route-3 |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings; top 18.4% VDD / 5.6% VSS on the old grid (top-route-3), 1.57% / 1.61% estimated for the new bump mesh on a placed 351.54 um top (run top-grid-1) | closure-2 lane sign-off run, top-route-3, top-grid-1 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane: both met; top 161.4 ps and 232 ps (top-route-3); the top's tree stage of closure-2 has its port registers within 127.5 ps of their mean | closure-2 lane sign-off run, top-route-3 |
-| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation at both levels | gatesim of each level's sign-off run |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings; top 1.44% VDD / 1.56% VSS on the bump mesh (passes, before its ECO) | closure-4 sign-off runs |
+| clock slew at most 60 ps, port skew within 5% of the period | lane: both met; top: clock slew met, port skew 92.6 ps at SS (64.0 ps at FF) against 58.8 ps | closure-4 sign-off runs |
+| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the lane of closure-4; at the top last on the final netlist of top-route-3 | gatesim of each level's sign-off run |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982); the shift simulation passed through every chain of the lane of closure-2 and of the top of top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top of trial T: routing, LVS and DRC pass (top-route-3: 4 of 38 routing items, 84 shorts, 1,007 DRC markers) | closure-2 lane sign-off run, trial T of closure-2 |
+| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top of closure-4 before its ECO: LVS passes, one router violation (M2 spacing at a memory pin), DRC not run; top of trial T of closure-2: routing, LVS and DRC passed | closure-4 sign-off runs, trial T of closure-2 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. The
 project's own checks (`make own-checks`) last ran on the finals of lane-route-2
-and top-route-3; of them only the lane's scan shift ran on the lane of
-closure-2, since the top of closure-2 has no final netlist.
+and top-route-3, and the lane's scan shift on the lane of closure-2; none of
+them ran on the databases of closure-4.
 
 ## Using this repository
 
@@ -181,42 +174,43 @@ an empty build folder, passed in 13 minutes 21 seconds (exit 0).
   level stops the run's stages; trial runs of the top in run closure-1 ran from
   copies of the checkout in a build folder of their own for that reason.
 - The repair after the lane's global routing inserts about one hold buffer a
-  pass, each followed by an incremental global route, and took 53 minutes in
-  run closure-1.
-- The top's designed clock trunk balances the top's subtrees to the lanes with
-  strings of BUFx4 at their roots (up to 12), because the lanes' registers sit
-  about 1,050 ps down the clock; the root gates' enable registers stay on the
-  balanced tree (`runs/top-clock-trunk.rst`).
-- The duplicates tool lists two pairs of like-shaped lines in the top's clock
-  scripts (`flow/pre_cts_top.tcl` with itself and with `flow/post_cts_top.tcl`:
-  the buffer creation and the load centre); they are not folded yet.
-- The lane's ECO judges the nets that it changes on estimated parasitics, so
-  its port buffer (BUFx2) and one net that its slew repair buffered still
-  break the slew limit on the extracted routes (6 pins at SS in run
-  closure-2). A stronger port buffer and a larger slew margin are the next
-  ECO's, with the next lane rebuild.
-- The lane's hold at FF has 0.1 ps to spare at sign-off (run closure-2) where
-  the flow's view had the ECO's 10 ps margin: the two views differ by about
-  10 ps at FF.
-- The repair after the top's global routing ran for more than an hour in run
-  closure-2, one hold pass after another at under one second each.
-- The top's clock subtrees below the return unit's entry gates span the east
-  arm with unbuffered wires of a few hundred microns, and about 5,800 hold
-  buffers go in at the top's tree stage (`runs/closure-2.rst`).
+  pass, each followed by an incremental global route, and took 40.7 minutes
+  in run closure-4 (271 endpoints).
+- The top's clock below the unit roots is built by `flow/pre_cts_top.tcl`
+  (clusters of registers, clusters of clusters, chains of buffers from each
+  gate and group buffer) and balanced by `flow/post_cts_top.tcl` with strings
+  of LVT BUFx4 ahead of each gate and root driver, because the lanes'
+  registers sit about 920 ps down the clock at SS. The strings' delay counts
+  come nearest at SS and FF together, and paths whose own scaling from FF to
+  SS differs stay off: the return unit's output registers arrive about 67 ps
+  after the lanes' registers at SS in the tree stage of trial H of run
+  closure-4, and on time at FF.
+- The tree builder is left only the four lane-gate nets at the top; the
+  clock nets built by the top's scripts are not repaired by the builder, so
+  their slew rests on the cluster sizes and chain spacing of
+  `flow/opaleye_kf/config.mk`.
+- The duplicates tool lists one pair of like-shaped lines in the top's clock
+  scripts: the buffer creation of the unit and of the group roots in
+  `flow/pre_cts_top.tcl`; it is not folded.
+- The lane's ECO moves a port register that it hangs on an earlier leaf next
+  to that leaf's buffer, and does not buffer the register's data output: in
+  run closure-4 `mbist_mode_q` ended 22 and 50 um from its loads and three
+  pins of that net broke the slew limit at SS (worst 0.360 ns).
+- The lane's hold at FF has 6.3 ps to spare at sign-off (run closure-4) where
+  the flow's view had the ECO's 14 ps margin: the two views differ by 6.5 to
+  10 ps at FF in every lane sign-off so far.
 - The bench judges the chi-square against the double fit only on tracks of
   four or more stubs. On shorter tracks the fixed-point fit misses the bound
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
   or saturated tracks are more than 2 LSB off in their parameters
   (`runs/bench-chi-square.rst`).
-
-- The ECO retries the detailed router after a pin with no access point by
-  routing every changed net again, and with about 1,800 hold buffers in the
-  lane it ended with 153 and 719 violations (run closure-3).
-- The lane's final database of closure-2 was replaced in the build folder by
-  the ECO runs of closure-3; the closure-2 figures in the table stand for a
-  database that `make` no longer rebuilds with the committed `flow/eco.tcl`.
-- Hold repair at the top's ECO took about 13,000 buffers in a trial, so the
-  top's ECO runs its hold repair but cannot close the tree's skew with it.
+- The ECO's detailed route falls back to routing the whole level again when
+  its incremental route fails or leaves violations; that fallback has not
+  been needed yet (the lane's ECO of closure-4 routed 478 nets clean in six
+  passes), so its run time on the top is not known.
+- The top's flow repairs only setup after global routing, and its hold after
+  routing is left to the ECO (`make top-eco`), which reroutes every net that
+  it touches.
 
 ## Layout of the repository
 
