@@ -160,8 +160,8 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit 68b56cd, with an empty HOME and
-an empty build folder, passed in 13 minutes 21 seconds (exit 0).
+A rehearsal of `.ci/run` on a clone of commit 48ba8c6, with an empty HOME and
+an empty build folder, passed in 13 minutes 34 seconds (exit 0).
 
 ## Known weaknesses of the flow
 
