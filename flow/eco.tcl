@@ -151,6 +151,7 @@ proc eco_centre {inst} {
 set far_clock_um 25.0
 set far_clock_slew 55.0
 set dbu [$block getDbUnitsPerMicron]
+set moved_registers {}
 foreach inst [$block getInsts] {
   if {![opaleye_is_register $inst] || [[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm CLK]
@@ -176,6 +177,7 @@ foreach inst [$block getInsts] {
   }
   $inst setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
   $inst setPlacementStatus PLACED
+  lappend moved_registers $inst
   puts "eco: [$inst getName] clock slew [format %.1f $slew] ps, [format %.1f [expr {$nearest / $dbu}]] um from its net, moved to its driver [$driver getName]"
 }
 
@@ -244,6 +246,20 @@ foreach line [split $slew_report "\n"] {
 }
 dict for {name net} $slew_nets {
   eco_buffer_driver $net
+}
+
+# outputs of moved registers
+# A register moved to its clock driver above drives its old loads over the
+# distance it moved: the port register mbist_mode_q, moved next to its leaf
+# buffer 22 and 50 um from its loads, drove them at 0.360 ns of slew at SS
+# against 0.320 (sign-off run of closure-4), since its wire was new and no
+# extracted view showed it here. Each output net of a moved register gets a
+# buffer beside the register, which then drives the wire.
+foreach inst $moved_registers {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    eco_buffer_driver [$iterm getNet]
+  }
 }
 set_dont_touch [all_registers]
 # Taking a buffer out joins its nets, whose new tree is built from the

@@ -131,7 +131,7 @@ top-check: top-gpl
 
 # Clock tree, routing and the final database of either level
 # $(call flow_backend_rules,PREFIX,LEVEL,SETTINGS,FINAL_INPUTS)
-FLOW_CTS_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl)
+FLOW_CTS_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl macro_clock.tcl)
 FLOW_TOP_CTS_SCRIPTS = $(wildcard $(addprefix $(OPALEYE_ROOT)/flow/,pre_cts_top.tcl post_cts_top.tcl port_registers.tcl))
 FLOW_FINAL_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,pre_final_report.tcl)
 define flow_backend_rules

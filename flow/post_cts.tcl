@@ -54,7 +54,6 @@ proc opaleye_leaf_net {net} {
   return 0
 }
 
-set buffer_master [[ord::get_db] findMaster $::env(OPALEYE_MACRO_CLOCK_BUFFER)]
 set units [$block getDbUnitsPerMicron]
 set hung 0
 set macro_leaves [dict create]
@@ -86,26 +85,9 @@ foreach entry $::opaleye_macro_clocks {
       set best_distance $distance
     }
   }
-  set name "macro_clkbuf_[dict size $macro_leaves]"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set leaf [odb::dbNet_create $block "${name}_net"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $leaf
-  $iterm connect $leaf
+  set name "macro_clkbuf_$::opaleye_macro_buffers"
+  set leaf [opaleye_macro_buffer $inst $iterm $best]
   dict set macro_leaves $inst_name $leaf
-  # The buffer goes just beyond the macro's halo, on full rows under the
-  # standard-cell grid. In the halo it drew its current through cut rails and
-  # took the lane's worst static drop (sign-off run of lane-route-2).
-  set box [$inst getBBox]
-  set clearance [expr {round($::env(OPALEYE_MACRO_CLOCK_CLEARANCE) * $units)}]
-  if {abs($mx - [$box xMin]) < abs($mx - [$box xMax])} {
-    set x [expr {max([$box xMin] - $clearance - 2 * $units, 0)}]
-  } else {
-    set x [expr {[$box xMax] + $clearance}]
-  }
-  $buffer setLocation $x $my
-  $buffer setPlacementStatus PLACED
   incr hung
   puts "post_cts: $inst_name/$pin on $name from [$best getName], [expr {$best_distance / double($units)}] um away"
 }

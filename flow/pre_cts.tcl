@@ -8,6 +8,7 @@ set_wire_rc -clock -layer M5
 # them well ahead of the registers that they talk to. Their clock pins are
 # taken off the clock nets here and hung on the register tree once it is built
 # (post_cts.tcl).
+source [file join [file dirname [info script]] macro_clock.tcl]
 set ::opaleye_macro_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

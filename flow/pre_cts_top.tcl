@@ -364,6 +364,7 @@ puts [format "pre_cts_top: junction (%.1f, %.1f), feed %d buffers over %.1f um, 
 # post_cts_top.tcl adds the delay that brings the group to the lanes'
 # insertion. The buffers stay beside the root, so that the gate drives a
 # short net and the long wires start at a strong buffer.
+
 proc opaleye_register_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -428,21 +429,33 @@ foreach entry $unit_nets {
     }
     lappend tap_nets $group_net
   }
-  # A memory on the unit's net hangs on the tree of the unit's own
-  # registers in its quarter of the die, so that post_cts.tcl puts it on a
-  # leaf of that tree and not on one that drives gates, which arrives a gated
-  # subtree earlier.
+  # A memory on the unit's net gets its clock buffer here, beside its clock
+  # pin, and the buffer's input joins the unit's registers in its quarter of
+  # the die as one more sink of their cluster tree below. Hung on the nearest
+  # leaf of that tree after the tree was built (post_cts.tcl), the stub banks'
+  # buffers were fed from leaves 75 to 144 um away, over wires that took up
+  # to 183 ps at FF, and the banks' inputs missed hold by up to 175 ps
+  # (final stage of run closure-4).
   set ::opaleye_macro_clocks [lmap entry $::opaleye_macro_clocks {
     lassign $entry memory pin memory_net
     if {$memory_net ne $net_name} {
       set entry
     } else {
-      lassign [[[$block findInst $memory] findITerm $pin] getAvgXY] ok mx my
+      set macro [$block findInst $memory]
+      set macro_pin [$macro findITerm $pin]
+      lassign [$macro_pin getAvgXY] ok mx my
       set group registers_[expr {($mx < [lindex $junction 0]) + 2 * ($my < [lindex $junction 1])}]
       if {![dict exists $groups $group]} {
         set group [lindex [lsearch -all -inline [dict keys $groups] registers_*] 0]
       }
-      expr {$group eq "" ? $entry : [list $memory $pin clock_group_${unit}_${group}_clock]}
+      if {$group eq ""} {
+        set entry
+      } else {
+        set input [$block findNet clock_group_${unit}_${group}_clock]
+        opaleye_macro_buffer $macro $macro_pin $input
+        puts "pre_cts_top: $memory/$pin on a buffer of its own, a sink of [$input getName]"
+        continue
+      }
     }
   }]
   puts "pre_cts_top: $unit, [dict size $groups] groups ([join [lmap {group iterms} $groups {format "%s %d" $group [llength $iterms]}] {, }])"
@@ -531,8 +544,8 @@ proc opaleye_cluster_level {net parts master prefix} {
   }
   return $inputs
 }
-# The tree of one net whose loads are registers or gates alone; 0 where the
-# net has other loads
+# The tree of one net whose loads are registers (with memories' clock
+# buffers) or gates alone; 0 where the net has other loads
 proc opaleye_cluster_tree {net leaf_master tree_master segment units} {
   set points {}
   set registers 0
@@ -540,7 +553,8 @@ proc opaleye_cluster_tree {net leaf_master tree_master segment units} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst findITerm CLK] ne $iterm} {
+    set macro_buffer [expr {[string match macro_clkbuf_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+    if {[$master isBlock] || ([$inst findITerm CLK] ne $iterm && !$macro_buffer)} {
       return 0
     }
     if {![string match ICG* [$master getName]]} {
@@ -581,6 +595,15 @@ proc opaleye_cluster_tree {net leaf_master tree_master segment units} {
   }
   set longest [expr {max(0, int(ceil(double($far) / $segment)) - 1)}]
   set count $longest
+  # A gate drives one tree buffer beside it, which drives the chains. An
+  # ICGx4 that drove the first buffers of three chains itself saw 49.6 fF and
+  # 209 ps of slew at SS, and its return entry's registers arrived 200 ps after
+  # the lanes' (final stage of run closure-4).
+  set source $net
+  if {[string match ICG* [[$driver getMaster] getName]] && [llength $points] > 1} {
+    set inst [opaleye_tree_buffer $tree_master ${prefix}_gate $net [list $dx $dy]]
+    set source [[$inst findITerm Y] getNet]
+  }
   set index 0
   foreach point $points {
     lassign $point iterm x y
@@ -594,7 +617,7 @@ proc opaleye_cluster_tree {net leaf_master tree_master segment units} {
     if {!$registers} {
       set count [expr {max(0, int(ceil(double($length) / $segment)) - 1)}]
     }
-    set input $net
+    set input $source
     for {set i 1} {$i <= $count} {incr i} {
       set inst [opaleye_tree_buffer $tree_master ${prefix}_chain_${index}_$i $input \
         [opaleye_along $path [expr {$i * $length / ($count + 1)}]]]
