@@ -617,3 +617,43 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 1
      - not read
      - ``runs/closure-4.rst``
+   * - closure-5
+     - ``kf_lane``
+     - rebuilds on three grids: overflow at the south-east corner (M5 and M6 every 2.7 um), congestion in the incremental route (the same with a tenth of M4 and M5 kept), GRT-0183 on a clock net (grid of fcbe9ca); a fourth on 39d93b5 was still running
+     - 
+     - 
+     - 275 buffers at global routing (fourth rebuild)
+     - 12 edges (first), none (second and third)
+     - not routed
+     - not read
+     - ``runs/closure-5.rst``
+   * - closure-5
+     - ``opaleye_kf``
+     - stages through the final stage on the closure-4 views (memory clock buffers in the cluster trees, a buffer at each gate with several chains; tree stage 2,295 hold buffers; detailed routing 38.3 min)
+     - -11.0 (tree stage)
+     - 
+     - -118.3 (tree stage)
+     - none
+     - 0
+     - not read
+     - ``runs/closure-5.rst``
+   * - closure-5
+     - ``opaleye_kf``
+     - sign-off run of selected checks on the final stage before the ECO (12 checks passed, routing among them)
+     - -2.5
+     - 
+     - -90.9
+     - 
+     - 0
+     - not read
+     - ``runs/closure-5.rst``
+   * - closure-5
+     - ``opaleye_kf``
+     - ECO (716 hold buffers, 6,415 nets to route again), stopped in its full reroute at 12,220 violations
+     - 
+     - 
+     - -27.5 (flow's view)
+     - 
+     - 12,220 (stopped)
+     - not read
+     - ``runs/closure-5.rst``

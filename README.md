@@ -10,9 +10,11 @@ level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), wit
 
 ![Refit lane of run closure-4, final stage after its ECO](doc/pictures/kf_lane_final.png)
 
-**This design is not signed off.** Run closure-4 (`runs/closure-4.rst`)
-rebuilt both levels from an empty build folder with the committed flow
-(commits 7364956 and c5ec2bc).
+**This design is not signed off.** The last full lane sign-off is that of
+run closure-4 (`runs/closure-4.rst`); run closure-5 (`runs/closure-5.rst`)
+changed the lane's ECO and the top's clock, tried denser lane grids, and
+rebuilt the top on the closure-4 lane views. The top of closure-5 has no
+final database of its ECO, so it has no full sign-off run.
 
 The lane's sign-off run of closure-4 (`signoff run signoff/kf_lane.toml
 --record`, on the ECO's final database) passes 25 checks, among them equiv,
@@ -21,33 +23,42 @@ slack in every mode and corner (setup +15.2 ps, hold +6.3 ps at FF), clocks
 (port skew and clock slew), gatesim (22 of 22), bench, coverage, mutants,
 size and power (55.4 mW). It leaves two items open: 3 pins of one net over
 the slew limit at SS (worst 0.360 ns against 0.32 ns, behind a register that
-the ECO moved) and the static drop at its west register files (0.725%
-against its 0.5% share, unchanged since the grid is). Its ECO now repairs
-hold to 14 ps (161 buffers) and rerouted its 478 changed nets clean.
+the ECO moved) and the static drop at its west register files (0.693% VDD,
+0.725% VSS against its 0.5% share). For the slew, the ECO now buffers each
+output of a register that it moves (commit fcbe9ca). For the drop, a probe
+of the closure-4 lane with its grid laid again read 0.35% VDD and 0.30% VSS
+with M6 straps every 2.7 um, M5 straps from 4.2 um and M5 straps every 0.54
+um over the register files, but four lane rebuilds on such grids stopped in
+global routing (overflow at the lane's south-east pin corner, and congestion
+or a router error in the incremental route after hold repair), so the flow
+keeps the closure-4 grid (commit c6021a9) and the drop stays open.
 
-The top was built by its own stages on those lane views at the
-specification's 55% (351.54 um square), with a new clock below the unit
-roots: clusters of registers, clusters of clusters and chains of buffers
-built by `flow/pre_cts_top.tcl`, a trunk branch per unit on the ungated
-clock, and LVT delay strings that bring each gate and group to the lanes'
-registers (`flow/post_cts_top.tcl`). Its tree stage took 2,724 hold buffers
-(5,996 in closure-3), global routing has no overflow, and detailed routing
-left one M2 spacing violation at a memory pin. A sign-off run of selected
-checks on its final stage before the ECO passes clock slew, IR drop (1.44% /
-1.56% against 1.9%), grid, LVS, macros, placement, size, corners,
-parasitics, sdc, constrained and exceptions, and fails setup (-13.6 ps on
-one endpoint), hold (-182.9 ps at FF on 1,244 endpoints: the flow leaves
-hold after routing to the ECO), port skew (92.6 ps at SS against 58.8 ps),
-86 slew pins and the one router violation. The top's ECO (2,456 hold
-buffers, 7,828 nets to route again) did not finish in this run, so the top
-has no final database of its ECO, no views and no full sign-off run; the
-pending rows carry the figures before the ECO.
+The top was built by its own stages on the closure-4 lane views at the
+specification's 55% (351.54 um square). In closure-5 each memory's clock
+buffer is made before the tree and joins its unit's registers as a sink of
+the cluster tree, and a gate with several chains drives them through one
+tree buffer (`flow/pre_cts_top.tcl`). The top routed in its own stages to
+no router violation (38.3 minutes). A sign-off run of selected checks on its
+final stage before the ECO passes routing, clock slew (24.0 ps at TT), IR
+drop (1.44% / 1.56% against 1.9%), grid, LVS, macros, placement, size,
+corners, parasitics, sdc, constrained and exceptions, and fails setup (-2.5
+ps on one endpoint), hold (-90.9 ps at SS, -90.6 ps at FF on 1,110
+endpoints: 426 of them from lane 1 into the return unit's entries; the flow
+leaves hold after routing to the ECO), port skew (1 of 371 port registers,
+104.3 ps at SS against 58.8 ps, a return entry of lane 1) and 31 slew pins
+at SS. `make physical-checks` on that database reads 55.1% starting and
+58.4% final utilization and 99.91% of flip-flops gated, and fails the two
+plain bands in the upper spine (`plain_channels`). The top's ECO (716 hold
+buffers, 6,415 nets to route again) stopped its detailed route on pins with
+no access point and its full reroute did not converge (12,220 violations
+after seven passes), so it was stopped: the top has no ECO database, no
+views and no full sign-off run.
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture
-(`runs/pictures/closure-4-top-final.png`) is the top of run closure-4 at its
-final stage before the ECO.
+(`runs/pictures/closure-5-top-final.png`) is the top of run closure-5 (on the
+closure-4 lane views) at its final stage before the ECO.
 
 | colour | lane picture | top picture |
 |---|---|---|
@@ -66,7 +77,7 @@ final stage before the ECO.
 | slate blue | register files | SRAMs (stub banks in the arms, candidate stores in the spine) |
 | charcoal | | the four lanes |
 
-![Top of run closure-4, final stage before its ECO](runs/pictures/closure-4-top-final.png)
+![Top of run closure-5 on the closure-4 lane views, final stage before its ECO](runs/pictures/closure-5-top-final.png)
 
 **RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. One
 change has been made since, for a listed accuracy miss: the chi-square residual
@@ -79,37 +90,39 @@ lane and 351.54 x 351.54 um (123,581 um2) for the top.
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
 run. Lane figures are the sign-off command's on the final lane of run closure-4
 unless a row says otherwise; top figures are from the sign-off run of selected
-checks on the top of run closure-4 before its ECO (its last) unless a row names
-another run. Slack is at every mode and
+checks on the top of run closure-5 (built on the closure-4 lane views) before
+its ECO, its last, unless a row names another run. Slack is at every mode and
 corner with 5% OCV. The specification's targets apply at sign-off, which
 neither level has passed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +15.2 ps; top -13.6 ps on 1 of 17,650 endpoints (before its ECO) | closure-4 sign-off runs |
-| hold 8 ps uncertainty at SS and FF | lane met, +6.3 ps at FF; top -140.5 ps at SS, -182.9 ps at FF on 1,244 endpoints (before its ECO, which repairs hold) | closure-4 sign-off runs |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +15.2 ps; top -2.5 ps on 1 of 17,650 endpoints (before its ECO) | closure-4 lane, closure-5 top |
+| hold 8 ps uncertainty at SS and FF | lane met, +6.3 ps at FF; top -90.9 ps at SS, -90.6 ps at FF on 1,110 endpoints (before its ECO, which repairs hold) | closure-4 lane, closure-5 top |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
-| outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages to one router violation | closure-4 |
+| outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages to no router violation | closure-4, closure-5 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
-| SLVT at most 32% of instances | lane 0%; top 20.1% (top-route-3) | `make physical-checks` |
-| starting utilization 54% lane, 55% top | lane 54.4% planned; top 55.1% planned at 351.54 um: global routing without overflow and detailed routing to one violation in its own stages; `make physical-checks` not run on it | closure-2, closure-4 |
+| SLVT at most 32% of instances | lane 0%; top 19.76%; 2.06% of all instances with each lane counted four times | `make physical-checks` on the closure-5 top (final stage before its ECO) and the closure-4 lane |
+| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.1% starting, 58.4% final at 351.54 um, routed without overflow or router violation in its own stages | `make physical-checks` on the closure-5 top (before its ECO) and the closure-4 lane |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
-| at least 92% of flip-flops behind clock gates | 99.91% of 62,403 (fine gates alone 98.83%) | `make physical-checks` on the finals of lane-route-2 and top-route-3 |
+| at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-5 top (before its ECO) and the closure-4 lane |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings; top 1.44% VDD / 1.56% VSS on the bump mesh (passes, before its ECO) | closure-4 sign-off runs |
-| clock slew at most 60 ps, port skew within 5% of the period | lane: both met; top: clock slew met, port skew 92.6 ps at SS (64.0 ps at FF) against 58.8 ps | closure-4 sign-off runs |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings (denser grids read 0.35% / 0.30% in a probe of closure-5 but did not route); top 1.44% VDD / 1.56% VSS on the bump mesh (passes, before its ECO) | closure-4 lane sign-off, closure-5 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane: both met; top: clock slew met (24.0 ps at TT), port skew 104.3 ps at SS on 1 of 371 port registers (122 of 371 in closure-4) against 58.8 ps | closure-4 lane, closure-5 top |
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the lane of closure-4; at the top last on the final netlist of top-route-3 | gatesim of each level's sign-off run |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982); the shift simulation passed through every chain of the lane of closure-2 and of the top of top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top of closure-4 before its ECO: LVS passes, one router violation (M2 spacing at a memory pin), DRC not run; top of trial T of closure-2: routing, LVS and DRC passed | closure-4 sign-off runs, trial T of closure-2 |
+| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top of closure-5 before its ECO: LVS and routing pass, DRC not run; top of trial T of closure-2: routing, LVS and DRC passed | closure-4 lane, closure-5 top, trial T of closure-2 |
 
-Open items stand in `signoff/pending`, each with its figure and cause. The
-project's own checks (`make own-checks`) last ran on the finals of lane-route-2
-and top-route-3, and the lane's scan shift on the lane of closure-2; none of
-them ran on the databases of closure-4.
+Open items stand in `signoff/pending`, each with its figure and cause. Of the
+project's own checks, `make physical-checks` and `make flat-timing` ran on
+the closure-5 top before its ECO with the closure-4 lane (with
+`PHYS_TOP_RESULTS` naming the top's base variant); the rest of `make
+own-checks` last ran on the finals of lane-route-2 and top-route-3, and the
+lane's scan shift on the lane of closure-2.
 
 ## Using this repository
 
@@ -160,8 +173,9 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit 48ba8c6, with an empty HOME and
-an empty build folder, passed in 13 minutes 34 seconds (exit 0).
+A rehearsal of `.ci/run` on a clone of commit c6021a9, with an empty HOME and
+an empty build folder, passed in 13 minutes 10 seconds (exit 0); the commits
+after it change only documents, `signoff/pending` and `runs/`.
 
 ## Known weaknesses of the flow
 
@@ -193,9 +207,13 @@ an empty build folder, passed in 13 minutes 34 seconds (exit 0).
   scripts: the buffer creation of the unit and of the group roots in
   `flow/pre_cts_top.tcl`; it is not folded.
 - The lane's ECO moves a port register that it hangs on an earlier leaf next
-  to that leaf's buffer, and does not buffer the register's data output: in
-  run closure-4 `mbist_mode_q` ended 22 and 50 um from its loads and three
-  pins of that net broke the slew limit at SS (worst 0.360 ns).
+  to that leaf's buffer: in run closure-4 `mbist_mode_q` ended 22 and 50 um
+  from its loads and three pins of that net broke the slew limit at SS (worst
+  0.360 ns). The ECO now puts a buffer beside the register on each of its
+  outputs (commit fcbe9ca); no lane ECO has run with that step yet.
+- The lane's grid is that of closure-4, whose static drop misses the lane's
+  0.5% share at its west register files; the denser grids of run closure-5
+  that met it in a probe did not route (`runs/closure-5.rst`).
 - The lane's hold at FF has 6.3 ps to spare at sign-off (run closure-4) where
   the flow's view had the ECO's 14 ps margin: the two views differ by 6.5 to
   10 ps at FF in every lane sign-off so far.
@@ -205,9 +223,17 @@ an empty build folder, passed in 13 minutes 34 seconds (exit 0).
   or saturated tracks are more than 2 LSB off in their parameters
   (`runs/bench-chi-square.rst`).
 - The ECO's detailed route falls back to routing the whole level again when
-  its incremental route fails or leaves violations; that fallback has not
-  been needed yet (the lane's ECO of closure-4 routed 478 nets clean in six
-  passes), so its run time on the top is not known.
+  its incremental route fails or leaves violations. On the top of closure-5
+  (716 hold buffers, 6,415 nets to route again) the incremental route stopped
+  three times on scan flops' SE pins with no access point (DRT-1231), and the
+  full reroute in the same session went from 35,151 to 12,220 violations in
+  seven passes and then hardly moved, while the flow's own detailed route of
+  the same top, in a session of its own, ran clean. The top has no ECO
+  database until the ECO's routing runs in a session of its own.
+- The top's return-unit entries of lane 1 arrive late: one of their
+  registers is the only port register over the skew limit (104.3 ps at SS)
+  and lane 1's paths into them are 426 of the top's 1,110 hold misses at FF
+  before the ECO (run closure-5).
 - The top's flow repairs only setup after global routing, and its hold after
   routing is left to the ECO (`make top-eco`), which reroutes every net that
   it touches.
