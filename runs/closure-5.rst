@@ -287,3 +287,31 @@ the ECO) and the lane's final database of closure-4:
 Setup is met flat in every mode for the first time (lane-route-2 with
 top-route-3: -261.9 ps, into the lanes -154.4 ps); hold out of the lanes is
 the return entries' miss above, which the ECO has to repair.
+
+Lane ECO on the routed lane of closure-4
+----------------------------------------
+
+``make -o lane-final lane-views`` ran the ECO of commit fcbe9ca on the lane's
+routed database of closure-4 (its final stage and parasitics were those of
+closure-4; six threads, 53 minutes to its end, then 3.3 for its final stage
+and 1.7 for the views). It read setup +9.2 ps and hold -9.1 ps, moved the
+port registers ``mbist_fail`` and ``mbist_mode_q`` (65 and 79 um from their
+new clock net) and one slot-table register next to their clock drivers as in
+closure-4, and now buffered the output nets of all three at their drivers
+(``_010_``, ``_011_``, ``u_slot_table/_0366_``); it inserted 79 slew buffers
+and 161 hold buffers, ended at +14.07 ps setup and +14.01 ps hold in the
+flow's view, and routed its 481 changed nets clean in the first attempt
+(2,002, 124, 58, then 1 and 0 violations).
+
+The lane's sign-off run on it (``signoff run signoff/kf_lane.toml -j 6
+--record``) passed electrical with no pin over the slew limit at any corner:
+the only failing item of that check was the pending row
+``kf_lane:electrical:slew/*``, which no longer fails and is removed. Slack
+passed in all 54 items (every mode and corner).
+
+The whole run took 21 minutes and ended in SIGNOFF FAIL with 26 checks
+passed (equiv, LVS, DRC, routing, grid, macros, crossings, clocks, slack,
+gatesim 22 of 22, bench, coverage, mutants, size, power 55.36 mW among them),
+setup +14.9 ps and hold +7.8 ps (+15.2 and +6.3 in closure-4), electrical
+failing only on the removed pending row, and the static drop open at 0.693%
+VDD and 0.725% VSS (``runs/signoff.csv``).

@@ -25,7 +25,11 @@ size and power (55.4 mW). It leaves two items open: 3 pins of one net over
 the slew limit at SS (worst 0.360 ns against 0.32 ns, behind a register that
 the ECO moved) and the static drop at its west register files (0.693% VDD,
 0.725% VSS against its 0.5% share). For the slew, the ECO now buffers each
-output of a register that it moves (commit fcbe9ca). For the drop, a probe
+output of a register that it moves (commit fcbe9ca); run again on the routed
+lane of closure-4, it routed clean, and the lane's sign-off run on it
+(closure-5, `--record`) passes 26 checks with setup +14.9 ps and hold +7.8 ps
+and no pin over the slew limit; electrical failed only on the pending row of
+that slew, which is removed, and the drop is the lane's one open item. For the drop, a probe
 of the closure-4 lane with its grid laid again read 0.35% VDD and 0.30% VSS
 with M6 straps every 2.7 um, M5 straps from 4.2 um and M5 straps every 0.54
 um over the register files, but four lane rebuilds on such grids stopped in
@@ -206,11 +210,6 @@ after it change only documents, `signoff/pending` and `runs/`.
 - The duplicates tool lists one pair of like-shaped lines in the top's clock
   scripts: the buffer creation of the unit and of the group roots in
   `flow/pre_cts_top.tcl`; it is not folded.
-- The lane's ECO moves a port register that it hangs on an earlier leaf next
-  to that leaf's buffer: in run closure-4 `mbist_mode_q` ended 22 and 50 um
-  from its loads and three pins of that net broke the slew limit at SS (worst
-  0.360 ns). The ECO now puts a buffer beside the register on each of its
-  outputs (commit fcbe9ca); no lane ECO has run with that step yet.
 - The lane's grid is that of closure-4, whose static drop misses the lane's
   0.5% share at its west register files; the denser grids of run closure-5
   that met it in a probe did not route (`runs/closure-5.rst`).
