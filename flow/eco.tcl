@@ -331,7 +331,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set added [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $routed [$inst getName]]} continue
+  dict incr added [[$inst getMaster] getName]
+}
 puts "eco: [dict size $changed] nets to route again, [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added"
+dict for {master count} $added {
+  puts "eco: added $count $master"
+}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -341,74 +349,11 @@ dict for {name net} $changed {
 
 global_route -end_incremental
 
-# detailed routing
-# The router can find a pin of an untouched net with no access point left
-# beside the new wires (DRT-1231). That net's wires are then destroyed too, and
-# the router runs again. The error carries only its number, so the pin is read
-# from the router's log. With about 1,800 hold buffers these retries ended with
-# 153 and 719 violations (run closure-3), so where the incremental route fails
-# or leaves violations, every signal wire is destroyed and the whole level is
-# routed again along the kept global routes, as the flow's own detailed route
-# did to zero violations.
-# The router prints its count after every pass: the last one stands.
-proc eco_route_violations {log} {
-  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-  if {$counts eq ""} {
-    error "eco.tcl: the router printed no violation count"
-  }
-  return [lindex $counts end]
-}
-# The incremental route gets 20 passes (the ECO of closure-1 ended clean
-# after five, the flow's own route after seven), the full one the router's 64.
-proc eco_detailed_route {passes} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter $passes -verbose 1
-}
-set incremental_ok 0
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {eco_detailed_route 20} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    set violations [eco_route_violations $log]
-    puts "eco: incremental route attempt $attempt left $violations violations"
-    set incremental_ok [expr {$violations == 0}]
-    break
-  }
-  if {![regexp {Pin (\S+)/(\w+) does not have access point} $log -> owner pin]} {
-    error $message
-  }
-  set net [[[$block findInst $owner] findITerm $pin] getNet]
-  puts "eco: no access point at $owner/$pin, routing [$net getName] again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-if {!$incremental_ok} {
-  puts "eco: the incremental route did not end clean, so every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::teeStringBegin
-  set failed [catch {eco_detailed_route 64} message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
-    error $message
-  }
-  set violations [eco_route_violations $log]
-  puts "eco: full route left $violations violations"
-}
-if {![design_is_routed]} {
-  error "eco.tcl: nets are left unrouted"
-}
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+# The detailed route runs in a session of its own (eco_route.tcl): on the top
+# of run closure-5, with about 900 new cells, the incremental route here
+# stopped three times on pins left with no access point (DRT-1231), and the
+# full route that followed in the same session stalled at about 12,200
+# violations after seven passes, where the flow's own detailed route of the
+# same top, in a session of its own, had ended clean.
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
