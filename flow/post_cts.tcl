@@ -112,6 +112,13 @@ if {[info exists ::env(OPALEYE_POST_CTS_LEVEL_TCL)]} {
 # The top bounds the setup passes: its root gate enables lose the tree's
 # insertion delay, and passes on them gain nothing (flow/opaleye_kf/config.mk).
 repair_timing_helper {*}[expr {[info exists ::env(OPALEYE_CTS_REPAIR_ARGS)] ? $::env(OPALEYE_CTS_REPAIR_ARGS) : ""}]
+# On the top the helper's hold repair made one pass and stopped at -124.4 ps
+# with 2,572 buffers, held at a synchronizer's scan input, and the ECO after
+# routing needed 4,105 more, whose reroute did not converge (run closure-6).
+# A hold-only repair follows, so that the flow places and routes them.
+if {[info exists ::env(OPALEYE_CTS_HOLD_MARGIN)]} {
+  repair_timing -hold -hold_margin $::env(OPALEYE_CTS_HOLD_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 report_tns

@@ -78,6 +78,8 @@ export OPALEYE_UNGATED_ROOT_LOADS = 8
 # lane root gates' enables, which lose the tree's insertion delay, and went on
 # at about ten passes a minute.
 export OPALEYE_CTS_REPAIR_ARGS = -max_iterations 100
+# A hold-only repair after it, to this margin in ps (post_cts.tcl)
+export OPALEYE_CTS_HOLD_MARGIN = 15
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_top.tcl
