@@ -43,7 +43,17 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [cell_state $inst]
 }
 
-global_route -start_incremental
+# A level that sets OPALEYE_ECO_GLOBAL_ROUTE=full routes every net again in
+# global routing at the end, as its global-routing stage does; else only the
+# nets that the ECO changes are routed again (incremental). On the top of run
+# closure-6 the incremental update of about 4,700 nets, most of them around
+# the hold buffers at the west edge, ran in the maze router for over 20
+# minutes (and over 80 minutes on an ECO with 4,105 hold buffers) without
+# ending.
+set eco_full_route [expr {[info exists ::env(OPALEYE_ECO_GLOBAL_ROUTE)] && $::env(OPALEYE_ECO_GLOBAL_ROUTE) eq "full"}]
+if {!$eco_full_route} {
+  global_route -start_incremental
+}
 
 # port buffers
 # Every output port that switches, and every input port that meets logic,
@@ -111,6 +121,7 @@ set mean [opaleye_mean_arrival $port_registers]
 set window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $mean] ps"
 set ::rehung [dict create]
+set left_leaves [dict create]
 dict for {name inst} $port_registers {
   set arrival [opaleye_clock_arrival $inst]
   if {abs($arrival - $mean) <= $window} continue
@@ -131,7 +142,26 @@ dict for {name inst} $port_registers {
   $clock_pin disconnect
   $clock_pin connect [[$buffer findITerm A] getNet]
   dict set ::rehung $name 1
+  dict set left_leaves [$leaf getName] [list $leaf $buffer]
   puts "eco: $name from [format %.1f $arrival] to [format %.1f [opaleye_clock_arrival $inst]] ps, on [[$clock_pin getNet] getName]"
+}
+# A leaf buffer whose registers have all moved up drives nothing, and the
+# detailed router stops on its output pin, which no guide reaches (DRT-0222 on
+# 16 such buffers of the return unit, run closure-6). It goes, with its net.
+dict for {name entry} $left_leaves {
+  lassign $entry leaf buffer
+  set loads 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$leaf getBTerms]]} continue
+  puts "eco: [$buffer getName] drives nothing now, so it goes"
+  $buffer setDoNotTouch 0
+  $leaf setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $leaf
 }
 
 # registers far from their clock net
@@ -276,8 +306,19 @@ unset_dont_touch [all_registers]
 # (closure-2) and one of 20 ps took about 1,800, whose reroute the detailed
 # router did not finish (run closure-3), so the margin is 14 ps.
 set hold_margin 14
+# A level that sets OPALEYE_ECO_HOLD_CELLS gives the hold repair those cells
+# too, which the flow's don't-use list keeps out with the other weak cells.
+# On the top about 1,000 input bits each need some 120 ps of hold delay at
+# SS against their port budgets' reference register, and BUFx2 chains of four
+# or five apiece crowded the west edge (run closure-6).
+if {[info exists ::env(OPALEYE_ECO_HOLD_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(OPALEYE_ECO_HOLD_CELLS)]
+}
 if {[sta::worst_slack_cmd min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
+}
+if {[info exists ::env(OPALEYE_ECO_HOLD_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(OPALEYE_ECO_HOLD_CELLS)]
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -340,6 +381,14 @@ puts "eco: [dict size $changed] nets to route again, [expr {[llength [$block get
 dict for {master count} $added {
   puts "eco: added $count $master"
 }
+if {$eco_full_route} {
+  # Every signal net is routed again, in global routing here and in detailed
+  # routing in eco_route.tcl, so no wire is kept.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    dict set changed [$net getName] $net
+  }
+}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -347,7 +396,20 @@ dict for {name net} $changed {
   }
 }
 
-global_route -end_incremental
+if {$eco_full_route} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  # As in the flow's global-routing stage: without the pin access pass, the
+  # guides of 16 clock nets whose loads the ECO had changed missed their
+  # drivers' pins, and the detailed router stopped on DRT-0222 (run
+  # closure-6).
+  pin_access
+  # Overflow left after the router's passes is kept, and the detailed route
+  # in eco_route.tcl, which sign-off's routing check judges, meets it.
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -allow_congestion \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  global_route -end_incremental
+}
 
 # The detailed route runs in a session of its own (eco_route.tcl): on the top
 # of run closure-5, with about 900 new cells, the incremental route here

@@ -19,6 +19,20 @@ if {![grt::have_routes]} {
 }
 set_propagated_clock [all_clocks]
 
+# Where the ECO has taken away every signal wire (its full global route), the
+# incremental route is the full one.
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+    break
+  }
+}
+if {!$wired} {
+  puts "eco: no signal net has wires, so the route is the full one"
+  set mode full
+}
 if {$mode eq "full"} {
   set destroyed 0
   foreach net [$block getNets] {

@@ -87,6 +87,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_top.tcl
 # floorplan is judged by a global-route probe before routing (make top-probe).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 
+# ECO (flow/eco.tcl): every net is routed again in global routing, and the
+# hold repair may take the kit's hold buffers, with their longer delay per
+# cell, for the input ports' hold chains.
+export OPALEYE_ECO_GLOBAL_ROUTE = full
+export OPALEYE_ECO_HOLD_CELLS = */HB*xp67_ASAP7_75t_R
+
 # clock tree
 # Leaf clusters of at most 16 registers within 30 um. With the builder's
 # default clusters, 15 of the ungated registers hung 90 um from their leaf
