@@ -25,8 +25,42 @@ proc opaleye_macro_buffer {macro macro_pin input} {
   } else {
     set x [expr {[$box xMax] + $clearance}]
   }
+  # Beyond the halo the rails begin, and a cell there draws its current along
+  # the rail from the first strap: the memory clock buffers were the lane's
+  # worst supply pins at 0.42% to 0.57% in probes of run closure-6, and 0.32%
+  # with the buffers moved onto the first strap. A level that sets
+  # OPALEYE_MACRO_CLOCK_ON_STRAP puts the buffer's middle on the first VDD
+  # strap of its M5 grid beyond the halo, for the legalizer to settle.
+  if {[info exists ::env(OPALEYE_MACRO_CLOCK_ON_STRAP)] && $::env(OPALEYE_MACRO_CLOCK_ON_STRAP)} {
+    set width [[$buffer getMaster] getWidth]
+    set x [opaleye_strap_column $block $x $my [expr {$x > [$box xMax] ? 1 : -1}] $width]
+  }
   $buffer setLocation $x $my
   $buffer setPlacementStatus PLACED
   return $net
+}
+
+# The left edge for a cell of the given width whose middle stands on the
+# nearest VDD M5 strap of the standard-cell grid at height y, from x on in the
+# given direction (1 east, -1 west). Straps that end short of the row, such
+# as a memory grid's, are not taken.
+proc opaleye_strap_column {block x y direction width} {
+  set best ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box yMin] > $y || [$box yMax] < $y} continue
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      set distance [expr {$direction * ($middle - ($x + $width / 2))}]
+      if {$distance < 0} continue
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $middle]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "macro_clock.tcl: no VDD M5 strap at y [expr {$y / double([$block getDbUnitsPerMicron])}] um beyond x [expr {$x / double([$block getDbUnitsPerMicron])}] um"
+  }
+  return [expr {[lindex $best 1] - $width / 2}]
 }
 set ::opaleye_macro_buffers 0

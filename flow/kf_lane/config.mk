@@ -42,6 +42,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export OPALEYE_CLOCK_NDR_SPACING = M1:M3 *1 M4:M5 *2
 export OPALEYE_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+# The register files' clock buffers stand on the first M5 strap beyond the
+# halo, where the rails begin (macro_clock.tcl, pdn_lane.tcl).
+export OPALEYE_MACRO_CLOCK_ON_STRAP = 1
 
 # views
 # M6 holds only the supply straps, so the top routes over the lane between
