@@ -657,3 +657,73 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 12,220 (stopped)
      - not read
      - ``runs/closure-5.rst``
+   * - closure-6
+     - ``opaleye_kf``
+     - trial ECO in two sessions on a copy of the closure-5 top: incremental route stopped on DRT-1231, full route in a session of its own stopped after eight passes
+     - 
+     - 
+     - +14 (flow's view)
+     - 
+     - 944 (stopped)
+     - not read
+     - ``runs/closure-6.rst``
+   * - closure-6
+     - ``opaleye_kf``
+     - stages through the final stage on the closure-5 lane views (commit a9561ab); its ECO (4,105 BUFx2) stopped in the incremental global route after over 80 minutes
+     - +9.8 (final, flow's view)
+     - 
+     - -127.7 (final, flow's view)
+     - none
+     - 0
+     - not read
+     - ``runs/closure-6.rst``
+   * - closure-6
+     - ``opaleye_kf``
+     - stages through the final stage with the tree stage's hold-only repair (commit 710b6e3, 3,925 hold buffers in the tree stage), own build folder
+     - -21.9 (final, ECO's view)
+     - 
+     - -135.4 (final, ECO's view)
+     - none
+     - 0
+     - not read
+     - ``runs/closure-6.rst``
+   * - closure-6
+     - ``opaleye_kf``
+     - ECO (commit 920adbc: 1,170 HB4xp67, full global and detailed route), final stage and views
+     - +17.3 (flow's view)
+     - 
+     - +14.0 (flow's view)
+     - none
+     - 0
+     - not read
+     - ``runs/closure-6.rst``
+   * - closure-6
+     - ``kf_lane``
+     - rebuild on the grid of M5 from 4.2 um, M6 every 2.7 um and 0.216 um register-file straps: GRT-0232 in the incremental route after hold repair, 36 squares at the south-east pin corner
+     - 
+     - 
+     - 323 buffers at global routing
+     - none (first pass), GRT-0232 after repair
+     - not routed
+     - not read
+     - ``runs/closure-6.rst``
+   * - closure-6
+     - ``opaleye_kf``
+     - sign-off run on the ECO's final database (SIGNOFF FAIL, 24 checks passed; fails electrical and clocks, open slack and levels)
+     - -150.6
+     - -0.355
+     - -59.0 (FF)
+     - 
+     - 0 (routing and DRC pass)
+     - 6,466 (cell area in the record)
+     - ``runs/closure-6.rst``
+   * - closure-6
+     - ``kf_lane``
+     - rebuild on the grid of commit d13c6e5 through its final stage (routed; ``signoff run --only ir`` on it 0.26% VDD / 0.32% VSS); no ECO or sign-off yet
+     - 
+     - 
+     - 201 buffers at global routing
+     - none
+     - 0
+     - not read
+     - ``runs/closure-6.rst``

@@ -10,59 +10,55 @@ level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), wit
 
 ![Refit lane of run closure-4, final stage after its ECO](doc/pictures/kf_lane_final.png)
 
-**This design is not signed off.** The last full lane sign-off is that of
-run closure-4 (`runs/closure-4.rst`); run closure-5 (`runs/closure-5.rst`)
-changed the lane's ECO and the top's clock, tried denser lane grids, and
-rebuilt the top on the closure-4 lane views. The top of closure-5 has no
-final database of its ECO, so it has no full sign-off run.
+**This design is not signed off.** Run closure-6 (`runs/closure-6.rst`) took
+the top through its ECO and a full sign-off run for the first time since
+closure-2; the lane's last full sign-off run is that of closure-5. Neither
+level passes.
 
-The lane's sign-off run of closure-4 (`signoff run signoff/kf_lane.toml
---record`, on the ECO's final database) passes 25 checks, among them equiv,
-LVS, DRC, routing (no router violation), grid, parasitics, crossings, macros,
-slack in every mode and corner (setup +15.2 ps, hold +6.3 ps at FF), clocks
-(port skew and clock slew), gatesim (22 of 22), bench, coverage, mutants,
-size and power (55.4 mW). It leaves two items open: 3 pins of one net over
-the slew limit at SS (worst 0.360 ns against 0.32 ns, behind a register that
-the ECO moved) and the static drop at its west register files (0.693% VDD,
-0.725% VSS against its 0.5% share). For the slew, the ECO now buffers each
-output of a register that it moves (commit fcbe9ca); run again on the routed
-lane of closure-4, it routed clean, and the lane's sign-off run on it
-(closure-5, `--record`) passes 26 checks with setup +14.9 ps and hold +7.8 ps
-and no pin over the slew limit; electrical failed only on the pending row of
-that slew, which is removed, and the drop is the lane's one open item. For the drop, a probe
-of the closure-4 lane with its grid laid again read 0.35% VDD and 0.30% VSS
-with M6 straps every 2.7 um, M5 straps from 4.2 um and M5 straps every 0.54
-um over the register files, but four lane rebuilds on such grids stopped in
-global routing (overflow at the lane's south-east pin corner, and congestion
-or a router error in the incremental route after hold repair), so the flow
-keeps the closure-4 grid (commit c6021a9) and the drop stays open.
+The lane's sign-off run of closure-5 (`signoff run signoff/kf_lane.toml
+--record`, on the final database of its ECO) passes 26 checks, among them
+equiv, LVS, DRC, routing, grid, parasitics, crossings, macros, electrical,
+slack in every mode and corner (setup +14.9 ps, hold +7.8 ps at FF), clocks,
+gatesim (22 of 22), bench, coverage, mutants, size and power (55.36 mW). Its
+one open item is the static drop at its west register files (0.693% VDD,
+0.725% VSS against its 0.5% share). Commit d13c6e5 changes the lane's grid for it: M6
+straps every 2.7 um, register-file straps 0.216 um wide, and the register
+files' clock buffers on the first M5 strap beyond their halos, where the
+rails begin. A lane rebuilt on it in closure-6 routed to no router violation,
+and `signoff run --only ir` on its final stage before the ECO read 0.26% VDD
+and 0.32% VSS; its ECO, views and full sign-off run, and the top on its views,
+are still to run, so the lane figures below are those of closure-5.
 
-The top was built by its own stages on the closure-4 lane views at the
-specification's 55% (351.54 um square). In closure-5 each memory's clock
-buffer is made before the tree and joins its unit's registers as a sink of
-the cluster tree, and a gate with several chains drives them through one
-tree buffer (`flow/pre_cts_top.tcl`). The top routed in its own stages to
-no router violation (38.3 minutes). A sign-off run of selected checks on its
-final stage before the ECO passes routing, clock slew (24.0 ps at TT), IR
-drop (1.44% / 1.56% against 1.9%), grid, LVS, macros, placement, size,
-corners, parasitics, sdc, constrained and exceptions, and fails setup (-2.5
-ps on one endpoint), hold (-90.9 ps at SS, -90.6 ps at FF on 1,110
-endpoints: 426 of them from lane 1 into the return unit's entries; the flow
-leaves hold after routing to the ECO), port skew (1 of 371 port registers,
-104.3 ps at SS against 58.8 ps, a return entry of lane 1) and 31 slew pins
-at SS. `make physical-checks` on that database reads 55.1% starting and
-58.4% final utilization and 99.91% of flip-flops gated, and fails the two
-plain bands in the upper spine (`plain_channels`). The top's ECO (716 hold
-buffers, 6,415 nets to route again) stopped its detailed route on pins with
-no access point and its full reroute did not converge (12,220 violations
-after seven passes), so it was stopped: the top has no ECO database, no
-views and no full sign-off run.
+The top was built in closure-6 on the lane views of closure-5 at the
+specification's 55% (351.54 um square), with a hold-only repair after the
+tree stage's repair (commit 710b6e3) and an ECO that takes the kit's hold
+buffers, routes every net again in global routing and routes the level in a
+session of its own (commits a9561ab and 920adbc): the ECO's detailed route
+ended at 0 violations. Its sign-off run (`signoff run signoff/opaleye_kf.toml
+--record`, on the ECO's final database) ends in SIGNOFF FAIL with 24 checks passed, among
+them routing, DRC, LVS, IR (1.44% VDD / 1.56% VSS against 1.9%), grid,
+parasitics, crossings, equiv, gatesim (22 of 22, so MBIST passes on the
+top's final netlist), bench, coverage, mutants, corners, constrained, sdc,
+exceptions, placement, size and power (274.6 mW with each lane at its own
+run's 55.36 mW). It fails electrical (88 slew pins at SS, worst 0.578 ns
+against 0.32 ns, and one hold buffer at 24.6 fF against 23.04 fF) and clocks
+(clock slew 105.9 ps at TT on 232 pins, port skew 117.1 ps at SS on 121 of
+371 port registers), and leaves slack open (setup -150.6 ps at SS on 7
+endpoints, a lane output into the stub store through three BUFx2 wire
+buffers of the ECO's slew repair; hold -59.0 ps at FF on 107 endpoints, the
+return unit's scan paths) and levels (the lane's run fails). The ECO's own
+view had read setup +17.3 ps and hold +14.0 ps. The clock slew and most of
+the port skew come from the ECO itself: it hung about 120 late port
+registers of the return unit one buffer up, against the mean of its own 617
+port registers (982.9 ps) rather than the 371 that sign-off counts (911.5
+ps), onto nets that had driven their leaf buffers. `make physical-checks`
+and `make flat-timing` were not run on this top.
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture
-(`runs/pictures/closure-5-top-final.png`) is the top of run closure-5 (on the
-closure-4 lane views) at its final stage before the ECO.
+(`runs/pictures/closure-6-top-final.png`) is the top of run closure-6 (on the
+closure-5 lane views) at the final stage of its ECO.
 
 | colour | lane picture | top picture |
 |---|---|---|
@@ -81,7 +77,7 @@ closure-4 lane views) at its final stage before the ECO.
 | slate blue | register files | SRAMs (stub banks in the arms, candidate stores in the spine) |
 | charcoal | | the four lanes |
 
-![Top of run closure-5 on the closure-4 lane views, final stage before its ECO](runs/pictures/closure-5-top-final.png)
+![Top of run closure-6 on the closure-5 lane views, final stage of its ECO](runs/pictures/closure-6-top-final.png)
 
 **RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. One
 change has been made since, for a listed accuracy miss: the chi-square residual
@@ -92,21 +88,21 @@ lane and 351.54 x 351.54 um (123,581 um2) for the top.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Lane figures are the sign-off command's on the final lane of run closure-4
-unless a row says otherwise; top figures are from the sign-off run of selected
-checks on the top of run closure-5 (built on the closure-4 lane views) before
-its ECO, its last, unless a row names another run. Slack is at every mode and
+run. Lane figures are the sign-off command's on the final lane of run closure-5
+(its ECO on the routed lane of closure-4) unless a row says otherwise; top
+figures are from the sign-off run of closure-6 on the top's ECO final database
+(built on the closure-5 lane views), unless a row names another run. Slack is at every mode and
 corner with 5% OCV. The specification's targets apply at sign-off, which
 neither level has passed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +15.2 ps; top -2.5 ps on 1 of 17,650 endpoints (before its ECO) | closure-4 lane, closure-5 top |
-| hold 8 ps uncertainty at SS and FF | lane met, +6.3 ps at FF; top -90.9 ps at SS, -90.6 ps at FF on 1,110 endpoints (before its ECO, which repairs hold) | closure-4 lane, closure-5 top |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.9 ps; top -150.6 ps on 7 of 17,650 endpoints (a lane output into the stub store through the ECO's wire buffers) | closure-5 lane, closure-6 top |
+| hold 8 ps uncertainty at SS and FF | lane met, +7.8 ps at FF; top -10.9 ps at SS on 1 endpoint, -59.0 ps at FF on 107 (125 in shift) | closure-5 lane, closure-6 top |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
-| outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages to no router violation | closure-4, closure-5 |
+| outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
 | SLVT at most 32% of instances | lane 0%; top 19.76%; 2.06% of all instances with each lane counted four times | `make physical-checks` on the closure-5 top (final stage before its ECO) and the closure-4 lane |
 | starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.1% starting, 58.4% final at 351.54 um, routed without overflow or router violation in its own stages | `make physical-checks` on the closure-5 top (before its ECO) and the closure-4 lane |
@@ -114,19 +110,21 @@ neither level has passed.
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-5 top (before its ECO) and the closure-4 lane |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings (denser grids read 0.35% / 0.30% in a probe of closure-5 but did not route); top 1.44% VDD / 1.56% VSS on the bump mesh (passes, before its ECO) | closure-4 lane sign-off, closure-5 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane: both met; top: clock slew met (24.0 ps at TT), port skew 104.3 ps at SS on 1 of 371 port registers (122 of 371 in closure-4) against 58.8 ps | closure-4 lane, closure-5 top |
-| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the lane of closure-4; at the top last on the final netlist of top-route-3 | gatesim of each level's sign-off run |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings (0.26% VDD / 0.32% VSS on the grid of commit d13c6e5 in `signoff run --only ir` on a lane rebuilt on it in closure-6, before its ECO); top 1.44% VDD / 1.56% VSS on the bump mesh (passes) | closure-5 lane sign-off, closure-6 top |
+| clock slew at most 60 ps, port skew within 5% of the period | lane: both met; top: clock slew 105.9 ps at TT on 232 of 7,903 pins, port skew 117.1 ps at SS on 121 of 371 port registers against 58.8 ps (both from the ECO's move of about 120 port registers; before the ECO in closure-5: 24.0 ps, and 1 of 371 over) | closure-5 lane, closure-6 top |
+| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the lane's sign-off run of closure-5 and the top's of closure-6 |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982); the shift simulation passed through every chain of the lane of closure-2 and of the top of top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | lane DRC, LVS and routing pass (no router violation), 55.4 mW at the workload; top of closure-5 before its ECO: LVS and routing pass, DRC not run; top of trial T of closure-2: routing, LVS and DRC passed | closure-4 lane, closure-5 top, trial T of closure-2 |
+| DRC, LVS, routing | pass at both levels (no router violation); DRC on the deck's 260 of 1,296 windows at the top | closure-5 lane, closure-6 top |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
-project's own checks, `make physical-checks` and `make flat-timing` ran on
+project's own checks, `make physical-checks` and `make flat-timing` last ran on
 the closure-5 top before its ECO with the closure-4 lane (with
-`PHYS_TOP_RESULTS` naming the top's base variant); the rest of `make
-own-checks` last ran on the finals of lane-route-2 and top-route-3, and the
-lane's scan shift on the lane of closure-2.
+`PHYS_TOP_RESULTS` naming the top's base variant), not on the closure-6 top;
+the rest of `make own-checks` last ran on the finals of lane-route-2 and
+top-route-3, and the lane's scan shift on the lane of closure-2. The hand-off
+(`make handoff`, the power table, the drop maps, `make signoff` from a clean
+clone) has not been built from the closure-6 databases.
 
 ## Using this repository
 
@@ -210,9 +208,10 @@ after it change only documents, `signoff/pending` and `runs/`.
 - The duplicates tool lists one pair of like-shaped lines in the top's clock
   scripts: the buffer creation of the unit and of the group roots in
   `flow/pre_cts_top.tcl`; it is not folded.
-- The lane's grid is that of closure-4, whose static drop misses the lane's
-  0.5% share at its west register files; the denser grids of run closure-5
-  that met it in a probe did not route (`runs/closure-5.rst`).
+- The lane's grid of commit d13c6e5 meets the drop at its base final stage
+  (closure-6), but no lane built on it has been through its ECO and sign-off;
+  moving the lane's M5 straps to 4.2 um instead put a pair into the
+  south-east pin corner, whose global route then overflowed.
 - The lane's hold at FF has 6.3 ps to spare at sign-off (run closure-4) where
   the flow's view had the ECO's 14 ps margin: the two views differ by 6.5 to
   10 ps at FF in every lane sign-off so far.
@@ -221,21 +220,31 @@ after it change only documents, `signoff/pending` and `runs/`.
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
   or saturated tracks are more than 2 LSB off in their parameters
   (`runs/bench-chi-square.rst`).
-- The ECO's detailed route falls back to routing the whole level again when
-  its incremental route fails or leaves violations. On the top of closure-5
-  (716 hold buffers, 6,415 nets to route again) the incremental route stopped
-  three times on scan flops' SE pins with no access point (DRT-1231), and the
-  full reroute in the same session went from 35,151 to 12,220 violations in
-  seven passes and then hardly moved, while the flow's own detailed route of
-  the same top, in a session of its own, ran clean. The top has no ECO
-  database until the ECO's routing runs in a session of its own.
-- The top's return-unit entries of lane 1 arrive late: one of their
-  registers is the only port register over the skew limit (104.3 ps at SS)
-  and lane 1's paths into them are 426 of the top's 1,110 hold misses at FF
-  before the ECO (run closure-5).
-- The top's flow repairs only setup after global routing, and its hold after
-  routing is left to the ECO (`make top-eco`), which reroutes every net that
-  it touches.
+- The top's ECO routes every net again, in global and in detailed routing
+  (`OPALEYE_ECO_GLOBAL_ROUTE=full`, 35 minutes of detailed routing in run
+  closure-6), because its incremental global route ran 20 to 80 minutes in
+  the maze router without ending; the lane's ECO still routes only the nets
+  that it changes.
+- The top's ECO judges port skew against the mean of its own 617 port
+  registers (982.9 ps at SS in closure-6), while sign-off counts 371 (911.5
+  ps): it hung about 120 late port registers of the return unit one buffer
+  up, which left 121 of 371 over the skew limit and the clock slew at 105.9
+  ps on 232 pins, where the top before its ECO had 1 register over and 24.0
+  ps (closure-5).
+- The top's input ports need about 120 ps of hold delay per bit at SS: the
+  port budgets count from the register nearest the mean of all the top's
+  registers (`u_clock/lane_clock_on[2]`, early arrival 824.2 ps at SS), the
+  input registers capture at their late arrival (about 966 ps), and no common
+  clock path is credited between the two. The ECO's hold repair takes the
+  kit's HB4xp67 hold buffers for them (1,170 in closure-6 where BUFx2 took
+  2,695); one of them drives 24.6 fF, over its 23.04 fF limit.
+- The tree stage's hold estimate does not hold after routing: +15.0 ps on the
+  placement estimate, -135.4 ps on the routed top in the ECO's view
+  (closure-6).
+- The ECO's own view and sign-off differ by 168 ps of setup on the top: the
+  ECO read +17.3 ps, sign-off -150.6 ps on a lane output into the stub store
+  through three BUFx2 wire buffers that the ECO's slew repair placed on its
+  estimate of the new wire.
 
 ## Layout of the repository
 
