@@ -288,3 +288,11 @@ they joined had driven eight leaf buffers each and now drive their registers
 directly, hence the clock slew. The hold buffers are weak cells, and one of
 them drives more than its Liberty allows. ``make physical-checks``, ``make
 flat-timing``, the scan shift and the hand-off were not run on this top.
+
+The pending rows were written again from these figures, and ``signoff run
+signoff/opaleye_kf.toml --only slack,clocks,electrical`` on the same database
+with them (``--out build/signoff/top_rows``) reported all three checks OPEN:
+every failing item has its row.
+
+A rehearsal of ``.ci/run`` on a clone of commit d13c6e5 with an empty HOME and
+an empty build folder passed in 13 minutes 56 seconds.
