@@ -241,6 +241,12 @@ commits after it change only documents, `signoff/pending` and `runs/`.
 - The tree stage's hold estimate does not hold after routing: +15.0 ps on the
   placement estimate, -135.4 ps on the routed top in the ECO's view
   (closure-6).
+- The top's clock gates stand where placement left them, and the cluster
+  trees below them balance chain counts, not lengths: in the placed top of
+  closure-6, 29 of 181 gates sat over 30 um from the middle of their
+  registers (``u_return/u_out_gate`` 152 um, the return entries' gates 45 to
+  48 um), and a return entry of lane 1 reached its registers 80 ps after its
+  gate through chains that ran back west (a trial script on the tree stage).
 - The ECO's own view and sign-off differ by 168 ps of setup on the top: the
   ECO read +17.3 ps, sign-off -150.6 ps on a lane output into the stub store
   through three BUFx2 wire buffers that the ECO's slew repair placed on its
