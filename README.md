@@ -245,7 +245,7 @@ commits after it change only documents, `signoff/pending` and `runs/`.
   trees below them balance chain counts, not lengths: in the placed top of
   closure-6, 29 of 181 gates sat over 30 um from the middle of their
   registers (``u_return/u_out_gate`` 152 um, the return entries' gates 45 to
-  48 um), and a return entry of lane 1 reached its registers 80 ps after its
+  48 um), and a return entry of lane 1 reached its last register 179 ps after its
   gate through chains that ran back west (a trial script on the tree stage).
 - The ECO's own view and sign-off differ by 168 ps of setup on the top: the
   ECO read +17.3 ps, sign-off -150.6 ps on a lane output into the stub store
