@@ -1,8 +1,14 @@
 # ECO on the routed database of either level: port buffers, slew, setup and
 # hold repair
 
+# OPALEYE_ECO_FROM names the variant whose routed database and extracted
+# parasitics the ECO reads: base (the flow's own final stage) unless a level
+# runs a second pass on its first ECO (flow/eco.mk).
+set from [expr {[info exists ::env(OPALEYE_ECO_FROM)] ? $::env(OPALEYE_ECO_FROM) : "base"}]
+puts "eco: from the $from variant"
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/5_route.odb ../base/5_route.sdc
+load_design ../$from/5_route.odb ../$from/5_route.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
@@ -16,7 +22,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # violations all over the die. The kit has one set of extraction rules, so
 # both corners read one file.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/../base/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/../$from/6_final.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -111,44 +117,175 @@ foreach bterm [$block getBTerms] {
 }
 
 # port registers
-# Registers on port paths must sit within 5% of the period of their mean clock
-# arrival. The late ones are all on the ungated branch, behind the delay
+# Registers on port paths must sit within 5% of the period of their clock's
+# mean arrival. The late ones are all on the ungated branch, behind the delay
 # buffers that balance it against the gated trees, so each is moved one buffer
 # up its own branch, which keeps its gating.
+#
+# OPALEYE_ECO_PORT_MEAN says which mean: "ports" (the default, the lane's), the
+# mean of the port registers themselves, or "clock", the mean of every
+# register on the clock at each corner, which is what the port budgets count
+# from and what the sign-off port skew check reads. On the top of run
+# closure-6 the port registers' own mean (617 of them, 982.9 ps at SS) lay
+# 71 ps above the clock's (911.5 ps), so the step moved about 120 return-unit
+# registers that sign-off did not count, slowed their neighbours and raised
+# the clock slew at their leaves to 105.9 ps; sign-off then read 121 of 371
+# port registers over.
 source [file join [file dirname [info script]] port_registers.tcl]
 set port_registers [opaleye_port_registers $block]
-set mean [opaleye_mean_arrival $port_registers]
 set window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
-puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $mean] ps"
-set ::rehung [dict create]
-set left_leaves [dict create]
-dict for {name inst} $port_registers {
-  set arrival [opaleye_clock_arrival $inst]
-  if {abs($arrival - $mean) <= $window} continue
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  set buffer ""
-  foreach iterm [$leaf getITerms] {
+set port_mean [expr {[info exists ::env(OPALEYE_ECO_PORT_MEAN)] ? $::env(OPALEYE_ECO_PORT_MEAN) : "ports"}]
+if {$port_mean ni {ports clock}} {
+  error "eco.tcl: OPALEYE_ECO_PORT_MEAN is '$port_mean', not ports or clock"
+}
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
+      return [$iterm getInst]
     }
   }
-  # An early register, or one hung straight on a gate, stays where it is, and
-  # the sign-off port skew check reads it.
-  if {$arrival < $mean || $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-    puts "eco: port register $name at [format %.1f $arrival] ps left on its clock net"
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect [[$buffer findITerm A] getNet]
-  dict set ::rehung $name 1
-  dict set left_leaves [$leaf getName] [list $leaf $buffer]
-  puts "eco: $name from [format %.1f $arrival] to [format %.1f [opaleye_clock_arrival $inst]] ps, on [[$clock_pin getNet] getName]"
+  return ""
 }
+# Registers clocked from a net, through buffers and inverters
+proc eco_registers_below {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[opaleye_is_register $inst]} {
+      incr count
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        incr count [eco_registers_below $below]
+      }
+    }
+  }
+  return $count
+}
+
+set ::rehung [dict create]
+set left_leaves [dict create]
+set parents [dict create]
+# Two rounds: a register more than one stage late (the return unit's entries
+# of lanes 1 and 3 on the closure-6 top, +96 to +101 ps with one stage about
+# 40 ps) is still over after the first, and goes one more stage up.
+for {set round 1} {$round <= 2} {incr round} {
+  if {$port_mean eq "ports"} {
+    set mean [opaleye_mean_arrival $port_registers]
+    puts "eco: [dict size $port_registers] port registers, mean clock arrival [format %.1f $mean] ps"
+  } else {
+    # The late offset of each register from its clock's mean at the worst
+    # corner, by the clock arrival procedures that the constraints source for
+    # their port budgets. The routed database's constraints are the flow's
+    # written copy, which leaves out that source line, so it is read here.
+    if {![namespace exists ::clock_arrival]} {
+      source /opt/signoff/sdc.tcl
+    }
+    set register_late [dict create]
+    foreach clock [get_clocks *] {
+      if {[$clock is_virtual]} continue
+      lassign [::clock_arrival::measure $clock] name pins means
+      if {![dict size $means]} continue
+      set ps_means [dict map {corner time} $means {expr {$time * 1e12}}]
+      puts "eco: $name, [dict size $pins] registers, mean [join [lmap {corner time} $ps_means {format "%s %.1f ps" $corner $time}] {, }]"
+      dict for {pin corners} $pins {
+        set register [get_full_name [$pin instance]]
+        set late -1e9
+        dict for {corner time} $corners {
+          set late [expr {max($late, $time * 1e12 - [dict get $ps_means $corner])}]
+        }
+        if {![dict exists $register_late $register] || $late > [dict get $register_late $register]} {
+          dict set register_late $register $late
+        }
+      }
+    }
+    puts "eco: [dict size $port_registers] port registers, each against its clock's mean"
+  }
+  # The late port registers, by the leaf net that clocks them
+  set late_leaves [dict create]
+  dict for {name inst} $port_registers {
+    set arrival [opaleye_clock_arrival $inst]
+    if {$port_mean eq "ports"} {
+      set late [expr {$arrival - $mean}]
+    } else {
+      set key [string map {\\ {}} $name]
+      if {![dict exists $register_late $key]} {
+        puts "eco: port register $name on no measured clock, left"
+        continue
+      }
+      set late [dict get $register_late $key]
+    }
+    if {abs($late) <= $window} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set buffer ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    # An early register, or one hung straight on a gate, stays where it is, and
+    # the sign-off port skew check reads it.
+    if {$late < 0 || $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      puts "eco: port register $name at [format %.1f $arrival] ps, [format %+.1f $late] ps from the mean, left on its clock net"
+      continue
+    }
+    dict lappend late_leaves [$leaf getName] [list $name $inst $late $arrival $buffer]
+  }
+  if {![dict size $late_leaves]} break
+
+  # A leaf whose registers (all that its net clocks, through buffers) are
+  # mostly late goes up as a whole: its buffer is hung on the net above its
+  # parent buffer, so that it still drives its own registers. Moved one by one, the 119 late output registers of the return
+  # unit went onto one net above their leaves, whose buffers were left with
+  # nothing to drive (a trial of this step on the final stage of the closure-6
+  # top), and after the closure-6 ECO, which moved such registers one by one,
+  # sign-off read 105.9 ps of clock slew at TT on the return unit's registers.
+  # A parent buffer left with no load goes, as an emptied leaf buffer does
+  # below.
+  dict for {leaf_name entries} $late_leaves {
+    set buffer [lindex $entries 0 4]
+    set leaf [[lindex $entries 0 1] findITerm CLK]
+    set leaf [$leaf getNet]
+    set registers [eco_registers_below $leaf]
+    set parent_net [[$buffer findITerm A] getNet]
+    set parent [eco_driver $parent_net]
+    if {2 * [llength $entries] >= $registers && $parent ne "" &&
+        [string match BUF* [[$parent getMaster] getName]]} {
+      set above [[$parent findITerm A] getNet]
+      set input [$buffer findITerm A]
+      # The top's tree stage marks its clock buffers do-not-touch (post_cts_top.tcl),
+      # and the mark stays on the moved buffer.
+      set kept [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
+      $input disconnect
+      $input connect $above
+      $buffer setDoNotTouch $kept
+      dict set parents [$parent_net getName] [list $parent_net $parent]
+      foreach entry $entries {
+        lassign $entry name inst late arrival
+        puts "eco: $name [format %+.1f $late] ps from the mean, from [format %.1f $arrival] to [format %.1f [opaleye_clock_arrival $inst]] ps, with its leaf [$buffer getName] on [$above getName]"
+      }
+      puts "eco: leaf [$buffer getName] with [llength $entries] late port registers of $registers, hung on [$above getName]"
+      continue
+    }
+    foreach entry $entries {
+      lassign $entry name inst late arrival
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $parent_net
+      dict set ::rehung $name 1
+      dict set left_leaves [$leaf getName] [list $leaf $buffer]
+      puts "eco: $name [format %+.1f $late] ps from the mean, from [format %.1f $arrival] to [format %.1f [opaleye_clock_arrival $inst]] ps, on [$parent_net getName]"
+    }
+  }
+}
+
 # A leaf buffer whose registers have all moved up drives nothing, and the
 # detailed router stops on its output pin, which no guide reaches (DRT-0222 on
 # 16 such buffers of the return unit, run closure-6). It goes, with its net.
-dict for {name entry} $left_leaves {
+dict for {name entry} [dict merge $left_leaves $parents] {
   lassign $entry leaf buffer
   set loads 0
   foreach iterm [$leaf getITerms] {
@@ -418,4 +555,4 @@ if {$eco_full_route} {
 # violations after seven passes, where the flow's own detailed route of the
 # same top, in a session of its own, had ended clean.
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
-file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+file copy -force $::env(RESULTS_DIR)/../$from/5_route.sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -15,7 +15,7 @@ proc opaleye_clock_arrival {inst} {
 
 # The registers that a port reaches, or that reach it, through combinational
 # cells only, as a dict of name and instance. The clock and static test ports
-# are left out.
+# are left out, and so are clock gates and what they clock.
 proc opaleye_port_registers {block} {
   set port_registers [dict create]
   foreach bterm [$block getBTerms] {
@@ -36,6 +36,12 @@ proc opaleye_port_registers {block} {
           dict set port_registers [$inst getName] $inst
           continue
         }
+        # A clock gate ends the path at its enable, as sign-off's timing
+        # check reads it: the registers behind it are no port registers.
+        # Followed through the gate, the top's list held 617 registers where
+        # sign-off counted 371 on the core clock (run closure-6), among them
+        # the return unit's entries behind their gates.
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
         foreach other [$inst getITerms] {
           if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
             lappend queue [$other getNet]

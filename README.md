@@ -139,7 +139,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make lane-place`, `make top-place` | the flow of each level through placement, restartable by stage |
 | `make lane-route`, `make lane-final`, `make top-final` | clock tree, routing, fill, final report and GDS of each level |
-| `make lane-eco`, `make lane-eco-route`, `make lane-eco-final`, `make top-eco`, `make top-eco-route`, `make top-eco-final` | the scripted ECO on the routed level (`flow/eco.tcl`, ORFS variant `eco`, six threads always) up to its placed and globally routed database, its detailed route in a session of its own (`flow/eco_route.tcl`: the changed nets first, every net where that stops), then its fill, final report and GDS: the level's final database |
+| `make lane-eco`, `make lane-eco-route`, `make lane-eco-final`, `make top-eco`, `make top-eco-route`, `make top-eco-final` | the scripted ECO on the routed level (`flow/eco.tcl`, ORFS variant `eco`, six threads always) up to its placed and globally routed database, its detailed route in a session of its own (`flow/eco_route.tcl`: the changed nets first, every net where that stops), then its fill, final report and GDS: the level's final database. The top runs it in two passes: `make top-eco1`, `top-eco1-route`, `top-eco1-final` (variant `eco1`, every net routed again) on its final stage, then the `eco` variant on `eco1` with only the changed nets routed again |
 | `make lane-views`, `make top-views` | LEF, GDS and a Liberty view per corner, each corner in a session of its own, from each level's ECO |
 | `make lane-views-cts` | the lane's views from its tree database in `build/kf_lane/views_cts`, for probes of the top while the lane routes (`LANE_VIEWS=$PWD/build/kf_lane/views_cts`) |
 | `make top-probe PROBE_STAGE=3_place` (or `4_cts`) | global routing of the top's placed or tree database with a congestion map over the placement picture (`flow/grt_probe.tcl`) |
