@@ -348,6 +348,65 @@ foreach inst [$block getInsts] {
   puts "eco: [$inst getName] clock slew [format %.1f $slew] ps, [format %.1f [expr {$nearest / $dbu}]] um from its net, moved to its driver [$driver getName]"
 }
 
+# leaf buffers far from their registers
+# The tree builder can leave a leaf buffer beside the gate that feeds it, far
+# from the registers that it drives: the slot table's gated leaves of the
+# lane (a BUFx16f and a dummy load 30 to 40 um west of their six registers)
+# gave 78.8 ps of clock slew at TT on 12 registers (lane sign-off run of
+# closure-7), and the step above leaves such registers, since each lies near
+# the others. A buffer whose registers have over the slew bound at SS and
+# whose distance from their centre is over the bound below goes to that
+# centre; the legalizer finds it a site, and its nets are routed again. Its
+# one input pin then takes the long wire.
+set far_leaf_um 15.0
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![opaleye_is_register $inst] || [[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaf_nets [$net getName]]} continue
+  if {[get_property [get_pins "[$inst getName]/CLK"] slew_max] <= $far_clock_slew} continue
+  dict set leaf_nets [$net getName] $net
+}
+dict for {name net} $leaf_nets {
+  set driver [eco_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![opaleye_is_register $load]} continue
+    lassign [eco_centre $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [eco_centre $driver] dx dy
+  set distance [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}]
+  if {$distance <= $far_leaf_um} continue
+  set kept [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  $driver setLocation $cx $cy
+  $driver setPlacementStatus PLACED
+  $driver setDoNotTouch $kept
+  puts "eco: leaf buffer [$driver getName] [format %.1f $distance] um from the centre of its [llength $xs] registers, moved there"
+  # The builder's dummy loads on the net (an inverter with no output net
+  # beside each such buffer) go with it, so that no wire runs back to them.
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [opaleye_is_register $load]} continue
+    set output [$load findITerm Y]
+    if {$output eq "NULL" || [$output getNet] ne "NULL"} continue
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $load setLocation $cx $cy
+    $load setPlacementStatus PLACED
+    $load setDoNotTouch $kept
+    puts "eco: its dummy load [$load getName] moved with it"
+  }
+}
+
 # slew and setup repair
 # Slew repair may split the loads of a net, so the registers are still free
 # there: with them untouchable it stopped on a net that fed scan inputs
