@@ -338,14 +338,15 @@ fit the chip's budget outside these figures.
      - where, and run
    * - ``kf_lane``
      - VDD
-     - 4.85 mV, 0.693%
+     - 1.82 mV, 0.259%
      - the r-z register file's pins on the west edge (sign-off run of
-       closure-2, fed where the top's M7 straps cross the lane's M6 straps);
-       the r-phi register file next, at 0.636%
+       closure-7 on the lane's ECO final database, grid of commit d13c6e5,
+       fed where the top's M7 straps cross the lane's M6 straps); the r-phi
+       register file next, at 0.247%
    * - ``kf_lane``
      - VSS
-     - 5.07 mV, 0.725%
-     - the same register file
+     - 2.25 mV, 0.321%
+     - the same register file; the r-phi register file next, at 0.300%
    * - ``opaleye_kf``
      - VDD
      - 129 mV, 18.4%
@@ -356,16 +357,17 @@ fit the chip's budget outside these figures.
      - 39 mV, 5.6%
      - ``u_lane1``, the same run
 
-Both levels are over their shares. The top's M8 and M9 straps have been
-widened into a mesh under the bumps (``flow/pdn_top.tcl``) since the top row's
-run; the lane's drop lies in the path from its west register files' rails to
-its M6 straps. ``make ir-pictures`` draws the drop map of each level and lists
+The lane is within its 0.5% share (closure-7). The top row is older than the
+top's present grid: its M8 and M9 straps have been widened into a mesh under
+the bumps (``flow/pdn_top.tcl``) since that run, and the top's sign-off run
+of closure-6 read 1.44% VDD and 1.56% VSS against its 1.9% share. ``make ir-pictures`` draws the drop map of each level and lists
 its worst instances from the sign-off run's outputs.
 
 .. image:: pictures/kf_lane_ir.png
 
-The lane's drop map of the sign-off run of closure-2 (``make ir-pictures``):
-the two bright spots on the west edge are the r-z and r-phi register files.
+The lane's drop map of its sign-off run of closure-7 (``scripts/ir_picture.py``
+as ``make ir-pictures`` runs it, on that run's outputs): the worst spots on
+the west edge are the r-z and r-phi register files.
 
 
 Estimates
