@@ -154,3 +154,70 @@ passing lane:
 The second pass's route thus ended as a full reroute, as the first pass's
 did, so the wires that the second pass repaired for were laid again. (The
 learning top's second pass had routed incrementally to 0 violations.)
+
+Sign-off run of the top
+-----------------------
+
+``signoff run signoff/opaleye_kf.toml -j 12 --record`` on the ECO's final
+database of this top (signoff 1.6d, about 27 minutes): SIGNOFF FAIL, 23
+checks passed.
+
+- Passed: lock, placement, size, structure, grid, design, equiv,
+  parasitics, corners, crossings, bench, gatesim (22 of 22, MBIST on the
+  final netlist among them), exceptions, constrained, sdc, routing (0 opens,
+  shorts and rule violations), power (275.2 mW, each lane at its own run's
+  55.38 mW), IR (1.28% VDD at a stub bank, 1.49% VSS, against 1.9%),
+  coverage, LVS, mutants, RTL, goals. Levels: the lane item passes (its run
+  says PASS).
+- Clocks: every item of the check passes (clock slew 36.7 ps at TT, port
+  skew 48.4 ps at SS against 58.8 ps); the check fails only on the pending
+  rows of closure-6 for clock slew and port skew, which had nothing left
+  under them. Electrical fails likewise on the capacitance row, and levels
+  on its row.
+- Slack (open): setup -223.8 ps at SS in func and mbist on 1 of 17,650
+  endpoints (``u_lane3/bank_addr[4]`` into ``u_stub_store/read_valid[3]``);
+  hold in func and mbist -6.9 ps at SS on 12, -9.6 ps at TT on 41, -16.5 ps
+  at FF on 145 (worst ``u_lane1/bank_addr[7]`` into a stub bank's ``ce_in``,
+  then the control clock's configuration registers into the candidate
+  path's lane configuration image), in shift -11.6 ps at SS on 23 and -16.5
+  ps at FF on 185 (AXI inputs into the AXI unit).
+- Electrical (open): 38 slew pins at SS, 15 at TT, 13 at FF, worst
+  ``u_stub_store/g_buffer[0].g_lane[3].u_bank/u_collar/_147_/A2`` at 0.637
+  ns; no capacitance pin over.
+- Macros (new): ``lef/kf_lane`` finds 9 differences from the LEF the layout
+  was made with. The top's database holds the tree-stage abstract of the lane
+  that it was placed and routed with; its obstructions end at y = 161.037
+  um where the final abstract's end at 161.357 um (the fill of the lane's
+  top row); the 386 pins are the same (a comparison of the two files).
+- DRC (new): 658 markers of M4.W.3 (an M4 shape whose width is an even
+  multiple of the minimum), 0.096 um edges in rows 1.536 um apart at y 78 to
+  87 um and 267 to 272 um, x 2.6 to 348.9 um, that is inside the four lane
+  copies. The lane's own sign-off run of the same GDS passed its DRC; the
+  top of closure-6 (closure-5 lanes, before the grid of d13c6e5) passed.
+  The cause was not found in this run.
+
+The pending rows were rewritten from these figures: the rows for the top's
+clock slew, port skew, capacitance and levels and the lane's drop are gone;
+rows for the lane abstract in the top's database and for M4.W.3 are new.
+``signoff run --only macros,levels,clocks,electrical,slack`` with the new
+rows (its own output folder) read macros, electrical and slack OPEN, and clocks
+and levels PASS.
+
+Not run on this top: ``make physical-checks``, ``make flat-timing``, the
+top's scan shift, ``make handoff`` and ``make mbist-final`` (gatesim of the
+sign-off run gives MBIST on the final netlist), the power table, and
+``make signoff`` from a clean clone.
+
+Next
+----
+
+- Build the top from its floorplan on the final lane views (or make its
+  final stage take the final abstract), so that its database holds the
+  abstract that sign-off compares.
+- Find the M4.W.3 shapes in the lane copies.
+- The second ECO pass's incremental route stops on pins without access
+  points; a pin access pass for the moved cells' neighbours, or a placement
+  that keeps new cells off such pins, would let it finish, so that the
+  second pass's repairs hold.
+- The crossing and shift-mode hold misses need a session that times those
+  modes (one corner at a time).

@@ -727,3 +727,43 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 0
      - not read
      - ``runs/closure-6.rst``
+   * - closure-7
+     - ``kf_lane``
+     - ECO on the d13c6e5 lane (eco.tcl of a770ca5), views, full sign-off: SIGNOFF FAIL, 26 passed, clock slew 78.8 ps on 12 slot-table registers
+     - +13.9 (sign-off, SS)
+     - 
+     - +7.8 (sign-off, FF)
+     - none
+     - 0
+     - 13,230 (cell area in the record)
+     - ``runs/closure-7.rst``
+   * - closure-7
+     - ``kf_lane``
+     - ECO again with the far-leaf-buffer step (commit 4253ab6), views, full sign-off: **SIGNOFF PASS**, 28 checks
+     - +14.0 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - none
+     - 0
+     - 13,230 (cell area in the record)
+     - ``runs/closure-7.rst``
+   * - closure-7
+     - ``opaleye_kf``
+     - learning top: stages on the lane's tree-stage views, both ECO passes on the first lane ECO's views; ``signoff run --only slack,clocks,electrical`` in a copy naming those views
+     - -253.3 (sign-off, SS)
+     - 
+     - -15.0 (sign-off, SS, shift)
+     - none
+     - 0 (router)
+     - not read
+     - ``runs/closure-7.rst``
+   * - closure-7
+     - ``opaleye_kf``
+     - final stage and two-pass ECO on the signed-off lane's views, full sign-off: SIGNOFF FAIL, 23 passed; clocks' own items and levels pass
+     - -223.8 (sign-off, SS)
+     - -0.224
+     - -16.5 (sign-off, FF)
+     - none
+     - 658 (M4.W.3, inside the lane copies)
+     - not read
+     - ``runs/closure-7.rst``

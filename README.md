@@ -8,57 +8,48 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Refit lane of run closure-4, final stage after its ECO](doc/pictures/kf_lane_final.png)
+![Refit lane of run closure-7, final stage after its ECO](doc/pictures/kf_lane_final.png)
 
-**This design is not signed off.** Run closure-6 (`runs/closure-6.rst`) took
-the top through its ECO and a full sign-off run for the first time since
-closure-2; the lane's last full sign-off run is that of closure-5. Neither
-level passes.
+**The lane is signed off; the top, and so the design, is not.** Run
+closure-7 (`runs/closure-7.rst`) finished the lane on the grid of commit
+d13c6e5: its sign-off run (`signoff run signoff/kf_lane.toml -j 5 --record`,
+on the final database of its ECO) ends in **SIGNOFF PASS** with 28 checks
+passed and none failed: setup +14.0 ps at SS, hold +3.7 ps at FF, clock slew
+38.0 ps at TT, port skew 52.2 ps against 58.8 ps, static drop 0.259% VDD and
+0.321% VSS against its 0.5% share, power 55.38 mW, no DRC or router
+violation, gatesim 22 of 22 (MBIST on the final netlist among them). The
+ECO that gave it moves a leaf clock buffer left far from its registers to
+their centre (commit 4253ab6): the slot table's gated leaves had given 78.8
+ps of clock slew on 12 registers.
 
-The lane's sign-off run of closure-5 (`signoff run signoff/kf_lane.toml
---record`, on the final database of its ECO) passes 26 checks, among them
-equiv, LVS, DRC, routing, grid, parasitics, crossings, macros, electrical,
-slack in every mode and corner (setup +14.9 ps, hold +7.8 ps at FF), clocks,
-gatesim (22 of 22), bench, coverage, mutants, size and power (55.36 mW). Its
-one open item is the static drop at its west register files (0.693% VDD,
-0.725% VSS against its 0.5% share). Commit d13c6e5 changes the lane's grid for it: M6
-straps every 2.7 um, register-file straps 0.216 um wide, and the register
-files' clock buffers on the first M5 strap beyond their halos, where the
-rails begin. A lane rebuilt on it in closure-6 routed to no router violation,
-and `signoff run --only ir` on its final stage before the ECO read 0.26% VDD
-and 0.32% VSS; its ECO, views and full sign-off run, and the top on its views,
-are still to run, so the lane figures below are those of closure-5.
-
-The top was built in closure-6 on the lane views of closure-5 at the
-specification's 55% (351.54 um square), with a hold-only repair after the
-tree stage's repair (commit 710b6e3) and an ECO that takes the kit's hold
-buffers, routes every net again in global routing and routes the level in a
-session of its own (commits a9561ab and 920adbc): the ECO's detailed route
-ended at 0 violations. Its sign-off run (`signoff run signoff/opaleye_kf.toml
---record`, on the ECO's final database) ends in SIGNOFF FAIL with 24 checks passed, among
-them routing, DRC, LVS, IR (1.44% VDD / 1.56% VSS against 1.9%), grid,
-parasitics, crossings, equiv, gatesim (22 of 22, so MBIST passes on the
-top's final netlist), bench, coverage, mutants, corners, constrained, sdc,
-exceptions, placement, size and power (274.6 mW with each lane at its own
-run's 55.36 mW). It fails electrical (88 slew pins at SS, worst 0.578 ns
-against 0.32 ns, and one hold buffer at 24.6 fF against 23.04 fF) and clocks
-(clock slew 105.9 ps at TT on 232 pins, port skew 117.1 ps at SS on 121 of
-371 port registers), and leaves slack open (setup -150.6 ps at SS on 7
-endpoints, a lane output into the stub store through three BUFx2 wire
-buffers of the ECO's slew repair; hold -59.0 ps at FF on 107 endpoints, the
-return unit's scan paths) and levels (the lane's run fails). The ECO's own
-view had read setup +17.3 ps and hold +14.0 ps. The clock slew and most of
-the port skew come from the ECO itself: it hung about 120 late port
-registers of the return unit one buffer up, against the mean of its own 617
-port registers (982.9 ps) rather than the 371 that sign-off counts (911.5
-ps), onto nets that had driven their leaf buffers. `make physical-checks`
-and `make flat-timing` were not run on this top.
+The top was built in closure-7 from synthesis on the lane's tree-stage
+views and taken through its final stage and a two-pass ECO on the signed-off
+lane's views (commit 56b276f: the first pass routes every net again, the
+second repairs what the extracted wires of the first show and routes the
+nets it changes; the port-register step now measures against the clock's
+mean and moves whole leaves). Its sign-off run (`signoff run
+signoff/opaleye_kf.toml -j 12 --record`, on the ECO's final database) ends
+in SIGNOFF FAIL with 23 checks passed, among them clocks' own items (clock
+slew 36.7 ps, port skew 48.4 ps against 58.8 ps: both failed in closure-6),
+levels (the lane's run says PASS), routing, LVS, IR (1.28% VDD / 1.49% VSS
+against 1.9%), gatesim 22 of 22 (MBIST on the top's final netlist), equiv,
+bench, coverage, mutants and power (275.2 mW). Open or failing: slack (setup
+-223.8 ps at SS on 1 endpoint, a lane output into the stub store; hold -16.5
+ps at FF on 145 endpoints, -11.6 ps at SS in shift), electrical (38 slew
+pins at SS, worst 0.637 ns), macros (the top's database keeps the lane's
+tree-stage abstract, whose obstructions end 0.32 um lower than the final
+one's) and DRC (658 M4.W.3 markers inside the lane copies, cause not found),
+each with its row in `signoff/pending`. The second ECO pass's incremental
+route stopped on a pin without access point and fell back to a full
+reroute, which laid again the wires that it had repaired for. `make
+physical-checks`, `make flat-timing` and the top's scan shift were not run
+on this top.
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture
-(`runs/pictures/closure-6-top-final.png`) is the top of run closure-6 (on the
-closure-5 lane views) at the final stage of its ECO.
+(`runs/pictures/closure-7-top-final.png`) is the top of run closure-7 (on the
+closure-7 lane views) at the final stage of its ECO.
 
 | colour | lane picture | top picture |
 |---|---|---|
@@ -77,7 +68,7 @@ closure-5 lane views) at the final stage of its ECO.
 | slate blue | register files | SRAMs (stub banks in the arms, candidate stores in the spine) |
 | charcoal | | the four lanes |
 
-![Top of run closure-6 on the closure-5 lane views, final stage of its ECO](runs/pictures/closure-6-top-final.png)
+![Top of run closure-7 on the closure-7 lane views, final stage of its ECO](runs/pictures/closure-7-top-final.png)
 
 **RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. One
 change has been made since, for a listed accuracy miss: the chi-square residual
@@ -88,17 +79,17 @@ lane and 351.54 x 351.54 um (123,581 um2) for the top.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Lane figures are the sign-off command's on the final lane of run closure-5
-(its ECO on the routed lane of closure-4) unless a row says otherwise; top
-figures are from the sign-off run of closure-6 on the top's ECO final database
-(built on the closure-5 lane views), unless a row names another run. Slack is at every mode and
-corner with 5% OCV. The specification's targets apply at sign-off, which
-neither level has passed.
+run. Lane figures are the sign-off command's on the final lane of run closure-7
+(SIGNOFF PASS) unless a row says otherwise; top figures are from the sign-off
+run of closure-7 on the top's ECO final database (built on the closure-7 lane
+views), unless a row names another run. Slack is at every mode and corner
+with 5% OCV. The specification's targets apply at sign-off, which the lane
+has passed and the top has not.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.9 ps; top -150.6 ps on 7 of 17,650 endpoints (a lane output into the stub store through the ECO's wire buffers) | closure-5 lane, closure-6 top |
-| hold 8 ps uncertainty at SS and FF | lane met, +7.8 ps at FF; top -10.9 ps at SS on 1 endpoint, -59.0 ps at FF on 107 (125 in shift) | closure-5 lane, closure-6 top |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.0 ps; top -223.8 ps on 1 of 17,650 endpoints (a lane output into the stub store through a chain of wire buffers) | closure-7 |
+| hold 8 ps uncertainty at SS and FF | lane met, +3.7 ps at FF; top -6.9 ps at SS on 12 endpoints, -16.5 ps at FF on 145 (185 in shift, -11.6 ps at SS in shift) | closure-7 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
@@ -110,21 +101,24 @@ neither level has passed.
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-5 top (before its ECO) and the closure-4 lane |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.693% VDD / 0.725% VSS against its 0.5% share, fed at the top's M7 crossings (0.26% VDD / 0.32% VSS on the grid of commit d13c6e5 in `signoff run --only ir` on a lane rebuilt on it in closure-6, before its ECO); top 1.44% VDD / 1.56% VSS on the bump mesh (passes) | closure-5 lane sign-off, closure-6 top |
-| clock slew at most 60 ps, port skew within 5% of the period | lane: both met; top: clock slew 105.9 ps at TT on 232 of 7,903 pins, port skew 117.1 ps at SS on 121 of 371 port registers against 58.8 ps (both from the ECO's move of about 120 port registers; before the ECO in closure-5: 24.0 ps, and 1 of 371 over) | closure-5 lane, closure-6 top |
-| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the lane's sign-off run of closure-5 and the top's of closure-6 |
-| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982); the shift simulation passed through every chain of the lane of closure-2 and of the top of top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.259% VDD / 0.321% VSS, fed at the top's M7 crossings; top 1.28% VDD / 1.49% VSS on the bump mesh; both pass (1.77% VSS for the two added) | closure-7 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 38.0 ps, port skew 52.2 ps; top 36.7 ps, port skew 48.4 ps at SS against 58.8 ps; both met | closure-7 |
+| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of both sign-off runs of closure-7 |
+| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982); the shift simulation passed through every chain of the lane's first ECO final of closure-7 and of the top of top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | pass at both levels (no router violation); DRC on the deck's 260 of 1,296 windows at the top | closure-5 lane, closure-6 top |
+| DRC, LVS, routing | lane: all pass; top: LVS and routing pass (no router violation), DRC fails on 658 M4.W.3 markers inside the lane copies (the top of closure-6, with the closure-5 lanes, passed) | closure-7 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
 project's own checks, `make physical-checks` and `make flat-timing` last ran on
 the closure-5 top before its ECO with the closure-4 lane (with
-`PHYS_TOP_RESULTS` naming the top's base variant), not on the closure-6 top;
+`PHYS_TOP_RESULTS` naming the top's base variant), not on the closure-7 top;
 the rest of `make own-checks` last ran on the finals of lane-route-2 and
-top-route-3, and the lane's scan shift on the lane of closure-2. The hand-off
-(`make handoff`, the power table, the drop maps, `make signoff` from a clean
-clone) has not been built from the closure-6 databases.
+top-route-3, and the lane's scan shift on the first ECO final of the closure-7
+lane (passed; not run again on the second). Of the hand-off, only the lane's
+files (views, netlists, parasitics, the SDC of each mode, its drop map) were
+written, into the build folder, from the signed-off lane; `make handoff`, the
+power table, `make mbist-final` and `make signoff` from a clean clone have
+not been run on the closure-7 databases.
 
 ## Using this repository
 
@@ -208,11 +202,10 @@ commits after it change only documents, `signoff/pending` and `runs/`.
 - The duplicates tool lists one pair of like-shaped lines in the top's clock
   scripts: the buffer creation of the unit and of the group roots in
   `flow/pre_cts_top.tcl`; it is not folded.
-- The lane's grid of commit d13c6e5 meets the drop at its base final stage
-  (closure-6), but no lane built on it has been through its ECO and sign-off;
-  moving the lane's M5 straps to 4.2 um instead put a pair into the
-  south-east pin corner, whose global route then overflowed.
-- The lane's hold at FF has 6.3 ps to spare at sign-off (run closure-4) where
+- Moving the lane's M5 straps to 4.2 um (a probe of closure-6) put a pair
+  into the south-east pin corner, whose global route then overflowed; the
+  grid of commit d13c6e5 keeps them at 0.3 um.
+- The lane's hold at FF has 3.7 ps to spare at sign-off (run closure-7) where
   the flow's view had the ECO's 14 ps margin: the two views differ by 6.5 to
   10 ps at FF in every lane sign-off so far.
 - The bench judges the chi-square against the double fit only on tracks of
@@ -220,37 +213,46 @@ commits after it change only documents, `signoff/pending` and `runs/`.
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
   or saturated tracks are more than 2 LSB off in their parameters
   (`runs/bench-chi-square.rst`).
-- The top's ECO routes every net again, in global and in detailed routing
-  (`OPALEYE_ECO_GLOBAL_ROUTE=full`, 35 minutes of detailed routing in run
-  closure-6), because its incremental global route ran 20 to 80 minutes in
-  the maze router without ending; the lane's ECO still routes only the nets
-  that it changes.
-- The top's ECO judges port skew against the mean of its own 617 port
-  registers (982.9 ps at SS in closure-6), while sign-off counts 371 (911.5
-  ps): it hung about 120 late port registers of the return unit one buffer
-  up, which left 121 of 371 over the skew limit and the clock slew at 105.9
-  ps on 232 pins, where the top before its ECO had 1 register over and 24.0
-  ps (closure-5).
+- The top's ECO runs in two passes. The first routes every net again, in
+  global and in detailed routing (`OPALEYE_ECO_GLOBAL_ROUTE=full`), because
+  its incremental global route ran 20 to 80 minutes in the maze router
+  without ending (closure-6). The second repairs on the first's extracted
+  wires (setup -152.1 ps and hold -64.5 ps in its view, where the first
+  had ended at +12.7 / +14.0 ps) and routes only the nets it changes; in
+  closure-7 that incremental route stopped on a pin without access point
+  (DRT-1231, as in closure-5) and the make rule fell back to a full reroute,
+  so sign-off read setup -223.8 ps and 38 slew pins where the second pass's
+  view had +10.8 ps. A trial top on the first lane views, whose second pass
+  routed incrementally, read -253.3 ps on 2 endpoints and 68 slew pins: the
+  legalizer moves the ECO's new cells up to 50 to 59 um in the crowded
+  edges, and a BUFx2 wire buffer of the second pass drove 53.4 fF there.
+- The ECO's sessions time the implementation mode with both corners loaded,
+  where the crossings between the core and control clocks are hold false
+  paths and the AXI inputs are timed on the control clock; the hold misses
+  that sign-off finds on those crossings and, in shift, on the AXI inputs
+  (closure-7) are out of the ECO's view.
 - The top's input ports need about 120 ps of hold delay per bit at SS: the
   port budgets count from the register nearest the mean of all the top's
-  registers (`u_clock/lane_clock_on[2]`, early arrival 824.2 ps at SS), the
-  input registers capture at their late arrival (about 966 ps), and no common
-  clock path is credited between the two. The ECO's hold repair takes the
-  kit's HB4xp67 hold buffers for them (1,170 in closure-6 where BUFx2 took
-  2,695); one of them drives 24.6 fF, over its 23.04 fF limit.
+  registers, the input registers capture at their late arrival, and no
+  common clock path is credited between the two. The ECO's hold repair takes
+  the kit's HB4xp67 hold buffers for them (1,274 in the first pass of
+  closure-7).
 - The tree stage's hold estimate does not hold after routing: +15.0 ps on the
-  placement estimate, -135.4 ps on the routed top in the ECO's view
-  (closure-6).
+  placement estimate in closure-6, -101.9 ps on the routed top of closure-7 in the ECO's view
+  (closure-7).
 - The top's clock gates stand where placement left them, and the cluster
   trees below them balance chain counts, not lengths: in the placed top of
   closure-6, 29 of 181 gates sat over 30 um from the middle of their
   registers (``u_return/u_out_gate`` 152 um, the return entries' gates 45 to
-  48 um), and a return entry of lane 1 reached its last register 179 ps after its
-  gate through chains that ran back west (a trial script on the tree stage).
-- The ECO's own view and sign-off differ by 168 ps of setup on the top: the
-  ECO read +17.3 ps, sign-off -150.6 ps on a lane output into the stub store
-  through three BUFx2 wire buffers that the ECO's slew repair placed on its
-  estimate of the new wire.
+  48 um). The return unit's output registers arrive about 80 ps after the
+  clock's mean, and the ECO moves their eight leaves one stage up.
+- The top is placed and routed on the lane's tree-stage abstract (`make
+  top-route LANE_VIEWS=build/kf_lane/views_cts`), and its database keeps
+  that abstract after its final stage takes the routed lane's views; sign-off's
+  macros check finds its obstructions 0.32 um short of the final abstract's.
+- The ECO's port-register step also moves the lanes' scan lockup leaves,
+  which sign-off does not count as port registers in the func mode (the
+  step follows the scan output ports too).
 
 ## Layout of the repository
 
