@@ -169,9 +169,9 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit d13c6e5, with an empty HOME and
-an empty build folder, passed in 13 minutes 56 seconds (no make error); the
-commits after it change only documents, `signoff/pending` and `runs/`.
+A rehearsal of `.ci/run` on a clone of commit 9fc8612, with an empty HOME and
+an empty build folder, passed in 12 minutes 56 seconds (no make error); the
+commits after it change only documents and `runs/`.
 
 ## Known weaknesses of the flow
 
