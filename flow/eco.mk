@@ -28,15 +28,24 @@ lane-eco lane-eco-route lane-eco-final top-eco1 top-eco1-route top-eco1-final \
 # where the ECO's own view had read +17.3 ps (run closure-6). The second pass
 # (variant eco) repairs what the extracted wires of the first show and routes
 # only the nets that it changes.
-# $(call flow_eco_rules,PREFIX,LEVEL,SETTINGS,FINAL_INPUTS,VARIANT,FROM_TARGET,FROM_STAMP,FROM_VARIANT,ECO_SETTINGS)
+#
+# A level that names sign-off modes (MODES) has each of them timed for hold at
+# the slow and the fast corner on the database that the ECO reads, one session
+# each (flow/mode_hold.sh and mode_hold.tcl), and the ECO delays the endpoints
+# that they list (eco.tcl, OPALEYE_ECO_MODE_HOLD).
+FLOW_MODE_HOLD_MARGIN = 5
+# $(call flow_eco_rules,PREFIX,LEVEL,SETTINGS,FINAL_INPUTS,VARIANT,FROM_TARGET,FROM_STAMP,FROM_VARIANT,ECO_SETTINGS,MODES)
 define flow_eco_rules
 $(1)-$(5): $(6)
 	@$$(call flow_stage,$(2),$(5),$$(FLOW_BUILD)/$(2)/stamps/$(7) $(3) \
-	  $$(addprefix $$(OPALEYE_ROOT)/flow/,eco.tcl eco.mk port_registers.tcl),\
+	  $$(addprefix $$(OPALEYE_ROOT)/flow/,eco.tcl eco.mk port_registers.tcl mode_hold.tcl mode_hold.sh),\
 	  $$(call flow_eco_results,$(2),$(5))/5_1_grt.odb $$(call flow_eco_results,$(2),$(5))/5_1_grt.sdc,\
-	  rm -f $$(addprefix $$(call flow_eco_results,$(2),$(5))/,5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc) && \
+	  rm -f $$(addprefix $$(call flow_eco_results,$(2),$(5))/,5_1_grt.odb 5_1_grt.sdc 5_route.odb 5_route.sdc mode_hold_*.txt) && \
+	  $(if $(10),sh $$(OPALEYE_ROOT)/flow/mode_hold.sh $(5) $(8) $$(FLOW_MODE_HOLD_MARGIN) "$(10)" -- \
+	    $$(call flow_orfs,$(2),) && ) \
 	  $$(call flow_orfs,$(2),FLOW_VARIANT=$(5) run RUN_SCRIPT=$$(OPALEYE_ROOT)/flow/eco.tcl \
-	    RUN_LOG_NAME_STEM=5_eco OPALEYE_ECO_FROM=$(8) $(9)))
+	    RUN_LOG_NAME_STEM=5_eco OPALEYE_ECO_FROM=$(8) $(9) \
+	    $(if $(10),'OPALEYE_ECO_MODE_HOLD=$(10)' OPALEYE_ECO_MODE_HOLD_MARGIN=$$(FLOW_MODE_HOLD_MARGIN))))
 
 $(1)-$(5)-route: $(1)-$(5)
 	@$$(call flow_stage,$(2),$(5)-route,$$(FLOW_BUILD)/$(2)/stamps/$(5) $(3) \
@@ -61,5 +70,8 @@ $(eval $(call flow_eco_rules,lane,kf_lane,$(FLOW_LANE_SETTINGS) $(FLOW_LANE_SDC)
 # first, with the changed nets routed incrementally. Both measure the port
 # registers against their clock's mean (eco.tcl, OPALEYE_ECO_PORT_MEAN).
 FLOW_TOP_ECO_SETTINGS = OPALEYE_ECO_PORT_MEAN=clock
-$(eval $(call flow_eco_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC),$(LANE_VIEWS)/kf_lane.gds,eco1,top-final,final,base,$(FLOW_TOP_ECO_SETTINGS)))
-$(eval $(call flow_eco_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC),$(LANE_VIEWS)/kf_lane.gds,eco,top-eco1-final,eco1-final,eco1,$(FLOW_TOP_ECO_SETTINGS) OPALEYE_ECO_GLOBAL_ROUTE=incremental))
+# Both passes delay the endpoints that the sign-off modes read under the hold
+# margin (FLOW_TOP_ECO_MODES).
+FLOW_TOP_ECO_MODES = func shift mbist
+$(eval $(call flow_eco_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC),$(LANE_VIEWS)/kf_lane.gds,eco1,top-final,final,base,$(FLOW_TOP_ECO_SETTINGS),$(FLOW_TOP_ECO_MODES)))
+$(eval $(call flow_eco_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC),$(LANE_VIEWS)/kf_lane.gds,eco,top-eco1-final,eco1-final,eco1,$(FLOW_TOP_ECO_SETTINGS) OPALEYE_ECO_GLOBAL_ROUTE=incremental,$(FLOW_TOP_ECO_MODES)))

@@ -28,6 +28,47 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# hold of the sign-off modes, as read before the ECO
+# A level that sets OPALEYE_ECO_MODE_HOLD (its modes) has had each mode timed
+# at the slow and the fast corner on the routed database that the ECO reads,
+# one session each (flow/mode_hold.tcl, run by flow/eco.mk), and each endpoint
+# under the margin listed with its slack. The endpoint's hold slack in this
+# session's own view is noted now, so that what this session's repairs give
+# it later counts.
+set mode_hold [dict create]
+set mode_hold_before [dict create]
+if {[info exists ::env(OPALEYE_ECO_MODE_HOLD)] && $::env(OPALEYE_ECO_MODE_HOLD) ne ""} {
+  foreach hold_mode $::env(OPALEYE_ECO_MODE_HOLD) {
+    foreach hold_corner {slow fast} {
+      set path $::env(RESULTS_DIR)/mode_hold_${hold_mode}_$hold_corner.txt
+      set file [open $path]
+      set lines [split [string trimright [read $file] "\n"] "\n"]
+      close $file
+      if {![regexp {^# mode (\S+) corner (\S+) from (\S+) margin \S+ ps: (\d+) endpoints$} [lindex $lines 0] -> m c f count]
+          || $m ne $hold_mode || $c ne $hold_corner || $f ne $from || $count != [llength $lines] - 1} {
+        error "eco.tcl: $path does not hold the $hold_mode mode at $hold_corner from $from"
+      }
+      foreach line [lrange $lines 1 end] {
+        if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} {
+          error "eco.tcl: unread line in $path: $line"
+        }
+        lassign $line name slack
+        if {![dict exists $mode_hold $name $hold_corner] || $slack < [dict get $mode_hold $name $hold_corner]} {
+          dict set mode_hold $name $hold_corner $slack
+        }
+      }
+    }
+  }
+  dict for {name corners} $mode_hold {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco.tcl: endpoint $name of the modes' hold not found"
+    }
+    dict set mode_hold_before $name [get_property $pin slack_min]
+  }
+  puts "eco: [dict size $mode_hold] endpoints of the sign-off modes under their hold margin"
+}
+
 remove_fillers
 
 # Every cell as routed, to tell the new, resized, moved and rewired ones later.
@@ -515,6 +556,69 @@ if {[sta::worst_slack_cmd min] < $hold_margin} {
 }
 if {[info exists ::env(OPALEYE_ECO_HOLD_CELLS)]} {
   set_dont_use [get_lib_cells $::env(OPALEYE_ECO_HOLD_CELLS)]
+}
+
+# hold of the sign-off modes
+# The repair above sees only the flow's implementation mode with both corners
+# loaded, which leaves the crossings between the core and control clocks to
+# the sign-off modes and holds no test input; sign-off of run closure-7 read
+# -16.5 ps at FF on 145 endpoints in func and 185 in shift there. Each
+# endpoint that the modes' sessions read under the margin gets delay cells
+# (HB4xp67) in front of it, enough for its worst slack less what this
+# session's own repairs gave it: 30 ps a cell at the fast corner and 55 at
+# the slow one are counted, below the 45 ps that the cell gave at FF on a
+# stub bank's ce_in (sign-off run of closure-7). An endpoint whose setup slack
+# here does not leave 100 ps a cell is left, and listed.
+set mode_delay_cell HB4xp67_ASAP7_75t_R
+set mode_margin [expr {[info exists ::env(OPALEYE_ECO_MODE_HOLD_MARGIN)] ? $::env(OPALEYE_ECO_MODE_HOLD_MARGIN) : 5}]
+set mode_cells 0
+set mode_endpoints 0
+set mode_left {}
+dict for {name corners} $mode_hold {
+  set pin [get_pins $name]
+  set before [dict get $mode_hold_before $name]
+  set now [get_property $pin slack_min]
+  # What this session's repairs gave the endpoint, where its view times it
+  set gained 0
+  if {[string is double -strict $before] && [string is double -strict $now] && $before < 1e9 && $now < 1e9} {
+    set gained [expr {max(0.0, $now - $before)}]
+  }
+  set count 0
+  foreach {corner per_cell} {fast 30.0 slow 55.0} {
+    if {![dict exists $corners $corner]} continue
+    set short [expr {$mode_margin - ([dict get $corners $corner] + $gained)}]
+    if {$short > 0} {
+      set count [expr {max($count, int(ceil($short / $per_cell)))}]
+    }
+  }
+  if {!$count} continue
+  set setup [get_property $pin slack_max]
+  if {[string is double -strict $setup] && $setup < 100.0 * $count} {
+    lappend mode_left "$name (needs $count cells, setup slack $setup ps)"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    lappend mode_left "$name (a port)"
+    continue
+  }
+  set box [[$iterm getInst] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $mode_delay_cell -net $net -load_pins $pin \
+      -location [list $x $y] -buffer_name mode_hold_$mode_cells -net_name mode_hold_net_$mode_cells
+    incr mode_cells
+  }
+  incr mode_endpoints
+}
+if {[dict size $mode_hold]} {
+  puts "eco: sign-off modes' hold: $mode_cells delay cells in front of $mode_endpoints endpoints, [llength $mode_left] left"
+  foreach entry $mode_left {
+    puts "eco: modes' hold left at $entry"
+  }
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -1,8 +1,9 @@
 # Detailed route of the ECO's database (eco.tcl), in a session of its own
 #
 # OPALEYE_ECO_ROUTE=incremental routes only the nets whose wires the ECO took
-# away, and stops with an error where the router finds a pin with no access
-# point (DRT-1231) or leaves violations. OPALEYE_ECO_ROUTE=full first takes
+# away; where the router finds a pin with no access point (DRT-1231) it takes
+# away the wires of that pin's cell too and routes again, and it stops with an
+# error where that does not help or violations are left. OPALEYE_ECO_ROUTE=full first takes
 # away the wires of every signal net and routes the whole level along the kept
 # global routes, as the flow's own detailed route does. The make rule runs the
 # full route where the incremental one stops (flow/eco.mk).
@@ -49,14 +50,42 @@ if {$mode eq "full"} {
 # incremental route gets 20 passes (the ECO of closure-1 ended clean after
 # five, the flow's own route after seven), the full one the router's 64.
 set passes [expr {$mode eq "full" ? 64 : 20}]
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter $passes -verbose 1
-} message]
-set log [utl::teeStringEnd]
-if {$failed} {
-  error "eco_route.tcl: $mode route stopped: $message"
+# An incremental route can stop on a pin with no access point (DRT-1231) on a
+# net that the ECO did not touch, beside its new cells: the second pass of
+# run closure-7 stopped so on u_axi/g_cfg[15].word[14] SE, and the make rule's
+# full route then laid every wire again. The wires of every net on that pin's
+# cell are taken away too, and the route runs again, up to three times.
+set attempts [expr {$mode eq "full" ? 1 : 4}]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter $passes -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempt >= $attempts || ![llength $pins]} {
+    error "eco_route.tcl: $mode route stopped: $message"
+  }
+  foreach {- pin} $pins {
+    set name [string map {\\ {}} [file dirname $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [file dirname $pin]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco_route.tcl: cell of the pin $pin not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] taken away for the pin access of $pin"
+      }
+    }
+  }
 }
 set counts [regexp -all -inline {Number of violations = (\d+)} $log]
 if {$counts eq ""} {

@@ -29,3 +29,19 @@ flat-timing:
 
 flat-timing-selftest:
 	$(PHYS_FLAT_TIMING) --out $(PHYS_OUT)/flat_timing_selftest --self-test
+
+# Stand-in for sign-off's DRC rule M4.W.3 at the top, which sign-off judges
+# without the register files nested in the lanes' GDS (signoff/pending): every
+# marker of the rule in sign-off's last top run must lie on a supply pin of a
+# nested register file. Run after 'signoff run signoff/opaleye_kf.toml'.
+PHYS_DRC_NESTED = $$PYTHON_EXE scripts/drc_nested_macros.py --gds $(PHYS_TOP_RESULTS)/6_final.gds \
+  --violations build/signoff/opaleye_kf/drc/violations.txt \
+  --lef-dir $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef \
+  --macros fakeregfile_64x64 fakeregfile_32x46 --rule M4.W.3 --layer M4
+.PHONY: drc-nested drc-nested-selftest
+drc-nested:
+	$(PHYS_DRC_NESTED)
+
+# The same with one marker added off every pin, which must fail
+drc-nested-selftest:
+	! $(PHYS_DRC_NESTED) --self-test
