@@ -536,6 +536,30 @@ set_dont_touch [all_registers]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 unset_dont_touch [all_registers]
 
+# setup endpoints behind a slow edge
+# Setup repair can leave an endpoint whose own input edge is slow because a
+# small gate drives a long wire to it: on the top of run closure-8 a NAND2x2
+# drove the return unit's held and out clock gates' enables over 76 um
+# (27.7 fF, 184 ps of slew, and 96 ps of setup at the ICGx4 for it), and the
+# repair gave up there (RSZ-0075, -108.3 ps left in the second pass's view).
+# Each endpoint still short of setup with over 100 ps of slew at SS gets a
+# buffer beside the driver of its net, which then drives the wire.
+sta::redirect_string_begin
+report_checks -path_delay max -format end -slack_max 0 -group_path_count 1000 -endpoint_path_count 1
+set setup_report [sta::redirect_string_end]
+set slow_edges 0
+foreach line [split $setup_report "\n"] {
+  if {![regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= 100.0} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  incr slow_edges [eco_buffer_driver [$iterm getNet]]
+}
+puts "eco: $slow_edges setup endpoints behind a slow edge buffered at their driver"
+
 # Hold buffers go in front of register inputs, so the registers are free again.
 # The flow's view read 2 ps where sign-off read -4.5 ps at FF (sign-off run of
 # closure-1), and 10 ps where sign-off read 0.1 ps (closure-2): sign-off's own
@@ -567,9 +591,14 @@ if {[info exists ::env(OPALEYE_ECO_HOLD_CELLS)]} {
 # (HB4xp67) in front of it, enough for its worst slack less what this
 # session's own repairs gave it: 30 ps a cell at the fast corner and 55 at
 # the slow one are counted, below the 45 ps that the cell gave at FF on a
-# stub bank's ce_in (sign-off run of closure-7). An endpoint whose setup slack
-# here does not leave 100 ps a cell is left, and listed.
-set mode_delay_cell HB4xp67_ASAP7_75t_R
+# stub bank's ce_in (sign-off run of closure-7). Where the endpoint's setup
+# slack here does not leave 100 ps a cell (about 85 ps at SS in the kit's
+# tables at 1 fF, and the 5% derate), BUFx2 cells are counted at 14 ps at
+# FF, 30 at SS and 36 of setup each (17 and 33 ps in the tables): the stub
+# inputs of run closure-8, some 22 ps short at FF with 75 to 90 ps of setup,
+# took none in its second pass. An endpoint with room for neither is left,
+# and listed.
+set mode_delay_cells {HB4xp67_ASAP7_75t_R 30.0 55.0 100.0 BUFx2_ASAP7_75t_R 14.0 30.0 36.0}
 set mode_margin [expr {[info exists ::env(OPALEYE_ECO_MODE_HOLD_MARGIN)] ? $::env(OPALEYE_ECO_MODE_HOLD_MARGIN) : 5}]
 set mode_cells 0
 set mode_endpoints 0
@@ -583,18 +612,26 @@ dict for {name corners} $mode_hold {
   if {[string is double -strict $before] && [string is double -strict $now] && $before < 1e9 && $now < 1e9} {
     set gained [expr {max(0.0, $now - $before)}]
   }
-  set count 0
-  foreach {corner per_cell} {fast 30.0 slow 55.0} {
-    if {![dict exists $corners $corner]} continue
-    set short [expr {$mode_margin - ([dict get $corners $corner] + $gained)}]
-    if {$short > 0} {
-      set count [expr {max($count, int(ceil($short / $per_cell)))}]
+  set setup [get_property $pin slack_max]
+  set cell ""
+  foreach {candidate fast_delay slow_delay room} $mode_delay_cells {
+    set count 0
+    foreach {corner per_cell} [list fast $fast_delay slow $slow_delay] {
+      if {![dict exists $corners $corner]} continue
+      set short [expr {$mode_margin - ([dict get $corners $corner] + $gained)}]
+      if {$short > 0} {
+        set count [expr {max($count, int(ceil($short / $per_cell)))}]
+      }
+    }
+    if {!$count} break
+    if {![string is double -strict $setup] || $setup >= $room * $count} {
+      set cell $candidate
+      break
     }
   }
   if {!$count} continue
-  set setup [get_property $pin slack_max]
-  if {[string is double -strict $setup] && $setup < 100.0 * $count} {
-    lappend mode_left "$name (needs $count cells, setup slack $setup ps)"
+  if {$cell eq ""} {
+    lappend mode_left "$name (setup slack $setup ps)"
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
@@ -608,7 +645,7 @@ dict for {name corners} $mode_hold {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   for {set i 0} {$i < $count} {incr i} {
     set net [get_nets -of_objects $pin]
-    insert_buffer -buffer_cell $mode_delay_cell -net $net -load_pins $pin \
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
       -location [list $x $y] -buffer_name mode_hold_$mode_cells -net_name mode_hold_net_$mode_cells
     incr mode_cells
   }
