@@ -21,9 +21,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # this session drops the router's patches and the detailed router then meets
 # violations all over the die. The kit has one set of extraction rules, so
 # both corners read one file.
+#
+# The repairs time the nets that they make or change on the wires estimated
+# from placement, and every other net on the extracted ones. Without an
+# estimate to start from, the resizer timed its new nets with no wire at all
+# (EST-0027): the second pass of closure-8 left a BUFx2 wire buffer driving a
+# 93 um wire (121.5 fF, 2.0 ns of slew behind it, setup -660 ps at sign-off)
+# where its own view read -108.3 ps. So the extracted parasitics are read,
+# and the resizer is told that placement is their source, so that it
+# estimates the nets that it makes or changes.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/../$from/6_final.spef
 }
+est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
