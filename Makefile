@@ -66,4 +66,10 @@ own-checks: four-state four-state-selftest scan-shift-lane scan-shift-top scan-s
   power-ratio power-ratio-selftest physical-checks physical-checks-selftest \
   flat-timing flat-timing-selftest
 
-signoff: handoff signoff-lane signoff-top own-checks
+# The stand-in for the DRC rule that sign-off's top run judges without the
+# lanes' nested register files reads that run's markers (signoff/pending).
+.PHONY: signoff-drc-nested
+signoff-drc-nested: signoff-top
+	$(MAKE) drc-nested drc-nested-selftest
+
+signoff: handoff signoff-lane signoff-top own-checks signoff-drc-nested

@@ -8,11 +8,12 @@ stream ports on the west and east edges, and its control and test ports on the
 south edge. It is fed from bumps on its own M8 and M9 grid. What the ports do is
 given in ``doc/interface.rst``, and the design in ``doc/specification.rst``.
 
-The figures below come from the final databases of runs lane-route-2 (the lane)
-and top-route-3 (the top) and from their sign-off runs. The closure runs now
-under way move the lane's pins, rebuild both clock trees and widen the top's
-grid, so the pin places, the clock insertion delays and the drop figures given
-here will be replaced by those of the closure runs. The ports, budgets, modes and
+Figures below name their run. The lane's come from the signed-off lane of
+run closure-7 where a table says so; the top's clock, drop and MBIST figures
+come from the top of run closure-8 (built on that lane's views, its sign-off
+run 2, not signed off); the pin tables and the bump places are still those
+of run top-route-3 and its 353.70 um die, and are to be written again from
+the closure-8 die (351.54 um) with its hand-off. The ports, budgets, modes and
 resets do not change.
 
 
@@ -72,8 +73,10 @@ The top's netlist instantiates ``kf_lane`` four times, so a timing run on it
 reads the lane's Liberty view of the same corner, or the lane's netlist and
 parasitics for flat timing. Read back on its own database with the SS views and
 parasitics, each level's ``func`` file gives the setup and hold slack of its
-sign-off run at SS (lane -8.9 and +17.4 ps, top -316.2 and -463.4 ps, runs
-lane-route-2 and top-route-3). The power table is in ``doc/power.rst``.
+sign-off run at SS (lane +14.0 and +18.4 ps, closure-7; top -246.4 and
+-16.2 ps, sign-off run 2 of closure-8). The power table in
+``doc/power.rst`` is still that of the finals of lane-route-2 and
+top-route-3.
 
 
 Pins
@@ -176,12 +179,12 @@ high.
 
 The insertion delay from ``clk`` to the registers is given below as the mean
 arrival that sign-off measures and as the earliest and latest register of the
-Liberty view's clock tree path, which includes the constraints' 5% on-chip
-variation. The top's tree of run top-route-3 is the one
-that missed setup, hold and port skew, and the closure plan rebuilds it, so these
-figures will change most.
+Liberty view's clock tree path (``make top-views``, ``make lane-views``),
+which includes the constraints' 5% on-chip variation. The top's figures are
+those of a top that is not signed off: its return unit's output registers
+arrive up to 154 ps after the mean at SS (closure-8).
 
-.. list-table:: Clock insertion delay (ps), runs lane-route-2 and top-route-3
+.. list-table:: Clock insertion delay (ps), lane of run closure-7, top of run closure-8
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -190,25 +193,25 @@ figures will change most.
      - TT
      - FF
    * - ``opaleye_kf``, ``core_clk``, mean
-     - 1,006
-     - 764
-     - 629
+     - 889
+     - 653
+     - 517
    * - ``opaleye_kf``, ``ctrl_clk``, mean
-     - 1,058
-     - 788
-     - 638
-   * - ``opaleye_kf``, earliest to latest
-     - 764 to 1,554
-     - 609 to 1,087
-     - 260 to 830
+     - 893
+     - 653
+     - 513
+   * - ``opaleye_kf``, earliest to latest (Liberty views)
+     - 514 to 1,173
+     - 587 to 872
+     - 272 to 713
    * - ``kf_lane``, ``clk``, mean
-     - 526
-     - 380
-     - 297
-   * - ``kf_lane``, earliest to latest
-     - 451 to 694
-     - 315 to 473
-     - 239 to 358
+     - 373
+     - 276
+     - 224
+   * - ``kf_lane``, earliest to latest (Liberty views)
+     - 337 to 480
+     - 249 to 351
+     - 199 to 287
 
 
 Port budgets
@@ -252,10 +255,13 @@ insertion delay does not change the budget. The block's constraints take a
      - none
      - static in each mode
 
-The minimum delay outside is 0 for every clocked port. In run top-route-3 the
-top's port registers spread 232 ps about their mean at SS against the 58.8 ps
-that sign-off allows, so the budgets above do not yet hold at every port
-register.
+The minimum delay outside is 0 for every clocked port. At sign-off of the
+closure-8 top (run 2) 120 of its 371 port registers, the return unit's
+output registers on ``track_``, arrive up to 154.2 ps after the mean at SS
+against the 58.8 ps that sign-off allows, so the budgets above do not yet
+hold at those registers; the other port registers, and every port register
+of the lane (52.2 ps at most, closure-7), are within it. The closure-7 top
+was within it at every port register (48.4 ps).
 
 
 Resets
@@ -312,7 +318,8 @@ values through the test and the reset.
 
 The bench's ``mbist`` and ``mbist_fault`` runs pass on the final netlists of
 both levels in the sign-off command's gate-level simulation, from three random
-starts and from all ones (sign-off runs of lane-route-2 and top-route-3).
+starts and from all ones (the lane's sign-off run of closure-7 and the top's
+sign-off run 2 of closure-8).
 ``make mbist-final`` prints those results and fails unless the sign-off run
 judged the database that is handed off.
 
@@ -349,19 +356,20 @@ fit the chip's budget outside these figures.
      - the same register file; the r-phi register file next, at 0.300%
    * - ``opaleye_kf``
      - VDD
-     - 129 mV, 18.4%
-     - ``u_lane2``, with the bumps above on the die of top-route-3
-       (``signoff run --only ir``)
+     - 9.17 mV, 1.31%
+     - a clock buffer of the path gate's tree in the spine, at (117.0,
+       164.4) um (sign-off run 2 of closure-8 on the top's ECO final
+       database, fed at the bump mesh, each lane drawing its own run's
+       power)
    * - ``opaleye_kf``
      - VSS
-     - 39 mV, 5.6%
-     - ``u_lane1``, the same run
+     - 10.4 mV, 1.49%
+     - a stub bank in the west arm, at (82.0, 175.2) um, the same run
 
-The lane is within its 0.5% share (closure-7). The top row is older than the
-top's present grid: its M8 and M9 straps have been widened into a mesh under
-the bumps (``flow/pdn_top.tcl``) since that run, and the top's sign-off run
-of closure-6 read 1.44% VDD and 1.56% VSS against its 1.9% share. ``make ir-pictures`` draws the drop map of each level and lists
-its worst instances from the sign-off run's outputs.
+Both levels are within their shares: the lane at 0.321% (closure-7), the top
+at 1.49% (closure-8), 1.81% VSS for the two added against 2.4%. ``make
+ir-pictures`` draws the drop map of each level and lists its worst instances
+from the sign-off run's outputs.
 
 .. image:: pictures/kf_lane_ir.png
 

@@ -767,3 +767,33 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 658 (M4.W.3, inside the lane copies)
      - not read
      - ``runs/closure-7.rst``
+   * - closure-8
+     - ``opaleye_kf``
+     - rebuilt from synthesis on the signed-off lane's views to its final stage
+     - -168.2 (flow, SS, at the ECO's start)
+     - 
+     - -99.9 (flow)
+     - 0
+     - 0
+     - not read
+     - ``runs/closure-8.rst``
+   * - closure-8
+     - ``opaleye_kf``
+     - two-pass ECO on 6396f0d, full sign-off (run 1): SIGNOFF FAIL, 25 passed
+     - -660.5 (sign-off, SS)
+     - -4.215
+     - -72.3 (sign-off, FF)
+     - none
+     - 658 (M4.W.3, nested register files)
+     - 6,556 (cell area in the record)
+     - ``runs/closure-8.rst``
+   * - closure-8
+     - ``opaleye_kf``
+     - second ECO pass again on bd49232, full sign-off (run 2): SIGNOFF FAIL, 25 passed; macros passes
+     - -246.4 (sign-off, SS)
+     - -3.392
+     - -57.6 (sign-off, FF)
+     - none
+     - 658 (M4.W.3, nested register files)
+     - 6,580 (cell area in the record)
+     - ``runs/closure-8.rst``

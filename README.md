@@ -22,41 +22,41 @@ ECO that gave it moves a leaf clock buffer left far from its registers to
 their centre (commit 4253ab6): the slot table's gated leaves had given 78.8
 ps of clock slew on 12 registers.
 
-The top was built in closure-7 from synthesis on the lane's tree-stage
-views and taken through its final stage and a two-pass ECO on the signed-off
-lane's views (commit 56b276f: the first pass routes every net again, the
-second repairs what the extracted wires of the first show and routes the
-nets it changes; the port-register step now measures against the clock's
-mean and moves whole leaves). Its sign-off run (`signoff run
-signoff/opaleye_kf.toml -j 12 --record`, on the ECO's final database) ends
-in SIGNOFF FAIL with 23 checks passed, among them clocks' own items (clock
-slew 36.7 ps, port skew 48.4 ps against 58.8 ps: both failed in closure-6),
-levels (the lane's run says PASS), routing, LVS, IR (1.28% VDD / 1.49% VSS
-against 1.9%), gatesim 22 of 22 (MBIST on the top's final netlist), equiv,
-bench, coverage, mutants and power (275.2 mW). Open or failing: slack (setup
--223.8 ps at SS on 1 endpoint, a lane output into the stub store; hold -16.5
-ps at FF on 145 endpoints, -11.6 ps at SS in shift), electrical (38 slew
-pins at SS, worst 0.637 ns), macros (the top's database keeps the lane's
-tree-stage abstract, whose obstructions end 0.32 um lower than the final
-one's) and DRC (658 M4.W.3 markers inside the lane copies, cause not found),
-each with its row in `signoff/pending`. The second ECO pass's incremental
-route stopped on a pin without access point and fell back to a full
-reroute, which laid again the wires that it had repaired for. `make
-physical-checks`, `make flat-timing` and the top's scan shift were not run
-on this top.
+The top was rebuilt in run closure-8 (`runs/closure-8.rst`) from synthesis
+on the signed-off lane's final views and taken through its two-pass ECO,
+which now also times each sign-off mode's hold at SS and FF in a session of
+its own (`flow/mode_hold.tcl`) and delays the endpoints that those sessions
+list. Its sign-off run (`signoff run signoff/opaleye_kf.toml -j 12 --record`,
+run 2 of closure-8, on the ECO's final database) ends in SIGNOFF FAIL with
+25 checks passed, among them macros (the database now holds the final
+lane abstract), levels, routing, LVS, IR, gatesim 22 of 22 (MBIST on the
+top's final netlist), equiv, bench, coverage, mutants and power. Failing:
+slack (setup -246.4 ps at SS on 41 endpoints; hold -57.6 ps at FF on 138,
+the return unit's output registers capturing late), electrical (107 slew
+pins at SS, worst 1.09 ns; one hold buffer at 30.0 fF), clocks (port skew
+154.2 ps at SS against 58.8 ps on the return unit's 120 output registers;
+clock slew 68.6 ps on one register) and DRC (658 M4.W.3 markers, all on the
+supply rails of the register files inside the lane copies, which sign-off's
+top-level check leaves out while the lane's check counts them: a `tool:`
+row, and `make drc-nested` stands in). The closure-7 top had passed clocks
+and had fewer misses; this build's first ECO pass sized its repairs on
+new nets with no wire (the resizer's EST-0027), and its legalizer moved new
+cells up to 108 um. Commit bd49232 makes the ECO estimate the nets that it
+changes; the second pass ran with it, the first has not yet run again.
+Each miss has its row in `signoff/pending`.
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture
-(`runs/pictures/closure-7-top-final.png`) is the top of run closure-7 (on the
+(`runs/pictures/closure-8-top-final.png`) is the top of run closure-8 (on the
 closure-7 lane views) at the final stage of its ECO.
 
 | colour | lane picture | top picture |
 |---|---|---|
 | orange | `u_kalman` | `u_cand_path` (duplicate finder, candidate store logic, dispatcher) |
 | blue | `u_union` | `u_return` |
-| green | `u_output` | `u_stub_store` |
-| purple | `u_input_buffer` | cells at the top level (clock trunk and trees, root delays, scan and hold buffers) |
+| green | `u_output` | cells at the top level (clock trunk and trees, root delays, scan and hold buffers) |
+| purple | `u_input_buffer` | `u_stub_store` |
 | red | cells at the lane's top level (scan and port buffers) | `u_axi` |
 | light orange | `u_feed` | `u_input` |
 | light blue | `u_slot_table` | `u_counters` |
@@ -68,7 +68,7 @@ closure-7 lane views) at the final stage of its ECO.
 | slate blue | register files | SRAMs (stub banks in the arms, candidate stores in the spine) |
 | charcoal | | the four lanes |
 
-![Top of run closure-7 on the closure-7 lane views, final stage of its ECO](runs/pictures/closure-7-top-final.png)
+![Top of run closure-8 on the closure-7 lane views, final stage of its ECO](runs/pictures/closure-8-top-final.png)
 
 **RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. One
 change has been made since, for a listed accuracy miss: the chi-square residual
@@ -88,37 +88,39 @@ has passed and the top has not.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.0 ps; top -223.8 ps on 1 of 17,650 endpoints (a lane output into the stub store through a chain of wire buffers) | closure-7 |
-| hold 8 ps uncertainty at SS and FF | lane met, +3.7 ps at FF; top -6.9 ps at SS on 12 endpoints, -16.5 ps at FF on 145 (185 in shift, -11.6 ps at SS in shift) | closure-7 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.0 ps (closure-7); top -246.4 ps on 41 of 17,650 endpoints (the return unit's held data behind 1.09 ns of slew, and its output clock gates' enables from `track_ready`) | closure-7, closure-8 (sign-off run 2) |
+| hold 8 ps uncertainty at SS and FF | lane met, +3.7 ps at FF (closure-7); top -16.2 ps at SS on 47 endpoints, -57.6 ps at FF on 138, in every mode (the return unit's output registers, which capture late) | closure-7, closure-8 (sign-off run 2) |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
-| SLVT at most 32% of instances | lane 0%; top 19.76%; 2.06% of all instances with each lane counted four times | `make physical-checks` on the closure-5 top (final stage before its ECO) and the closure-4 lane |
-| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.1% starting, 58.4% final at 351.54 um, routed without overflow or router violation in its own stages | `make physical-checks` on the closure-5 top (before its ECO) and the closure-4 lane |
+| SLVT at most 32% of instances | lane 0%; top 19.28%; 2.08% of all instances with each lane counted four times | `make physical-checks` on the closure-8 top (final stage before its ECO) and the closure-7 lane |
+| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.6% final; top 55.1% starting, 59.0% final at 351.54 um, routed without overflow or router violation in its own stages | `make physical-checks` on the closure-8 top (before its ECO) and the closure-7 lane |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
-| at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-5 top (before its ECO) and the closure-4 lane |
+| at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-8 top (before its ECO) and the closure-7 lane |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
 | static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.259% VDD / 0.321% VSS, fed at the top's M7 crossings; top 1.28% VDD / 1.49% VSS on the bump mesh; both pass (1.77% VSS for the two added) | closure-7 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane 38.0 ps, port skew 52.2 ps; top 36.7 ps, port skew 48.4 ps at SS against 58.8 ps; both met | closure-7 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 38.0 ps, port skew 52.2 ps, met (closure-7); top 68.6 ps at TT on one register, port skew 154.2 ps at SS against 58.8 ps on the return unit's 120 output registers (closure-7's top met both: 36.7 ps and 48.4 ps) | closure-7, closure-8 (sign-off run 2) |
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of both sign-off runs of closure-7 |
-| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982); the shift simulation passed through every chain of the lane's first ECO final of closure-7 and of the top of top-route-3 | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` |
+| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-8 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` (closure-8) |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | lane: all pass; top: LVS and routing pass (no router violation), DRC fails on 658 M4.W.3 markers inside the lane copies (the top of closure-6, with the closure-5 lanes, passed) | closure-7 |
+| DRC, LVS, routing | lane: all pass (closure-7); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes) | closure-7, closure-8 (sign-off run 2) |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
-project's own checks, `make physical-checks` and `make flat-timing` last ran on
-the closure-5 top before its ECO with the closure-4 lane (with
-`PHYS_TOP_RESULTS` naming the top's base variant), not on the closure-7 top;
-the rest of `make own-checks` last ran on the finals of lane-route-2 and
-top-route-3, and the lane's scan shift on the first ECO final of the closure-7
-lane (passed; not run again on the second). Of the hand-off, only the lane's
-files (views, netlists, parasitics, the SDC of each mode, its drop map) were
-written, into the build folder, from the signed-off lane; `make handoff`, the
-power table, `make mbist-final` and `make signoff` from a clean clone have
-not been run on the closure-7 databases.
+project's own checks, `make physical-checks` last ran on the closure-8 top's
+final stage before its ECO (with `PHYS_TOP_RESULTS` naming the base
+variant) and the closure-7 lane: it fails on the two plain channels of the
+`plain_channels` row. `make flat-timing` last ran on the closure-5 top and
+the closure-4 lane. The lane's scan shift passed on the signed-off lane's
+final netlist and the top's (`make scan-shift-top`: 56 chains, 62,535
+flops, longest 1,140) on the closure-8 top's final netlist (sign-off run 2). The rest of `make own-checks` last
+ran on the finals of lane-route-2 and top-route-3. Of the hand-off, only the
+lane's files (views, netlists, parasitics, the SDC of each mode, its drop
+map) were written, into the build folder, from the signed-off lane; `make
+handoff` for the top, the power table and `make signoff` from a clean clone
+have not been run on the closure-8 databases.
 
 ## Using this repository
 
@@ -133,7 +135,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make lane-place`, `make top-place` | the flow of each level through placement, restartable by stage |
 | `make lane-route`, `make lane-final`, `make top-final` | clock tree, routing, fill, final report and GDS of each level |
-| `make lane-eco`, `make lane-eco-route`, `make lane-eco-final`, `make top-eco`, `make top-eco-route`, `make top-eco-final` | the scripted ECO on the routed level (`flow/eco.tcl`, ORFS variant `eco`, six threads always) up to its placed and globally routed database, its detailed route in a session of its own (`flow/eco_route.tcl`: the changed nets first, every net where that stops), then its fill, final report and GDS: the level's final database. The top runs it in two passes: `make top-eco1`, `top-eco1-route`, `top-eco1-final` (variant `eco1`, every net routed again) on its final stage, then the `eco` variant on `eco1` with only the changed nets routed again |
+| `make lane-eco`, `make lane-eco-route`, `make lane-eco-final`, `make top-eco`, `make top-eco-route`, `make top-eco-final` | the scripted ECO on the routed level (`flow/eco.tcl`, ORFS variant `eco`, six threads always) up to its placed and globally routed database (at the top, after each sign-off mode's hold is timed at SS and FF in a session of its own by `flow/mode_hold.sh`), its detailed route in a session of its own (`flow/eco_route.tcl`: the changed nets first, every net where that stops), then its fill, final report and GDS: the level's final database. The top runs it in two passes: `make top-eco1`, `top-eco1-route`, `top-eco1-final` (variant `eco1`, every net routed again) on its final stage, then the `eco` variant on `eco1` with only the changed nets routed again |
 | `make lane-views`, `make top-views` | LEF, GDS and a Liberty view per corner, each corner in a session of its own, from each level's ECO |
 | `make lane-views-cts` | the lane's views from its tree database in `build/kf_lane/views_cts`, for probes of the top while the lane routes (`LANE_VIEWS=$PWD/build/kf_lane/views_cts`) |
 | `make top-probe PROBE_STAGE=3_place` (or `4_cts`) | global routing of the top's placed or tree database with a congestion map over the placement picture (`flow/grt_probe.tcl`) |
@@ -154,6 +156,7 @@ has a self-test that plants a fault and must fail.
 | `make power-ratio` | idle and quarter-load standard-cell power against full load, from the bench's activity on the netlist |
 | `make physical-checks` | clock-gate share, SLVT share, utilization of both levels and plain channel widths |
 | `make flat-timing` | both netlists timed together with each lane copy's parasitics, in every mode at SS and FF |
+| `make drc-nested` | stands in for sign-off's DRC rule M4.W.3 at the top, which sign-off judges without the register files nested in the lanes (a `tool:` row): every marker of the rule in the last top sign-off run must lie on a supply pin of a nested register file; its self-test adds a marker off those pins |
 
 MBIST on the final netlist and the SRAM idle rule are checked by the sign-off
 command's gate-level simulation, which runs every bench run (`mbist`,
@@ -217,20 +220,34 @@ commits after it change only documents and `runs/`.
   global and in detailed routing (`OPALEYE_ECO_GLOBAL_ROUTE=full`), because
   its incremental global route ran 20 to 80 minutes in the maze router
   without ending (closure-6). The second repairs on the first's extracted
-  wires (setup -152.1 ps and hold -64.5 ps in its view, where the first
-  had ended at +12.7 / +14.0 ps) and routes only the nets it changes; in
-  closure-7 that incremental route stopped on a pin without access point
-  (DRT-1231, as in closure-5) and the make rule fell back to a full reroute,
-  so sign-off read setup -223.8 ps and 38 slew pins where the second pass's
-  view had +10.8 ps. A trial top on the first lane views, whose second pass
-  routed incrementally, read -253.3 ps on 2 endpoints and 68 slew pins: the
-  legalizer moves the ECO's new cells up to 50 to 59 um in the crowded
-  edges, and a BUFx2 wire buffer of the second pass drove 53.4 fF there.
-- The ECO's sessions time the implementation mode with both corners loaded,
-  where the crossings between the core and control clocks are hold false
-  paths and the AXI inputs are timed on the control clock; the hold misses
-  that sign-off finds on those crossings and, in shift, on the AXI inputs
-  (closure-7) are out of the ECO's view.
+  wires and routes only the nets it changes; where that route stops on a
+  pin without access point (DRT-1231, closure-5 and closure-7) it now takes
+  away the wires of that pin's cell and routes again, up to three times,
+  before the make rule's full reroute. The second pass of closure-8 routed
+  incrementally to 0 violations in 26.1 min without meeting DRT-1231, so
+  that retry has not yet run.
+- The ECO's own sessions time the implementation mode with both corners
+  loaded; the sign-off modes' hold is timed in sessions of their own
+  (`flow/mode_hold.tcl`, one mode and one corner each, as sign-off), and
+  the ECO delays what they list with cells counted from the kit's tables,
+  not timed again in those modes before routing. Sign-off times shift with
+  no case analysis, and the sessions follow it by leaving the mode's case
+  analysis out.
+- Until commit bd49232 the ECO's resizer timed every net that it made or
+  changed with no wire (EST-0027): the first ECO pass of the closure-8 top
+  ran so, and its hold buffers, wire buffers and raised clock leaves are
+  still in the database that sign-off run 2 of closure-8 judged. The
+  legalizer moved new cells up to 108 um (first pass) and 80 um (second
+  pass) from where the repairs put them, with every routed cell locked;
+  freeing the routed cells within 4 um of each new one did not change that
+  (a trial of closure-8).
+- The return unit's output clock gates (`u_return/u_held_gate`,
+  `u_out_gate`) stand about 76 um from their registers at x = 256 um, and
+  the trees below them are long: their clock arrives 380 ps before the
+  registers' mean, which leaves the enables from `track_ready` (530 ps of
+  its budget outside) about 145 ps for some 320 um of wire and four gates,
+  and the output registers arrive 140 to 155 ps after the mean at sign-off
+  of closure-8 (closure-7's placement met both).
 - The top's input ports need about 120 ps of hold delay per bit at SS: the
   port budgets count from the register nearest the mean of all the top's
   registers, the input registers capture at their late arrival, and no
@@ -246,10 +263,11 @@ commits after it change only documents and `runs/`.
   registers (``u_return/u_out_gate`` 152 um, the return entries' gates 45 to
   48 um). The return unit's output registers arrive about 80 ps after the
   clock's mean, and the ECO moves their eight leaves one stage up.
-- The top is placed and routed on the lane's tree-stage abstract (`make
-  top-route LANE_VIEWS=build/kf_lane/views_cts`), and its database keeps
-  that abstract after its final stage takes the routed lane's views; sign-off's
-  macros check finds its obstructions 0.32 um short of the final abstract's.
+- Sign-off's drc of the top takes the top's own black boxes as their LEF
+  pins but not the register files inside the lanes' GDS, so the lane's
+  register-file vias stand alone there and break M4.W.3 (658 markers); the
+  row is marked `tool:` and `make drc-nested` (`scripts/drc_nested_macros.py`)
+  stands in: every marker must lie on a nested register file's supply pin.
 - The ECO's port-register step also moves the lanes' scan lockup leaves,
   which sign-off does not count as port registers in the func mode (the
   step follows the scan output ports too).
