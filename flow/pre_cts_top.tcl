@@ -354,6 +354,106 @@ puts [format "pre_cts_top: junction (%.1f, %.1f), feed %d buffers over %.1f um, 
   $feed_count [expr {$feed_length / double($units)}] [llength $branches] [expr {$stages + 1}] \
   [expr {$trunk_length / double($units)}]]
 
+# Split point sets (used by the gate clones below and the cluster trees)
+proc opaleye_cluster_split {points size diameter gap} {
+  # points: {iterm x y} each; returns a list of parts
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && $width + $height <= $diameter} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set cut [expr {[llength $sorted] / 2}]
+  set widest 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$step > $widest} {
+      set widest $step
+      set at $i
+    }
+  }
+  if {$widest >= $gap} {
+    set cut $at
+  }
+  concat [opaleye_cluster_split [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter $gap] \
+    [opaleye_cluster_split [lrange $sorted $cut end] $size $diameter $gap]
+}
+proc opaleye_middle {points} {
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+# Clones of far-spread clock gates
+# A gate whose registers spread far needs a deep tree below it, so its own
+# clock arrives that much before its registers', and its enable loses it. In
+# a probe of the top on the lane's tree-stage views, the return unit's output
+# and held gates (u_return/u_out_gate, u_held_gate) drove 120 registers spread
+# over 151 um beside the east arm, their clock arrived 268 ps before the port
+# budgets' reference register, and the enable from track_ready (530 ps of its
+# budget outside) missed setup at the output gate by 22 ps after the tree
+# stage's repair; the entry gates of lanes 1 and 3 drove registers over 174
+# um. Each gate below the root gates whose registers spread over
+# OPALEYE_GATE_CLONE_SPAN (width plus height) is therefore cloned: its
+# registers are split as the cluster trees split them (at the widest gap or
+# the median, along the longer side) into parts that each fit the span, and
+# each part after the first gets a copy of the gate on the same clock,
+# enable and test inputs at its middle. Sign-off's equivalence check proves
+# clock gates as enables and takes cloned gates.
+set clone_span [expr {$::env(OPALEYE_GATE_CLONE_SPAN) * $units}]
+set clone_gap [expr {$::env(OPALEYE_LEAF_GAP) * $units}]
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate in $root_gates} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set points {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] || [$inst findITerm CLK] ne $iterm} {
+      set points {}
+      break
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $iterm $x $y]
+  }
+  if {[llength $points] < 2} continue
+  set parts [opaleye_cluster_split $points [llength $points] $clone_span $clone_gap]
+  if {[llength $parts] < 2} continue
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set name "[$gate getName]_clone_$index"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach point $part {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [opaleye_on_row [opaleye_middle $part]] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  lassign [opaleye_on_row [opaleye_middle [lindex $parts 0]]] x y
+  $gate setLocation $x $y
+  puts [format "pre_cts_top: %s cloned into %d gates of %s registers" [$gate getName] [llength $parts] \
+    [join [lmap part $parts {llength $part}] ", "]]
+}
+puts "pre_cts_top: $clones gate clones"
+
 # Groups below each unit root
 # The builder gives every listed net a tree of its own and balances none of
 # them against another, and a gate above 1,500 registers adds levels that a
@@ -486,38 +586,6 @@ foreach entry $unit_nets {
 #   are short and its group's chains cover the distance.
 # Every register of a net is then the same number of buffers below its gate.
 # The builder builds only the nets left over, the lanes' among them.
-proc opaleye_cluster_split {points size diameter gap} {
-  # points: {iterm x y} each; returns a list of parts
-  set xs [lmap p $points {lindex $p 1}]
-  set ys [lmap p $points {lindex $p 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] <= $size && $width + $height <= $diameter} {
-    return [list $points]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $points]
-  set cut [expr {[llength $sorted] / 2}]
-  set widest 0
-  for {set i 1} {$i < [llength $sorted]} {incr i} {
-    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-    if {$step > $widest} {
-      set widest $step
-      set at $i
-    }
-  }
-  if {$widest >= $gap} {
-    set cut $at
-  }
-  concat [opaleye_cluster_split [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter $gap] \
-    [opaleye_cluster_split [lrange $sorted $cut end] $size $diameter $gap]
-}
-proc opaleye_middle {points} {
-  set xs [lmap p $points {lindex $p 1}]
-  set ys [lmap p $points {lindex $p 2}]
-  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-}
 # A clock buffer of the tree at a point, between two nets
 proc opaleye_tree_buffer {master name input point} {
   opaleye_add_buffer $master $name $point $input

@@ -65,6 +65,10 @@ export OPALEYE_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 export OPALEYE_LEAF_SIZE = 16
 export OPALEYE_LEAF_DIAMETER = 30
 export OPALEYE_LEAF_GAP = 10
+# A clock gate below the root gates whose registers spread more than this
+# (width plus height, um) is cloned into gates for parts that fit it, so that
+# its clock is not early by a long tree below it (pre_cts_top.tcl).
+export OPALEYE_GATE_CLONE_SPAN = 60
 # With 1 the root gates' enable registers are clocked from the trunk beside
 # their gates, which needs their wake logic one gate deep. In this RTL it is
 # over ten levels deep and misses setup by 411 ps after repair, so they stay
