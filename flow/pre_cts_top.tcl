@@ -586,6 +586,51 @@ foreach entry $unit_nets {
 #   are short and its group's chains cover the distance.
 # Every register of a net is then the same number of buffers below its gate.
 # The builder builds only the nets left over, the lanes' among them.
+# The way of a chain from its driver to a load: of the two L-shaped ways, the
+# one with less of its length over the blocks (lanes and memories), the
+# horizontal leg first where both have the same. The return unit's gate
+# chain of the closure-9 top left its root in the spine at y = 135.5 um and
+# ran east through the south-east lane's box, so its buffers stood on the
+# first row above the lane, beside the lane's bank pins; routed, its nets
+# took 23 to 25 fF each where the tree stage had estimated 5 fF, and its
+# output registers arrived 120 ps after the clock's mean at SS.
+set ::opaleye_block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::opaleye_block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc opaleye_blocked_length {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set total 0
+  foreach box $::opaleye_block_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$y0 == $y1} {
+      if {$y0 <= $by0 || $y0 >= $by1} continue
+      set total [expr {$total + max(0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
+    } else {
+      if {$x0 <= $bx0 || $x0 >= $bx1} continue
+      set total [expr {$total + max(0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+    }
+  }
+  return $total
+}
+proc opaleye_chain_path {from to} {
+  lassign $from dx dy
+  lassign $to x y
+  set best {}
+  set best_blocked -1
+  foreach corner [list [list $x $dy] [list $dx $y]] {
+    set blocked [expr {[opaleye_blocked_length $from $corner] + [opaleye_blocked_length $corner $to]}]
+    if {$best_blocked < 0 || $blocked < $best_blocked} {
+      set best [list $from $corner $to]
+      set best_blocked $blocked
+    }
+  }
+  return $best
+}
 # A clock buffer of the tree at a point, between two nets
 proc opaleye_tree_buffer {master name input point} {
   opaleye_add_buffer $master $name $point $input
@@ -675,7 +720,7 @@ proc opaleye_cluster_tree {net leaf_master tree_master segment units} {
   set index 0
   foreach point $points {
     lassign $point iterm x y
-    set path [list [list $dx $dy] [list $x $dy] [list $x $y]]
+    set path [opaleye_chain_path [list $dx $dy] [list $x $y]]
     set length [opaleye_length $path]
     # The chains to a group's gates are as long as each needs, since the
     # gates are balanced one by one after the tree is built. With the longest
