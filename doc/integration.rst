@@ -366,15 +366,16 @@ fit the chip's budget outside these figures.
      - 10.4 mV, 1.49%
      - a stub bank in the west arm, at (82.0, 175.2) um, the same run
 
-Both levels are within their shares: the lane at 0.321% (closure-7), the top
+Both levels are within their shares: the lane at 0.321% (closure-7 and closure-9), the top
 at 1.49% (closure-8), 1.81% VSS for the two added against 2.4%. ``make
 ir-pictures`` draws the drop map of each level and lists its worst instances
 from the sign-off run's outputs.
 
 .. image:: pictures/kf_lane_ir.png
 
-The lane's drop map of its sign-off run of closure-7 (``scripts/ir_picture.py``
-as ``make ir-pictures`` runs it, on that run's outputs): the worst spots on
+The lane's drop map of its sign-off run of closure-9 (``scripts/ir_picture.py``
+as ``make ir-pictures`` runs it, on that run's outputs; closure-7's run gave
+the same figures): the worst spots on
 the west edge are the r-z and r-phi register files.
 
 

@@ -797,3 +797,53 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 658 (M4.W.3, nested register files)
      - 6,580 (cell area in the record)
      - ``runs/closure-8.rst``
+   * - closure-9
+     - ``kf_lane``
+     - rebuilt from an empty build folder (``make lane-views``, commit bd49232), ECO, views, full sign-off: **SIGNOFF PASS**, 28 checks
+     - +14.2 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     - none
+     - 0
+     - 13,233 (cell area in the record)
+     - ``runs/closure-9.rst``
+   * - closure-9
+     - ``opaleye_kf``
+     - probe on the lane's tree-stage views in a build folder of its own, through global routing, with the gate clones of commit 2be8b70
+     - -4.4 (flow, after global routing)
+     - 
+     - 
+     - 0
+     - 
+     - not read
+     - ``runs/closure-9.rst``
+   * - closure-9
+     - ``opaleye_kf``
+     - first build (commit 2be8b70) on the closure-9 lane's views to its final stage
+     - +8.4 (flow, after global routing)
+     - 
+     - +15.0 (flow, tree stage)
+     - 0
+     - 0
+     - not read
+     - ``runs/closure-9.rst``
+   * - closure-9
+     - ``opaleye_kf``
+     - first ECO pass of the first build (its view), stopped in its detailed route
+     - +10.2 (flow, ECO view)
+     - 
+     - +14.0 (flow, ECO view)
+     - 
+     - 
+     - not read
+     - ``runs/closure-9.rst``
+   * - closure-9
+     - ``opaleye_kf``
+     - second build (commit 5e4e6e9) from the tree stage; detailed routing not finished (19 violations left at the session's end)
+     - -6.8 (flow, after global routing)
+     - 
+     - +15.0 (flow, tree stage)
+     - 0
+     - 
+     - not read
+     - ``runs/closure-9.rst``

@@ -8,19 +8,33 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Refit lane of run closure-7, final stage after its ECO](doc/pictures/kf_lane_final.png)
+![Refit lane of run closure-9, final stage after its ECO](doc/pictures/kf_lane_final.png)
 
 **The lane is signed off; the top, and so the design, is not.** Run
-closure-7 (`runs/closure-7.rst`) finished the lane on the grid of commit
-d13c6e5: its sign-off run (`signoff run signoff/kf_lane.toml -j 5 --record`,
-on the final database of its ECO) ends in **SIGNOFF PASS** with 28 checks
-passed and none failed: setup +14.0 ps at SS, hold +3.7 ps at FF, clock slew
-38.0 ps at TT, port skew 52.2 ps against 58.8 ps, static drop 0.259% VDD and
-0.321% VSS against its 0.5% share, power 55.38 mW, no DRC or router
-violation, gatesim 22 of 22 (MBIST on the final netlist among them). The
-ECO that gave it moves a leaf clock buffer left far from its registers to
-their centre (commit 4253ab6): the slot table's gated leaves had given 78.8
-ps of clock slew on 12 registers.
+closure-9 (`runs/closure-9.rst`) rebuilt the lane from an empty build folder
+with the committed flow (`make lane-views`, commit bd49232), and its
+sign-off run (`signoff run signoff/kf_lane.toml -j 6 --record`, on the final
+database of its ECO) ends in **SIGNOFF PASS** with 28 checks passed and none
+failed: setup +14.2 ps at SS, hold +7.1 ps at FF, clock slew 37.9 ps at TT,
+port skew 53.2 ps against 58.8 ps, static drop 0.259% VDD and 0.321% VSS
+against its 0.5% share, power 55.39 mW, no DRC or router violation, gatesim
+22 of 22 (MBIST on the final netlist among them). Its base stages repeated
+those of closure-7 (the ECO read the same slacks), whose lane had passed
+too with hold +3.7 ps at FF; the ECO's scripts have changed since (commit
+bd49232 has it estimate the nets that it makes), and its result with them.
+
+In run closure-9 the top was rebuilt on this lane's views with two changes
+to its clock tree, each found and measured in a probe top built on the
+lane's tree-stage views: clock gates whose registers spread far are cloned
+(commit 2be8b70; the return unit's output gate's enable from `track_ready`
+at the tree stage -22.2 to +79.0 ps), and the chains of the cluster trees
+keep off the lanes (commit 5e4e6e9; the return unit's output registers 93
+ps after the clock's mean at global route in the first build, 14 ps in the
+probe). In the second build the chain, off the lane, ran along the east
+arm's row of stub banks instead and the output registers stood 92.7 ps
+after the mean at global route again (120 of 497 port registers over 58.8
+ps), so the port skew miss stands. The second build's detailed routing was in its last passes (19 violations left) when this session ended. No sign-off run has been
+made on a closure-9 top, so the top's figures below are those of closure-8.
 
 The top was rebuilt in run closure-8 (`runs/closure-8.rst`) from synthesis
 on the signed-off lane's final views and taken through its two-pass ECO,
@@ -79,17 +93,18 @@ lane and 351.54 x 351.54 um (123,581 um2) for the top.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Lane figures are the sign-off command's on the final lane of run closure-7
-(SIGNOFF PASS) unless a row says otherwise; top figures are from the sign-off
-run of closure-7 on the top's ECO final database (built on the closure-7 lane
-views), unless a row names another run. Slack is at every mode and corner
+run. Lane figures are the sign-off command's on the final lane of run closure-9
+(SIGNOFF PASS; closure-7's lane, the one the closure-8 top was built on, passed
+with the same base stages) unless a row says otherwise; top figures are from
+the sign-off runs of closure-7 and closure-8 on the top's ECO final database,
+as each row names them. Slack is at every mode and corner
 with 5% OCV. The specification's targets apply at sign-off, which the lane
 has passed and the top has not.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.0 ps (closure-7); top -246.4 ps on 41 of 17,650 endpoints (the return unit's held data behind 1.09 ns of slew, and its output clock gates' enables from `track_ready`) | closure-7, closure-8 (sign-off run 2) |
-| hold 8 ps uncertainty at SS and FF | lane met, +3.7 ps at FF (closure-7); top -16.2 ps at SS on 47 endpoints, -57.6 ps at FF on 138, in every mode (the return unit's output registers, which capture late) | closure-7, closure-8 (sign-off run 2) |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (closure-9); top -246.4 ps on 41 of 17,650 endpoints (the return unit's held data behind 1.09 ns of slew, and its output clock gates' enables from `track_ready`) | closure-7, closure-8 (sign-off run 2) |
+| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-9); top -16.2 ps at SS on 47 endpoints, -57.6 ps at FF on 138, in every mode (the return unit's output registers, which capture late) | closure-7, closure-8 (sign-off run 2) |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
@@ -101,26 +116,28 @@ has passed and the top has not.
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-8 top (before its ECO) and the closure-7 lane |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.259% VDD / 0.321% VSS, fed at the top's M7 crossings; top 1.28% VDD / 1.49% VSS on the bump mesh; both pass (1.77% VSS for the two added) | closure-7 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane 38.0 ps, port skew 52.2 ps, met (closure-7); top 68.6 ps at TT on one register, port skew 154.2 ps at SS against 58.8 ps on the return unit's 120 output registers (closure-7's top met both: 36.7 ps and 48.4 ps) | closure-7, closure-8 (sign-off run 2) |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.259% VDD / 0.321% VSS, fed at the top's M7 crossings (closure-9, as closure-7); top 1.28% VDD / 1.49% VSS on the bump mesh; both pass (1.77% VSS for the two added) | closure-7 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-9); top 68.6 ps at TT on one register, port skew 154.2 ps at SS against 58.8 ps on the return unit's 120 output registers (closure-7's top met both: 36.7 ps and 48.4 ps) | closure-7, closure-8 (sign-off run 2) |
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of both sign-off runs of closure-7 |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-8 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` (closure-8) |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | lane: all pass (closure-7); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes) | closure-7, closure-8 (sign-off run 2) |
+| DRC, LVS, routing | lane: all pass (closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes) | closure-7, closure-8 (sign-off run 2) |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
 project's own checks, `make physical-checks` last ran on the closure-8 top's
 final stage before its ECO (with `PHYS_TOP_RESULTS` naming the base
 variant) and the closure-7 lane: it fails on the two plain channels of the
 `plain_channels` row. `make flat-timing` last ran on the closure-5 top and
-the closure-4 lane. The lane's scan shift passed on the signed-off lane's
-final netlist and the top's (`make scan-shift-top`: 56 chains, 62,535
-flops, longest 1,140) on the closure-8 top's final netlist (sign-off run 2). The rest of `make own-checks` last
-ran on the finals of lane-route-2 and top-route-3. Of the hand-off, only the
-lane's files (views, netlists, parasitics, the SDC of each mode, its drop
-map) were written, into the build folder, from the signed-off lane; `make
-handoff` for the top, the power table and `make signoff` from a clean clone
-have not been run on the closure-8 databases.
+the closure-4 lane. The lane's scan shift (`make scan-shift-lane`: 12
+chains, 13,670 flops, longest 1,140) passed on the final netlist of the
+closure-9 lane, and the top's (`make scan-shift-top`: 56 chains, 62,535
+flops, longest 1,140) on the closure-8 top's final netlist (sign-off run 2).
+The rest of `make own-checks` last ran on the finals of lane-route-2 and
+top-route-3. Of the hand-off, only the lane's files (views, netlists,
+parasitics, the SDC of each mode) were written, into the build folder, from
+the closure-9 lane; `make handoff` for the top, the power table and `make
+signoff` from a clean clone have not been run, since no top has been signed
+off.
 
 ## Using this repository
 
@@ -172,9 +189,11 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit 9fc8612, with an empty HOME and
-an empty build folder, passed in 12 minutes 56 seconds (no make error); the
-commits after it change only documents and `runs/`.
+A rehearsal of `.ci/run` on a clone of commit 5e4e6e9, with an empty HOME and
+an empty build folder, passed in 23 minutes 4 seconds beside the top's
+detailed routing (13 minutes 53 seconds on commit b5ce5be with the machine
+near idle); the commits after it change only documents, pictures and
+`runs/`.
 
 ## Known weaknesses of the flow
 
@@ -208,9 +227,9 @@ commits after it change only documents and `runs/`.
 - Moving the lane's M5 straps to 4.2 um (a probe of closure-6) put a pair
   into the south-east pin corner, whose global route then overflowed; the
   grid of commit d13c6e5 keeps them at 0.3 um.
-- The lane's hold at FF has 3.7 ps to spare at sign-off (run closure-7) where
-  the flow's view had the ECO's 14 ps margin: the two views differ by 6.5 to
-  10 ps at FF in every lane sign-off so far.
+- The lane's hold at FF has 7.1 ps to spare at sign-off (run closure-9; 3.7
+  ps in closure-7) where the flow's view had the ECO's 14 ps margin: the two
+  views differ by 6.5 to 10 ps at FF in every lane sign-off so far.
 - The bench judges the chi-square against the double fit only on tracks of
   four or more stubs. On shorter tracks the fixed-point fit misses the bound
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
@@ -242,12 +261,14 @@ commits after it change only documents and `runs/`.
   freeing the routed cells within 4 um of each new one did not change that
   (a trial of closure-8).
 - The return unit's output clock gates (`u_return/u_held_gate`,
-  `u_out_gate`) stand about 76 um from their registers at x = 256 um, and
-  the trees below them are long: their clock arrives 380 ps before the
-  registers' mean, which leaves the enables from `track_ready` (530 ps of
-  its budget outside) about 145 ps for some 320 um of wire and four gates,
-  and the output registers arrive 140 to 155 ps after the mean at sign-off
-  of closure-8 (closure-7's placement met both).
+  `u_out_gate`) drove 120 registers spread over 151 um, so their clock
+  arrived 268 ps before the port budgets' reference register and the
+  enables from `track_ready` (530 ps of its budget outside) missed setup
+  (closure-8; a probe of closure-9 at the tree stage: -22.2 ps). Since commit
+  2be8b70 a gate whose registers spread over 60 um is cloned per part (the
+  probe: +79.0 ps); the clones are not yet in a top that has been signed
+  off. A clone can be left with one register (the output gate's far
+  register in the probe), which costs a gate and saves nothing.
 - The top's input ports need about 120 ps of hold delay per bit at SS: the
   port budgets count from the register nearest the mean of all the top's
   registers, the input registers capture at their late arrival, and no
@@ -257,12 +278,20 @@ commits after it change only documents and `runs/`.
 - The tree stage's hold estimate does not hold after routing: +15.0 ps on the
   placement estimate in closure-6, -101.9 ps on the routed top of closure-7 in the ECO's view
   (closure-7).
-- The top's clock gates stand where placement left them, and the cluster
-  trees below them balance chain counts, not lengths: in the placed top of
-  closure-6, 29 of 181 gates sat over 30 um from the middle of their
-  registers (``u_return/u_out_gate`` 152 um, the return entries' gates 45 to
-  48 um). The return unit's output registers arrive about 80 ps after the
-  clock's mean, and the ECO moves their eight leaves one stage up.
+- The cluster trees below the top's gates balance chain counts, not lengths,
+  and each chain's way is an L between its driver and its load. Until commit
+  5e4e6e9 the way took its horizontal leg first, which ran the return
+  unit's gate chain through the south-east lane's box: its buffers stood
+  above the lane's edge and its routed nets took four to five times the
+  estimated capacitance, and the output registers arrived 120 ps after the
+  clock's mean (closure-9, first build). The way now keeps off the lanes
+  and memories where the other L does; a chain whose both ways cross a
+  block is still laid through it (the second closure-9 build: along the
+  east arm's stub banks, three nets at 19 to 21 fF at global route, the
+  output registers 92.7 ps late), and the tree stage still estimates each
+  chain net as a straight wire. The return unit's output gate, at the east
+  end of the arm, hangs on a chain from its unit's root at the junction
+  rather than on a trunk root of its own.
 - Sign-off's drc of the top takes the top's own black boxes as their LEF
   pins but not the register files inside the lanes' GDS, so the lane's
   register-file vias stand alone there and break M4.W.3 (658 markers); the
