@@ -130,9 +130,12 @@ top-check: top-gpl
 	  --odb $(call flow_results,opaleye_kf)/3_3_place_gp.odb --global-placement
 
 # Clock tree, routing and the final database of either level
-# $(call flow_backend_rules,PREFIX,LEVEL,SETTINGS,FINAL_INPUTS)
+# $(call flow_backend_rules,PREFIX,LEVEL,SETTINGS,FINAL_INPUTS,GRT_INPUTS)
 FLOW_CTS_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,backend.mk pre_cts.tcl post_cts.tcl macro_clock.tcl)
-FLOW_TOP_CTS_SCRIPTS = $(wildcard $(addprefix $(OPALEYE_ROOT)/flow/,pre_cts_top.tcl post_cts_top.tcl port_registers.tcl))
+FLOW_TOP_CTS_SCRIPTS = $(wildcard $(addprefix $(OPALEYE_ROOT)/flow/,pre_cts_top.tcl post_cts_top.tcl port_registers.tcl \
+  clock_balance.tcl))
+# read by the top's global routing alone (pre_global_route_top.tcl)
+FLOW_TOP_GRT_SCRIPTS = $(OPALEYE_ROOT)/flow/clock_rebalance.tcl
 FLOW_FINAL_SCRIPTS = $(addprefix $(OPALEYE_ROOT)/flow/,pre_final_report.tcl)
 define flow_backend_rules
 $(1)-cts: $(1)-place
@@ -140,7 +143,7 @@ $(1)-cts: $(1)-place
 	  $$(call flow_results,$(2))/4_cts.odb,$$(call flow_orfs,$(2),do-4_1_cts do-4_cts))
 
 $(1)-grt: $(1)-cts
-	@$$(call flow_stage,$(2),grt,$$(FLOW_BUILD)/$(2)/stamps/cts $(3),\
+	@$$(call flow_stage,$(2),grt,$$(FLOW_BUILD)/$(2)/stamps/cts $(3) $(5),\
 	  $$(call flow_results,$(2))/5_1_grt.odb,$$(call flow_orfs,$(2),do-5_1_grt))
 
 $(1)-route: $(1)-grt
@@ -154,7 +157,7 @@ $(1)-final: $(1)-route
 	  $$(call flow_orfs,$(2),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 endef
 $(eval $(call flow_backend_rules,lane,kf_lane,$(FLOW_LANE_SETTINGS) $(FLOW_LANE_SDC)))
-$(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC) $(FLOW_TOP_CTS_SCRIPTS),$(LANE_VIEWS)/kf_lane.gds))
+$(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_SDC) $(FLOW_TOP_CTS_SCRIPTS),$(LANE_VIEWS)/kf_lane.gds,$(FLOW_TOP_GRT_SCRIPTS)))
 
 # Timing views are written one corner a session, since with several corners
 # loaded the fast view takes the slow clock-to-output. The views of either

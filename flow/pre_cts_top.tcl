@@ -175,185 +175,6 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
-# Branch ends
-# A lane gate sits beside its lane's clock pin, on the nearest row outside
-# the lane. The unit gates and the roots of the ungated loads sit at most the
-# lanes' trunk length from the junction, along the way to the middle of their
-# loads. The rest of the way belongs to their subtrees, whose insertion has
-# to reach the lanes' own anyway. The ungated loads (registers and the gates
-# of the units that have no root gate) had one root, and with it at the south
-# end of the spine the return unit's entry gates of lanes 1 and 3, in the east
-# arm, clocked their registers 264 ps after the lanes' registers at FF
-# (trial A of run closure-4). So each unit with enough ungated loads gets a
-# root of its own toward its loads, and the others join the largest.
-proc opaleye_lane_of {gate} {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-proc opaleye_load_middle {net} {
-  set xs 0.0
-  set ys 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] ok x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-    incr count
-  }
-  if {$count == 0} {
-    return {}
-  }
-  list [expr {round($xs / $count)}] [expr {round($ys / $count)}]
-}
-
-set offset [expr {2 * $units}]
-set branches {}
-set unit_gates {}
-foreach gate $root_gates {
-  set lane [opaleye_lane_of $gate]
-  if {$lane eq "NULL"} {
-    lappend unit_gates $gate
-    continue
-  }
-  lassign [[$lane findITerm clk] getAvgXY] ok px py
-  set box [$lane getBBox]
-  set sides [list \
-    [list [expr {$px - [$box xMin]}] [expr {-$offset}] 0] \
-    [list [expr {[$box xMax] - $px}] $offset 0] \
-    [list [expr {$py - [$box yMin]}] 0 [expr {-$offset}]] \
-    [list [expr {[$box yMax] - $py}] 0 $offset]]
-  lassign [lindex [lsort -integer -index 0 $sides] 0] gap dx dy
-  set end [opaleye_on_row [list [expr {$px + $dx}] [expr {$py + $dy}]]]
-  if {abs([lindex $end 1] - [lindex $junction 1]) >= abs([lindex $end 0] - [lindex $junction 0])} {
-    set path [list $junction [list [lindex $junction 0] [lindex $end 1]] $end]
-  } else {
-    set path [list $junction [list [lindex $end 0] [lindex $junction 1]] $end]
-  }
-  lappend branches [list $gate $path]
-}
-set trunk_length [tcl::mathfunc::max {*}[lmap branch $branches {opaleye_length [lindex $branch 1]}]]
-
-set enable_registers {}
-if {$::env(OPALEYE_TRUNK_ENABLE_REGISTERS)} {
-  set enable_registers [lmap gate $root_gates {expr {[opaleye_enable_register $gate] ne "NULL" ? [opaleye_enable_register $gate] : [continue]}}]
-}
-set ungated_loads [lmap iterm [$port_net getITerms] {
-  set inst [$iterm getInst]
-  expr {[$iterm isInputSignal] && $inst ni $root_gates && $inst ni $enable_registers && [$inst getName] ne "clock_feed_0" ? $iterm : [continue]}
-}]
-proc opaleye_unit_of {inst} {
-  set name [$inst getName]
-  set cut [string first / $name]
-  expr {$cut < 0 ? "top" : [string range $name 0 [expr {$cut - 1}]]}
-}
-proc opaleye_iterms_middle {iterms} {
-  set xs 0.0
-  set ys 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-  }
-  list [expr {round($xs / [llength $iterms])}] [expr {round($ys / [llength $iterms])}]
-}
-set by_unit [dict create]
-foreach iterm $ungated_loads {
-  dict lappend by_unit [opaleye_unit_of [$iterm getInst]] $iterm
-}
-set largest [lindex [lsort -integer -decreasing -index 1 [lmap {unit iterms} $by_unit {list $unit [llength $iterms]}]] 0 0]
-set ungated_roots [dict create]
-dict for {unit iterms} $by_unit {
-  dict lappend ungated_roots [expr {[llength $iterms] >= $::env(OPALEYE_UNGATED_ROOT_LOADS) ? $unit : $largest}] {*}$iterms
-}
-
-set ends [lmap gate $unit_gates {list $gate [opaleye_load_middle [[$gate findITerm GCLK] getNet]]}]
-dict for {unit iterms} $ungated_roots {
-  lappend ends [list ungated_$unit [opaleye_iterms_middle $iterms]]
-}
-foreach end $ends {
-  lassign $end gate middle
-  lassign $junction jx jy
-  lassign $middle mx my
-  set corner [expr {abs($my - $jy) >= abs($mx - $jx) ? [list $jx $my] : [list $mx $jy]}]
-  set path [list $junction $corner $middle]
-  set point [opaleye_on_row [opaleye_along $path [expr {min($trunk_length, [opaleye_length $path])}]]]
-  set corner [expr {abs($my - $jy) >= abs($mx - $jx) ? [list $jx [lindex $point 1]] : [list [lindex $point 0] $jy]}]
-  lappend branches [list $gate [list $junction $corner $point]]
-}
-
-# Branches
-# Every branch has the same number of equal buffers at equal spacing. Its
-# first buffer sits at the root, so that the root drives a star of short
-# wires rather than one Steiner tree shared by the branches.
-set stages [expr {max(1, int(ceil(double($trunk_length) / $segment)))}]
-set tap_nets {}
-set index 0
-set unit_nets {}
-set trunk_ends {}
-foreach branch $branches {
-  lassign $branch gate path
-  set length [opaleye_length $path]
-  set net [opaleye_add_buffer $trunk_master clock_branch_${index}_0 $junction $root_net]
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set net [opaleye_add_buffer $trunk_master clock_branch_${index}_$stage \
-      [opaleye_along $path [expr {$stage * $length / $stages}]] $net]
-  }
-  lassign [lindex $path end] x y
-  if {[string match ungated_* $gate]} {
-    # Root of one unit's ungated registers and of the gates below them
-    set unit [string range $gate 8 end]
-    set inst [odb::dbInst_create $block $trunk_master clock_ungated_root_$unit]
-    set tap [odb::dbNet_create $block clock_ungated_$unit]
-    $tap setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $tap
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    foreach iterm [dict get $ungated_roots $unit] {
-      $iterm disconnect
-      $iterm connect $tap
-    }
-    lappend unit_nets [list $gate $inst $tap]
-    lappend trunk_ends $inst
-    puts [format "pre_cts_top: branch %d to the ungated root of %s, %d loads, at (%.1f, %.1f)" \
-      $index $unit [llength [dict get $ungated_roots $unit]] [expr {$x / double($units)}] [expr {$y / double($units)}]]
-  } else {
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    set register [opaleye_enable_register $gate]
-    set moved ""
-    if {$register in $enable_registers} {
-      set register_clock [$register findITerm CLK]
-      $register_clock disconnect
-      $register_clock connect $net
-      $register setLocation $x $y
-      $register setPlacementStatus PLACED
-      set moved ", enable register [$register getName]"
-    }
-    if {[opaleye_lane_of $gate] eq "NULL"} {
-      lappend unit_nets [list [file tail [file dirname [$gate getName]]] $gate [[$gate findITerm GCLK] getNet]]
-    } else {
-      lappend tap_nets [[$gate findITerm GCLK] getNet]
-    }
-    lappend trunk_ends $gate
-    puts [format "pre_cts_top: branch %d to %s at (%.1f, %.1f)%s" \
-      $index [$gate getName] [expr {$x / double($units)}] [expr {$y / double($units)}] $moved]
-  }
-  incr index
-}
-puts [format "pre_cts_top: junction (%.1f, %.1f), feed %d buffers over %.1f um, %d branches of %d buffers over %.1f um" \
-  [expr {[lindex $junction 0] / double($units)}] [expr {[lindex $junction 1] / double($units)}] \
-  $feed_count [expr {$feed_length / double($units)}] [llength $branches] [expr {$stages + 1}] \
-  [expr {$trunk_length / double($units)}]]
-
 # Split point sets (used by the gate clones below and the cluster trees)
 proc opaleye_cluster_split {points size diameter gap} {
   # points: {iterm x y} each; returns a list of parts
@@ -454,17 +275,6 @@ foreach gate [$block getInsts] {
 }
 puts "pre_cts_top: $clones gate clones"
 
-# Groups below each unit root
-# The builder gives every listed net a tree of its own and balances none of
-# them against another, and a gate above 1,500 registers adds levels that a
-# gate above 8 does not. The gates of each unit are therefore grouped by the
-# number of registers behind them (up to 16, 64, 256, 1,024 and more), and
-# the unit's own registers form one more group in each quarter of the die.
-# Each group hangs on a buffer of its own beside the unit's root, where
-# post_cts_top.tcl adds the delay that brings the group to the lanes'
-# insertion. The buffers stay beside the root, so that the gate drives a
-# short net and the long wires start at a strong buffer.
-
 proc opaleye_register_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -478,6 +288,272 @@ proc opaleye_register_count {net} {
   }
   return $count
 }
+
+# Branch ends
+# A lane gate sits beside its lane's clock pin, on the nearest row outside
+# the lane. The unit gates and the roots of the ungated loads sit at most the
+# lanes' trunk length from the junction, along the way to the middle of their
+# loads. The rest of the way belongs to their subtrees, whose insertion has
+# to reach the lanes' own anyway. The ungated loads (registers and the gates
+# of the units that have no root gate) had one root, and with it at the south
+# end of the spine the return unit's entry gates of lanes 1 and 3, in the east
+# arm, clocked their registers 264 ps after the lanes' registers at FF
+# (trial A of run closure-4). So each unit with enough ungated loads gets a
+# root of its own toward its loads, and the others join the largest.
+proc opaleye_lane_of {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc opaleye_load_middle {net} {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  list [expr {round($xs / $count)}] [expr {round($ys / $count)}]
+}
+
+set offset [expr {2 * $units}]
+set branches {}
+set unit_gates {}
+foreach gate $root_gates {
+  set lane [opaleye_lane_of $gate]
+  if {$lane eq "NULL"} {
+    lappend unit_gates $gate
+    continue
+  }
+  lassign [[$lane findITerm clk] getAvgXY] ok px py
+  set box [$lane getBBox]
+  set sides [list \
+    [list [expr {$px - [$box xMin]}] [expr {-$offset}] 0] \
+    [list [expr {[$box xMax] - $px}] $offset 0] \
+    [list [expr {$py - [$box yMin]}] 0 [expr {-$offset}]] \
+    [list [expr {[$box yMax] - $py}] 0 $offset]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] gap dx dy
+  set end [opaleye_on_row [list [expr {$px + $dx}] [expr {$py + $dy}]]]
+  if {abs([lindex $end 1] - [lindex $junction 1]) >= abs([lindex $end 0] - [lindex $junction 0])} {
+    set path [list $junction [list [lindex $junction 0] [lindex $end 1]] $end]
+  } else {
+    set path [list $junction [list [lindex $end 0] [lindex $junction 1]] $end]
+  }
+  lappend branches [list $gate $path]
+}
+set trunk_length [tcl::mathfunc::max {*}[lmap branch $branches {opaleye_length [lindex $branch 1]}]]
+
+set enable_registers {}
+if {$::env(OPALEYE_TRUNK_ENABLE_REGISTERS)} {
+  set enable_registers [lmap gate $root_gates {expr {[opaleye_enable_register $gate] ne "NULL" ? [opaleye_enable_register $gate] : [continue]}}]
+}
+set ungated_loads [lmap iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  expr {[$iterm isInputSignal] && $inst ni $root_gates && $inst ni $enable_registers && [$inst getName] ne "clock_feed_0" ? $iterm : [continue]}
+}]
+proc opaleye_unit_of {inst} {
+  set name [$inst getName]
+  set cut [string first / $name]
+  expr {$cut < 0 ? "top" : [string range $name 0 [expr {$cut - 1}]]}
+}
+set by_unit [dict create]
+foreach iterm $ungated_loads {
+  dict lappend by_unit [opaleye_unit_of [$iterm getInst]] $iterm
+}
+set largest [lindex [lsort -integer -decreasing -index 1 [lmap {unit iterms} $by_unit {list $unit [llength $iterms]}]] 0 0]
+set ungated_roots [dict create]
+dict for {unit iterms} $by_unit {
+  dict lappend ungated_roots [expr {[llength $iterms] >= $::env(OPALEYE_UNGATED_ROOT_LOADS) ? $unit : $largest}] {*}$iterms
+}
+
+# Parts of a unit's ungated loads
+# The return unit's output and held gates clock 239 registers at the east end
+# of the east arm, beside the track_ ports, 90 to 150 um from the rest of the
+# unit. On the unit's one root their clock ran through the unit's delay
+# string and then through a chain of its own across the arm's stub banks. The
+# global router took that chain's nets around the banks, over the south-east
+# lane on M6 and M7 (a 22 um net routed as a staircase down to y = 138 um and
+# back, 18 to 21 fF where the tree stage had estimated 5), and the output
+# registers arrived 92.7 ps after the clock's mean at global route in the
+# second top build of run closure-9, where the tree stage had balanced them.
+# The late part had no delay of its own that could be taken back. So a unit's
+# loads are split by place as the cluster trees split registers, a gate
+# standing at the middle of the registers below it, into parts that fit
+# OPALEYE_UNGATED_ROOT_SPAN (width plus height); each part with at least
+# OPALEYE_UNGATED_ROOT_LOADS registers below it gets a trunk branch, a root
+# and a delay string of its own (named after the unit with a number), which
+# clock_rebalance.tcl adjusts on the global routes, and a smaller part joins
+# the unit's largest.
+proc opaleye_register_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend points {*}[opaleye_register_points [[$inst findITerm GCLK] getNet]]
+      }
+    } elseif {[$inst findITerm CLK] eq $iterm} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+set root_span [expr {$::env(OPALEYE_UNGATED_ROOT_SPAN) * $units}]
+set split_roots [dict create]
+set root_middles [dict create]
+dict for {unit iterms} $ungated_roots {
+  set points {}
+  set weights [dict create]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set below {}
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set below [opaleye_register_points [[$inst findITerm GCLK] getNet]]
+    }
+    if {[llength $below]} {
+      lassign [opaleye_middle [lmap point $below {list {} {*}$point}]] x y
+    } else {
+      lassign [$iterm getAvgXY] ok x y
+      set below [list [list $x $y]]
+    }
+    lappend points [list $iterm $x $y]
+    dict set weights $iterm [llength $below]
+  }
+  set parts [opaleye_cluster_split $points [llength $points] $root_span [expr {$::env(OPALEYE_LEAF_GAP) * $units}]]
+  set counted [lsort -integer -decreasing -index 0 [lmap part $parts {
+    list [tcl::mathop::+ 0 {*}[lmap point $part {dict get $weights [lindex $point 0]}]] $part
+  }]]
+  set index 0
+  foreach entry $counted {
+    lassign $entry registers part
+    if {$index == 0 || $registers >= $::env(OPALEYE_UNGATED_ROOT_LOADS)} {
+      set name [expr {$index == 0 ? $unit : "${unit}_$index"}]
+      incr index
+    } else {
+      set name $unit
+    }
+    dict lappend split_roots $name {*}[lmap point $part {lindex $point 0}]
+    dict lappend root_middles $name {*}[lmap point $part {
+      set iterm [lindex $point 0]
+      list $iterm [expr {[lindex $point 1] * [dict get $weights $iterm]}] [expr {[lindex $point 2] * [dict get $weights $iterm]}] [dict get $weights $iterm]
+    }]
+  }
+  if {$index > 1} {
+    puts "pre_cts_top: the ungated loads of $unit split by place into $index roots ([join [lmap entry $counted {format "%d registers" [lindex $entry 0]}] {, }])"
+  }
+}
+set ungated_roots $split_roots
+
+set ends [lmap gate $unit_gates {list $gate [opaleye_load_middle [[$gate findITerm GCLK] getNet]]}]
+dict for {unit entries} $root_middles {
+  # the middle of the registers below the root's loads
+  set total [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 3}]]
+  lappend ends [list ungated_$unit [list \
+    [expr {round([tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / double($total))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / double($total))}]]]
+}
+foreach end $ends {
+  lassign $end gate middle
+  lassign $junction jx jy
+  lassign $middle mx my
+  set corner [expr {abs($my - $jy) >= abs($mx - $jx) ? [list $jx $my] : [list $mx $jy]}]
+  set path [list $junction $corner $middle]
+  set point [opaleye_on_row [opaleye_along $path [expr {min($trunk_length, [opaleye_length $path])}]]]
+  set corner [expr {abs($my - $jy) >= abs($mx - $jx) ? [list $jx [lindex $point 1]] : [list [lindex $point 0] $jy]}]
+  lappend branches [list $gate [list $junction $corner $point]]
+}
+
+# Branches
+# Every branch has the same number of equal buffers at equal spacing. Its
+# first buffer sits at the root, so that the root drives a star of short
+# wires rather than one Steiner tree shared by the branches.
+set stages [expr {max(1, int(ceil(double($trunk_length) / $segment)))}]
+set tap_nets {}
+set index 0
+set unit_nets {}
+set trunk_ends {}
+foreach branch $branches {
+  lassign $branch gate path
+  set length [opaleye_length $path]
+  set net [opaleye_add_buffer $trunk_master clock_branch_${index}_0 $junction $root_net]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set net [opaleye_add_buffer $trunk_master clock_branch_${index}_$stage \
+      [opaleye_along $path [expr {$stage * $length / $stages}]] $net]
+  }
+  lassign [lindex $path end] x y
+  if {[string match ungated_* $gate]} {
+    # Root of one unit's ungated registers and of the gates below them
+    set unit [string range $gate 8 end]
+    set inst [odb::dbInst_create $block $trunk_master clock_ungated_root_$unit]
+    set tap [odb::dbNet_create $block clock_ungated_$unit]
+    $tap setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $tap
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach iterm [dict get $ungated_roots $unit] {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    lappend unit_nets [list $gate $inst $tap]
+    lappend trunk_ends $inst
+    puts [format "pre_cts_top: branch %d to the ungated root of %s, %d loads, at (%.1f, %.1f)" \
+      $index $unit [llength [dict get $ungated_roots $unit]] [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  } else {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set register [opaleye_enable_register $gate]
+    set moved ""
+    if {$register in $enable_registers} {
+      set register_clock [$register findITerm CLK]
+      $register_clock disconnect
+      $register_clock connect $net
+      $register setLocation $x $y
+      $register setPlacementStatus PLACED
+      set moved ", enable register [$register getName]"
+    }
+    if {[opaleye_lane_of $gate] eq "NULL"} {
+      lappend unit_nets [list [file tail [file dirname [$gate getName]]] $gate [[$gate findITerm GCLK] getNet]]
+    } else {
+      lappend tap_nets [[$gate findITerm GCLK] getNet]
+    }
+    lappend trunk_ends $gate
+    puts [format "pre_cts_top: branch %d to %s at (%.1f, %.1f)%s" \
+      $index [$gate getName] [expr {$x / double($units)}] [expr {$y / double($units)}] $moved]
+  }
+  incr index
+}
+puts [format "pre_cts_top: junction (%.1f, %.1f), feed %d buffers over %.1f um, %d branches of %d buffers over %.1f um" \
+  [expr {[lindex $junction 0] / double($units)}] [expr {[lindex $junction 1] / double($units)}] \
+  $feed_count [expr {$feed_length / double($units)}] [llength $branches] [expr {$stages + 1}] \
+  [expr {$trunk_length / double($units)}]]
+
+
+# Groups below each unit root
+# The builder gives every listed net a tree of its own and balances none of
+# them against another, and a gate above 1,500 registers adds levels that a
+# gate above 8 does not. The gates of each unit are therefore grouped by the
+# number of registers behind them (up to 16, 64, 256, 1,024 and more), and
+# the unit's own registers form one more group in each quarter of the die.
+# Each group hangs on a buffer of its own beside the unit's root, where
+# post_cts_top.tcl adds the delay that brings the group to the lanes'
+# insertion. The buffers stay beside the root, so that the gate drives a
+# short net and the long wires start at a strong buffer.
+
 
 foreach entry $unit_nets {
   lassign $entry unit driver net

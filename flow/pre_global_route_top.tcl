@@ -15,12 +15,22 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # The flow's incremental routing after the main pass is called without
 # -allow_congestion, so the stage stopped on the overflow that the main pass
 # had kept (GRT-0116). The top's incremental passes keep it as well.
+#
+# After the first full pass, the clock is balanced again on the global routes
+# (clock_rebalance.tcl), once, where OPALEYE_CLOCK_REBALANCE is 1.
+set ::opaleye_flow_dir [file dirname [file normalize [info script]]]
 rename global_route opaleye_global_route
 proc global_route {args} {
+  set full [expr {"-start_incremental" ni $args && "-end_incremental" ni $args}]
   if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
     lappend args -allow_congestion
   }
   uplevel 1 [list opaleye_global_route {*}$args]
+  if {$full && [info exists ::env(OPALEYE_CLOCK_REBALANCE)] && $::env(OPALEYE_CLOCK_REBALANCE) &&
+      ![info exists ::opaleye_rebalanced]} {
+    set ::opaleye_rebalanced 1
+    uplevel #0 [list source [file join $::opaleye_flow_dir clock_rebalance.tcl]]
+  }
 }
 
 # The repair after global routing takes setup alone, and hold is repaired by

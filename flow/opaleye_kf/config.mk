@@ -78,6 +78,11 @@ export OPALEYE_TRUNK_ENABLE_REGISTERS = 0
 # A unit with at least this many loads on the ungated clock gets a trunk
 # branch and a root of its own toward them (pre_cts_top.tcl).
 export OPALEYE_UNGATED_ROOT_LOADS = 8
+# A unit's ungated loads are split by place into parts that fit this span
+# (width plus height, um), each with at least OPALEYE_UNGATED_ROOT_LOADS
+# registers below it on a branch and root of its own (pre_cts_top.tcl): the
+# return unit's output registers, 90 to 150 um east of the rest of the unit.
+export OPALEYE_UNGATED_ROOT_SPAN = 100
 # Setup repair after the tree stopped gaining after a few dozen passes, on the
 # lane root gates' enables, which lose the tree's insertion delay, and went on
 # at about ten passes a minute.
@@ -87,6 +92,9 @@ export OPALEYE_CTS_HOLD_MARGIN = 15
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route_top.tcl
+# The clock's unit roots are balanced again on the first global routes
+# (clock_rebalance.tcl).
+export OPALEYE_CLOCK_REBALANCE = 1
 # The stage stops on any overflow left after the router's passes, since the
 # floorplan is judged by a global-route probe before routing (make top-probe).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
