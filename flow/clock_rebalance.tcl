@@ -119,6 +119,20 @@ proc opaleye_clock_rebalance {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
   lassign [opaleye_subtrees $block] units groups lanes
+  # A lane gate's net fed its scan lockup latches through a buffer of their
+  # own, and the tree stage put the lockups' string ahead of that buffer, so
+  # the gate's load is now the string's first buffer. The lockups' net is
+  # the one below the string; without this step the lockups of the first
+  # build of this step stood 75.4 ps after the clock's mean at SS (fall
+  # edge) with their string counted as none.
+  dict for {unit entry} $units {
+    lassign $entry pin net
+    while {[string match clock_delay_* [[opaleye_net_driver $net] getName]]} {
+      set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      set net [[$load findITerm Y] getNet]
+    }
+    dict set units $unit [list $pin $net]
+  }
   set latencies [opaleye_latencies]
   set target [opaleye_target $lanes]
   opaleye_balance_report "clock_rebalance before" $lanes $units $target
