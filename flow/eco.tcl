@@ -361,12 +361,16 @@ dict for {name entry} [dict merge $left_leaves $parents] {
 # net's driver, and the legalizer finds it a site there; its data nets are
 # routed again. The slow corner's clock slew is within 3 ps of TT's on these
 # wires, so the slow corner picks them. A register hung on a new net above
-# has no extracted wire yet, so distance alone picks it.
+# has no extracted wire yet, so distance alone picks it. The bound on the
+# distance was 25 um until the first ECO pass of the closure-10 top left four
+# return-entry registers (entry_data[21] of lane 1's four entries) 23.0 to
+# 24.0 um from their leaf with 65.9 to 81.4 ps of clock slew at SS: each
+# stood across a stub bank from its leaf, and the wire went around the bank.
 proc eco_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set far_clock_um 25.0
+set far_clock_um 20.0
 set far_clock_slew 55.0
 set dbu [$block getDbUnitsPerMicron]
 set moved_registers {}
