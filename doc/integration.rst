@@ -9,12 +9,11 @@ south edge. It is fed from bumps on its own M8 and M9 grid. What the ports do is
 given in ``doc/interface.rst``, and the design in ``doc/specification.rst``.
 
 Figures below name their run. The lane's come from the signed-off lane of
-run closure-7 where a table says so; the top's clock, drop and MBIST figures
-come from the top of run closure-8 (built on that lane's views, its sign-off
-run 2, not signed off); the pin tables and the bump places are still those
-of run top-route-3 and its 353.70 um die, and are to be written again from
-the closure-8 die (351.54 um) with its hand-off. The ports, budgets, modes and
-resets do not change.
+run closure-9 (closure-7 where a table says so); the top's come from the top
+of run closure-10, built on that lane's views and not signed off, where a
+table names it, and from closure-8 elsewhere. The pin tables and the bump
+places are those of the 351.54 um die that the floorplan has given since
+closure-8. The ports, budgets, modes and resets do not change.
 
 
 Hand-off views
@@ -26,7 +25,7 @@ Hand-off views
 stage it came from, and the commit of the tree that wrote it (``-dirty`` where
 the tree differs from that commit). The final database of each level is chosen
 by ``HANDOFF_VARIANT_kf_lane`` (``eco``, the lane's scripted ECO) and
-``HANDOFF_VARIANT_opaleye_kf`` (``base``), and ``HANDOFF_RUN_kf_lane`` and
+``HANDOFF_VARIANT_opaleye_kf`` (``eco``, the second pass of its ECO), and ``HANDOFF_RUN_kf_lane`` and
 ``HANDOFF_RUN_opaleye_kf`` name their runs in the manifest. The views must come
 from that database, so the target fails when a view differs from what
 ``flow/views.tcl`` wrote beside it. After the sign-off runs, ``make
@@ -73,8 +72,8 @@ The top's netlist instantiates ``kf_lane`` four times, so a timing run on it
 reads the lane's Liberty view of the same corner, or the lane's netlist and
 parasitics for flat timing. Read back on its own database with the SS views and
 parasitics, each level's ``func`` file gives the setup and hold slack of its
-sign-off run at SS (lane +14.0 and +18.4 ps, closure-7; top -246.4 and
--16.2 ps, sign-off run 2 of closure-8). The power table in
+sign-off run at SS (lane +14.2 and +16.0 ps, closure-9; top -569.1 ps and
+met, the sign-off run on the first ECO pass of closure-10). The power table in
 ``doc/power.rst`` is still that of the finals of lane-route-2 and
 top-route-3.
 
@@ -82,12 +81,13 @@ top-route-3.
 Pins
 ====
 
-The block measures 353.70 um square (run top-route-3, sized at 51.3% starting
-utilization because it did not route at the specification's 55%). Every signal
-pin sits on the die edge. The tables give the pins of that run and will be
-replaced by the closure run's.
+The block measures 351.54 um square (123,581 um2, the specification's outline,
+at 55% starting utilization). Every signal pin sits on the die edge. The places
+below are those of the floorplan that ``flow/floorplan.py`` writes
+(``build/opaleye_kf/floorplan.json``), the same in every top built since run
+closure-8 (closure-10 among them).
 
-.. list-table:: ``opaleye_kf`` pins (run top-route-3)
+.. list-table:: ``opaleye_kf`` pins (floorplan of runs closure-8 to closure-10)
    :header-rows: 1
    :widths: 10 38 16 36
 
@@ -96,41 +96,49 @@ replaced by the closure run's.
      - layers
      - place along the edge
    * - west
-     - ``cand_valid``, ``cand_ready``, ``cand_data`` (130 pins)
+     - ``cand_data`` (128 pins), ``cand_ready``, ``cand_valid``
      - M4 and M6, 65 each
-     - y 164.1 to 180.6 um
+     - y 164.12 to 179.15 um
    * - west
-     - ``stub_valid``, ``stub_ready``, ``stub_data`` (66 pins)
-     - M4 and M6
-     - y 180.7 to 189.0 um
+     - ``stub_data`` (64 pins), ``stub_ready``, ``stub_valid``
+     - M4 and M6, 33 each
+     - y 179.29 to 186.83 um
    * - east
-     - ``track_valid``, ``track_ready``, ``track_data`` (130 pins)
-     - M4 and M6
-     - y 164.2 to 189.0 um
+     - ``track_data`` (128 pins), ``track_ready``, ``track_valid``
+     - M4 and M6, 65 each
+     - y 164.17 to 186.83 um
    * - south
      - ``clk``
      - M5
-     - x 176.84 um
+     - x 175.79 um
    * - south
      - ``core_rst_n``, ``ctrl_rst_n``
      - M5
-     - x 168.44 and 178.33 um
+     - x 167.96 and 177.23 um
    * - south
      - AXI4-Lite, 106 pins
-     - M5 and M7
-     - x 168.6 to 186.1 um
+     - M5 and M7, 53 each
+     - x 168.08 to 184.33 um
    * - south
      - ``ctrl_phase``
      - M7
-     - x 186.26 um
+     - x 184.46 um
    * - south
-     - ``test_mode``, ``scan_en``, ``scan_in[55:0]``, ``scan_out[55:0]``
-     - M5 and M7
-     - x 158.8 to 195.0 um
+     - ``test_mode``, ``scan_en``
+     - M5, M7
+     - x 167.10, 167.25 um
    * - south
-     - ``mbist_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - ``scan_in[55:0]``
+     - M5 and M7, 28 each
+     - x 158.99 to 166.93 um
+   * - south
+     - ``scan_out[55:0]``
+     - M5 and M7, 28 each
+     - x 184.62 to 192.46 um
+   * - south
+     - ``mbist_done``, ``mbist_fail``, ``mbist_mode``, ``mbist_start``
      - M5 and M7
-     - x 167.8 to 168.3 um
+     - x 167.39 to 167.82 um
 
 The lane's pins stand by interface, in its R0 orientation (run closure-1):
 ``bank_`` on the south edge on M5 at x 50.4 to 139.8 um, ``ret_`` on the south
@@ -145,17 +153,21 @@ Supply and bumps
 ================
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and signed off
-at 0.63 V for setup. Its grid runs on M8 (rows) and M9 (columns), with straps
-1.6 um wide every 50 um, VDD and VSS 25 um apart. Both nets are block pins on
-their M9 straps (seven each). The top's M7 straps feed the lanes' M6 straps
-where they cross.
+at 0.63 V for setup. Its bump mesh runs on M8 (rows) and M9 (columns): a VDD and
+a VSS strap side by side every 6.25 um on each layer, 2.0 um wide at 1.0 um
+spacing, with a pair centred on each bump row and column, VDD on the low side
+(``flow/pdn_top.tcl``). Below it the top's M7 straps, in VDD and VSS pairs about
+every 10.8 um, feed the lanes' M6 straps where they cross them.
 
-The bumps stand on a 50 um grid of 7 x 7 sites, VDD and VSS alternating like a
-checkerboard, 25 VDD and 24 VSS. With columns i and rows j counted from 0 at the
-lower left, bump (i, j) has its centre at x = 38.58 + 50 i um and
-y = 13.58 + 50 j um, and it is VDD where i + j is even. A VDD bump lands on an
-M9 VDD strap, and a VSS bump on an M8 VSS strap, each over a 16 um pad. These
-places come from ``scripts/bumps.py`` for the 353.70 um die of run top-route-3.
+The bumps stand on a 50 um grid of 7 x 7 sites centred on the die, VDD and VSS
+alternating like a checkerboard, 25 VDD and 24 VSS. With columns i and rows j
+counted from 0 at the lower left, bump (i, j) has its centre at
+x = 25.77 + 50 i um and y = 25.77 + 50 j um, and it is VDD where i + j is even.
+Each bump, with its 16 um pad, stands over an M9 strap and an M8 strap of its own
+net, which cross within the pad. The sign-off drop analysis feeds each bump at
+five points along each M9 strap of its net within its pad
+(``signoff/opaleye_kf.bumps.toml``, generated by ``scripts/bumps.py`` from the
+floorplan; the top's floorplan stage checks both against its database).
 
 
 Clock
@@ -205,13 +217,13 @@ arrive up to 154 ps after the mean at SS (closure-8).
      - 587 to 872
      - 272 to 713
    * - ``kf_lane``, ``clk``, mean
-     - 373
+     - 372
      - 276
      - 224
    * - ``kf_lane``, earliest to latest (Liberty views)
-     - 337 to 480
-     - 249 to 351
-     - 199 to 287
+     - 337 to 436
+     - 249 to 331
+     - 199 to 273
 
 
 Port budgets
@@ -255,13 +267,11 @@ insertion delay does not change the budget. The block's constraints take a
      - none
      - static in each mode
 
-The minimum delay outside is 0 for every clocked port. At sign-off of the
-closure-8 top (run 2) 120 of its 371 port registers, the return unit's
-output registers on ``track_``, arrive up to 154.2 ps after the mean at SS
-against the 58.8 ps that sign-off allows, so the budgets above do not yet
-hold at those registers; the other port registers, and every port register
-of the lane (52.2 ps at most, closure-7), are within it. The closure-7 top
-was within it at every port register (48.4 ps).
+The minimum delay outside is 0 for every clocked port. In the sign-off run on the first ECO pass of
+the closure-10 top every port register is within the 58.8 ps of the mean that
+sign-off allows, at every mode and corner; the closure-8 top's return-unit
+output registers had been up to 154.2 ps after it. Every port register of the
+lane is within it (53.2 ps at most, closure-9).
 
 
 Resets

@@ -847,3 +847,33 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 
      - not read
      - ``runs/closure-9.rst``
+   * - closure-10
+     - ``opaleye_kf``
+     - built on the closure-9 lane's views with roots split by place and the balance on the global routes (commits 16861b4, dcb0356), through global routing
+     - +1.3 (flow, after global routing)
+     - 
+     - 
+     - 0
+     - 
+     - not read
+     - ``runs/closure-10.rst``
+   * - closure-10
+     - ``opaleye_kf``
+     - detailed routing, final, first ECO pass with its full route (commit dcb0356)
+     - +10.7 (flow, ECO view)
+     - 
+     - -19.4 (flow, ECO view)
+     - 
+     - 0
+     - not read
+     - ``runs/closure-10.rst``
+   * - closure-10
+     - ``opaleye_kf``
+     - full sign-off run on the first ECO pass's final database (not recorded), stopped in its drc when the final database was ready: electrical, slack and clocks fail, port skew and capacitance pass, 24 checks pass
+     - -569.1 (sign-off, SS)
+     - -19.0 (sign-off, SS)
+     - -31.4 (sign-off, FF)
+     - none
+     - drc not finished
+     - not read
+     - ``runs/closure-10.rst``

@@ -8,87 +8,19 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Refit lane of run closure-9, final stage after its ECO](doc/pictures/kf_lane_final.png)
+![Top of run closure-10, final database of its second ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange) and the return unit (blue) in the cross between them](runs/pictures/closure-10-top-final.png)
 
-**The lane is signed off; the top, and so the design, is not.** Run
-closure-9 (`runs/closure-9.rst`) rebuilt the lane from an empty build folder
-with the committed flow (`make lane-views`, commit bd49232), and its
-sign-off run (`signoff run signoff/kf_lane.toml -j 6 --record`, on the final
-database of its ECO) ends in **SIGNOFF PASS** with 28 checks passed and none
-failed: setup +14.2 ps at SS, hold +7.1 ps at FF, clock slew 37.9 ps at TT,
-port skew 53.2 ps against 58.8 ps, static drop 0.259% VDD and 0.321% VSS
-against its 0.5% share, power 55.39 mW, no DRC or router violation, gatesim
-22 of 22 (MBIST on the final netlist among them). Its base stages repeated
-those of closure-7 (the ECO read the same slacks), whose lane had passed
-too with hold +3.7 ps at FF; the ECO's scripts have changed since (commit
-bd49232 has it estimate the nets that it makes), and its result with them.
-
-In run closure-9 the top was rebuilt on this lane's views with two changes
-to its clock tree, each found and measured in a probe top built on the
-lane's tree-stage views: clock gates whose registers spread far are cloned
-(commit 2be8b70; the return unit's output gate's enable from `track_ready`
-at the tree stage -22.2 to +79.0 ps), and the chains of the cluster trees
-keep off the lanes (commit 5e4e6e9; the return unit's output registers 93
-ps after the clock's mean at global route in the first build, 14 ps in the
-probe). In the second build the chain, off the lane, ran along the east
-arm's row of stub banks instead and the output registers stood 92.7 ps
-after the mean at global route again (120 of 497 port registers over 58.8
-ps), so the port skew miss stands. The second build's detailed routing was in its last passes (19 violations left) when this session ended. No sign-off run has been
-made on a closure-9 top, so the top's figures below are those of closure-8.
-
-The top was rebuilt in run closure-8 (`runs/closure-8.rst`) from synthesis
-on the signed-off lane's final views and taken through its two-pass ECO,
-which now also times each sign-off mode's hold at SS and FF in a session of
-its own (`flow/mode_hold.tcl`) and delays the endpoints that those sessions
-list. Its sign-off run (`signoff run signoff/opaleye_kf.toml -j 12 --record`,
-run 2 of closure-8, on the ECO's final database) ends in SIGNOFF FAIL with
-25 checks passed, among them macros (the database now holds the final
-lane abstract), levels, routing, LVS, IR, gatesim 22 of 22 (MBIST on the
-top's final netlist), equiv, bench, coverage, mutants and power. Failing:
-slack (setup -246.4 ps at SS on 41 endpoints; hold -57.6 ps at FF on 138,
-the return unit's output registers capturing late), electrical (107 slew
-pins at SS, worst 1.09 ns; one hold buffer at 30.0 fF), clocks (port skew
-154.2 ps at SS against 58.8 ps on the return unit's 120 output registers;
-clock slew 68.6 ps on one register) and DRC (658 M4.W.3 markers, all on the
-supply rails of the register files inside the lane copies, which sign-off's
-top-level check leaves out while the lane's check counts them: a `tool:`
-row, and `make drc-nested` stands in). The closure-7 top had passed clocks
-and had fewer misses; this build's first ECO pass sized its repairs on
-new nets with no wire (the resizer's EST-0027), and its legalizer moved new
-cells up to 108 um. Commit bd49232 makes the ECO estimate the nets that it
-changes; the second pass ran with it, the first has not yet run again.
-Each miss has its row in `signoff/pending`.
-
-The pictures colour the cells by the unit that holds them
-(`scripts/layout_picture.py`, which prints the key). In the lane picture the
-four register files stand on the west edge. The top picture
-(`runs/pictures/closure-8-top-final.png`) is the top of run closure-8 (on the
-closure-7 lane views) at the final stage of its ECO.
-
-| colour | lane picture | top picture |
-|---|---|---|
-| orange | `u_kalman` | `u_cand_path` (duplicate finder, candidate store logic, dispatcher) |
-| blue | `u_union` | `u_return` |
-| green | `u_output` | cells at the top level (clock trunk and trees, root delays, scan and hold buffers) |
-| purple | `u_input_buffer` | `u_stub_store` |
-| red | cells at the lane's top level (scan and port buffers) | `u_axi` |
-| light orange | `u_feed` | `u_input` |
-| light blue | `u_slot_table` | `u_counters` |
-| light green | `u_prep` | `u_mbist` |
-| lavender | `u_config` | `u_clock` |
-| dark grey | the first list register file's wrapper | `u_reset` |
-| brown | the r-phi register file's wrapper | one scan lockup latch at the top level |
-| pink | the second list register file's wrapper | one scan input buffer at the top level |
-| slate blue | register files | SRAMs (stub banks in the arms, candidate stores in the spine) |
-| charcoal | | the four lanes |
-
-![Top of run closure-8 on the closure-7 lane views, final stage of its ECO](runs/pictures/closure-8-top-final.png)
-
-**RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. One
-change has been made since, for a listed accuracy miss: the chi-square residual
-of `kf_kalman` is 18 bits wide (commit 67dd5ac, `runs/bench-chi-square.rst`).
-The outlines are goals of the limits: 156.6 x 162.0 um (25,369 um2) for the
-lane and 351.54 x 351.54 um (123,581 um2) for the top.
+**The lane is signed off; the top, and so the design, is not.** The lane of
+run closure-9 passes sign-off (**SIGNOFF PASS**, 28 checks). The top of run
+closure-10 (`runs/closure-10.rst`) is the first to pass port skew since
+closure-7 and passes capacitance, IR, LVS, routing, macros and gatesim; it
+misses setup (-569.1 ps at SS on 69 endpoints, most of them AXI inputs), hold
+by up to 31.4 ps at FF on 6, slew on 31 pins at SS, clock slew by 5.0 ps on
+one register, and DRC on the 658 M4.W.3 markers of the nested register
+files (a `tool:` row). These are the figures of the full sign-off run on the
+closure-10 top's first ECO pass; the table below names the run of each
+figure, and `signoff/pending` holds every open item with its cause. No
+release has been made.
 
 ## Targets and results
 
@@ -96,15 +28,16 @@ Figures come from the runs named in the last column; `runs/runs.rst` lists every
 run. Lane figures are the sign-off command's on the final lane of run closure-9
 (SIGNOFF PASS; closure-7's lane, the one the closure-8 top was built on, passed
 with the same base stages) unless a row says otherwise; top figures are from
-the sign-off runs of closure-7 and closure-8 on the top's ECO final database,
-as each row names them. Slack is at every mode and corner
+the full sign-off run on the first ECO pass of the closure-10 top (named
+"closure-10, first pass" below; `runs/closure-10.rst`) unless a row names
+another run. Slack is at every mode and corner
 with 5% OCV. The specification's targets apply at sign-off, which the lane
 has passed and the top has not.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (closure-9); top -246.4 ps on 41 of 17,650 endpoints (the return unit's held data behind 1.09 ns of slew, and its output clock gates' enables from `track_ready`) | closure-7, closure-8 (sign-off run 2) |
-| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-9); top -16.2 ps at SS on 47 endpoints, -57.6 ps at FF on 138, in every mode (the return unit's output registers, which capture late) | closure-7, closure-8 (sign-off run 2) |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (closure-9); top -569.1 ps at SS on 69 of 17,712 endpoints: the AXI input ports (`axi_awvalid` into `u_axi/write_address_held`, -549 to -569 ps), the lanes into the stub store's `read_valid` (-131.5 ps), `track_ready` into the return unit's output and held gate clones (-27.1, -20.2 ps); -7.8 ps at TT on 3, met at FF | closure-9, closure-10 first pass |
+| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-9); top met at SS, -31.4 ps at FF on 6 of 17,765 endpoints and -10.8 ps at TT on 2, in every mode (`u_mbist/mbist_addr` into two stub bank collars of lane 1) | closure-9, closure-10 first pass |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
@@ -116,12 +49,12 @@ has passed and the top has not.
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-8 top (before its ECO) and the closure-7 lane |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.259% VDD / 0.321% VSS, fed at the top's M7 crossings (closure-9, as closure-7); top 1.28% VDD / 1.49% VSS on the bump mesh; both pass (1.77% VSS for the two added) | closure-7 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-9); top 68.6 ps at TT on one register, port skew 154.2 ps at SS against 58.8 ps on the return unit's 120 output registers (closure-7's top met both: 36.7 ps and 48.4 ps) | closure-7, closure-8 (sign-off run 2) |
-| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of both sign-off runs of closure-7 |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.259% VDD / 0.321% VSS, fed at the top's M7 crossings (closure-9, as closure-7); top 1.28% VDD / 1.49% VSS on the bump mesh (closure-10 first pass, as closure-8); both pass (1.81% VSS for the two added) | closure-9, closure-10 first pass |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-9); top port skew met in every mode and corner (closure-8: 154.2 ps), clock slew 65.0 ps at TT on one return-entry register across a stub bank from its leaf (the second ECO pass moves it) | closure-9, closure-10 first pass |
+| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the closure-9 lane's sign-off and of the closure-10 top's first pass |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-8 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` (closure-8) |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | lane: all pass (closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes) | closure-7, closure-8 (sign-off run 2) |
+| DRC, LVS, routing | lane: all pass (closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes; the row tried again in closure-10 with signoff 1.6d: the same 658) | closure-8 (sign-off run 2), closure-10 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
 project's own checks, `make physical-checks` last ran on the closure-8 top's
@@ -138,6 +71,68 @@ parasitics, the SDC of each mode) were written, into the build folder, from
 the closure-9 lane; `make handoff` for the top, the power table and `make
 signoff` from a clean clone have not been run, since no top has been signed
 off.
+
+## Status of the two levels
+
+**Lane.** Run closure-9 (`runs/closure-9.rst`) rebuilt the lane from an
+empty build folder with the committed flow (`make lane-views`, commit
+bd49232), and its sign-off run (`signoff run signoff/kf_lane.toml -j 6
+--record`, on the final database of its ECO) ends in **SIGNOFF PASS** with 28
+checks passed and none failed: setup +14.2 ps at SS, hold +7.1 ps at FF,
+clock slew 37.9 ps at TT, port skew 53.2 ps against 58.8 ps, static drop
+0.259% VDD and 0.321% VSS against its 0.5% share, power 55.39 mW, no DRC or
+router violation, gatesim 22 of 22 (MBIST on the final netlist among them).
+The top of closure-10 was built on this lane's views.
+
+**Top.** Closure-8 and closure-9 found the top's port skew miss in its
+clock: the return unit's output registers, at the east end of the east arm
+beside the `track_` pins, hung on the unit's one root behind its delay
+string and then on a chain across the arm's stub banks, whose nets the
+global router took around the banks (18 to 21 fF where the tree stage had
+counted 5), so they arrived 90 to 150 ps after the clock's mean. Run
+closure-10 split each unit's ungated loads by place into roots of their own
+(commit 16861b4: the return unit's east part, 350 registers, on a trunk
+branch, root and delay string of its own) and balances the unit roots again
+on the first global routes (`flow/clock_rebalance.tcl`: the east root came
+out 109.9 ps late at SS and four buffers were taken out of its string; the
+port registers went from 97.7 to 32.4 ps of the mean at SS). Its first ECO
+pass's database passes port skew at sign-off. The second ECO pass (commit
+f4e566f moves four registers that stood across a stub bank from their
+leaf) needed a full reroute after its incremental route stopped at 3,369
+violations, and was routing when these figures were written; its sign-off
+is the next step. The misses of the first pass and their causes are in
+`signoff/pending` and `runs/closure-10.rst`.
+
+The pictures colour the cells by the unit that holds them
+(`scripts/layout_picture.py`, which prints the key). In the lane picture the
+four register files stand on the west edge. The top picture above is the
+closure-10 top's final database (its second ECO pass), on the closure-9
+lane's views.
+
+| colour | lane picture | top picture |
+|---|---|---|
+| orange | `u_kalman` | `u_cand_path` (duplicate finder, candidate store logic, dispatcher) |
+| blue | `u_union` | `u_return` |
+| green | `u_output` | cells at the top level (clock trunk and trees, root delays, scan and hold buffers) |
+| purple | `u_input_buffer` | `u_stub_store` |
+| red | cells at the lane's top level (scan and port buffers) | `u_axi` |
+| light orange | `u_feed` | `u_input` |
+| light blue | `u_slot_table` | `u_counters` |
+| light green | `u_prep` | `u_mbist` |
+| lavender | `u_config` | `u_clock` |
+| dark grey | the first list register file's wrapper | `u_reset` |
+| brown | the r-phi register file's wrapper | one scan lockup latch at the top level |
+| pink | the second list register file's wrapper | one lane scan output buffer at the top level |
+| slate blue | register files | SRAMs (stub banks in the arms, candidate stores in the spine) |
+| charcoal | | the four lanes |
+
+![Refit lane of run closure-9, final stage after its ECO](doc/pictures/kf_lane_final.png)
+
+**RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. One
+change has been made since, for a listed accuracy miss: the chi-square residual
+of `kf_kalman` is 18 bits wide (commit 67dd5ac, `runs/bench-chi-square.rst`).
+The outlines are goals of the limits: 156.6 x 162.0 um (25,369 um2) for the
+lane and 351.54 x 351.54 um (123,581 um2) for the top.
 
 ## Using this repository
 
@@ -189,11 +184,11 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit 5e4e6e9, with an empty HOME and
-an empty build folder, passed in 23 minutes 4 seconds beside the top's
+A rehearsal of `.ci/run` on a clone of commit dcb0356, with an empty HOME and
+an empty build folder, passed in 14 minutes 23 seconds beside the top's
 detailed routing (13 minutes 53 seconds on commit b5ce5be with the machine
-near idle); the commits after it change only documents, pictures and
-`runs/`.
+near idle); the commits after it change the ECO script, which CI does not
+run, documents, pictures, `runs/` and `signoff/pending`.
 
 ## Known weaknesses of the flow
 
@@ -243,8 +238,10 @@ near idle); the commits after it change only documents, pictures and
   pin without access point (DRT-1231, closure-5 and closure-7) it now takes
   away the wires of that pin's cell and routes again, up to three times,
   before the make rule's full reroute. The second pass of closure-8 routed
-  incrementally to 0 violations in 26.1 min without meeting DRT-1231, so
-  that retry has not yet run.
+  incrementally to 0 violations in 26.1 min without meeting DRT-1231. In
+  closure-10 the retry ran twice (pins of a mask register and of a stub
+  input register), and the third incremental route ended with 3,369
+  violations, so the make rule's full reroute ran after 53 minutes.
 - The ECO's own sessions time the implementation mode with both corners
   loaded; the sign-off modes' hold is timed in sessions of their own
   (`flow/mode_hold.tcl`, one mode and one corner each, as sign-off), and
@@ -266,8 +263,9 @@ near idle); the commits after it change only documents, pictures and
   enables from `track_ready` (530 ps of its budget outside) missed setup
   (closure-8; a probe of closure-9 at the tree stage: -22.2 ps). Since commit
   2be8b70 a gate whose registers spread over 60 um is cloned per part (the
-  probe: +79.0 ps); the clones are not yet in a top that has been signed
-  off. A clone can be left with one register (the output gate's far
+  probe: +79.0 ps); in the sign-off run on the closure-10 top's first ECO
+  pass the output and held gate clones' enables still miss setup at SS by
+  27.1 and 20.2 ps. A clone can be left with one register (the output gate's far
   register in the probe), which costs a gate and saves nothing.
 - The top's input ports need about 120 ps of hold delay per bit at SS: the
   port budgets count from the register nearest the mean of all the top's
@@ -289,9 +287,23 @@ near idle); the commits after it change only documents, pictures and
   block is still laid through it (the second closure-9 build: along the
   east arm's stub banks, three nets at 19 to 21 fF at global route, the
   output registers 92.7 ps late), and the tree stage still estimates each
-  chain net as a straight wire. The return unit's output gate, at the east
-  end of the arm, hangs on a chain from its unit's root at the junction
-  rather than on a trunk root of its own.
+  chain net as a straight wire. Since commit 16861b4 the return unit's
+  output and held gates, at the east end of the arm, hang on a trunk root
+  of their own, and the unit roots are balanced again on the first global
+  routes; a chain below a root that the global router takes around the
+  banks is still counted on its straight length at the tree stage.
+- The balance on the global routes (`flow/clock_rebalance.tcl`) moves only
+  the unit roots' strings, by whole BUFx4 (26.3 ps at SS, 15.2 ps at FF),
+  counted at SS and FF together; it does not move the gates' strings within
+  a unit or the lanes. Two subtrees stay apart at SS and FF: the control
+  clock's gate (`u_ctrl_gate`, 67.6 ps early at SS and 92.7 ps late at FF on
+  the closure-10 global routes) and the lane lockups, timed on their
+  falling edge (10.7 to 16.7 ps late at SS and 37.0 to 41.0 ps early at FF
+  after the step), so no whole count of buffers brings them to the lanes at
+  both corners.
+- The driver lookup of a net is written twice, in `flow/pre_cts_top.tcl`
+  (tree stage) and `flow/clock_rebalance.tcl` (global routing), which do not
+  share a file that both stages read (the duplicates tool lists the pair).
 - Sign-off's drc of the top takes the top's own black boxes as their LEF
   pins but not the register files inside the lanes' GDS, so the lane's
   register-file vias stand alone there and break M4.W.3 (658 markers); the
