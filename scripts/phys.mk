@@ -8,7 +8,8 @@ PHYS_JOBS ?= 2
 
 PHYS_CHECKS = openroad -no_splash -python -exit scripts/physical_checks.py \
   --top-odb $(PHYS_TOP_RESULTS)/6_final.odb --lane-odb $(PHYS_LANE_RESULTS)/6_final.odb \
-  --top-synth $(PHYS_TOP_RESULTS)/1_synth.odb --lane-synth build/kf_lane/results/asap7/kf_lane/base/1_synth.odb
+  --top-synth build/opaleye_kf/results/asap7/opaleye_kf/base/1_synth.odb \
+  --lane-synth build/kf_lane/results/asap7/kf_lane/base/1_synth.odb
 
 PHYS_FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --jobs $(PHYS_JOBS) \
   --top-netlist $(PHYS_TOP_RESULTS)/6_final.v --lane-netlist $(PHYS_LANE_RESULTS)/6_final.v \
