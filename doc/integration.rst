@@ -193,10 +193,10 @@ The insertion delay from ``clk`` to the registers is given below as the mean
 arrival that sign-off measures and as the earliest and latest register of the
 Liberty view's clock tree path (``make top-views``, ``make lane-views``),
 which includes the constraints' 5% on-chip variation. The top's figures are
-those of a top that is not signed off: its return unit's output registers
-arrive up to 154 ps after the mean at SS (closure-8).
+those of a top that is not signed off (closure-10), whose port registers are
+all within sign-off's port-skew limit of the mean.
 
-.. list-table:: Clock insertion delay (ps), lane of run closure-7, top of run closure-8
+.. list-table:: Clock insertion delay (ps), lane of run closure-9, top of run closure-10
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -213,9 +213,9 @@ arrive up to 154 ps after the mean at SS (closure-8).
      - 653
      - 513
    * - ``opaleye_kf``, earliest to latest (Liberty views)
-     - 514 to 1,173
-     - 587 to 872
-     - 272 to 713
+     - 794 to 1,051
+     - 579 to 795
+     - 454 to 643
    * - ``kf_lane``, ``clk``, mean
      - 372
      - 276
@@ -328,8 +328,8 @@ values through the test and the reset.
 
 The bench's ``mbist`` and ``mbist_fault`` runs pass on the final netlists of
 both levels in the sign-off command's gate-level simulation, from three random
-starts and from all ones (the lane's sign-off run of closure-7 and the top's
-sign-off run 2 of closure-8).
+starts and from all ones (the lane's sign-off run of closure-9 and the top's
+sign-off run of closure-10).
 ``make mbist-final`` prints those results and fails unless the sign-off run
 judged the database that is handed off.
 
@@ -366,18 +366,17 @@ fit the chip's budget outside these figures.
      - the same register file; the r-phi register file next, at 0.300%
    * - ``opaleye_kf``
      - VDD
-     - 9.17 mV, 1.31%
-     - a clock buffer of the path gate's tree in the spine, at (117.0,
-       164.4) um (sign-off run 2 of closure-8 on the top's ECO final
-       database, fed at the bump mesh, each lane drawing its own run's
-       power)
+     - 8.99 mV, 1.28%
+     - a stub bank in the east arm, at (246.7, 175.5) um (sign-off run of
+       closure-10 on the top's final database, fed at the bump mesh, each
+       lane drawing its own run's power)
    * - ``opaleye_kf``
      - VSS
      - 10.4 mV, 1.49%
      - a stub bank in the west arm, at (82.0, 175.2) um, the same run
 
 Both levels are within their shares: the lane at 0.321% (closure-7 and closure-9), the top
-at 1.49% (closure-8), 1.81% VSS for the two added against 2.4%. ``make
+at 1.49% (closure-8 and closure-10), 1.81% VSS for the two added against 2.4%. ``make
 ir-pictures`` draws the drop map of each level and lists its worst instances
 from the sign-off run's outputs.
 

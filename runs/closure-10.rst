@@ -180,6 +180,52 @@ the second pass's). Its checks:
   pass's final database was ready, to give the final run the cores; drc,
   rtl, levels, goals, faults and record did not report.
 
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/opaleye_kf.toml -j 10 --record`` on the final database
+of the second ECO pass (signoff 1.6d), beside ``make physical-checks``,
+``make scan-shift-top`` and ``make flat-timing``:
+
+- **Clocks pass** but for the two pending rows that now have nothing under
+  them: port skew within 58.8 ps and clock slew within 60 ps at every mode
+  and corner; both rows left ``signoff/pending``.
+- Slack: setup -545.0 ps at SS on 76 of 17,712 endpoints in func and mbist,
+  met at TT and FF. The AXI input ports into ``u_axi`` (worst
+  ``axi_araddr[6]`` into ``u_axi/axi_rdata[12]``: ten HB4xp67 hold buffers
+  on the path, about 1.0 ns at SS); the return unit's ``held_data`` (-165.3,
+  -139.0, -73.5 ps); a stub bank collar's ``op_valid`` (-131.0 ps);
+  ``u_stub_store/read_valid[3]`` from lane 3 (-96.9 ps). Hold -1.4 ps at FF
+  on one endpoint in every mode (``u_mbist/mbist_addr[0]`` into a stub bank
+  collar's ``op_addr[0]``), met at SS and TT.
+- Electrical: slew 80 pins over at SS, 67 at TT, 54 at FF, worst
+  ``u_return/g_lane[3].g_entry[1].entry_data[21]`` D at 1.221 ns at SS (the
+  second pass moved four such registers to their clock leaf, about 22 um
+  from where their shared data nets had been placed, and timed those nets on
+  placement estimates); capacitance 5 pins over, worst ``hold11400/Y`` (an
+  HB4xp67) at 51.2 fF against 23.04 fF.
+- Passed: lock, placement, size, design, structure, grid, equiv,
+  parasitics, corners, crossings, bench, macros, power, gatesim 22 of 22
+  (``mbist`` and ``mbist_fault`` on the final netlist among them),
+  exceptions, constrained, sdc, routing, IR (1.28% VDD at a stub bank in
+  the east arm, 1.49% VSS at one in the west arm), coverage, LVS.
+
+The AXI hold buffers: the first ECO pass began its hold repair at -427.4 ps
+on ``u_axi/axi_rdata`` in its own view and put hold buffers on the AXI
+input paths. The global-route balance step's figures show the control
+clock's gate subtree 67.6 ps before the lanes' registers at SS and 92.7 ps
+after them at FF, which no whole count of buffers at its root corrects at
+both corners; inputs into the control clock's registers then need hold
+delay at FF that costs setup at SS. This reading was not proven by a
+timing report of the hold paths in this run.
+
+The project's own checks on the final databases: ``make physical-checks``
+(its make rule fixed in commit 9de047e) gives 99.91% of 62,535 flops
+gated, SLVT 2.05% of instances (the top's own 18.41%), the top at 55.1%
+starting and 60.1% final utilization, and fails on the same two plain
+channels as closure-8 (the ``plain_channels`` row); ``make scan-shift-top``
+passes (56 chains, 62,535 flops, longest 1,140).
+
 The ``tool:`` row (M4.W.3)
 --------------------------
 

@@ -877,3 +877,23 @@ command's worst over modes and corners. Area is standard cells and taps.
      - drc not finished
      - not read
      - ``runs/closure-10.rst``
+   * - closure-10
+     - ``opaleye_kf``
+     - second ECO pass (commit f4e566f) with the make rule's full reroute, final, views
+     - +8.1 (flow, ECO view)
+     - 
+     - +14.0 (flow, ECO view)
+     - 
+     - 0
+     - not read
+     - ``runs/closure-10.rst``
+   * - closure-10
+     - ``opaleye_kf``
+     - full sign-off run on the final database (``--record``): electrical and slack fail, port skew and clock slew pass, LVS, IR and routing pass
+     - -545.0 (sign-off, SS)
+     - -18.6 (sign-off, SS)
+     - -1.4 (sign-off, FF)
+     - none
+     - drc not finished when recorded
+     - not read
+     - ``runs/closure-10.rst``

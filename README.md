@@ -12,15 +12,15 @@ level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), wit
 
 **The lane is signed off; the top, and so the design, is not.** The lane of
 run closure-9 passes sign-off (**SIGNOFF PASS**, 28 checks). The top of run
-closure-10 (`runs/closure-10.rst`) is the first to pass port skew since
-closure-7 and passes capacitance, IR, LVS, routing, macros and gatesim; it
-misses setup (-569.1 ps at SS on 69 endpoints, most of them AXI inputs), hold
-by up to 31.4 ps at FF on 6, slew on 31 pins at SS, clock slew by 5.0 ps on
-one register, and DRC on the 658 M4.W.3 markers of the nested register
-files (a `tool:` row). These are the figures of the full sign-off run on the
-closure-10 top's first ECO pass; the table below names the run of each
-figure, and `signoff/pending` holds every open item with its cause. No
-release has been made.
+closure-10 (`runs/closure-10.rst`), on that lane's views, passes port skew
+and clock slew for the first time since closure-7, and passes LVS, routing,
+macros, power, gatesim and the rest of the checks listed below; its sign-off
+run fails on setup at SS (-545.0 ps on 76 endpoints, most of them AXI input
+paths carrying hold buffers), hold at FF (-1.4 ps on one endpoint), slew (80
+pins at SS) and capacitance (5 hold buffers), and on the 658 M4.W.3 markers
+of the register files nested in the lanes (a `tool:` row). The table below
+names the run of each figure, and `signoff/pending` holds every open item
+with its cause. No release has been made.
 
 ## Targets and results
 
@@ -28,43 +28,44 @@ Figures come from the runs named in the last column; `runs/runs.rst` lists every
 run. Lane figures are the sign-off command's on the final lane of run closure-9
 (SIGNOFF PASS; closure-7's lane, the one the closure-8 top was built on, passed
 with the same base stages) unless a row says otherwise; top figures are from
-the full sign-off run on the first ECO pass of the closure-10 top (named
-"closure-10, first pass" below; `runs/closure-10.rst`) unless a row names
-another run. Slack is at every mode and corner
+the sign-off run of closure-10 on the top's final database (its second ECO
+pass; `signoff run signoff/opaleye_kf.toml -j 10 --record`,
+`runs/closure-10.rst`) unless a row names another run. Slack is at every mode and corner
 with 5% OCV. The specification's targets apply at sign-off, which the lane
 has passed and the top has not.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (closure-9); top -569.1 ps at SS on 69 of 17,712 endpoints: the AXI input ports (`axi_awvalid` into `u_axi/write_address_held`, -549 to -569 ps), the lanes into the stub store's `read_valid` (-131.5 ps), `track_ready` into the return unit's output and held gate clones (-27.1, -20.2 ps); -7.8 ps at TT on 3, met at FF | closure-9, closure-10 first pass |
-| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-9); top met at SS, -31.4 ps at FF on 6 of 17,765 endpoints and -10.8 ps at TT on 2, in every mode (`u_mbist/mbist_addr` into two stub bank collars of lane 1) | closure-9, closure-10 first pass |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (closure-9); top -545.0 ps at SS on 76 of 17,712 endpoints, met at TT and FF: the AXI input ports (`axi_araddr[6]` into `u_axi/axi_rdata[12]`, ten hold buffers on the path), the return unit's `held_data` behind the slew row's long nets (-165.3 ps), a stub bank collar (-131.0 ps), `u_stub_store/read_valid[3]` (-96.9 ps) | closure-9, closure-10 |
+| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-9); top met at SS and TT, -1.4 ps at FF on 1 of 17,765 endpoints in every mode (`u_mbist/mbist_addr[0]` into a stub bank collar) | closure-9, closure-10 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
-| SLVT at most 32% of instances | lane 0%; top 19.28%; 2.08% of all instances with each lane counted four times | `make physical-checks` on the closure-8 top (final stage before its ECO) and the closure-7 lane |
-| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.6% final; top 55.1% starting, 59.0% final at 351.54 um, routed without overflow or router violation in its own stages | `make physical-checks` on the closure-8 top (before its ECO) and the closure-7 lane |
+| SLVT at most 32% of instances | lane 0%; top 18.41%; 2.05% of all instances with each lane counted four times | `make physical-checks` on the closure-10 top's final database and the closure-9 lane |
+| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.1% starting, 60.1% final at 351.54 um, routed without overflow or router violation in its own stages and in both ECO passes | `make physical-checks` on the closure-10 top's final database and the closure-9 lane |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
-| at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-8 top (before its ECO) and the closure-7 lane |
+| at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-10 top's final database and the closure-9 lane |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.259% VDD / 0.321% VSS, fed at the top's M7 crossings (closure-9, as closure-7); top 1.28% VDD / 1.49% VSS on the bump mesh (closure-10 first pass, as closure-8); both pass (1.81% VSS for the two added) | closure-9, closure-10 first pass |
-| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-9); top port skew met in every mode and corner (closure-8: 154.2 ps), clock slew 65.0 ps at TT on one return-entry register across a stub bank from its leaf (the second ECO pass moves it) | closure-9, closure-10 first pass |
-| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the closure-9 lane's sign-off and of the closure-10 top's first pass |
-| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-8 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane scan-shift-top` (closure-8) |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.259% VDD / 0.321% VSS, fed at the top's M7 crossings (closure-9, as closure-7); top 1.28% VDD / 1.49% VSS on the bump mesh (closure-10, as closure-8); both pass (1.81% VSS for the two added) | closure-9, closure-10 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-9); top both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-9, closure-10 |
+| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the closure-9 lane's and the closure-10 top's sign-off runs |
+| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-10 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` (closure-9), `make scan-shift-top` (closure-10) |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
 | DRC, LVS, routing | lane: all pass (closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes; the row tried again in closure-10 with signoff 1.6d: the same 658) | closure-8 (sign-off run 2), closure-10 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
-project's own checks, `make physical-checks` last ran on the closure-8 top's
-final stage before its ECO (with `PHYS_TOP_RESULTS` naming the base
-variant) and the closure-7 lane: it fails on the two plain channels of the
-`plain_channels` row. `make flat-timing` last ran on the closure-5 top and
+project's own checks, `make physical-checks` last ran on the closure-10 top's
+final database and the closure-9 lane: it fails on the two plain channels of
+the `plain_channels` row (its make rule had named the top's synthesized
+database in the ECO variant's folder, where there is none, and failed on
+that until this run). `make flat-timing` last ran on the closure-5 top and
 the closure-4 lane. The lane's scan shift (`make scan-shift-lane`: 12
 chains, 13,670 flops, longest 1,140) passed on the final netlist of the
 closure-9 lane, and the top's (`make scan-shift-top`: 56 chains, 62,535
-flops, longest 1,140) on the closure-8 top's final netlist (sign-off run 2).
+flops, longest 1,140) on the closure-10 top's final netlist.
 The rest of `make own-checks` last ran on the finals of lane-route-2 and
 top-route-3. Of the hand-off, only the lane's files (views, netlists,
 parasitics, the SDC of each mode) were written, into the build folder, from
@@ -95,13 +96,15 @@ closure-10 split each unit's ungated loads by place into roots of their own
 branch, root and delay string of its own) and balances the unit roots again
 on the first global routes (`flow/clock_rebalance.tcl`: the east root came
 out 109.9 ps late at SS and four buffers were taken out of its string; the
-port registers went from 97.7 to 32.4 ps of the mean at SS). Its first ECO
-pass's database passes port skew at sign-off. The second ECO pass (commit
-f4e566f moves four registers that stood across a stub bank from their
-leaf) needed a full reroute after its incremental route stopped at 3,369
-violations, and was routing when these figures were written; its sign-off
-is the next step. The misses of the first pass and their causes are in
-`signoff/pending` and `runs/closure-10.rst`.
+port registers went from 97.7 to 32.4 ps of the mean at SS). Sign-off passes
+port skew on the databases of both ECO passes, and clock slew on the second:
+commit f4e566f has the ECO move registers that stand across a stub bank from
+their clock leaf to the leaf. That move left their shared data nets long
+(slew up to 1.22 ns at SS), and the AXI inputs carry about ten hold buffers
+each (setup -545 ps at SS): the setup, slew and capacitance misses of this
+run, with their causes, are in `signoff/pending` and `runs/closure-10.rst`.
+The second ECO pass's incremental route stopped at 3,369 violations and the
+make rule's full reroute finished it (96 minutes in all).
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
@@ -216,9 +219,10 @@ run, documents, pictures, `runs/` and `signoff/pending`.
   clock nets built by the top's scripts are not repaired by the builder, so
   their slew rests on the cluster sizes and chain spacing of
   `flow/opaleye_kf/config.mk`.
-- The duplicates tool lists one pair of like-shaped lines in the top's clock
-  scripts: the buffer creation of the unit and of the group roots in
-  `flow/pre_cts_top.tcl`; it is not folded.
+- The duplicates tool lists like-shaped lines in the top's clock scripts:
+  the buffer creation of the unit and of the group roots in
+  `flow/pre_cts_top.tcl`, and the count of registers below a clock net in
+  `flow/pre_cts_top.tcl` and `flow/eco.tcl`; neither is folded.
 - Moving the lane's M5 straps to 4.2 um (a probe of closure-6) put a pair
   into the south-east pin corner, whose global route then overflowed; the
   grid of commit d13c6e5 keeps them at 0.3 um.
@@ -309,6 +313,18 @@ run, documents, pictures, `runs/` and `signoff/pending`.
   register-file vias stand alone there and break M4.W.3 (658 markers); the
   row is marked `tool:` and `make drc-nested` (`scripts/drc_nested_macros.py`)
   stands in: every marker must lie on a nested register file's supply pin.
+- The ECO moves a register that stands more than 20 um from its clock net
+  with over 55 ps of clock slew to its net's driver (commit f4e566f). In
+  closure-10 that fixed the clock slew of four return-entry registers that
+  stood across a stub bank from their leaf, but it lengthened their shared
+  data nets, which the same pass timed on placement estimates: 80 slew pins
+  at SS at sign-off, worst 1.22 ns on one of those registers' D pins.
+- The top's mutation check (sign-off's mutants, in the run on closure-10's
+  first ECO pass) noted a surviving mutant: `u_clock.force_on` stuck at 1,
+  which keeps the root clock gates open and changes no output. No bench
+  check sees the root gates close in idle; the idle power ratio would, but
+  it is the project's own check on the netlist, not a bench check. No test
+  has been added for it yet.
 - The ECO's port-register step also moves the lanes' scan lockup leaves,
   which sign-off does not count as port registers in the func mode (the
   step follows the scan output ports too).
