@@ -190,7 +190,9 @@ block's AXI outputs only at the core edges that end a cycle with ``ctrl_phase``
 high.
 
 The insertion delay from ``clk`` to the registers is given below as the mean
-arrival that sign-off measures and as the earliest and latest register of the
+arrival that sign-off measures (for the top of closure-10, the sign-off
+command's clock-arrival procedure run on the final database with its
+parasitics, one corner a session) and as the earliest and latest register of the
 Liberty view's clock tree path (``make top-views``, ``make lane-views``),
 which includes the constraints' 5% on-chip variation. The top's figures are
 those of a top that is not signed off (closure-10), whose port registers are
@@ -205,13 +207,13 @@ all within sign-off's port-skew limit of the mean.
      - TT
      - FF
    * - ``opaleye_kf``, ``core_clk``, mean
-     - 889
-     - 653
-     - 517
+     - 883
+     - 647
+     - 511
    * - ``opaleye_kf``, ``ctrl_clk``, mean
-     - 893
-     - 653
-     - 513
+     - 898
+     - 658
+     - 519
    * - ``opaleye_kf``, earliest to latest (Liberty views)
      - 794 to 1,051
      - 579 to 795

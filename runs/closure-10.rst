@@ -1,5 +1,5 @@
 Closure, tenth run
-=================
+==================
 
 The build folder of closure-9 was still in place: the lane of closure-9
 (signed off, its views and its sign-off output) and the top's second
@@ -149,7 +149,7 @@ output folder, signoff 1.6d; not recorded, since the flow's final database is
 the second pass's). Its checks:
 
 - **Clocks: port skew passes** at every mode and corner (sign-off: "nothing
-  fails under the pending row opaleye_kf:clocks:port_skew/*"); closure-8's
+  fails under the pending row ``opaleye_kf:clocks:port_skew/*``"); closure-8's
   run 2 had 154.2 ps at SS on the return unit's 120 output registers. Clock
   slew 65.0 ps at TT on one pin against 60 ps,
   ``u_return/g_lane[1].g_entry[0].entry_data[21]``, one of the four
@@ -184,8 +184,10 @@ Sign-off of the final database
 ------------------------------
 
 ``signoff run signoff/opaleye_kf.toml -j 10 --record`` on the final database
-of the second ECO pass (signoff 1.6d), beside ``make physical-checks``,
-``make scan-shift-top`` and ``make flat-timing``:
+of the second ECO pass (signoff 1.6d, 41 min), beside ``make
+physical-checks``, ``make scan-shift-top`` and ``make flat-timing``:
+**SIGNOFF FAIL**, 25 checks passed; failed: clocks, only on its two pending
+rows that had nothing under them; open: drc, slack, electrical.
 
 - **Clocks pass** but for the two pending rows that now have nothing under
   them: port skew within 58.8 ps and clock slew within 60 ps at every mode
@@ -205,10 +207,17 @@ of the second ECO pass (signoff 1.6d), beside ``make physical-checks``,
   placement estimates); capacitance 5 pins over, worst ``hold11400/Y`` (an
   HB4xp67) at 51.2 fF against 23.04 fF.
 - Passed: lock, placement, size, design, structure, grid, equiv,
-  parasitics, corners, crossings, bench, macros, power, gatesim 22 of 22
-  (``mbist`` and ``mbist_fault`` on the final netlist among them),
-  exceptions, constrained, sdc, routing, IR (1.28% VDD at a stub bank in
-  the east arm, 1.49% VSS at one in the west arm), coverage, LVS.
+  parasitics, corners, crossings, bench, macros, power (275.4 mW, each lane
+  at its own run's 55.39 mW), gatesim 22 of 22 (``mbist`` and
+  ``mbist_fault`` on the final netlist among them), exceptions,
+  constrained, sdc, routing, IR (1.28% VDD at a stub bank in
+  the east arm, 1.49% VSS at one in the west arm), coverage, LVS, mutants
+  (the same surviving mutant noted as in the run on the first pass), rtl,
+  levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+  (16 figures written to ``runs/signoff.csv``).
+- DRC: 3 of 4 items passed; M4.W.3 on 658 markers (260 of 1,296 windows),
+  the ``tool:`` row; ``make drc-nested`` on this run's markers passes (658
+  markers, all on the 472 M4 supply pins of the 16 nested register files).
 
 The AXI hold buffers: the first ECO pass began its hold repair at -427.4 ps
 on ``u_axi/axi_rdata`` in its own view and put hold buffers on the AXI
@@ -224,7 +233,13 @@ The project's own checks on the final databases: ``make physical-checks``
 gated, SLVT 2.05% of instances (the top's own 18.41%), the top at 55.1%
 starting and 60.1% final utilization, and fails on the same two plain
 channels as closure-8 (the ``plain_channels`` row); ``make scan-shift-top``
-passes (56 chains, 62,535 flops, longest 1,140).
+passes (56 chains, 62,535 flops, longest 1,140); ``make flat-timing`` (both
+netlists with each lane copy's parasitics, every mode at SS and FF) fails:
+setup -545.0 ps at SS in func and mbist (the AXI inputs), out of the lanes
+setup -65.1 ps at SS, hold -15.8 ps at SS and -11.4 ps at FF in every mode,
+all on paths out of the lanes; into the lanes setup +197.0 ps and hold
++115.1 ps at SS (+499.1 and +70.1 ps at FF). The closure-5 top with the
+closure-4 lane had out-of-lane hold -111.7 ps at SS.
 
 The ``tool:`` row (M4.W.3)
 --------------------------
@@ -240,6 +255,24 @@ drc-nested`` stands in.
 CI
 --
 
-A rehearsal of ``.ci/run`` on a clone of commit dcb0356 (``env -i`` with an
-empty HOME and an empty build folder) passed in 863 s beside the top's
-detailed routing.
+Rehearsals of ``.ci/run`` on clones (``env -i`` with an empty HOME and an
+empty build folder): commit dcb0356 passed in 863 s beside the top's
+detailed routing, commit 9de047e in 1,197 s beside the top's sign-off run.
+
+Next
+----
+
+- The control clock's gate subtree: 67.6 ps early at SS and 92.7 ps late at
+  FF against the lanes' registers on the global routes; bring SS and FF
+  together there (or give its inputs budgets that need no hold delay), so
+  that the AXI inputs carry no hold buffers that cost 0.55 ns at SS.
+- The ECO's register move for clock slew: repair the moved registers' data
+  nets in the same pass, or hang a leaf at the far register instead.
+- The out-of-lane hold in flat timing (-15.8 ps at SS) and the single hold
+  endpoint at FF.
+- A bench check that the root clock gates close in idle, for the surviving
+  ``force_on`` mutant.
+- Then ``make signoff`` from a clean clone in one piece, ``make handoff``,
+  ``make ir-pictures``, ``make mbist-final``, ``make power-table`` and
+  release 1.0.
+

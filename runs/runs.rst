@@ -889,11 +889,11 @@ command's worst over modes and corners. Area is standard cells and taps.
      - ``runs/closure-10.rst``
    * - closure-10
      - ``opaleye_kf``
-     - full sign-off run on the final database (``--record``): electrical and slack fail, port skew and clock slew pass, LVS, IR and routing pass
+     - full sign-off run on the final database (``--record``): SIGNOFF FAIL, 25 passed; clocks failed only on the two pending rows left with nothing under them (port skew and clock slew pass); slack, electrical and drc open
      - -545.0 (sign-off, SS)
      - -18.6 (sign-off, SS)
      - -1.4 (sign-off, FF)
      - none
-     - drc not finished when recorded
+     - 658 (M4.W.3, nested register files)
      - not read
      - ``runs/closure-10.rst``

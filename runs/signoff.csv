@@ -17,16 +17,16 @@ kf_lane,wire_length_um,403416
 opaleye_kf,bench_cycles,5778
 opaleye_kf,bench_cycles_per_six_stub_track,3
 opaleye_kf,bench_tracks_per_slot,91.89
-opaleye_kf,cell_area_um2,6579.95
+opaleye_kf,cell_area_um2,6536.14
 opaleye_kf,core_area_um2,122066
 opaleye_kf,die_area_um2,123580
 opaleye_kf,excepted_endpoints,226
 opaleye_kf,exceptions,13
-opaleye_kf,hold_slack_ns,-0.057574
+opaleye_kf,hold_slack_ns,-0.00139
 opaleye_kf,max_delays_ns,1.176
 opaleye_kf,period_ns,1.176
-opaleye_kf,power_mw,274.989
-opaleye_kf,setup_slack_ns,-0.24638
+opaleye_kf,power_mw,275.403
+opaleye_kf,setup_slack_ns,-0.544952
 opaleye_kf,synth_cells,37489
-opaleye_kf,timed_endpoints,53567
-opaleye_kf,wire_length_um,573268
+opaleye_kf,timed_endpoints,53753
+opaleye_kf,wire_length_um,546589

@@ -14,8 +14,9 @@ level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), wit
 run closure-9 passes sign-off (**SIGNOFF PASS**, 28 checks). The top of run
 closure-10 (`runs/closure-10.rst`), on that lane's views, passes port skew
 and clock slew for the first time since closure-7, and passes LVS, routing,
-macros, power, gatesim and the rest of the checks listed below; its sign-off
-run fails on setup at SS (-545.0 ps on 76 endpoints, most of them AXI input
+macros, power, gatesim and the rest of the checks listed below. Its sign-off
+run (`signoff run signoff/opaleye_kf.toml -j 10 --record`) ends in SIGNOFF
+FAIL with 25 checks passed; it fails on setup at SS (-545.0 ps on 76 endpoints, most of them AXI input
 paths carrying hold buffers), hold at FF (-1.4 ps on one endpoint), slew (80
 pins at SS) and capacitance (5 hold buffers), and on the 658 M4.W.3 markers
 of the register files nested in the lanes (a `tool:` row). The table below
@@ -54,15 +55,18 @@ has passed and the top has not.
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the closure-9 lane's and the closure-10 top's sign-off runs |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-10 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` (closure-9), `make scan-shift-top` (closure-10) |
 | bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
-| DRC, LVS, routing | lane: all pass (closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes; the row tried again in closure-10 with signoff 1.6d: the same 658) | closure-8 (sign-off run 2), closure-10 |
+| DRC, LVS, routing | lane: all pass (closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes on the closure-10 run's markers) | closure-9, closure-10 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
 project's own checks, `make physical-checks` last ran on the closure-10 top's
 final database and the closure-9 lane: it fails on the two plain channels of
 the `plain_channels` row (its make rule had named the top's synthesized
 database in the ECO variant's folder, where there is none, and failed on
-that until this run). `make flat-timing` last ran on the closure-5 top and
-the closure-4 lane. The lane's scan shift (`make scan-shift-lane`: 12
+that until this run). `make flat-timing` on the closure-10 top's final
+database and the closure-9 lane fails: setup -545.0 ps at SS (the AXI
+inputs), out of the lanes setup -65.1 ps at SS and hold -15.8 ps at SS and
+-11.4 ps at FF; into the lanes it meets setup and hold (the `flat_timing`
+row). The lane's scan shift (`make scan-shift-lane`: 12
 chains, 13,670 flops, longest 1,140) passed on the final netlist of the
 closure-9 lane, and the top's (`make scan-shift-top`: 56 chains, 62,535
 flops, longest 1,140) on the closure-10 top's final netlist.
@@ -187,11 +191,11 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit dcb0356, with an empty HOME and
-an empty build folder, passed in 14 minutes 23 seconds beside the top's
-detailed routing (13 minutes 53 seconds on commit b5ce5be with the machine
-near idle); the commits after it change the ECO script, which CI does not
-run, documents, pictures, `runs/` and `signoff/pending`.
+A rehearsal of `.ci/run` on a clone of commit 9de047e, with an empty HOME and
+an empty build folder, passed in 19 minutes 57 seconds beside the top's
+sign-off run (14 minutes 23 seconds on commit dcb0356 beside its detailed
+routing); the commits after it change documents, `runs/` and
+`signoff/pending`.
 
 ## Known weaknesses of the flow
 
