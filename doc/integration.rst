@@ -333,7 +333,9 @@ both levels in the sign-off command's gate-level simulation, from three random
 starts and from all ones (the lane's sign-off run of closure-9 and the top's
 sign-off run of closure-10).
 ``make mbist-final`` prints those results and fails unless the sign-off run
-judged the database that is handed off.
+judged the database that is handed off; on the closure-9 lane and the
+closure-10 top it passes (``mbist`` and ``mbist_fault`` from three random
+starts and all ones at each level).
 
 
 Power and IR drop
@@ -388,6 +390,13 @@ The lane's drop map of its sign-off run of closure-9 (``scripts/ir_picture.py``
 as ``make ir-pictures`` runs it, on that run's outputs; closure-7's run gave
 the same figures): the worst spots on
 the west edge are the r-z and r-phi register files.
+
+.. image:: pictures/opaleye_kf_ir.png
+
+The top's drop map of its sign-off run of closure-10 (``make ir-pictures`` on
+that run's outputs): the worst spots are the stub banks in the arms, which
+draw the specification's per-macro power, so the map is an estimate; the lanes
+(grey) enter as blocks drawing their own run's power.
 
 
 Estimates

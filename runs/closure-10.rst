@@ -241,6 +241,13 @@ all on paths out of the lanes; into the lanes setup +197.0 ps and hold
 +115.1 ps at SS (+499.1 and +70.1 ps at FF). The closure-5 top with the
 closure-4 lane had out-of-lane hold -111.7 ps at SS.
 
+After the sign-off: ``make mbist-final`` passes (the ``mbist`` and
+``mbist_fault`` gatesim runs of the closure-9 lane's and this top's sign-off
+runs, each run judging the database that is handed off), and ``make
+ir-pictures`` drew the drop maps of both levels from their sign-off runs
+(top: 8.99 mV, 1.284% VDD and 10.42 mV, 1.488% VSS at stub banks; the
+picture is committed as ``doc/pictures/opaleye_kf_ir.png``).
+
 The ``tool:`` row (M4.W.3)
 --------------------------
 

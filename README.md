@@ -71,11 +71,13 @@ chains, 13,670 flops, longest 1,140) passed on the final netlist of the
 closure-9 lane, and the top's (`make scan-shift-top`: 56 chains, 62,535
 flops, longest 1,140) on the closure-10 top's final netlist.
 The rest of `make own-checks` last ran on the finals of lane-route-2 and
-top-route-3. Of the hand-off, only the lane's files (views, netlists,
-parasitics, the SDC of each mode) were written, into the build folder, from
-the closure-9 lane; `make handoff` for the top, the power table and `make
-signoff` from a clean clone have not been run, since no top has been signed
-off.
+top-route-3. Of the hand-off, the lane's files (views, netlists, parasitics,
+the SDC of each mode) were written, into the build folder, from the
+closure-9 lane; `make mbist-final` passes on the closure-9 lane and the
+closure-10 top, and `make ir-pictures` drew both levels' drop maps from
+their sign-off runs (the top's is `doc/pictures/opaleye_kf_ir.png`);
+`make handoff` for the top, the power table and `make signoff` from a clean
+clone have not been run, since no top has been signed off.
 
 ## Status of the two levels
 
