@@ -319,8 +319,9 @@ A load or unload of the longest chain takes 1,137 shift cycles, 11.4 us at
 through every chain of the final netlists.
 
 For the memory test, stop both input streams, wait until the last event has left
-on ``track_``, and raise ``mbist_mode``. Then raise ``mbist_start`` and hold it
-high for at least two core cycles, because it is sampled by a synchronizer.
+on ``track_``, and raise ``mbist_mode``. At least three core cycles later, raise
+``mbist_start`` and hold it high for at least two core cycles, because each pin
+has a synchronizer of its own and an earlier start may be ignored.
 March C- then runs on all 26 macros in parallel at the core clock, and
 ``mbist_done`` rises 2,579 core cycles (3.0 us) after ``mbist_start`` rises (the
 bench's ``mbist`` run on the netlist). ``mbist_fail`` is then the result, which

@@ -15,7 +15,9 @@ time before one. Every ready output comes from a flip-flop.
 The input ready outputs follow valid, because each one is high only while the
 root clock gate behind its port is open. In idle, ``stub_ready`` and
 ``cand_ready`` are low. When valid rises, the gate opens and ready rises within
-two cycles, and it stays high while valid stays high and the engine has room.
+two cycles: a word offered at a rising edge is taken at the latest at the second
+rising edge after it. Ready then stays high while valid stays high and the
+engine has room.
 A source therefore holds its word offered until the transfer. On the output,
 ``track_valid`` and ``track_data`` hold until the transfer once offered, except
 through a core reset.
@@ -354,10 +356,10 @@ shares matching stubs with it in T or more layers, counting pairs of members tha
 arrived within W of each other. A group that has closed can no longer be linked,
 so a later merge of two open groups can still give a track that shares T layers
 with it. The reference model checks the guarantee on the output tracks of every
-run, counting only layers in which both tracks fitted a stub. The specification's
-own wording, that no two output tracks from candidates within one window share T
-stubs, cannot hold with groups that close in bounded time, and
-``doc/specification.rst`` gives a case (Duplicate finder).
+run, counting only layers in which both tracks fitted a stub. The requirement's
+wording, that no two output tracks from candidates within one window share T
+stubs, is not met, and ``doc/specification.rst`` gives a case (Duplicate
+finder).
 
 As an example, take T = 4 and three candidates in a row. A carries stubs 10, 20,
 30, 40, 50, 60, 70 and 80 in layers 0 to 7, B carries 10, 20, 30, 40, 51, 61, 71
@@ -369,7 +371,7 @@ track of its own, which could share five stubs with the track of A and B.
 
 In the lane, the merged track takes the leader's seed and, for each layer, the
 member stub with the smallest r-phi residual against that seed. A tie is broken by
-the z residual, then by the earlier member. Only a stub that arrived in the event
+the z residual, then by the member earlier in the group's list (leader first). Only a stub that arrived in the event
 with the layer that names it can be chosen. The residuals are taken in the stub
 LSBs, with the seed fields of the leader and arithmetic shifts:
 
@@ -860,7 +862,9 @@ first cycle in which its ready output is high is taken like any other.
    * - control alone, in mid-traffic
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
        ``axi_rvalid`` are low, and a transaction in progress is abandoned
-       without a response. Stream traffic goes on.
+       without a response. Stream traffic goes on. A write whose address and
+       data were both taken may take effect before the reset reaches the
+       registers, and an event that starts meanwhile can use it.
      - The registers hold their reset values, and the core takes them at its
        next event boundary. The counters keep counting.
    * - both
@@ -887,7 +891,9 @@ are low and the macros belong to their collars. Traffic that is in flight when
 A rising edge of ``mbist_start`` with ``mbist_mode`` high starts March C- on all
 26 macros in parallel, up to 256 addresses, each macro acting only below its
 depth: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
-``mbist_start`` is synchronized inside the engine. ``mbist_done`` rises when every
+``mbist_start`` is synchronized inside the engine, apart from ``mbist_mode``.
+Raise ``mbist_start`` at least three core cycles after ``mbist_mode``; an
+earlier start may be ignored. ``mbist_done`` rises when every
 compare has come back, and it stays high with ``mbist_fail`` until ``mbist_mode``
 falls. ``MBIST_STATUS`` shows the same bits and the running bit. The AXI
 registers are not changed by the test. After ``mbist_mode`` falls, a core reset

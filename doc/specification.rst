@@ -88,10 +88,10 @@ set.
 Duplicates are merged, never dropped. The finder guarantees that when a group
 closes, no group still open shares matching stubs with it in as many layers as
 the threshold, counting pairs of members that arrived within ``WINDOW_DEPTH`` of
-each other. The specification asks for more, that no two output tracks from
-candidates within one window share the threshold of stubs, and no design that
-closes its groups in bounded time can give that. The reason and an example are
-under Duplicate finder.
+each other. The requirement asks for more, that no two output tracks from
+candidates within one window share the threshold of stubs, and the design does
+not meet it. The README lists it as a miss, and an example is under Duplicate
+finder.
 
 
 Top units
@@ -193,10 +193,10 @@ which both tracks fitted a stub are counted. The reference model
 the duplicates run aims directed cases at it.
 
 The specification words the invariant as: no two output tracks from candidates
-arriving within one window share the threshold of stubs. That cannot hold in a
-design that closes its groups in bounded time, because a later candidate can
-merge two open groups that each share fewer than T layers with a closed group and
-together share T. Take W = 2, T = 2 and four candidates with stubs in layers 0 to
+arriving within one window share the threshold of stubs. The design does not
+meet that wording, because a group closes when its tail leaves the window, and a
+later candidate can merge two open groups that each share fewer than T layers
+with a closed group and together share T. Take W = 2, T = 2 and four candidates with stubs in layers 0 to
 3 (a dash is an empty layer):
 
 .. list-table::
@@ -282,7 +282,7 @@ residual. For every member stub whose ID differs from the current best in its
 layer, the lane reads its own stub bank (``bank_`` port, two cycles), computes the
 r-phi residual against the leader's seed and writes the winner's coordinates
 straight into the merged stub list. A tie in the r-phi residual is broken by the
-z residual, then by the earlier member. The list is two two-port
+z residual, then by the member earlier in the group's list (leader first). The list is two two-port
 ``fakeregfile_64x64`` macros holding 16 tracks of eight layers. A layer named by
 some member where no valid stub of that layer was found is marked in the track's
 missing mask.
@@ -1343,8 +1343,8 @@ The RTL of both levels is frozen from the commit that declares it in the
 README. A change to it from then on needs a reason from a report, a review or a
 failing test, named in its commit. The outlines that the starting utilizations
 give are 351.54 x 351.54 um (123,580 um2) for the top at 55% and 156.6 x
-162.0 um (25,369 um2) for each lane. The top is built at 51.3%, 353.70 x
-353.70 um (125,104 um2), since it did not route at 55% (Main sizes).
+162.0 um (25,369 um2) for each lane. The top is built on that 351.54 um die
+at 55.1% (run closure-10).
 
 
 Risks

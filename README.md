@@ -41,6 +41,7 @@ has passed and the top has not.
 | hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-9); top met at SS and TT, -1.4 ps at FF on 1 of 17,765 endpoints in every mode (`u_mbist/mbist_addr[0]` into a stub bank collar) | closure-9, closure-10 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
 | cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
+| no two output tracks from candidates arriving within one window share the programmed number of stubs (default four) | **missed.** What holds is weaker: when a group closes, no group then open shares matching stubs with it in T or more layers, counting pairs of members that arrived within `WINDOW_DEPTH` of each other, and a closed group can no longer be linked. Case at depth 12 and threshold 4: c0 carries stubs 10 to 17 in layers 0 to 7, c1 to c10 share no stub with any other, c11 carries 10 and 11 in layers 0 and 1 and 24 to 27 in layers 4 to 7, c12 carries 12 and 13 in layers 2 and 3 and 34 to 37 in layers 4 to 7, c13 carries 10 to 13 in layers 0 to 3, 24 and 25 in layers 4 and 5 and 36 and 37 in layers 6 and 7. c0 closes alone when c13 arrives, and c13 then merges c11 and c12, so both tracks fit stubs 10 to 13 although c0 and c11 arrived 11 apart | the reference model's finder (`model/engine.py`) on this case gives the groups (c0) and (c11, c12, c13); the weaker guarantee is checked by the model on every bench run |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
@@ -235,6 +236,10 @@ routing); the commits after it change documents, `runs/` and
 - The lane's hold at FF has 7.1 ps to spare at sign-off (run closure-9; 3.7
   ps in closure-7) where the flow's view had the ECO's 14 ps margin: the two
   views differ by 6.5 to 10 ps at FF in every lane sign-off so far.
+- The requirement's duplicate invariant is not met (see its row in the
+  targets table): a group that has closed can no longer be merged, so a later
+  merge of two open groups can give a track that shares the threshold of
+  stubs with it.
 - The bench judges the chi-square against the double fit only on tracks of
   four or more stubs. On shorter tracks the fixed-point fit misses the bound
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
