@@ -620,8 +620,39 @@ two and never saturates. With a 16-bit ``rc`` it saturated at 8 cm in r-z, and
 fit of 31 to 86 in the double fit, came out 0.7 to 17.8 low. The state update
 takes the full residual, so the parameters did not change with the width.
 
-The accuracy target holds for tracks of four or more stubs, and the testbench
-checks it on every such track of every run. ``model/cases.py`` writes the allowed
+The accuracy target holds on every track of four or more stubs in the
+testbench's runs, and the testbench checks it on every such track of every run.
+Over random tracks it fails rarely on four and five stubs. ``python3 -m
+model.accuracy --tracks 1000000 --seed 1 --jobs 4`` fits a million tracks per
+row (pT from 4 GeV, stubs on randomly chosen layers, seeds smeared by the reset
+initial errors), and the model's own check rejects these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - four stubs
+     - five stubs
+     - six stubs
+     - seven and eight stubs
+   * - reset values
+     - 655 (worst 5.2 LSB in curvature)
+     - 9 (2.2 LSB)
+     - none
+     - none
+   * - every register within a factor of two of its reset value
+     - 2,265 (9.3 LSB)
+     - 159 (4.6 LSB)
+     - 9 (2.5 LSB)
+     - none
+
+Lower momenta and stubs on the outer layers alone fail far more often: with pT
+from 2 GeV, 2.3% of four-stub tracks at the reset configuration, and on layers 4
+to 7 alone 3.3%. One four-stub track at the reset configuration has the seed
+curvature 10175, phi0 3849, tan lambda 893 and z0 -351 (candidate-word LSBs)
+and the stubs (layer, r, phi, z) = (4, 8212, -101655, 976), (5, 9720, -131778,
+1505), (6, 11810, -173296, 1922) and (7, 13815, -213112, 2203), and its curvature
+comes out 2.70 LSB from the double fit. ``model/cases.py`` writes the allowed
 range of both chi-square fields of each expected track into
 ``tests/cases/*.chi2.hex``, beside the expected output, and a received track
 whose chi-square lies outside it fails the run like a wrong word. With the

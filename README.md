@@ -240,6 +240,12 @@ routing); the commits after it change documents, `runs/` and
   targets table): a group that has closed can no longer be merged, so a later
   merge of two open groups can give a track that shares the threshold of
   stubs with it.
+- The fixed-point fit misses the accuracy target on a few random tracks of
+  four and five stubs: at the reset configuration 655 in a million four-stub
+  tracks (up to 5.2 LSB in curvature), and with registers within a factor of
+  two of their reset values 2,265 in a million (up to 9.3 LSB), with more at
+  low momentum or on the outer layers alone (`python3 -m model.accuracy`,
+  figures in the specification's section on the accuracy of the fit).
 - The bench judges the chi-square against the double fit only on tracks of
   four or more stubs. On shorter tracks the fixed-point fit misses the bound
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
