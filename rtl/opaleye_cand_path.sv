@@ -9,14 +9,17 @@ module opaleye_cand_path
   input  logic                               rst_n,
   input  logic                               test_mode,
 
-  // candidate words of paired events
+  // candidate words
   input  logic                               cand_valid,
   output logic                               cand_ready,
   input  logic [CAND_WIDTH-1:0]              cand_data,
 
-  // stub store
+  // stub events and store
+  input  logic [2*TAG_BITS-1:0]              stub_tags,
+  input  logic [1:0]                         stub_begun,
   input  logic [1:0]                         stub_buffer_full,
   output logic [1:0]                         stub_release,
+  output logic                               pair_dropped,
 
   // configuration registers and return path
   input  logic [3:0]                         cfg_threshold,
@@ -50,7 +53,7 @@ module opaleye_cand_path
   output logic                               mbist_fail
 );
 
-  localparam int STORE_BITS = 8 + SEED_BITS + LAYERS * STUB_ID_BITS;
+  localparam int STORE_BITS = 10 + SEED_BITS + LAYERS * STUB_ID_BITS;
 
   logic                      start_allowed;
   logic                      start_ok;
@@ -68,11 +71,11 @@ module opaleye_cand_path
   logic                      read_buffer;
   logic [7:0]                read_addr;
   logic [STORE_BITS-1:0]     read_data;
-  logic                      record_valid;
-  logic                      record_marker;
-  logic [7:0]                record_head;
-  logic [7:0]                record_extra;
-  logic                      record_full;
+  logic                      event_done;
+  logic [8:0]                event_words;
+  logic [8:0]                written_count;
+  logic                      event_drop;
+  logic                      drop_copy;
   logic [DISP_WIDTH-1:0]     disp_data;
   logic [LANES-1:0]          disp_next;
   logic [LANES-1:0]          credits_out;
@@ -104,11 +107,9 @@ module opaleye_cand_path
     .store_write(store_write),
     .store_addr(store_addr),
     .store_data(store_data),
-    .record_valid(record_valid),
-    .record_marker(record_marker),
-    .record_head(record_head),
-    .record_extra(record_extra),
-    .record_full(record_full),
+    .event_done(event_done),
+    .event_words(event_words),
+    .written_count(written_count),
     .count_candidate(count_candidate),
     .count_group(count_group),
     .count_overflow(count_overflow),
@@ -140,19 +141,22 @@ module opaleye_cand_path
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .record_valid(record_valid),
-    .record_marker(record_marker),
-    .record_head(record_head),
-    .record_extra(record_extra),
-    .record_full(record_full),
     .event_start(event_start),
     .event_tag(event_tag),
     .event_copy(event_copy),
     .event_buffer(event_buffer),
+    .event_done(event_done),
+    .event_words(event_words),
+    .written_count(written_count),
     .buffer_free(buffer_free),
+    .stub_tags(stub_tags),
+    .stub_begun(stub_begun),
     .stub_buffer_full(stub_buffer_full),
     .stub_release(stub_release),
+    .pair_dropped(pair_dropped),
     .copy_ready(copy_ready),
+    .event_drop(event_drop),
+    .drop_copy(drop_copy),
     .write_busy(write_busy),
     .read_valid(read_valid),
     .read_buffer(read_buffer),
@@ -175,6 +179,8 @@ module opaleye_cand_path
     .cfg_words(cfg_words),
     .event_start(event_start),
     .ret_event_done(ret_event_done),
+    .event_drop(event_drop),
+    .drop_copy(drop_copy),
     .start_ok(start_ok),
     .event_copy(event_copy),
     .copy_ready(copy_ready),

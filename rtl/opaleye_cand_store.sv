@@ -3,7 +3,7 @@
 module opaleye_cand_store
   import opaleye_pkg::*;
 #(
-  localparam int STORE_BITS = 8 + SEED_BITS + LAYERS * STUB_ID_BITS
+  localparam int STORE_BITS = 10 + SEED_BITS + LAYERS * STUB_ID_BITS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -65,7 +65,7 @@ module opaleye_cand_store
   assign write_busy[0] = pending_valid && !pending_buffer;
   assign write_busy[1] = pending_valid && pending_buffer;
 
-  // macros; a stored word is {zero, next-member link, seed, stub IDs with 127 for empty}
+  // macros; a stored word is {zero, several, closing, link, seed, stub IDs with 127 for empty}
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_macro
     logic write_here;
     logic read_here;

@@ -1,36 +1,40 @@
-// Dispatcher: group records to lanes by credit, link walk through the candidate store
+// Dispatcher: event pairing, group scan and link walk through the candidate store, credits
 //
-// Group records queue in closing order. Once the stub store holds the event and the event's
-// configuration copy is loaded, each group goes to the eligible lane with the most track
-// credits, and its members are read one per free store cycle, leader first, by following the
-// links. An event's marker record sends an end-of-event word to every lane, and the stub
-// buffer is released when every lane has returned the word credit of that word.
+// The oldest candidate event is paired by tag with the oldest stub event, and the stream
+// that is behind loses its event. A paired event is dispatched once its stub event is
+// complete and its configuration copy is loaded: its store words are scanned in address
+// order, a tail that closes a group of one goes straight to a lane, and a tail that closes
+// a larger group starts a link walk from the group's head. After the last word every lane
+// gets an end-of-event word, and the stub buffer is released once each has returned it.
 
 module opaleye_dispatch
   import opaleye_pkg::*;
 #(
-  localparam int STORE_BITS = 8 + SEED_BITS + LAYERS * STUB_ID_BITS
+  localparam int STORE_BITS = 10 + SEED_BITS + LAYERS * STUB_ID_BITS
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       test_mode,
 
   // finder
-  input  logic                       record_valid,
-  input  logic                       record_marker,
-  input  logic [7:0]                 record_head,
-  input  logic [7:0]                 record_extra,
-  output logic                       record_full,
   input  logic                       event_start,
   input  logic [TAG_BITS-1:0]        event_tag,
   input  logic                       event_copy,
   input  logic                       event_buffer,
+  input  logic                       event_done,
+  input  logic [8:0]                 event_words,
+  input  logic [8:0]                 written_count,
   output logic [1:0]                 buffer_free,
 
-  // stub store and configuration copies
+  // stub events and configuration copies
+  input  logic [2*TAG_BITS-1:0]      stub_tags,
+  input  logic [1:0]                 stub_begun,
   input  logic [1:0]                 stub_buffer_full,
   output logic [1:0]                 stub_release,
+  output logic                       pair_dropped,
   input  logic [1:0]                 copy_ready,
+  output logic                       event_drop,
+  output logic                       drop_copy,
 
   // candidate store
   input  logic [1:0]                 write_busy,
@@ -50,33 +54,53 @@ module opaleye_dispatch
   output logic                       busy
 );
 
-  localparam int QUEUE_DEPTH = 8;
-  localparam int RECORD_BITS = 17;
-
-  // group queue
-  logic                   queue_clock [QUEUE_DEPTH];
-  logic [RECORD_BITS-1:0] queue_record [QUEUE_DEPTH];
-  logic [2:0]             queue_write_pointer;
-  logic [2:0]             queue_read_pointer;
-  logic [3:0]             queue_count;
-  logic                   queue_pop;
-  logic                   group_valid;
-  logic                   group_marker;
-  logic [7:0]             group_head;
-  logic [7:0]             group_extra;
+  localparam int IDS_BITS = LAYERS * STUB_ID_BITS;
+  localparam int LINK_LSB = SEED_BITS + IDS_BITS;
 
   // event queue
   logic                   event_clock [2];
   logic [TAG_BITS:0]      event_entry [2];
+  logic [8:0]             entry_words [2];
+  logic [1:0]             entry_finished;
   logic                   event_write_pointer;
   logic                   event_read_pointer;
+  logic                   finish_pointer;
   logic [1:0]             event_count;
   logic                   event_pop;
   logic [TAG_BITS-1:0]    current_tag;
   logic                   current_copy;
+  logic                   current_finished;
+  logic [8:0]             current_words;
   logic [1:0]             buffer_busy;
   logic                   current_buffer;
+
+  // pairing
+  logic                   stub_current;
+  logic [TAG_BITS-1:0]    stub_tag;
+  logic                   stub_known;
+  logic                   stub_complete;
+  logic [TAG_BITS-1:0]    tag_difference;
+  logic                   event_valid;
+  logic                   paired;
+  logic                   cand_drop;
+  logic                   stub_drop;
   logic                   event_ready;
+
+  // scan
+  logic                   scan_clock;
+  logic [8:0]             scan_addr;
+  logic [8:0]             scan_limit;
+  logic                   scan_issue;
+  logic                   scan_in_flight;
+  logic [1:0]             scan_lane;
+  logic                   result_closing;
+  logic                   result_several;
+  logic                   scan_single;
+  logic                   scan_several;
+  logic                   scan_refused;
+  logic                   group_waiting;
+  logic [7:0]             group_head;
+  logic [7:0]             group_extra;
 
   // walk
   logic                   walk_clock;
@@ -96,6 +120,8 @@ module opaleye_dispatch
   logic [1:0]             lane_number;
   logic [LANES-1:0]       eligible;
   logic [4:0]             words_needed;
+  logic [LANES-1:0]       reserved;
+  logic [4:0]             word_room [LANES];
 
   // end of event
   logic                   closing;
@@ -120,82 +146,70 @@ module opaleye_dispatch
   // output word
   logic                   output_clock;
   logic                   output_load;
+  logic                   word_out;
+  logic                   word_first;
+  logic                   word_last;
+  logic [1:0]             word_lane;
 
-  // group queue
-  assign record_full = queue_count == 4'(QUEUE_DEPTH);
-  assign group_valid = queue_count != 4'd0;
-  assign {group_marker, group_head, group_extra} = queue_record[queue_read_pointer];
-
-  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
-    opaleye_clock_gate u_gate (
-      .clk(clk),
-      .enable(!rst_n || (record_valid && queue_write_pointer == 3'(index))),
-      .test_mode(test_mode),
-      .gated_clk(queue_clock[index])
-    );
-
-    logic [RECORD_BITS-1:0] stored;
-
-    always_ff @(posedge queue_clock[index]) begin
-      stored <= {record_marker, record_head, record_extra};
-    end
-
-    assign queue_record[index] = stored;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_write_pointer <= '0;
-      queue_read_pointer <= '0;
-      queue_count <= '0;
-    end else begin
-      if (record_valid) begin
-        queue_write_pointer <= queue_write_pointer + 3'd1;
-      end
-      if (queue_pop) begin
-        queue_read_pointer <= queue_read_pointer + 3'd1;
-      end
-      queue_count <= queue_count + 4'(record_valid) - 4'(queue_pop);
-    end
-  end
-
-  // event queue; an event holds its candidate buffer until its marker has been sent
+  // event queue; an event holds its candidate buffer until it is done or dropped
   for (genvar index = 0; index < 2; index++) begin : g_event
     opaleye_clock_gate u_gate (
       .clk(clk),
-      .enable(!rst_n || (event_start && event_write_pointer == 1'(index))),
+      .enable(!rst_n || (event_start && event_write_pointer == 1'(index))
+          || (event_done && finish_pointer == 1'(index))),
       .test_mode(test_mode),
       .gated_clk(event_clock[index])
     );
 
     logic [TAG_BITS:0] stored;
+    logic [8:0]        stored_words;
 
     always_ff @(posedge event_clock[index]) begin
-      stored <= {event_copy, event_tag};
+      if (event_start && event_write_pointer == 1'(index)) begin
+        stored <= {event_copy, event_tag};
+      end
+      if (event_done && finish_pointer == 1'(index)) begin
+        stored_words <= event_words;
+      end
     end
 
     assign event_entry[index] = stored;
+    assign entry_words[index] = stored_words;
   end
 
   assign {current_copy, current_tag} = event_entry[event_read_pointer];
+  assign current_words = entry_words[event_read_pointer];
+  assign current_finished = entry_finished[event_read_pointer];
   assign buffer_free = ~buffer_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_write_pointer <= 1'b0;
       event_read_pointer <= 1'b0;
+      finish_pointer <= 1'b0;
       event_count <= '0;
+      entry_finished <= '0;
       buffer_busy <= '0;
       current_buffer <= 1'b0;
     end else begin
       if (event_start) begin
         event_write_pointer <= !event_write_pointer;
       end
+      if (event_done) begin
+        finish_pointer <= !finish_pointer;
+      end
       if (event_pop) begin
         event_read_pointer <= !event_read_pointer;
         current_buffer <= !current_buffer;
       end
       event_count <= event_count + 2'(event_start) - 2'(event_pop);
+      for (int index = 0; index < 2; index++) begin
+        if (event_start && event_write_pointer == 1'(index)) begin
+          entry_finished[index] <= 1'b0;
+        end else if (event_done && finish_pointer == 1'(index)) begin
+          entry_finished[index] <= 1'b1;
+        end
+      end
       for (int buffer = 0; buffer < 2; buffer++) begin
         if (event_start && event_buffer == 1'(buffer)) begin
           buffer_busy[buffer] <= 1'b1;
@@ -206,16 +220,52 @@ module opaleye_dispatch
     end
   end
 
-  // stub_buffer_full still shows the previous event of this buffer until the cycle after its release
-  assign event_ready = group_valid && event_count != 2'd0 && stub_buffer_full[current_buffer]
-      && !release_armed[current_buffer] && !stub_release[current_buffer] && copy_ready[current_copy];
+  // pairing of the oldest candidate event with the oldest stub event not yet paired or
+  // dropped; a stub buffer still shows its previous event until the cycle after its release
+  assign stub_tag = stub_tags[stub_current*TAG_BITS +: TAG_BITS];
+  assign stub_known = stub_begun[stub_current] && !release_armed[stub_current] && !stub_release[stub_current];
+  assign stub_complete = stub_known && stub_buffer_full[stub_current];
+  assign tag_difference = stub_tag - current_tag;
+  assign event_valid = event_count != 2'd0;
+  assign paired = event_valid && stub_known && tag_difference == '0;
+  assign cand_drop = event_valid && stub_known && tag_difference != '0 && !tag_difference[TAG_BITS-1]
+      && current_finished;
+  assign stub_drop = event_valid && stub_complete && tag_difference[TAG_BITS-1];
+  assign event_ready = paired && stub_complete && copy_ready[current_copy];
 
-  // lane choice: most track credits among lanes that can take the group, lowest index on a tie
-  assign words_needed = (group_extra >= 8'(LANE_WORD_CREDITS - 1)) ? 5'(LANE_WORD_CREDITS) : 5'(group_extra) + 5'd1;
+  assign event_drop = cand_drop;
+  assign drop_copy = current_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stub_current <= 1'b0;
+      pair_dropped <= 1'b0;
+    end else begin
+      if (end_done || stub_drop) begin
+        stub_current <= !stub_current;
+      end
+      pair_dropped <= cand_drop || stub_drop;
+    end
+  end
+
+  // Lane choice: most track credits among lanes that can take the group, lowest index on a
+  // tie. A lane can take it only with one word and one track to spare for a scan read in
+  // flight to it, whose result may still take them.
+  always_comb begin
+    if (!group_waiting) begin
+      words_needed = 5'd1;
+    end else if (group_extra >= 8'(LANE_WORD_CREDITS - 1)) begin
+      words_needed = 5'(LANE_WORD_CREDITS);
+    end else begin
+      words_needed = 5'(group_extra) + 5'd1;
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      eligible[lane] = tracks[lane] != 5'd0 && words[lane] >= words_needed;
+      reserved[lane] = scan_in_flight && scan_lane == 2'(lane);
+      word_room[lane] = words[lane] - 5'(reserved[lane]);
+      eligible[lane] = tracks[lane] > 5'(reserved[lane]) && word_room[lane] >= words_needed;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_pick[lane] = eligible[lane];
@@ -236,14 +286,71 @@ module opaleye_dispatch
     end
   end
 
-  // a group can start in the cycle that reads the last member of the one before
-  assign start_group = (!walking || (issue && walk_remaining == 9'd1)) && event_ready && !group_marker && (|eligible);
+  // Scan of the store words in address order. Tails leave the window in arrival order,
+  // so groups come out in closing order. The finder writes only the oldest unfinished
+  // event, so the words written so far bound the scan until the event is finished.
+  assign scan_limit = current_finished ? current_words : written_count;
+  assign scan_issue = event_ready && !walking && !group_waiting && scan_addr < scan_limit
+      && !write_busy[current_buffer] && (|eligible);
+
+  // Scan reads go out back to back. A closing word that returns while a group waits is
+  // refused, and the scan steps back to read it again after the walk.
+  assign result_several = read_data[STORE_BITS-1];
+  assign result_closing = read_data[STORE_BITS-2];
+  assign scan_single = scan_in_flight && result_closing && !result_several && !group_waiting;
+  assign scan_several = scan_in_flight && result_closing && result_several && !group_waiting;
+  assign scan_refused = scan_in_flight && result_closing && group_waiting;
+
+  opaleye_clock_gate u_gate_scan (
+    .clk(clk),
+    .enable(!rst_n || scan_issue || scan_in_flight || start_group || event_pop),
+    .test_mode(test_mode),
+    .gated_clk(scan_clock)
+  );
+
+  always_ff @(posedge scan_clock) begin
+    if (!rst_n) begin
+      scan_addr <= '0;
+      scan_in_flight <= 1'b0;
+      group_waiting <= 1'b0;
+    end else begin
+      if (event_pop) begin
+        scan_addr <= '0;
+      end else if (scan_refused) begin
+        scan_addr <= scan_addr - 9'd1;
+      end else if (scan_issue) begin
+        scan_addr <= scan_addr + 9'd1;
+      end
+      scan_in_flight <= scan_issue;
+      if (scan_issue) begin
+        scan_lane <= lane_number;
+      end
+      if (scan_several) begin
+        group_waiting <= 1'b1;
+        group_head <= read_data[LINK_LSB +: 8];
+        group_extra <= read_data[IDS_BITS +: 8];
+      end else if (start_group) begin
+        group_waiting <= 1'b0;
+      end
+    end
+  end
+
+  // a group is found only by the scan, which stops while a walk runs
+  assign start_group = group_waiting && !walking && event_ready && (|eligible);
 
   // link walk: the next address comes straight from the read data when the last cycle read
   assign read_buffer = current_buffer;
-  assign read_addr = chained ? read_data[STORE_BITS-1 -: 8] : walk_addr;
+  always_comb begin
+    if (scan_issue) begin
+      read_addr = scan_addr[7:0];
+    end else if (chained) begin
+      read_addr = read_data[LINK_LSB +: 8];
+    end else begin
+      read_addr = walk_addr;
+    end
+  end
   assign issue = walking && !write_busy[current_buffer] && words[walk_lane] != 5'd0;
-  assign read_valid = issue;
+  assign read_valid = issue || scan_issue;
 
   opaleye_clock_gate u_gate_walk (
     .clk(clk),
@@ -271,7 +378,7 @@ module opaleye_dispatch
           walking <= 1'b0;
         end
       end else if (chained) begin
-        walk_addr <= read_data[STORE_BITS-1 -: 8];
+        walk_addr <= read_data[LINK_LSB +: 8];
       end
       chained <= issue && walk_remaining != 9'd1;
       in_flight <= issue;
@@ -282,7 +389,8 @@ module opaleye_dispatch
   end
 
   // end of event: one end-of-event word per lane as its credits allow
-  assign closing = !walking && !in_flight && event_ready && group_marker;
+  assign closing = event_ready && current_finished && scan_addr == current_words && !group_waiting
+      && !walking && !in_flight && !scan_in_flight;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -291,8 +399,7 @@ module opaleye_dispatch
   end
 
   assign end_done = closing && (&(end_sent | end_send));
-  assign queue_pop = start_group || end_done;
-  assign event_pop = end_done;
+  assign event_pop = end_done || cand_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -304,11 +411,13 @@ module opaleye_dispatch
     end
   end
 
-  // credits
+  // Credits. A scan result takes the credits of the lane chosen at its read, which were
+  // kept back for it, and nothing else takes credits while a scan read is in flight.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      word_take[lane] = (issue && walk_lane == 2'(lane)) || end_send[lane];
-      track_take[lane] = start_group && lane_number == 2'(lane);
+      word_take[lane] = (issue && walk_lane == 2'(lane)) || (scan_single && scan_lane == 2'(lane))
+          || end_send[lane];
+      track_take[lane] = (start_group && lane_number == 2'(lane)) || (scan_single && scan_lane == 2'(lane));
       words_next[lane] = words[lane] + 5'(word_credit[lane]) - 5'(word_take[lane]);
     end
   end
@@ -346,7 +455,8 @@ module opaleye_dispatch
         || events[lane] != 3'(LANE_EVENT_CREDITS);
   end
 
-  // stub release: credits return in order, so count the words up to the end-of-event word
+  // Stub release: credits return in order, so count the words up to the end-of-event
+  // word. A dropped stub event is released at once, because no lane has read it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_armed <= '0;
@@ -357,7 +467,7 @@ module opaleye_dispatch
     end else begin
       for (int buffer = 0; buffer < 2; buffer++) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (end_send[lane] && current_buffer == 1'(buffer)) begin
+          if (end_send[lane] && stub_current == 1'(buffer)) begin
             release_wait[buffer][lane] <= 1'b1;
             release_count[buffer][lane] <= 5'(LANE_WORD_CREDITS) - words_next[lane];
           end else if (word_credit[lane] && release_wait[buffer][lane]) begin
@@ -367,18 +477,23 @@ module opaleye_dispatch
             end
           end
         end
-        if (end_done && current_buffer == 1'(buffer)) begin
+        if (end_done && stub_current == 1'(buffer)) begin
           release_armed[buffer] <= 1'b1;
         end else if (release_armed[buffer] && release_wait[buffer] == '0) begin
           release_armed[buffer] <= 1'b0;
         end
-        stub_release[buffer] <= release_armed[buffer] && release_wait[buffer] == '0;
+        stub_release[buffer] <= (release_armed[buffer] && release_wait[buffer] == '0)
+            || (stub_drop && stub_current == 1'(buffer));
       end
     end
   end
 
   // lane words share one data register; each lane takes it only with its own valid
-  assign output_load = in_flight || (|end_send);
+  assign word_out = in_flight || scan_single;
+  assign word_first = !in_flight || in_flight_first;
+  assign word_last = !in_flight || in_flight_last;
+  assign word_lane = in_flight ? in_flight_lane : scan_lane;
+  assign output_load = word_out || (|end_send);
 
   opaleye_clock_gate u_gate_output (
     .clk(clk),
@@ -390,18 +505,18 @@ module opaleye_dispatch
   always_ff @(posedge output_clock) begin
     if (!rst_n) begin
       disp_data <= '0;
-    end else if (in_flight) begin
-      disp_data <= {1'b0, in_flight_first, in_flight_last, current_copy, current_buffer, current_tag,
-                    read_data[SEED_BITS + LAYERS*STUB_ID_BITS - 1:0]};
+    end else if (word_out) begin
+      disp_data <= {1'b0, word_first, word_last, current_copy, stub_current, current_tag,
+                    read_data[SEED_BITS + IDS_BITS - 1:0]};
     end else begin
-      disp_data <= {1'b1, 2'b00, current_copy, current_buffer, current_tag,
+      disp_data <= {1'b1, 2'b00, current_copy, stub_current, current_tag,
                     {SEED_BITS{1'b0}}, {LAYERS{7'(EMPTY_STUB_ID)}}};
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      disp_next[lane] = (in_flight && in_flight_lane == 2'(lane)) || end_send[lane];
+      disp_next[lane] = (word_out && word_lane == 2'(lane)) || end_send[lane];
     end
   end
 
@@ -413,7 +528,7 @@ module opaleye_dispatch
     end
   end
 
-  assign busy = group_valid || event_count != 2'd0 || walking || in_flight || (|credits_out)
-      || (|release_armed) || (|disp_valid) || (|stub_release);
+  assign busy = event_count != 2'd0 || group_waiting || walking || in_flight || scan_in_flight
+      || (|credits_out) || (|release_armed) || (|disp_valid) || (|stub_release) || pair_dropped;
 
 endmodule

@@ -2,18 +2,16 @@
 //
 // Stage A compares the head of the intake FIFO layer by layer with every window entry and
 // with the candidate in stage B. Stage B writes the candidate into the window as a group
-// of its own, whose mask row is its layer matches ORed by group slot, and registers the
-// row entries that reach the threshold as the partners of this active group. Each merge
-// then takes a select cycle (youngest partner) and an apply cycle (links, slots, masks,
-// and the partners of the merged row), and no candidate is written meanwhile. The entry
-// behind the window stays linkable until then, and leaves for the candidate store at the
-// next shift, closing its group if it is the tail.
+// of its own, and each open group that reaches the threshold with it is merged in a select
+// and an apply cycle, with no shift meanwhile. The entry behind the window stays linkable
+// until then and is written to the candidate store at the next shift. A tail that closes
+// its group also carries the group's head and size in its store word.
 
 module opaleye_finder
   import opaleye_pkg::*;
 #(
   parameter int DEPTH = WINDOW_DEPTH,
-  localparam int STORE_BITS = 8 + SEED_BITS + LAYERS * STUB_ID_BITS
+  localparam int STORE_BITS = 10 + SEED_BITS + LAYERS * STUB_ID_BITS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -36,12 +34,10 @@ module opaleye_finder
   output logic [7:0]            store_addr,
   output logic [STORE_BITS-1:0] store_data,
 
-  // group records
-  output logic                  record_valid,
-  output logic                  record_marker,
-  output logic [7:0]            record_head,
-  output logic [7:0]            record_extra,
-  input  logic                  record_full,
+  // event progress
+  output logic                  event_done,
+  output logic [8:0]            event_words,
+  output logic [8:0]            written_count,
 
   // counters and clock request
   output logic                  count_candidate,
@@ -144,7 +140,7 @@ module opaleye_finder
   logic [LAYERS-1:0]     pair_mask [PAIRS];
   logic [SLOTS-1:0]      active;
   logic [7:0]            newest_index;
-  logic [7:0]            write_count;
+  logic [8:0]            write_count;
   logic [SLOTS-1:0]      partner;
   logic                  active_older;
   logic                  applying;
@@ -171,6 +167,9 @@ module opaleye_finder
   logic                  stage_b_done;
   logic                  leaving_closes;
   logic [SLOTS-1:0]      closing_slot;
+  logic [7:0]            closing_head;
+  logic [7:0]            closing_extra;
+  logic                  closing_several;
   logic [SLOTS-1:0]      free_slot;
   logic [SLOTS-1:0]      new_slot;
   logic [SLOT_BITS-1:0]  new_slot_number;
@@ -393,7 +392,7 @@ module opaleye_finder
   // cycle decisions: a shift only while no merge is pending, so the merge order follows the arrival order
   assign pending = |partners;
   assign selecting = pending && !applying;
-  assign can_shift = !pending && !record_full;
+  assign can_shift = !pending;
   assign insert = can_shift && stage_b_valid && stage_b_candidate;
   assign close_only = can_shift && stage_b_valid && !stage_b_candidate;
   assign flush_shift = can_shift && flushing && window_occupied;
@@ -641,24 +640,30 @@ module opaleye_finder
     end
   end
 
-  // leaving entry: candidate store write and group record
-  assign store_write = shift && entry_valid[DEPTH];
-  assign store_addr = write_count;
-  assign store_data = {entry_link[DEPTH], entry_seed[DEPTH], entry_ids[DEPTH]};
-
+  // leaving entry: candidate store write
   always_comb begin
-    record_head = '0;
-    record_extra = '0;
+    closing_head = '0;
+    closing_extra = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (entry_slot[DEPTH] == SLOT_BITS'(slot)) begin
-        record_head = slot_head[slot];
-        record_extra = slot_extra[slot];
+        closing_head = slot_head[slot];
+        closing_extra = slot_extra[slot];
       end
     end
   end
 
-  assign record_valid = (shift && leaving_closes) || flush_end;
-  assign record_marker = flush_end;
+  // A tail that closes a group of several is never its leader, and the lane takes the
+  // seed from the leader only, so the tail's link field and the low byte of its seed
+  // carry the group's head and extra member count to the dispatcher.
+  assign closing_several = leaving_closes && closing_extra != 8'd0;
+
+  assign store_write = shift && entry_valid[DEPTH];
+  assign store_addr = write_count[7:0];
+  assign store_data = {closing_several, leaving_closes,
+                       closing_several ? closing_head : entry_link[DEPTH],
+                       entry_seed[DEPTH][SEED_BITS-1:8],
+                       closing_several ? closing_extra : entry_seed[DEPTH][7:0],
+                       entry_ids[DEPTH]};
 
   // candidates leave the window in arrival order, so a counter gives the store address
   always_ff @(posedge clk) begin
@@ -667,9 +672,13 @@ module opaleye_finder
     end else if (flush_end) begin
       write_count <= '0;
     end else if (store_write) begin
-      write_count <= write_count + 8'd1;
+      write_count <= write_count + 9'd1;
     end
   end
+
+  assign event_done = flush_end;
+  assign event_words = write_count;
+  assign written_count = write_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,51 +1,56 @@
-// Input stage: west ports, event pairing by tag, stub writes and candidate forwarding
+// Input stage: west ports, stub writes into the stub buffers, candidate forwarding
 //
-// Stub and candidate events are paired by their 4-bit tags. An event starts on
-// both streams in the same cycle, once both heads show its first word with the
-// same tag. When the tags differ, the stream that is behind (tag difference 1
-// to 7 modulo 16) drops its whole event, and the start is tried again. After a
-// core reset, a stream whose source was inside an event discards its words
-// through the next end-of-event word. Each dropped or discarded event is counted.
+// Each stream runs on its own. A stub event opens in the buffer named by the write
+// pointer once that buffer has been released, and its first word is written in the same
+// cycle. The tag and begun flag of each buffer go to the candidate path, where the events
+// are paired. After a core reset, a stream whose source was inside an event discards its
+// words through the next end-of-event word, counted as dropped.
 
 module opaleye_input
   import opaleye_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  both_rst_n,
-  input  logic                  core_reset_active,
-  input  logic                  test_mode,
-  input  logic                  mbist_mode,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    both_rst_n,
+  input  logic                    core_reset_active,
+  input  logic                    test_mode,
+  input  logic                    mbist_mode,
 
   // west ports
-  input  logic                  stub_valid,
-  output logic                  stub_ready,
-  input  logic [STUB_WIDTH-1:0] stub_data,
-  input  logic                  cand_valid,
-  output logic                  cand_ready,
-  input  logic [CAND_WIDTH-1:0] cand_data,
+  input  logic                    stub_valid,
+  output logic                    stub_ready,
+  input  logic [STUB_WIDTH-1:0]   stub_data,
+  input  logic                    cand_valid,
+  output logic                    cand_ready,
+  input  logic [CAND_WIDTH-1:0]   cand_data,
 
   // root gates
-  input  logic                  stub_clock_on,
-  input  logic                  path_clock_on,
-  output logic                  stub_wake,
-  output logic                  cand_wake,
+  input  logic                    stub_clock_on,
+  input  logic                    path_clock_on,
+  output logic                    stub_wake,
+  output logic                    cand_wake,
 
   // stub store
-  input  logic [1:0]            stub_buffer_full,
-  output logic                  store_valid,
-  output logic                  store_close,
-  output logic                  store_buffer,
+  input  logic [1:0]              stub_buffer_full,
+  input  logic [1:0]              stub_release,
+  output logic                    store_valid,
+  output logic                    store_close,
+  output logic                    store_buffer,
   output logic [STUB_ID_BITS-1:0] store_id,
-  output logic [BANK_WIDTH-2:0] store_data,
+  output logic [BANK_WIDTH-2:0]   store_data,
+
+  // stub events for pairing
+  output logic [2*TAG_BITS-1:0]   stub_tags,
+  output logic [1:0]              stub_begun,
 
   // candidate path
-  output logic                  path_cand_valid,
-  input  logic                  path_cand_ready,
-  output logic [CAND_WIDTH-1:0] path_cand_data,
+  output logic                    path_cand_valid,
+  input  logic                    path_cand_ready,
+  output logic [CAND_WIDTH-1:0]   path_cand_data,
 
   // counter
-  output logic [1:0]            count_dropped
+  input  logic                    pair_dropped,
+  output logic [1:0]              count_dropped
 );
 
   logic                  stub_allow;
@@ -62,25 +67,13 @@ module opaleye_input
   logic                  cand_port_wake;
 
   logic                  stub_open;
-  logic                  stub_drop;
   logic                  stub_discard;
-  logic                  cand_open;
-  logic                  cand_drop;
   logic                  cand_discard;
-  logic                  buffer;
-
+  logic                  fill_buffer;
   logic                  stub_eoe;
   logic                  cand_eoe;
-  logic                  stub_at_start;
-  logic                  cand_at_start;
-  logic                  pair_try;
-  logic [TAG_BITS-1:0]   tag_difference;
-  logic                  pair_match;
-  logic                  pair_start;
-  logic                  stub_behind;
-  logic                  cand_behind;
-  logic                  stub_skip;
-  logic                  cand_skip;
+  logic                  stub_write;
+  logic                  stub_start;
   logic                  stub_discard_end;
   logic                  cand_discard_end;
   logic                  control_clk;
@@ -133,37 +126,29 @@ module opaleye_input
   assign stub_wake = stub_port_wake || stub_ready;
   assign cand_wake = cand_port_wake || cand_ready;
 
-  // event start
+  // stub writes; the first word of an event waits for a released buffer
   assign stub_eoe = stub_head[STUB_EOE];
-  assign cand_eoe = cand_head[CAND_EOE];
-  assign stub_at_start = stub_head_valid && !stub_open && !stub_drop && !stub_discard;
-  assign cand_at_start = cand_head_valid && !cand_open && !cand_drop && !cand_discard;
-  assign pair_try = stub_at_start && cand_at_start;
-  assign tag_difference = cand_head[CAND_TAG_LSB +: TAG_BITS] - stub_head[STUB_TAG_LSB +: TAG_BITS];
-  assign pair_match = tag_difference == '0;
-  assign pair_start = pair_try && pair_match && !stub_buffer_full[buffer];
-  assign stub_behind = pair_try && !pair_match && !tag_difference[TAG_BITS-1];
-  assign cand_behind = pair_try && !pair_match && tag_difference[TAG_BITS-1];
-
-  // head consumption
-  assign stub_skip = stub_drop || stub_discard;
-  assign cand_skip = cand_drop || cand_discard;
-  assign store_valid = stub_head_valid && stub_open && stub_clock_on;
-  assign stub_take = stub_head_valid && (stub_skip || (stub_open && stub_clock_on));
-  assign path_cand_valid = cand_head_valid && cand_open && path_clock_on;
-  assign cand_take = cand_head_valid && (cand_skip || (cand_open && path_clock_on && path_cand_ready));
+  assign stub_write = stub_head_valid && !stub_discard && (stub_open || !stub_begun[fill_buffer]) && stub_clock_on;
+  assign stub_start = stub_write && !stub_open;
+  assign stub_take = stub_head_valid && (stub_discard || stub_write);
   assign stub_discard_end = stub_take && stub_discard && stub_eoe;
-  assign cand_discard_end = cand_take && cand_discard && cand_eoe;
 
-  // stub write request
+  assign store_valid = stub_write;
   assign store_close = stub_eoe;
-  assign store_buffer = buffer;
+  assign store_buffer = fill_buffer;
   assign store_id = stub_head[STUB_ID_LSB +: STUB_ID_BITS];
   assign store_data = {stub_head[STUB_LAYER_LSB +: 3], stub_head[STUB_R_LSB+R_BITS-1:0]};
+
+  // candidate words
+  assign cand_eoe = cand_head[CAND_EOE];
+  assign path_cand_valid = cand_head_valid && !cand_discard && path_clock_on;
+  assign cand_take = cand_head_valid && (cand_discard || (path_clock_on && path_cand_ready));
+  assign cand_discard_end = cand_take && cand_discard && cand_eoe;
   assign path_cand_data = cand_head;
 
-  // pairing state
-  assign control_enable = !rst_n || stub_head_valid || cand_head_valid || (|count_dropped);
+  // stream state
+  assign control_enable = !rst_n || stub_head_valid || cand_head_valid || (|stub_release) || pair_dropped
+      || (|count_dropped);
 
   opaleye_clock_gate u_control_gate (
     .clk(clk),
@@ -177,10 +162,8 @@ module opaleye_input
       stub_discard <= stub_mid;
       cand_discard <= cand_mid;
       stub_open <= 1'b0;
-      stub_drop <= 1'b0;
-      cand_open <= 1'b0;
-      cand_drop <= 1'b0;
-      buffer <= 1'b0;
+      fill_buffer <= 1'b0;
+      stub_begun <= 2'b00;
       count_dropped <= 2'd0;
     end else begin
       if (stub_discard_end) begin
@@ -190,34 +173,42 @@ module opaleye_input
         cand_discard <= 1'b0;
       end
 
-      if (pair_start) begin
-        stub_open <= 1'b1;
-      end else if (stub_take && stub_open && stub_eoe) begin
+      if (stub_write && stub_eoe) begin
         stub_open <= 1'b0;
-      end
-      if (pair_start) begin
-        cand_open <= 1'b1;
-      end else if (cand_take && cand_open && cand_eoe) begin
-        cand_open <= 1'b0;
+        fill_buffer <= !fill_buffer;
+      end else if (stub_start) begin
+        stub_open <= 1'b1;
       end
 
-      if (stub_behind) begin
-        stub_drop <= 1'b1;
-      end else if (stub_take && stub_drop && stub_eoe) begin
-        stub_drop <= 1'b0;
-      end
-      if (cand_behind) begin
-        cand_drop <= 1'b1;
-      end else if (cand_take && cand_drop && cand_eoe) begin
-        cand_drop <= 1'b0;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (stub_start && fill_buffer == 1'(buffer)) begin
+          stub_begun[buffer] <= 1'b1;
+        end else if (stub_release[buffer]) begin
+          stub_begun[buffer] <= 1'b0;
+        end
       end
 
-      if (store_valid && stub_eoe) begin
-        buffer <= !buffer;
-      end
-
-      count_dropped <= 2'(stub_discard_end) + 2'(cand_discard_end) + 2'(stub_behind || cand_behind);
+      count_dropped <= 2'(stub_discard_end) + 2'(cand_discard_end) + 2'(pair_dropped);
     end
+  end
+
+  // tags of the stub events, one per buffer
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_tag
+    logic                tag_clk;
+    logic [TAG_BITS-1:0] tag;
+
+    opaleye_clock_gate u_tag_gate (
+      .clk(clk),
+      .enable(!rst_n || (stub_start && fill_buffer == 1'(buffer))),
+      .test_mode(test_mode),
+      .gated_clk(tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= stub_head[STUB_TAG_LSB +: TAG_BITS];
+    end
+
+    assign stub_tags[buffer*TAG_BITS +: TAG_BITS] = tag;
   end
 
 endmodule

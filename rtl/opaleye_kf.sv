@@ -76,6 +76,9 @@ module opaleye_kf
   logic [BANK_WIDTH-2:0]              store_data;
   logic [1:0]                         stub_buffer_full;
   logic [1:0]                         stub_release;
+  logic [2*TAG_BITS-1:0]              stub_tags;
+  logic [1:0]                         stub_begun;
+  logic                               pair_dropped;
   logic [LANES-1:0]                   bank_ren;
   logic [LANES*BANK_ADDR_BITS-1:0]    bank_addr;
   logic [LANES*BANK_WIDTH-1:0]        bank_data;
@@ -188,14 +191,18 @@ module opaleye_kf
     .stub_wake(input_stub_wake),
     .cand_wake(input_cand_wake),
     .stub_buffer_full(stub_buffer_full),
+    .stub_release(stub_release),
     .store_valid(store_valid),
     .store_close(store_close),
     .store_buffer(store_buffer),
     .store_id(store_id),
     .store_data(store_data),
+    .stub_tags(stub_tags),
+    .stub_begun(stub_begun),
     .path_cand_valid(path_cand_valid),
     .path_cand_ready(path_cand_ready),
     .path_cand_data(path_cand_data),
+    .pair_dropped(pair_dropped),
     .count_dropped(count_dropped)
   );
 
@@ -230,8 +237,11 @@ module opaleye_kf
     .cand_valid(path_cand_valid),
     .cand_ready(path_cand_ready),
     .cand_data(path_cand_data),
+    .stub_tags(stub_tags),
+    .stub_begun(stub_begun),
     .stub_buffer_full(stub_buffer_full),
     .stub_release(stub_release),
+    .pair_dropped(pair_dropped),
     .cfg_threshold(cfg_threshold),
     .cfg_words(cfg_words),
     .ret_event_done(ret_event_done),

@@ -1,10 +1,11 @@
 // Lane configuration copies: per-event copy choice and the rewrite of the lanes' other copy
 //
-// An event keeps the copy of the event before it when the configuration words are unchanged.
-// Otherwise it takes the other copy, which may start only when no event using that copy is
-// still in flight and no earlier rewrite is pending. The new words are then written into
-// that copy of every lane before the event's first word is dispatched. Both copies count as
-// unknown after a core reset, so the first event always loads its copy.
+// An event keeps the copy of the event before it when the configuration words are unchanged,
+// and otherwise takes the other copy once no event of that copy is in flight or waiting and
+// no earlier rewrite is pending. The new words are written into that copy of every lane
+// before the event's first word is dispatched. An event leaves the count of its copy when
+// its tracks have returned or when pairing drops it. Both copies count as unknown after a
+// core reset, so the first event always loads its copy.
 
 module opaleye_lane_config
   import opaleye_pkg::*;
@@ -16,6 +17,8 @@ module opaleye_lane_config
   input  logic [CFG_WORDS*CFG_DATA_BITS-1:0] cfg_words,
   input  logic                              event_start,
   input  logic                              ret_event_done,
+  input  logic                              event_drop,
+  input  logic                              drop_copy,
   output logic                              start_ok,
   output logic                              event_copy,
   output logic [1:0]                        copy_ready,
@@ -49,7 +52,8 @@ module opaleye_lane_config
   assign copy_ready[0] = !(loading && !current);
   assign copy_ready[1] = !(loading && current);
 
-  // events return in dispatch order, and the older copy's events are all ahead
+  // Events return in dispatch order, and the older copy's events are all ahead. A dropped
+  // event was never dispatched, so a returning event is older and the order still holds.
   assign older_copy = (in_flight[!current] != 4'd0) ? !current : current;
 
   opaleye_clock_gate u_gate_image (
@@ -85,7 +89,7 @@ module opaleye_lane_config
       end
       for (int copy = 0; copy < 2; copy++) begin
         in_flight[copy] <= in_flight[copy] + 4'(event_start && event_copy == 1'(copy))
-            - 4'(ret_event_done && older_copy == 1'(copy));
+            - 4'(ret_event_done && older_copy == 1'(copy)) - 4'(event_drop && drop_copy == 1'(copy));
       end
     end
   end
