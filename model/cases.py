@@ -363,7 +363,12 @@ class Segment:
         self.discarded = 0
         self.results = []
         self.exact = []
-        self.dropped = 0
+
+    def config_of(self, cand_words):
+        for words, config in zip(self.cand_events, self.configs):
+            if words is cand_words:
+                return config
+        raise KeyError("candidate event not in its segment")
 
 
 class Case:
@@ -536,32 +541,38 @@ class Case:
 
     # expected output
     def evaluate(self):
-        """Run the reference model over every segment and return the totals of the last one."""
+        """Run the reference model over the paired events of every segment."""
         for segment in self.segments:
-            pairs, dropped = engine.pair_events(segment.stub_events, segment.cand_events)
-            configs = {id(words): config for words, config in zip(segment.cand_events, segment.configs)}
-            segment.results = [engine.run_event(tag, stubs, cands, configs[id(cands)])
+            pairs, _ = engine.pair_events(segment.stub_events, segment.cand_events)
+            segment.results = [engine.run_event(tag, stubs, cands, segment.config_of(cands))
                                for tag, stubs, cands in pairs]
-            segment.exact = [exact_chi_squares(result, stubs, configs[id(cands)])
+            segment.exact = [exact_chi_squares(result, stubs, segment.config_of(cands))
                              for result, (_, stubs, cands) in zip(segment.results, pairs)]
-            segment.dropped = dropped + segment.discarded
 
-    def expect_counters(self, segment_index, events):
-        """Counter values after the first `events` paired events of a segment."""
+    def expect_counters(self, segment_index, stub_events, cand_events):
+        """Counter values once the first events of a segment, as many as given for each
+        stream, have been paired or dropped. A dropped candidate event counts its
+        candidates, groups and overflow, a dropped stub event and a discarded event count
+        only in DROPPED."""
         segment = self.segments[segment_index]
+        pairs, stub_drops, cand_drops = engine.pairing(segment.stub_events[:stub_events],
+                                                       segment.cand_events[:cand_events])
         totals = {name: 0 for name, _ in COUNTER_ADDRESSES}
-        for result in segment.results[:events]:
+        for result in segment.results[:len(pairs)]:
             totals["events"] += 1
             for name in ("candidates", "groups", "tracks", "missing", "overflow"):
                 totals[name] += result.counters[name]
-        totals["dropped"] = segment.dropped
+        for words in cand_drops:
+            for name, value in engine.dropped_event_counters(words, segment.config_of(words)).items():
+                totals[name] += value
+        totals["dropped"] = len(stub_drops) + len(cand_drops) + segment.discarded
         return totals
 
     def counter_reads(self):
         """AXI reads of every counter, against the model once evaluate() has run."""
         segment_index = len(self.segments) - 1
-        events = self.paired()
-        self.pending_reads.append((len(self.script), lambda: self.expect_counters(segment_index, events)))
+        queued = (len(self.segments[-1].stub_events), len(self.segments[-1].cand_events))
+        self.pending_reads.append((len(self.script), lambda: self.expect_counters(segment_index, *queued)))
         self.script.append(None)
 
     def finish(self):

@@ -147,10 +147,12 @@ def stub_table(words):
     return stubs
 
 
-def pair_events(stub_events, cand_events):
-    """Pair events by tag. The stream that is behind (1..7 modulo 16) drops whole events."""
+def pairing(stub_events, cand_events):
+    """Pair events by tag. The stream that is behind (1..7 modulo 16) drops whole events.
+    Returns the pairs and the dropped stub and candidate events, each list in stream order."""
     pairs = []
-    dropped = 0
+    stub_drops = []
+    cand_drops = []
     stub_index = 0
     cand_index = 0
     while stub_index < len(stub_events) and cand_index < len(cand_events):
@@ -162,12 +164,18 @@ def pair_events(stub_events, cand_events):
             stub_index += 1
             cand_index += 1
         elif difference < 8:
+            cand_drops.append(cand_events[cand_index])
             cand_index += 1
-            dropped += 1
         else:
+            stub_drops.append(stub_events[stub_index])
             stub_index += 1
-            dropped += 1
-    return pairs, dropped
+    return pairs, stub_drops, cand_drops
+
+
+def pair_events(stub_events, cand_events):
+    """The pairs and the number of events dropped by pairing."""
+    pairs, stub_drops, cand_drops = pairing(stub_events, cand_events)
+    return pairs, len(stub_drops) + len(cand_drops)
 
 
 def event_candidates(words):
@@ -359,6 +367,17 @@ def run_event(tag, stub_words, cand_words, config):
     result.counters["tracks"] = len(groups)
     result.counters["overflow"] = overflow
     return result
+
+
+def dropped_event_counters(cand_words, config):
+    """Counters of a candidate event dropped by pairing. Its candidates pass the finder
+    like any others, so they count in CANDIDATES, GROUPS and OVERFLOW, but no track
+    leaves."""
+    members, overflow = event_candidates(cand_words)
+    finder = Finder(config.threshold)
+    for member in members:
+        finder.add(member["ids"])
+    return {"candidates": len(members), "groups": len(finder.finish()), "overflow": overflow}
 
 
 def run(stub_words, cand_words, configs):
