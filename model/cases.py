@@ -75,6 +75,8 @@ OP_AXI_WRITE_BACKGROUND = 0x11
 OP_AXI_READ_BACKGROUND = 0x12
 OP_AXI_WAIT = 0x13
 OP_WAIT_PROGRESS = 0x15
+OP_WAIT_TAKEN = 0x16
+OP_READY_WATCH = 0x17
 OP_HEADER = 0xF0
 OP_SIZES = 0xF1
 
@@ -429,10 +431,12 @@ class Case:
     def command(self, opcode, a=0, b=0, c=0):
         self.script.append((opcode & 0xFF) << 56 | (a & 0xFFF) << 44 | (b & 0xFFF) << 32 | (c & 0xFFFFFFFF))
 
-    def limit(self, stubs=None, cands=None):
+    def limit(self, stubs=None, cands=None, together=False):
+        """Let the streams run up to the given words. With together, both start offering
+        in the same cycle."""
         stubs = len(self.stub_stream) if stubs is None else stubs
         cands = len(self.cand_stream) if cands is None else cands
-        self.command(OP_LIMIT, c=stubs << 16 | cands)
+        self.command(OP_LIMIT, a=int(together), c=stubs << 16 | cands)
         self.released = cands
         for entry in list(self.unresolved):
             first, segment, position = entry
@@ -454,6 +458,17 @@ class Case:
         self.command(OP_WAIT_PROGRESS, a=cycles, c=stubs << 16 | cands)
         self.released = cands
         self.confirmed = cands
+
+    def wait_taken(self, stubs, cands, timeout):
+        """Fail unless both streams have had every word up to the given ones taken within
+        `timeout` cycles."""
+        self.command(OP_WAIT_TAKEN, a=timeout, c=stubs << 16 | cands)
+        self.confirmed = max(self.confirmed, min(cands, self.released))
+
+    def watch_ready(self, stubs=True, cands=True):
+        """Check the next event of each chosen stream: its first word is taken by the second
+        rising edge after it is offered, and ready stays high until its last word is taken."""
+        self.command(OP_READY_WATCH, a=int(stubs) | int(cands) << 1)
 
     def wait(self, cycles):
         self.command(OP_WAIT_CYCLES, c=cycles)
@@ -1584,8 +1599,117 @@ def mbist_fault():
     return case
 
 
+# the stream tests' events leave within a few hundred cycles once both streams are in
+STREAM_DRAIN_TIMEOUT = 2000
+
+
+def unmerged(event):
+    """The event, once its candidates are seen to form one group each at the reset threshold."""
+    finder = engine.Finder(engine.Config().threshold)
+    for candidate in event.candidates:
+        finder.add([EMPTY_ID if stub_id is None else stub_id for stub_id in candidate.ids])
+    if finder.merges:
+        raise ValueError("event %d: %d merges where none are wanted" % (event.tag, finder.merges))
+    return event
+
+
+def stream_first():
+    """One stream sends a whole event while the other sends nothing: the stubs first after
+    reset, then, after both resets, the candidates first."""
+    case = Case("stream_first", 12, watchdog=8000)
+    rng = case.rng
+
+    # 25 stub words, taken before any candidate word is offered
+    event = spread_event(rng, case.tag(), 3, spares=0)
+    stray = spread_event(rng, event.tag, 1, spares=0).stubs[0]
+    used = {stub.stub_id for stub in event.stubs}
+    stray.stub_id = next(stub_id for stub_id in range(EMPTY_ID) if stub_id not in used)
+    event.stubs.append(stray)
+    stub_words = event.stub_words(rng)
+    case.add_event(event, stub_words=stub_words)
+    case.limit(stubs=len(stub_words), cands=0)
+    case.wait_taken(len(stub_words), 0, timeout=200)
+    case.send_all()
+    case.drain(timeout=STREAM_DRAIN_TIMEOUT)
+    case.counter_reads()
+
+    # twelve candidates, taken before any stub word is offered
+    case.both_reset()
+    case.next_tag = 0
+    stubs_before = len(case.stub_stream)
+    case.add_event(spread_event(rng, case.tag(), 8, mean_members=1.5))
+    case.limit(stubs=stubs_before)
+    case.wait_taken(stubs_before, len(case.cand_stream), timeout=200)
+    case.send_all()
+    case.drain(timeout=STREAM_DRAIN_TIMEOUT)
+    case.counter_reads()
+    return case
+
+
+def cand_ahead():
+    """A whole candidate event taken while its stub event has sent only its first word.
+    Candidate n takes slot (n + step(L) (n div 15)) mod 15 of the 15 stubs in layer L, with
+    steps of 0 to 2, so no two candidates within 12 of each other share a stub, and no
+    two within 16 share more than three."""
+    case = Case("cand_ahead", 13, watchdog=8000)
+    jet = Jet(case.rng, case.tag(), spares=2)
+    slots = Jet.PRIME + jet.spares
+    steps = (0, 0, 0, 1, 1, 1, 2, 2)
+    for number in range(78):
+        ids = [jet.slot_ids[layer][(number + steps[layer] * (number // slots)) % slots] for layer in range(LAYERS)]
+        jet.event.candidates.append(jet.candidate(ids))
+    case.add_event(unmerged(jet.event))
+    case.limit(stubs=1)
+    case.wait_taken(1, len(case.cand_stream), timeout=1000)
+    case.send_all()
+    case.drain(timeout=STREAM_DRAIN_TIMEOUT)
+    case.counter_reads()
+    return case
+
+
+def ready_start():
+    """Both streams start an event in the same cycle on an idle engine, once after reset and
+    once after the engine has gone idle again."""
+    case = Case("ready_start", 14, watchdog=8000)
+    for particles in (8, 5):
+        case.add_event(unmerged(spread_event(case.rng, case.tag(), particles, spares=0)))
+        case.wait(60)
+        case.watch_ready()
+        case.limit(together=True)
+        case.drain(timeout=STREAM_DRAIN_TIMEOUT)
+    case.counter_reads()
+    return case
+
+
+def tag_eight():
+    """Stub events 0, 9, 10, 1, 2 against candidate events 0, 1, 2: at a tag difference of
+    8 the stub stream is behind, so stub events 9 and 10 are dropped. Each dropped event
+    carries the one stub that a candidate of the next event names and misses, so a dropped
+    stub that reached a buffer shows as a fitted layer."""
+    case = Case("tag_eight", 15, watchdog=8000)
+    rng = case.rng
+    events = [spread_event(rng, tag, 4, mean_members=1.5) for tag in (0, 1, 2)]
+    strays = []
+    for tag, event in zip((9, 10), events[1:]):
+        named = event.candidates[0].ids
+        missing = next(stub for stub in event.stubs if stub.stub_id in named)
+        event.stubs.remove(missing)
+        stray = spread_event(rng, tag, 2, spares=0)
+        stray.stubs.insert(rng.randrange(len(stray.stubs)), missing)
+        strays.append(stray.stub_words(rng))
+    case.add_event(events[0])
+    for words in strays:
+        case.add_stub_words(words)
+    for event in events[1:]:
+        case.add_event(event)
+    case.send_all()
+    case.drain(timeout=STREAM_DRAIN_TIMEOUT)
+    case.counter_reads()
+    return case
+
+
 RUNS = [workload, six_stub, quarter, idle, core_reset, ctrl_reset, backpressure, limits, duplicates, mbist,
-        mbist_fault]
+        mbist_fault, stream_first, cand_ahead, ready_start, tag_eight]
 
 
 def main():

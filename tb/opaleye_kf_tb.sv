@@ -107,6 +107,8 @@ module opaleye_kf_tb;
   localparam logic [7:0] OP_AXI_READ_BACKGROUND = 8'h12;
   localparam logic [7:0] OP_AXI_WAIT = 8'h13;
   localparam logic [7:0] OP_WAIT_PROGRESS = 8'h15;
+  localparam logic [7:0] OP_WAIT_TAKEN = 8'h16;
+  localparam logic [7:0] OP_READY_WATCH = 8'h17;
   localparam logic [7:0] OP_HEADER = 8'hF0;
   localparam logic [7:0] OP_SIZES = 8'hF1;
 
@@ -124,6 +126,13 @@ module opaleye_kf_tb;
   localparam int SEGMENTS = 16;
   localparam int EVENTS = 1024;
   localparam int EVENT_TRACKS = 512;
+
+  // streams, as indices of the ready watch
+  localparam int STUB = 0;
+  localparam int CAND = 1;
+
+  // a word offered at a rising edge must be taken by the second one after it
+  localparam int READY_RISE_CYCLES = 2;
 
   // cycles after a reset pin falls before the ports must show it
   localparam int CORE_RESET_GRACE = 8;
@@ -164,17 +173,20 @@ module opaleye_kf_tb;
 
   // run state
   longint cycle;
+  longint test_start_cycle;
   longint mbist_start_cycle;
   bit     judging = 1'b0;
   int     errors = 0;
+  int     test_errors = 0;
   int     script_index;
 
   // failure report
   task automatic fail(input string message);
     errors++;
+    test_errors++;
     $display("BENCH FAIL [%0s] cycle %0d: %0s", test_name, cycle, message);
-    if (errors >= 8) begin
-      if (errors == 8) $display("BENCH FAIL [%0s] too many errors, stopping", test_name);
+    if (test_errors >= 8) begin
+      if (test_errors == 8) $display("BENCH FAIL [%0s] too many errors, stopping", test_name);
       $finish;
     end
   endtask
@@ -204,6 +216,42 @@ module opaleye_kf_tb;
     value ^= value << 5;
     return value;
   endfunction
+
+  // ready watch, armed per stream for its next event
+  bit watch_armed [2];
+  bit watch_risen [2];
+  int watch_waited [2];
+  int watch_taken [2];
+
+  task automatic watch_ready(input int stream, input bit offer, input logic ready, input bit last);
+    string name;
+    if (!watch_armed[stream]) begin
+      return;
+    end
+    name = (stream == STUB) ? "stub" : "cand";
+    if (ready === 1'b1) begin
+      watch_risen[stream] = 1'b1;
+    end else if (watch_risen[stream]) begin
+      fail($sformatf("%0s_ready fell after %0d words of the event, before its end-of-event word was taken",
+                     name, watch_taken[stream]));
+      watch_armed[stream] = 1'b0;
+      return;
+    end else if (offer) begin
+      watch_waited[stream]++;
+      if (watch_waited[stream] > READY_RISE_CYCLES) begin
+        fail($sformatf("%0s_ready still low %0d cycles after the first word of the event was offered",
+                       name, watch_waited[stream]));
+        watch_armed[stream] = 1'b0;
+        return;
+      end
+    end
+    if (offer && ready === 1'b1) begin
+      watch_taken[stream]++;
+      if (last) begin
+        watch_armed[stream] = 1'b0;
+      end
+    end
+  endtask
 
   // stub stream
   // Inputs change on the falling edge, and a transfer is decided there, half a cycle
@@ -235,6 +283,7 @@ module opaleye_kf_tb;
     stub_valid = offer;
     random_state = next_random(random_state);
     stub_data = offer ? stub_memory[stub_index][63:0] : {random_state, ~random_state};
+    watch_ready(STUB, offer, stub_ready, stub_memory[stub_index][63]);
     if (offer && stub_ready === 1'b1) begin
       if (stub_memory[stub_index][63]) begin
         stub_slot_events++;
@@ -270,6 +319,7 @@ module opaleye_kf_tb;
     cand_valid = offer;
     random_state = next_random(random_state);
     cand_data = offer ? cand_memory[cand_index][127:0] : {4{random_state}};
+    watch_ready(CAND, offer, cand_ready, cand_memory[cand_index][127]);
     if (offer && cand_ready === 1'b1) begin
       if (cand_memory[cand_index][127]) begin
         cand_slot_events++;
@@ -720,7 +770,7 @@ module opaleye_kf_tb;
 
   // watchdog
   always @(posedge clk) begin
-    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+    if (watchdog_cycles > 0 && cycle - test_start_cycle > watchdog_cycles) begin
       $display("BENCH FAIL [%0s] watchdog at cycle %0d: script %0d, stubs %0d/%0d, candidates %0d/%0d, segment %0d event %0d of %0d, %0d words",
                test_name, cycle, script_index, stub_index, stub_limit, cand_index, cand_limit,
                segment, segment_event, segment_events[segment], event_words);
@@ -826,6 +876,8 @@ module opaleye_kf_tb;
     logic [31:0] field_c;
     longint      started;
     int          target;
+    int          stub_first;
+    int          cand_first;
     script_index = 2;
     forever begin
       command = script_memory[script_index];
@@ -839,6 +891,11 @@ module opaleye_kf_tb;
           return;
         end
         OP_LIMIT: begin
+          // Both drivers see limits set after a rising edge at the same falling edge, so
+          // the two streams start offering in the same cycle.
+          if (field_a[0]) begin
+            @(posedge clk);
+          end
           stub_limit = int'(field_c[31:16]);
           cand_limit = int'(field_c[15:0]);
         end
@@ -861,6 +918,33 @@ module opaleye_kf_tb;
           stub_limit = stub_index;
           cand_limit = cand_index;
           $display("bench: streams stopped at stub word %0d and candidate word %0d", stub_index, cand_index);
+        end
+        OP_WAIT_TAKEN: begin
+          started = cycle;
+          stub_first = stub_index;
+          cand_first = cand_index;
+          while (stub_index < int'(field_c[31:16]) || cand_index < int'(field_c[15:0])) begin
+            @(negedge clk);
+            if (cycle - started > longint'(field_a)) begin
+              fail($sformatf("after %0d cycles %0d of %0d stub words and %0d of %0d candidate words taken (stub_ready %b, cand_ready %b)",
+                             field_a, stub_index - stub_first, int'(field_c[31:16]) - stub_first,
+                             cand_index - cand_first, int'(field_c[15:0]) - cand_first, stub_ready, cand_ready));
+              break;
+            end
+          end
+
+          // the last word counted is taken at the next rising edge
+          wait_cycles(1);
+        end
+        OP_READY_WATCH: begin
+          for (int stream = 0; stream < 2; stream++) begin
+            if (field_a[stream]) begin
+              watch_armed[stream] = 1'b1;
+              watch_risen[stream] = 1'b0;
+              watch_waited[stream] = 0;
+              watch_taken[stream] = 0;
+            end
+          end
         end
         OP_WAIT_CYCLES: begin
           wait_cycles(int'(field_c));
@@ -966,12 +1050,14 @@ module opaleye_kf_tb;
     end
   endtask
 
-  // main sequence
-  initial begin
-    cycle = 0;
-    mbist_start_cycle = 0;
+  // bench state at the start of each test
+  task automatic start_test();
+    test_start_cycle = cycle;
+    test_errors = 0;
+    mbist_start_cycle = cycle;
     judging = 1'b0;
-    errors = 0;
+    output_open = 1'b0;
+    divider_cycles = 0;
     random_state = 32'h1234_5678;
     stub_index = 0;
     stub_limit = 0;
@@ -985,24 +1071,23 @@ module opaleye_kf_tb;
     cand_slot_events = 0;
     slot_base = 0;
     slot_period = 0;
+    for (int stream = 0; stream < 2; stream++) begin
+      watch_armed[stream] = 1'b0;
+      watch_risen[stream] = 1'b0;
+      watch_waited[stream] = 0;
+      watch_taken[stream] = 0;
+    end
     segment = 0;
     segment_event = 0;
     header_index = 0;
     event_words = 0;
     words_received = 0;
     tracks_received = 0;
-    output_open = 1'b0;
     ready_mode = READY_ALWAYS;
     ready_parameter = 0;
     ready_phase = 0;
     track_waiting = 1'b0;
     track_held = '0;
-    core_reset_cycles = 0;
-    ctrl_reset_cycles = 0;
-    mbist_mode_cycles = 0;
-    mbist_low_cycles = 0;
-    last_phase = 1'b0;
-    divider_cycles = 0;
     axi_busy = 0;
     axi_delay_state = 7;
     measure_kind = 0;
@@ -1014,6 +1099,55 @@ module opaleye_kf_tb;
       segment_events[index] = 0;
       segment_start[index] = 0;
     end
+  endtask
+
+  // both resets, as at power-up
+  task automatic reset_engine();
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    wait_cycles(INITIAL_RESET_GRACE);
+    repeat (INITIAL_RESET_CYCLES - INITIAL_RESET_GRACE) begin
+      @(negedge clk);
+      if (stub_ready !== 1'b0 || cand_ready !== 1'b0 || track_valid !== 1'b0 || axi_awready !== 1'b0 ||
+          axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) begin
+        fail($sformatf("both resets asserted, ready %b%b%b%b%b valid %b%b%b (stub cand aw w ar, track b r)",
+                       stub_ready, cand_ready, axi_awready, axi_wready, axi_arready,
+                       track_valid, axi_bvalid, axi_rvalid));
+      end
+    end
+    core_rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    judging = 1'b1;
+    output_open = 1'b1;
+  endtask
+
+  task automatic finish_test();
+
+    // nothing more may leave
+    wait_cycles(64);
+    if (segment_event < segment_events[segment]) begin
+      fail($sformatf("segment %0d ended after %0d of %0d events", segment, segment_event, segment_events[segment]));
+    end
+    if (segment != segment_count - 1) begin
+      fail($sformatf("script ended in segment %0d of %0d", segment, segment_count));
+    end
+    print_figures();
+    $display("bench: %0s: %0d track words, %0d tracks, %0d cycles, %0d errors",
+             test_name, words_received, tracks_received, cycle - test_start_cycle, test_errors);
+  endtask
+
+  // main sequence
+  initial begin
+    string tests;
+    string names [$];
+    int    first;
+    cycle = 0;
+    errors = 0;
+    core_reset_cycles = 0;
+    ctrl_reset_cycles = 0;
+    mbist_mode_cycles = 0;
+    mbist_low_cycles = 0;
+    last_phase = 1'b0;
 
     core_rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
@@ -1037,45 +1171,35 @@ module opaleye_kf_tb;
     mbist_mode = 1'b0;
     mbist_start = 1'b0;
 
+    // The sign-off takes at most twelve runs, so +test= may name several short cases,
+    // separated by commas. Each starts from both resets, as at power-up.
     verbose = $test$plusargs("verbose");
     mbist_fault_run = $test$plusargs("mbist_fault");
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
+    end
+    first = 0;
+    for (int position = 0; position <= tests.len(); position++) begin
+      if (position == tests.len() || tests[position] == ",") begin
+        names.push_back(tests.substr(first, position - 1));
+        first = position + 1;
+      end
     end
     case_folder = "tests/cases";
     void'($value$plusargs("cases=%s", case_folder));
-    case_prefix = {case_folder, "/", test_name};
-    load_case();
-    open_segment(0);
 
-    // both resets from power-up; nothing is judged before they act
-    wait_cycles(INITIAL_RESET_GRACE);
-    repeat (INITIAL_RESET_CYCLES - INITIAL_RESET_GRACE) begin
-      @(negedge clk);
-      if (stub_ready !== 1'b0 || cand_ready !== 1'b0 || track_valid !== 1'b0 || axi_awready !== 1'b0 ||
-          axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) begin
-        fail($sformatf("both resets asserted, ready %b%b%b%b%b valid %b%b%b (stub cand aw w ar, track b r)",
-                       stub_ready, cand_ready, axi_awready, axi_wready, axi_arready,
-                       track_valid, axi_bvalid, axi_rvalid));
-      end
+    foreach (names[number]) begin
+      test_name = names[number];
+      start_test();
+      case_prefix = {case_folder, "/", test_name};
+      load_case();
+      open_segment(0);
+      reset_engine();
+      run_script();
+      finish_test();
     end
-    core_rst_n = 1'b1;
-    ctrl_rst_n = 1'b1;
-    judging = 1'b1;
-    output_open = 1'b1;
 
-    run_script();
-
-    // nothing more may leave
-    wait_cycles(64);
-    if (segment_event < segment_events[segment]) begin
-      fail($sformatf("segment %0d ended after %0d of %0d events", segment, segment_event, segment_events[segment]));
-    end
-    if (segment != segment_count - 1) begin
-      fail($sformatf("script ended in segment %0d of %0d", segment, segment_count));
-    end
-    print_figures();
-    $display("bench: %0d track words, %0d tracks, %0d cycles", words_received, tracks_received, cycle);
+    test_name = tests;
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
