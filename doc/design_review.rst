@@ -217,12 +217,13 @@ plan.
        closes when c3 arrives, and c3 then merges c1 and c2, so the merged
        group shares layers 0 and 2 with c0. The plan's invariant (no two
        output tracks from candidates within one window share the threshold)
-       cannot hold with groups that close in bounded time.
+       does not hold when a group closes as its tail leaves the window.
      - high
-     - The invariant is guaranteed at closure instead: when a group closes,
-       no group still open shares the threshold or more layers with it,
+     - None in the design, which guarantees less: when a group closes, no
+       group still open shares the threshold or more layers with it,
        counting member pairs that arrived within ``WINDOW_DEPTH`` and layers
-       that both tracks fitted.
+       that both tracks fitted. The README lists the requirement's invariant
+       as missed.
      - the model's invariant check in every run, and duplicates
 
 Closure review

@@ -303,8 +303,18 @@ agree:
      - the stub stream is behind and drops its event s
 
 A dropped event is taken at the port as usual and leaves no output. Paired events
-are processed in order, and the n-th paired event since the core reset uses event
-buffer (n mod 2) in both stores.
+are processed in order.
+
+The two streams do not wait for each other. The stub stream can run up to two
+events ahead of the candidate stream, one in each stub buffer, and the candidate
+stream up to two events ahead of the stub stream, one in each candidate-store
+macro, with further words held in front of the finder until a macro is free.
+A stream that is further ahead sees its ready fall until the other stream
+catches up.
+
+Pairing recovers from a loss of up to seven consecutive events on the stub
+stream and eight on the candidate stream. After a longer loss, later events are
+paired with the stubs of another event, and only ``DROPPED`` shows it.
 
 Output order
 ------------
@@ -479,7 +489,10 @@ reaches the register of its 32-bit word (0x012 reads ``VAR_RPHI[0]``).
      - RO
      - 0
      - events dropped by pairing or after a core reset. A stub event and a
-       candidate event count separately.
+       candidate event count separately. A candidate event dropped by pairing
+       has passed through the duplicate finder, so it also counts in
+       ``CANDIDATES``, ``GROUPS`` and ``OVERFLOW``. Any other dropped event
+       counts only here.
    * - 0x120
      - COUNTER_CLEAR
      - WO
@@ -802,7 +815,8 @@ free, both outcomes are correct.
        ``cand_ready`` falls
        once the buffers in front of it are full. No candidate is lost.
    * - the candidate store port, wanted by a write and a dispatch read
-     - Writes have priority. Dispatch reads use the free cycles.
+     - Writes have priority. Dispatch reads use the free cycles. The candidate
+       port has no fixed rate beyond the throughput targets.
    * - a stub bank port, wanted by a stub write and a lane read
      - Never happens: a lane reads only a full buffer, and a buffer is refilled
        only after every lane has finished with it.

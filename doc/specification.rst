@@ -65,14 +65,15 @@ edge.
                               dispatcher --- disp_ --+
 
 Both input streams are framed into events by an end-of-event bit, and every word
-carries a 4-bit event tag. The input stage pairs the stub event with the
-candidate event of the same tag. Each stub is written into the stub store at its
-stub ID. Each candidate passes through the duplicate finder, which compares it in
-one cycle with the last ``WINDOW_DEPTH`` candidates and joins it to a group of
-duplicates. When the candidate leaves the window it is written to the candidate
-store with a link to the next member of its group. When a group closes, its
-record goes to the dispatcher. Once the stub store holds the whole event, the
-dispatcher streams the group's members, leader first, to a lane that has credits.
+carries a 4-bit event tag. The two streams run independently, each into its
+own store. Each stub is written into the stub store at its stub ID. Each
+candidate passes through the duplicate finder, which compares it in one cycle
+with the last ``WINDOW_DEPTH`` candidates and joins it to a group of duplicates.
+When the candidate leaves the window it is written to the candidate store with a
+link to the next member of its group, and the tail of a group that closes carries
+the group's head and size. The dispatcher pairs the stub event with the candidate
+event of the same tag, and once the stub store holds the whole event, it streams
+each group's members, leader first, to a lane that has credits.
 The lane unions the members' stubs, keeping one stub per layer, fits the merged
 track and returns one 128-bit track word. The return arbiter forwards the tracks
 event by event, so every track of event n leaves before any track of event n+1.
@@ -103,10 +104,13 @@ Input stage
 The west input registers and one holding stage stay on a balanced branch of the
 clock tree with no root gate, so they meet the port-register skew, and the
 wake-up enables of the stub store and the candidate path are computed from them.
-The input stage pairs events by tag. When the two streams disagree, after a core
-reset alone or after an event lost upstream, the stream that is behind drops whole
-events until the tags agree, and each dropped event is counted. The exact rule is
-in ``doc/interface.rst``.
+The two streams do not wait for each other. A stub event opens as soon as its
+first word is at the head and the next stub buffer is free, and its first word is
+written in the same cycle, so ``stub_ready`` has no bubble at an event start.
+The input stage keeps the tag of the event in each stub buffer for the
+dispatcher. Every candidate word goes on to the duplicate finder. After a core
+reset alone, a stream whose source was inside an event discards its words
+through the next end-of-event word, and each such event is counted.
 
 Stub store
 ----------
@@ -122,8 +126,10 @@ missing. A valid vector is cleared in one cycle when its buffer is released and 
 core reset, so neither a stale word nor an MBIST pattern can pass as a stub.
 
 A buffer is released when all four lanes have passed that event's end in their
-union stage. While no buffer is free, ``stub_ready`` is low. The buffers are used
-in turn, buffer (n mod 2) for the n-th paired event since the core reset.
+union stage, or at once when the dispatcher drops its event. While no buffer is
+free, ``stub_ready`` is low. Stub events fill the two buffers in turn, dropped
+events included, so the stub stream can run up to two events ahead of the
+candidate stream.
 
 Candidate store
 ---------------
@@ -131,7 +137,11 @@ Candidate store
 The candidate store has two single-port ``fakeram_256x128`` macros, one event
 each, so an event holds at most 256 candidates. A candidate is written when it
 leaves the window. The storage format drops the event tag, encodes an empty layer
-as stub ID 127 and adds the 8-bit index of the next member of its group. Writes
+as stub ID 127 and adds the 8-bit index of the next member of its group and two
+flags. The tail of a group is written in the cycle in which the group closes,
+and its closing flag is set. For a group of several members its second flag is
+set too, its link field holds the head's index and its seed field the number of
+further members, since the lane takes the seed from the leader alone. Writes
 have priority, and reads for dispatch use the cycles in which no write is due. A
 257th candidate in one event is discarded and counted, and the event still closes
 on its end-of-event word. A macro is refilled only after every group of its event
@@ -177,8 +187,9 @@ oldest head first with the candidate last. Every tail of an open group is still
 in the window, so all link writes are flip-flop writes, and the entry that leaves
 the window takes its link and closure from stage B's result of the same cycle. A
 group closes when its tail leaves the window, or at the end of its event, and its
-record (head index, member count, event buffer) goes to the dispatch queue, so
-groups are dispatched in the order in which they close. A group has no size
+tail is written to the candidate store with the group's closure. Tails leave in
+arrival order, so the dispatcher finds the groups in the order in which they
+close. A group has no size
 limit. The exact join, merge, closure and link rules are in
 ``doc/interface.rst``.
 
@@ -239,10 +250,20 @@ waiting for every later candidate of the event.
 Dispatcher
 ----------
 
-Dispatch of an event waits until the stub store holds that event's last stub.
-The dispatcher picks the lane with the most track credits (the lowest index on a
-tie), then walks the group's links through the candidate store and sends one
-member per cycle on the lane's ``disp_`` port, with first and last flags. The
+The dispatcher pairs events. It compares the tag of the oldest candidate event
+in the candidate store with the tag of the oldest stub event that is neither
+paired nor dropped, and the stream that is behind drops its event by the rule in
+``doc/interface.rst``: a candidate event once the finder has written all of it,
+a stub event once it has arrived whole. A dropped candidate event frees its
+macro, a dropped stub event its buffer, and nothing of either is dispatched.
+
+Dispatch of a paired event waits until the stub store holds that event's last
+stub. The dispatcher then reads the event's words in address order, as far as
+the finder has written them. A word that closes a group of one is sent at once
+as a whole group. A word that closes a larger group gives its head and size,
+and the dispatcher picks the lane with the most track credits (the lowest index
+on a tie), then walks the group's links from the head and sends one member per
+cycle on the lane's ``disp_`` port, with first and last flags. The
 leader, the oldest member, goes first. The top holds three kinds of credit per
 lane: word credits (16, one per dispatch word), track credits (16, one per group)
 and event credits (4, one per end-of-event word). After the last group of an
