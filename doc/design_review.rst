@@ -307,6 +307,29 @@ before the closure runs, and these are its findings.
        for each, passing on the placed lane and top of run closure-1) and the
        global-route probe (run closure-1)
 
+Input stream review
+===================
+
+The change that lets the two input streams run on their own (pairing in the
+dispatcher, the group closure in the tail's store word, run closure-11) was
+reviewed in the same way by an engineer who had not written it, with the
+requirements, the plan and the changed documents. No fault was shown. The
+cases worked through the RTL in simulation and found to hold were these:
+either stream two events ahead, drops on both sides in turn, empty events
+dropped on either side, a dropped event of 257 candidates followed by a
+paired event of 256 with a 40-member group, 300 random pairings with losses
+on either stream and random ``track_ready``, a core reset alone with the
+streams up to two events apart and in or between events, a configuration
+change carried by a dropped candidate event, and the release of a stub
+buffer against the lanes' last reads. The new bench run
+``stream_first,cand_ahead,ready_start,tag_eight`` covers the four faults
+that led to the change.
+
+The review also measured the six-stub rate with merged tracks, which the
+``six_stub`` run (one candidate per track) does not: 3.138 cycles per track
+at 1.5 candidates per track and 4.665 at 2.0 (3.674 and 4.610 before the
+change). The README lists it among the weaknesses.
+
 The finder also departs from the plan in two ways that change no result at the
 ports beyond the order of members and the cycles taken.
 

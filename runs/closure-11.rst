@@ -1,0 +1,96 @@
+Closure, eleventh run
+=====================
+
+This run changes the RTL of the top's input stage, candidate path and
+dispatcher so that the two input streams no longer wait for each other, and
+builds both levels again from an empty build folder: the build folder of
+closure-10 was gone at the start of the run. The lane's RTL and flow did not
+change.
+
+Cause
+-----
+
+Probes of the RTL of commit 2291442 found four faults at the west ports, and
+the new bench run ``stream_first,cand_ahead,ready_start,tag_eight`` (commit
+f1241b5) shows each on that RTL:
+
+.. code-block:: text
+
+   [stream_first] cycle 217: after 200 cycles 2 of 25 stub words and 0 of 0 candidate words taken (stub_ready 0, cand_ready 0)
+   [stream_first] cycle 685: after 200 cycles 0 of 0 stub words and 2 of 12 candidate words taken (stub_ready 0, cand_ready 0)
+   [cand_ahead] cycle 2082: after 1000 cycles 1 of 1 stub words and 26 of 78 candidate words taken (stub_ready 0, cand_ready 0)
+   [ready_start] cycle 2844: cand_ready fell after 2 words of the event, before its end-of-event word was taken
+   [ready_start] cycle 2844: stub_ready fell after 2 words of the event, before its end-of-event word was taken
+   [tag_eight] cycle 5496: output of segment 0 stopped at event 1 of 3 after 0 words of it
+
+- The input stage took a head word only while its stream's event was open,
+  and opened both streams together only when both heads showed the first
+  word of an event with the same tag. The port holds two words, so a source
+  that sent an event's stubs before its candidates, or the reverse, stopped
+  after two words for good.
+- The dispatcher queued at most eight closed group records, the finder
+  stopped while the queue was full, and a record left the queue only once
+  the event's stub event was complete, so the candidate port stopped after
+  26 candidates (12 in the window, 8 records and the buffers in front of the
+  finder) until the event's last stub had arrived.
+- The first words of every event waited in the port for the paired start,
+  so each ready fell for one cycle at the start of an event.
+- The tag difference was formed as c - s and its sign bit taken, so a
+  difference (s - c) mod 16 of exactly 8 dropped the candidate event where
+  the interface drops the stub event.
+
+Changes
+-------
+
+- Commit d8354c6 (RTL). The streams run on their own. A stub event opens in
+  the next stub buffer once that buffer is released, writing its first word
+  in the same cycle, and each buffer keeps its event's tag. Every candidate
+  word goes on to the finder. The dispatcher pairs the oldest candidate event
+  with the oldest stub event by (s - c) mod 16 and drops the event of the
+  stream that is behind, a candidate event once the finder has written all
+  of it and a stub event once it has arrived whole. The eight-entry record
+  queue is gone: the tail of a closing group carries the closure in its
+  store word (two flags, and for a group of several its head and size in
+  the link and seed fields), and the dispatcher scans the event's words in
+  address order, with scan reads back to back. The store word grows from
+  123 to 125 bits of the 128. A candidate event dropped by pairing has
+  passed through the finder and now counts in ``CANDIDATES``, ``GROUPS`` and
+  ``OVERFLOW``.
+- Commits a2c6e09 and f1241b5 (model and bench). The model counts a dropped
+  candidate event's candidates and groups; the counter reads of the
+  ``core_reset`` and ``limits`` runs change by exactly those. The four new
+  tests share one bench run, since sign-off allows twelve.
+- Commit 11498d6 (documents) and the specification's sections on the input
+  stage, the stores, the finder's closure and the dispatcher.
+
+Function
+--------
+
+``signoff run signoff/opaleye_kf.toml --only
+lock,design,bench,mutants,coverage -j 6`` on the merged RTL (commit 983c9fe):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - RTL of 2291442
+     - RTL of d8354c6
+   * - bench
+     - 11 of 11 runs (the four new tests fail as above)
+     - 15 of 15 items, the 12 runs passing
+   * - eight-stub tracks per 382-cycle slot (workload)
+     - 91.89
+     - 91.65
+   * - cycles per six-stub track (six_stub)
+     - 3.000
+     - 3.000
+   * - coverage
+     - passed
+     - passed (5 of 5 items)
+   * - mutants
+     - passed, one survivor
+     - passed (2 of 2 items), four survivors: 19, 25, 94, 108
+
+The top's own logic, synthesized by the flow's netlist stage (``make
+early-top``, which passed its early sign-off run): 37,781 cells with the
+SRAMs and lane instances.

@@ -246,6 +246,13 @@ routing); the commits after it change documents, `runs/` and
   two of their reset values 2,265 in a million (up to 9.3 LSB), with more at
   low momentum or on the outer layers alone (`python3 -m model.accuracy`,
   figures in the specification's section on the accuracy of the fit).
+- The six-stub rate of 3.0 cycles per track holds with one candidate per
+  track (the `six_stub` run). With merged tracks a probe of the input-stream
+  review measured 3.138 cycles per track at 1.5 candidates per track and
+  4.665 at 2.0 (3.674 and 4.610 on the RTL before commit d8354c6). Each
+  member takes a dispatch word and every merge stops the finder for two
+  cycles; which of the two sets the rate was not measured
+  (`doc/design_review.rst`, input stream review).
 - The bench judges the chi-square against the double fit only on tracks of
   four or more stubs. On shorter tracks the fixed-point fit misses the bound
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
