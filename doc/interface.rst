@@ -823,8 +823,13 @@ free, both outcomes are correct.
    * - a threshold, variance or covariance written during an event
      - It takes effect at the next event boundary, that is, for the first
        event whose first candidate word reaches the duplicate finder after the
-       write. A write that completes within 16 core cycles of that moment takes
-       effect at either event.
+       write. In an engine that holds no earlier event, that word reaches the
+       finder two core cycles after its transfer, whether or not the event's
+       stubs have begun. A ``THRESHOLD`` write whose response is taken up to
+       three core cycles after that transfer applies to the event, and one
+       taken four or more cycles after it applies to the next (``bready``
+       high). A write that completes within 16 core cycles of the moment the
+       word reaches the finder takes effect at either event.
    * - a lane configuration copy still in use when a new one is needed
      - Dispatch of the new event waits until every lane has returned the last
        event that uses the copy, and the copy has been rewritten.
@@ -852,7 +857,10 @@ Resets
 Each reset must be held low for at least eight core cycles. Both are
 synchronized in assertion and release inside the engine, so a reset takes effect
 and ends a few core cycles after the pin changes, and a source must follow the
-ready outputs rather than count cycles. When a reset ends, a word offered in the
+ready outputs rather than count cycles. A domain's ready and valid outputs are
+low from the fifth rising edge of ``clk`` after its reset pin falls (core reset)
+or from the seventh (control reset). RTL simulation gives the fourth and the
+sixth at the latest, and a synchronizer that resolves late adds one. When a reset ends, a word offered in the
 first cycle in which its ready output is high is taken like any other.
 
 .. list-table::

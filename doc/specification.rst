@@ -393,7 +393,13 @@ track.
 
 The testbench prints ``FIGURE tracks_per_slot`` (eight-stub tracks completed per
 382 cycles in steady state, workload run) and ``FIGURE
-cycles_per_six_stub_track`` (steady state, six_stub run).
+cycles_per_six_stub_track`` (steady state, six_stub run, seven events of 140
+six-stub tracks with one candidate each). With both streams offered
+continuously the event boundary costs no cycles in steady state, because the
+lanes overlap events: events of 16, 40, 92, 127, 140 and 240 unmerged six-stub
+tracks gave 2.98 to 3.01 cycles per track (a simulation probe of run
+closure-11). Single events still vary by up to about 30 cycles, as the lanes
+finish their shares unevenly.
 
 
 Word formats

@@ -39,8 +39,8 @@ has passed and the top has not.
 |---|---|---|
 | core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (closure-9); top -545.0 ps at SS on 76 of 17,712 endpoints, met at TT and FF: the AXI input ports (`axi_araddr[6]` into `u_axi/axi_rdata[12]`, ten hold buffers on the path), the return unit's `held_data` behind the slew row's long nets (-165.3 ps), a stub bank collar (-131.0 ps), `u_stub_store/read_valid[3]` (-96.9 ps) | closure-9, closure-10 |
 | hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-9); top met at SS and TT, -1.4 ps at FF on 1 of 17,765 endpoints in every mode (`u_mbist/mbist_addr[0]` into a stub bank collar) | closure-9, closure-10 |
-| eight-stub merged tracks per 382-cycle slot, at least 90 | 91.89 (the workload offers 92 per slot) | bench `test=workload` |
-| cycles per six-stub track, at most 3.0 | 3.000 | bench `test=six_stub` |
+| eight-stub merged tracks per 382-cycle slot, at least 90 | 91.65 (the workload offers 92 per slot; 91.89 on the RTL before commit d8354c6) | bench `test=workload`, closure-11 |
+| cycles per six-stub track, at most 3.0 | 3.000 with one candidate per track and 140 tracks an event; 2.98 to 3.01 with events of 16 to 240 tracks, the event boundary costing nothing in steady state; 3.138 with 1.5 candidates per track (weaknesses) | bench `test=six_stub`, a simulation probe of closure-11 |
 | no two output tracks from candidates arriving within one window share the programmed number of stubs (default four) | **missed.** What holds is weaker: when a group closes, no group then open shares matching stubs with it in T or more layers, counting pairs of members that arrived within `WINDOW_DEPTH` of each other, and a closed group can no longer be linked. Case at depth 12 and threshold 4: c0 carries stubs 10 to 17 in layers 0 to 7, c1 to c10 share no stub with any other, c11 carries 10 and 11 in layers 0 and 1 and 24 to 27 in layers 4 to 7, c12 carries 12 and 13 in layers 2 and 3 and 34 to 37 in layers 4 to 7, c13 carries 10 to 13 in layers 0 to 3, 24 and 25 in layers 4 and 5 and 36 and 37 in layers 6 and 7. c0 closes alone when c13 arrives, and c13 then merges c11 and c12, so both tracks fit stubs 10 to 13 although c0 and c11 arrived 11 apart | the reference model's finder (`model/engine.py`) on this case gives the groups (c0) and (c11, c12, c13); the weaker guarantee is checked by the model on every bench run |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
