@@ -1314,7 +1314,8 @@ def shared_pairs(rng, tag):
 
 def duplicates():
     """Duplicates at distances 1, WINDOW_DEPTH and WINDOW_DEPTH + 1, chains, both orders of
-    the shared-stub counterexample, and cascaded merges."""
+    the shared-stub counterexample, cascaded merges, and merges that drop a group with a
+    member behind the window."""
     case = Case("duplicates", 9, watchdog=16000)
     rng = case.rng
     depth = engine.WINDOW_DEPTH
@@ -1400,10 +1401,54 @@ def duplicates():
         order.extend(jet.candidate(jet.line_ids(next(lines))) for _ in range(3))
         jet.event.candidates = order
         case.add_event(jet.event)
+
+    # merges that drop a group whose member sits behind the window
+    case.send_all()
+    case.wait_sent()
+    case.write(THRESHOLD, 3)
+    case.registers.threshold = 3
+    case.wait(40)
+    for layout in BEHIND_WINDOW:
+        case.add_event(behind_window(rng, case.tag(), layout, depth))
     case.send_all()
     case.drain()
     case.counter_reads()
     return case
+
+
+# Members of behind_window() at threshold 3, by layer: the stub variant, or - for none.
+# G0 and G1 form a group, and B arrives exactly W places before C. In the first layout C
+# joins the group, and the joined group then reaches B, the only member of its own. In
+# the second, C reaches both B and the group, joins B first because B is the younger
+# partner, and B's group then joins the older. G1, B and C each have a layer to
+# themselves, so a member lost from the group changes the track.
+BEHIND_WINDOW = [
+    {"G0": "---00000", "B": "-0-0--10", "G1": "0--1000-", "C": "--01001-"},
+    {"G0": "---000--", "B": "-0-0--00", "G1": "0--000--", "C": "--000000"},
+]
+
+
+def behind_window(rng, tag, layout, depth, lead=3):
+    """G0, B three places later, G1 ten places after G0 and C exactly W places after B,
+    among unrelated fillers. C's merges end by dropping the group that holds B, with B
+    just behind the window."""
+    event = Event(tag)
+    ids = iter(rng.sample(range(EMPTY_ID), 2 * LAYERS))
+    stub_ids = {}
+    for letters in layout.values():
+        for layer, letter in enumerate(letters):
+            if letter != "-" and (layer, int(letter)) not in stub_ids:
+                stub_ids[(layer, int(letter))] = next(ids)
+    particle = ambiguous_particle(rng, event, stub_ids)
+    positions = {"G0": lead, "B": lead + 3, "G1": lead + 10, "C": lead + 3 + depth}
+    length = positions["C"] + 1 + lead
+    fillers = iter(filler_lines(rng, event, set(stub_ids.values()), length - len(positions)))
+    members = {position: Candidate(particle.seed(rng), [None if letter == "-" else stub_ids[(layer, int(letter))]
+                                                        for layer, letter in enumerate(layout[name])])
+               for name, position in positions.items()}
+    event.candidates = [members[position] if position in members else next(fillers) for position in range(length)]
+    rng.shuffle(event.stubs)
+    return event
 
 
 def exact_pairs_event(rng, tag, combos, threshold=4):

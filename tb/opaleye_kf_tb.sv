@@ -145,6 +145,10 @@ module opaleye_kf_tb;
   localparam int PROGRESS_TIMEOUT = 20000;
   localparam int SLOT_CYCLES = 382;
 
+  // throughput targets
+  localparam real TRACKS_PER_SLOT_MIN = 90.0;
+  localparam real SIX_STUB_CYCLES_MAX = 3.0;
+
   // March C- over 256 addresses: ten operations per address, one per cycle at most
   localparam int MARCH_OPERATIONS = 2560;
 
@@ -744,6 +748,7 @@ module opaleye_kf_tb;
   task automatic print_figures();
     longint cycles;
     int     tracks;
+    real    figure;
     if (measure_kind == 0) begin
       return;
     end
@@ -761,11 +766,21 @@ module opaleye_kf_tb;
       return;
     end
     if (measure_kind == 1) begin
-      $display("FIGURE tracks_per_slot %0.2f", real'(tracks) * SLOT_CYCLES / real'(cycles));
+      figure = real'(tracks) * SLOT_CYCLES / real'(cycles);
+      $display("FIGURE tracks_per_slot %0.2f", figure);
     end else begin
-      $display("FIGURE cycles_per_six_stub_track %0.3f", real'(cycles) / real'(tracks));
+      figure = real'(cycles) / real'(tracks);
+      $display("FIGURE cycles_per_six_stub_track %0.3f", figure);
     end
     $display("bench: %0d tracks over %0d cycles, events %0d to %0d", tracks, cycles, measure_first + 1, measure_last);
+
+    // A lane that never takes work still returns every track, so only the throughput shows it.
+    if (measure_kind == 1 && figure < TRACKS_PER_SLOT_MIN) begin
+      fail($sformatf("%0.2f eight-stub tracks per slot, below the target of %0.0f", figure, TRACKS_PER_SLOT_MIN));
+    end
+    if (measure_kind != 1 && figure > SIX_STUB_CYCLES_MAX) begin
+      fail($sformatf("%0.3f cycles per six-stub track, above the target of %0.1f", figure, SIX_STUB_CYCLES_MAX));
+    end
   endtask
 
   // watchdog
