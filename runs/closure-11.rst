@@ -94,3 +94,51 @@ lock,design,bench,mutants,coverage -j 6`` on the merged RTL (commit 983c9fe):
 The top's own logic, synthesized by the flow's netlist stage (``make
 early-top``, which passed its early sign-off run): 37,781 cells with the
 SRAMs and lane instances.
+
+Probes of the new RTL
+---------------------
+
+Three simulation probes of the RTL of commit 983c9fe (Verilator, as the
+bench is built; their benches and scripts stayed outside the repository)
+gave the figures that the interface and the specification now state:
+
+- Event start. In an engine that holds no earlier event, the finder starts
+  an event two cycles after the transfer edge of its first candidate word,
+  with both streams offered from the same cycle, with the stub stream
+  silent, and with the stub event sent first. A ``THRESHOLD`` write (3
+  instead of 4, on two candidates that share exactly three stubs) whose
+  response is taken up to three cycles after that transfer applies to the
+  event, and one taken four or more cycles after it applies to the next; the
+  RTL before the change gave about 4 and 10.
+- Throughput against event size, both streams offered continuously, 40
+  events of unmerged six-stub tracks per size, every output word checked
+  against the model:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - tracks an event
+       - 16
+       - 40
+       - 92
+       - 127
+       - 140
+       - 240
+     * - cycles per track
+       - 3.010
+       - 3.012
+       - 2.997
+       - 3.001
+       - 3.000
+       - 2.999
+
+  Cycles per event less three per track stay within half a cycle of zero:
+  the lanes overlap events, so the boundary costs nothing in steady state.
+  The bench's ``six_stub`` run has seven events of 140 tracks.
+- Reset timing, over 756 trials per reset (pin edge at three points of the
+  cycle, both ``ctrl_clk`` phases, idle and busy AXI, ``track_ready`` high
+  and low): after a core reset pin falls, ``stub_ready`` and ``cand_ready``
+  are low from the third rising edge and ``track_valid`` from the fourth;
+  after a control reset pin falls, the AXI readies from the fourth and
+  ``axi_bvalid`` and ``axi_rvalid`` from the sixth. Zero-delay RTL does not
+  show a synchronizer that resolves late, so the interface adds one cycle.
