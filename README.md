@@ -10,6 +10,21 @@ level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), wit
 
 ![Top of run closure-10, final database of its second ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange) and the return unit (blue) in the cross between them](runs/pictures/closure-10-top-final.png)
 
+**The top's RTL has changed since its last layout, so the top has no layout of
+the current RTL.** Commit d8354c6 (run closure-11, `runs/closure-11.rst`) lets
+the two input streams run on their own: before it, a source that sent an
+event's stubs before its candidates, or the reverse, stopped the engine, the
+candidate port stopped after 26 candidates until the event's last stub had
+arrived, ready fell for a cycle at every event start, and a tag difference of
+8 dropped the wrong event. The bench (15 of 15 items, a run for these four
+cases among them), coverage and mutants pass on the new RTL, and the
+throughput targets hold (91.65 tracks per slot, 3.000 cycles per six-stub
+track). The lane's RTL and flow did not change. The layout figures below are
+those of the last builds: the lane of closure-9 and the top of closure-10, on
+the RTL before commit d8354c6. The build folder of closure-10 was lost, and
+closure-11's rebuild of both levels from an empty folder had not reached the
+top when this was written.
+
 **The lane is signed off; the top, and so the design, is not.** The lane of
 run closure-9 passes sign-off (**SIGNOFF PASS**, 28 checks). The top of run
 closure-10 (`runs/closure-10.rst`), on that lane's views, passes port skew
@@ -55,7 +70,7 @@ has passed and the top has not.
 | clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-9); top both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-9, closure-10 |
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the closure-9 lane's and the closure-10 top's sign-off runs |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-10 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` (closure-9), `make scan-shift-top` (closure-10) |
-| bench, coverage, mutants | 11 runs pass with the chi-square judged against the double fit; coverage and mutants pass at both levels | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI |
+| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage and mutants pass at both levels (top: survivors 19, 25, 94 and 108 listed under the weaknesses) | `signoff run --only lock,design,bench,mutants,coverage` at both levels (top on commit 983c9fe, run closure-11), CI |
 | DRC, LVS, routing | lane: all pass (closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes on the closure-10 run's markers) | closure-9, closure-10 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
@@ -138,9 +153,12 @@ lane's views.
 
 ![Refit lane of run closure-9, final stage after its ECO](doc/pictures/kf_lane_final.png)
 
-**RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. One
-change has been made since, for a listed accuracy miss: the chi-square residual
+**RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. Two
+changes have been made since. The first, for a listed accuracy miss, makes the chi-square residual
 of `kf_kalman` is 18 bits wide (commit 67dd5ac, `runs/bench-chi-square.rst`).
+A second, for four faults at the west ports that the new bench run
+`stream_first,cand_ahead,ready_start,tag_eight` shows, changes the top's input
+stage, finder and dispatcher (commit d8354c6, `runs/closure-11.rst`).
 The outlines are goals of the limits: 156.6 x 162.0 um (25,369 um2) for the
 lane and 351.54 x 351.54 um (123,581 um2) for the top.
 
@@ -343,12 +361,21 @@ routing); the commits after it change documents, `runs/` and
   stood across a stub bank from their leaf, but it lengthened their shared
   data nets, which the same pass timed on placement estimates: 80 slew pins
   at SS at sign-off, worst 1.22 ns on one of those registers' D pins.
-- The top's mutation check (sign-off's mutants, in the run on closure-10's
-  first ECO pass) noted a surviving mutant: `u_clock.force_on` stuck at 1,
-  which keeps the root clock gates open and changes no output. No bench
-  check sees the root gates close in idle; the idle power ratio would, but
-  it is the project's own check on the netlist, not a bench check. No test
-  has been added for it yet.
+- The top's mutation check (sign-off's mutants on the RTL of commit 983c9fe,
+  run closure-11) passes its bars with four survivors. Mutant 19 (lane 0's
+  track credits reset to 0) lost a lane and showed only in throughput; the
+  workload and six_stub runs now fail below the throughput targets, and it
+  fails both (3.986 cycles per track, 71.71 tracks per slot). Mutant 108
+  (`applying` inverted in the finder's slot relabel of the entries) is
+  reached by two events added to the duplicates run, in which a merge drops
+  the group of the entry just behind the window, and gives the same outputs:
+  by the reasoning of that run's commit, the entry is never a tail while its
+  slot is stale and it leaves at the next shift, but no proof of that was
+  run. Mutants 25 (`u_clock.force_on` stuck at 1) and 94 (`end_write` stuck
+  at 1 in a lane clock-gate enable) keep clock gates open and change no
+  output; no bench check sees a gate close in idle, and the idle power ratio,
+  which would, is the project's own check on the netlist. No test catches
+  25, 94 or 108.
 - The ECO's port-register step also moves the lanes' scan lockup leaves,
   which sign-off does not count as port registers in the func mode (the
   step follows the scan output ports too).
