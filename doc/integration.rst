@@ -309,13 +309,15 @@ and ``scan_out[55:0]``:
      - flip-flops per chain
    * - 12k to 12k+11
      - lane k (``u_lane0`` to ``u_lane3``)
-     - 1,136 to 1,137, with a lockup latch where the chain leaves the lane
+     - at most 1,140 (13,670 in the lane's 12 chains), with a lockup latch
+       where the chain leaves the lane
    * - 48 to 55
      - the top's own logic
      - at most 982
 
-A load or unload of the longest chain takes 1,137 shift cycles, 11.4 us at
-100 MHz. ``make scan-shift-lane`` and ``make scan-shift-top`` shift a pattern
+The figures are those of the final netlists of the closure-9 lane and the
+closure-10 top (``make scan-shift-lane`` and ``make scan-shift-top``). A load
+or unload of the longest chain takes 1,140 shift cycles, 11.4 us at 100 MHz. ``make scan-shift-lane`` and ``make scan-shift-top`` shift a pattern
 through every chain of the final netlists.
 
 For the memory test, stop both input streams, wait until the last event has left

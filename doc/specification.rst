@@ -884,8 +884,8 @@ The scan chains hold at most 1,500 flip-flops each. There are 56 chains: chains
 12k to 12k+11 run through lane k on its own ``scan_in[11:0]`` and
 ``scan_out[11:0]`` ports, and chains 48 to 55 are the top's own. The number per
 lane is ``LANE_SCAN_CHAINS`` in ``rtl/opaleye_pkg.sv``. Twelve are needed
-because the lane's 13,117 flip-flops do not fit in eight chains of 1,500, and
-twelve give about 1,100 each. The top's 7,857 flip-flops give about 1,000 per
+because the lane's 13,670 flip-flops (final netlist of run closure-9) do not
+fit in eight chains of 1,500, and twelve give at most 1,140 each. The top's 7,857 flip-flops give about 1,000 per
 chain. A lockup latch is placed where a chain leaves a lane. ``test_mode`` and
 ``scan_en`` are held by case analysis in each mode, and ``test_mode`` opens
 every clock gate. At 100 MHz a chain of 1,500 flip-flops shifts in 15 us.
