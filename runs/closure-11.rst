@@ -142,3 +142,43 @@ gave the figures that the interface and the specification now state:
   after a control reset pin falls, the AXI readies from the fourth and
   ``axi_bvalid`` and ``axi_rvalid`` from the sixth. Zero-delay RTL does not
   show a synchronizer that resolves late, so the interface adds one cycle.
+
+Builds
+------
+
+The lane was rebuilt from an empty build folder with ``make lane-views``
+(eight threads, the ECO at six) on commit 2291442's flow, which is the flow
+of closure-9; its RTL did not change. On this machine every stage ran
+slower than in closure-9, partly beside the function checks and the probes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - closure-9 (min)
+     - closure-11 (min)
+   * - synthesis, floorplan, global placement, placement, tree
+     - 3.7, 1.7, 4.8, 1.5, 2.4
+     - 6.4, 2.8, 7.0, 2.1, 3.1
+   * - global routing with repair
+     - 35.1
+     - 57.8
+   * - detailed routing
+     - 60.1
+     - 137.1
+   * - final, ECO
+     - 3.7, 2.3
+     - 7.1, 4.4
+
+The detailed route went from 1,788 violations after its first optimization
+pass to 7 and then to 0. The lane's ECO route was still running when this
+record was written, so the lane has not been signed off again, and the top
+has not been built on the new RTL.
+
+A probe of the top's placement on the lane's tree-stage views, in a build
+folder of its own, was started and stopped: ``make top-place`` reaches
+``top-synth``, whose prerequisite ``lane-views`` started the lane's own
+stages again in that folder (the stage stamps name their output paths, so
+stamps of another folder do not count). Only the top's netlist stage ran
+there, as in ``make early-top`` in the main build folder, whose early
+sign-off run passed.

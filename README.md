@@ -258,6 +258,12 @@ routing); the commits after it change documents, `runs/` and
   targets table): a group that has closed can no longer be merged, so a later
   merge of two open groups can give a track that shares the threshold of
   stubs with it.
+- `make top-synth` and the top stages after it name `lane-views` as a
+  prerequisite, so a probe of the top on the lane's tree-stage views
+  (`LANE_VIEWS=.../views_cts`) still builds the lane's views first: in a
+  build folder of its own (run closure-11) it started the lane's routing and
+  was stopped. The probe path that the command table gives does not work as
+  written.
 - The fixed-point fit misses the accuracy target on a few random tracks of
   four and five stubs: at the reset configuration 655 in a million four-stub
   tracks (up to 5.2 LSB in curvature), and with registers within a factor of
