@@ -897,3 +897,23 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 658 (M4.W.3, nested register files)
      - not read
      - ``runs/closure-10.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - RTL of commit d8354c6 (input streams on their own): ``--only lock,design,bench,mutants,coverage`` passed, 15 of 15 bench items; netlist stage and early sign-off run
+     - not run
+     - 
+     - not run
+     - 
+     - 
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``kf_lane``
+     - rebuilt from an empty build folder (flow of closure-9) through detailed routing (0 violations), final and ECO; ECO route not finished in this record
+     - not read
+     - 
+     - not read
+     - not read
+     - 0
+     - not read
+     - ``runs/closure-11.rst``
