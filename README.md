@@ -247,7 +247,10 @@ routing); the commits after it change documents, `runs/` and
 - The duplicates tool lists like-shaped lines in the top's clock scripts:
   the buffer creation of the unit and of the group roots in
   `flow/pre_cts_top.tcl`, and the count of registers below a clock net in
-  `flow/pre_cts_top.tcl` and `flow/eco.tcl`; neither is folded.
+  `flow/pre_cts_top.tcl` and `flow/eco.tcl`; neither is folded. In the
+  change of run closure-11 it lists the input stage's port list against the
+  top's, two set-and-clear loops of flags in the dispatcher, and the bench's
+  resets of its counters between tests; these are left as they are.
 - Moving the lane's M5 straps to 4.2 um (a probe of closure-6) put a pair
   into the south-east pin corner, whose global route then overflowed; the
   grid of commit d13c6e5 keeps them at 0.3 um.
