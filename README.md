@@ -212,11 +212,11 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit 9de047e, with an empty HOME and
-an empty build folder, passed in 19 minutes 57 seconds beside the top's
-sign-off run (14 minutes 23 seconds on commit dcb0356 beside its detailed
-routing); the commits after it change documents, `runs/` and
-`signoff/pending`.
+A rehearsal of `.ci/run` on a clone of commit 76e9cd5, with an empty HOME and
+an empty build folder, passed in 31 minutes 7 seconds beside the lane's ECO
+route and a probe of the top (19 minutes 57 seconds on commit 9de047e beside
+the top's sign-off run); the commits after it change documents, `runs/` and
+the README.
 
 ## Known weaknesses of the flow
 
