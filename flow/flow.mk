@@ -102,7 +102,11 @@ top-netlist:
 	@$(call flow_stage,opaleye_kf,netlist,$(TOP_RTL) $(FLOW_TOP_SDC) $(FLOW_TOP_SETTINGS),\
 	  $(call flow_results,opaleye_kf)/1_2_yosys.v,$(call flow_orfs,opaleye_kf,do-yosys-canonicalize do-yosys))
 
-top-synth: top-netlist lane-views
+# The top's synthesis builds the lane views that it reads: the routed lane's,
+# or the tree stage's for a probe (LANE_VIEWS=$PWD/build/kf_lane/views_cts).
+LANE_CTS_VIEWS = $(FLOW_BUILD)/kf_lane/views_cts
+FLOW_TOP_LANE_VIEWS_TARGET = $(if $(filter $(abspath $(LANE_CTS_VIEWS)),$(abspath $(LANE_VIEWS))),lane-views-cts,lane-views)
+top-synth: top-netlist $(FLOW_TOP_LANE_VIEWS_TARGET)
 	@$(call flow_stage,opaleye_kf,synth,$(FLOW_BUILD)/opaleye_kf/stamps/netlist $(FLOW_LANE_VIEW_FILES),\
 	  $(call flow_results,opaleye_kf)/1_synth.odb,$(call flow_orfs,opaleye_kf,do-1_synth))
 
@@ -209,7 +213,6 @@ lane-budgets:
 # picoseconds over the routed lane's, so a top built on it is timed again on
 # the final views.
 .PHONY: lane-views-cts
-LANE_CTS_VIEWS = $(FLOW_BUILD)/kf_lane/views_cts
 lane-views-cts: lane-cts
 	@$(call flow_stage,kf_lane,views-cts,$(FLOW_BUILD)/kf_lane/stamps/cts $(OPALEYE_ROOT)/flow/views.tcl,\
 	  $(addprefix $(LANE_CTS_VIEWS)/kf_lane,.lef _slow.lib _typical.lib _fast.lib),\

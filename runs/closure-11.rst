@@ -182,3 +182,37 @@ stages again in that folder (the stage stamps name their output paths, so
 stamps of another folder do not count). Only the top's netlist stage ran
 there, as in ``make early-top`` in the main build folder, whose early
 sign-off run passed.
+
+Probe of the top on the lane's tree-stage views
+-----------------------------------------------
+
+The next session changed the top's synthesis rule to build the views that
+``LANE_VIEWS`` names: the tree stage's (``make lane-views-cts``) where it
+names ``build/kf_lane/views_cts``, else the routed lane's. ``make top-grt
+LANE_VIEWS=$PWD/build/kf_lane/views_cts`` (eight threads) then ran in the
+main build folder beside the lane's ECO route, on the new RTL: synthesis
+0.5 min, floorplan 3.9, global placement 5.7, placement 3.3, tree 14.0,
+global routing with the balance step 26.5 min.
+
+- Tree, on placement parasitics: core clock registers 884.0 to 994.0 ps at
+  SS (mean 905.5 ps), port registers within 88.5 ps of the mean at SS and
+  14.5 ps at FF (closure-10: 83.9 and 13.3 ps); the tree's repair left
+  setup at -54.7 ps.
+- Global routing: no overflow (14.91% of the resources; closure-10 14.35%)
+  after 13 of the router's extra iterations. The balance step took the
+  port registers from 83.2 to 23.5 ps of the mean at SS and from 50.0 to
+  43.0 ps at FF (closure-10: 97.7 to 32.4 ps and 70.8 to 35.0 ps), and the repair left setup at -45.5 ps, worst ``u_return/u_out_gate``'s clone
+  enable, a return-unit path that the RTL change did not touch (closure-10:
+  +1.3 ps on the routed lane's views; the tree-stage views make the lane's
+  clock latency tens of picoseconds longer).
+- The changed units on placement parasitics with propagated clocks (an
+  ad-hoc report on the global-routing database, not a flow step): the
+  dispatcher's output gate enable from the candidate macro's read data
+  -2.5 ps, the finder's ``candidate_count`` +1.9 ps, the dispatch data
+  registers +35 ps and more. The other misses in that report are paths that
+  the RTL change did not touch and that closure-10's ECO passes repaired
+  (the stub port's input gate enable from ``stub_valid``, -101.0 ps, a lane
+  into ``u_stub_store/read_valid``, -101.2 ps, the AXI inputs' hold).
+
+The probe's stages were built again on the routed lane's views once those
+were written.

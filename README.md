@@ -177,7 +177,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make lane-route`, `make lane-final`, `make top-final` | clock tree, routing, fill, final report and GDS of each level |
 | `make lane-eco`, `make lane-eco-route`, `make lane-eco-final`, `make top-eco`, `make top-eco-route`, `make top-eco-final` | the scripted ECO on the routed level (`flow/eco.tcl`, ORFS variant `eco`, six threads always) up to its placed and globally routed database (at the top, after each sign-off mode's hold is timed at SS and FF in a session of its own by `flow/mode_hold.sh`), its detailed route in a session of its own (`flow/eco_route.tcl`: the changed nets first, every net where that stops), then its fill, final report and GDS: the level's final database. The top runs it in two passes: `make top-eco1`, `top-eco1-route`, `top-eco1-final` (variant `eco1`, every net routed again) on its final stage, then the `eco` variant on `eco1` with only the changed nets routed again |
 | `make lane-views`, `make top-views` | LEF, GDS and a Liberty view per corner, each corner in a session of its own, from each level's ECO |
-| `make lane-views-cts` | the lane's views from its tree database in `build/kf_lane/views_cts`, for probes of the top while the lane routes (`LANE_VIEWS=$PWD/build/kf_lane/views_cts`) |
+| `make lane-views-cts` | the lane's views from its tree database in `build/kf_lane/views_cts`, for probes of the top while the lane routes: `make top-grt LANE_VIEWS=$PWD/build/kf_lane/views_cts` builds these views instead of the routed lane's, and the top's stages from synthesis on are built again when the routed lane's views are given (run closure-11) |
 | `make top-probe PROBE_STAGE=3_place` (or `4_cts`) | global routing of the top's placed or tree database with a congestion map over the placement picture (`flow/grt_probe.tcl`) |
 | `make lane-budgets BUDGET_STAGE=4_cts` | the lane interfaces' budgets as the top's paths use them (`scripts/lane_budgets.tcl`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` with a manifest (`scripts/handoff.mk`) |
@@ -261,12 +261,6 @@ the README.
   targets table): a group that has closed can no longer be merged, so a later
   merge of two open groups can give a track that shares the threshold of
   stubs with it.
-- `make top-synth` and the top stages after it name `lane-views` as a
-  prerequisite, so a probe of the top on the lane's tree-stage views
-  (`LANE_VIEWS=.../views_cts`) still builds the lane's views first: in a
-  build folder of its own (run closure-11) it started the lane's routing and
-  was stopped. The probe path that the command table gives does not work as
-  written.
 - The fixed-point fit misses the accuracy target on a few random tracks of
   four and five stubs: at the reset configuration 655 in a million four-stub
   tracks (up to 5.2 LSB in curvature), and with registers within a factor of
