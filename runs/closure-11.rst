@@ -169,11 +169,44 @@ slower than in closure-9, partly beside the function checks and the probes:
    * - final, ECO
      - 3.7, 2.3
      - 7.1, 4.4
+   * - ECO route (incremental)
+     - 66.1
+     - 152.0
+   * - ECO final, views
+     - 3.7, 1.9
+     - 5.6, 2.9
 
 The detailed route went from 1,788 violations after its first optimization
-pass to 7 and then to 0. The lane's ECO route was still running when this
-record was written, so the lane has not been signed off again, and the top
-has not been built on the new RTL.
+pass to 7 and then to 0. The ECO's own view read the figures of closure-9
+(setup -50.86 ps, hold -1.62 ps before its repairs). The ECO route was
+stopped with the first session of this run, at its first optimization
+pass; the next session started it again (``make lane-views``, which
+resumed at the ECO route) and it went from 2,414 violations in its first
+pass, as in closure-9, to 96, 61, 5 and 0.
+
+Sign-off of the lane, beside the top's stages (``signoff run
+signoff/kf_lane.toml -j 6 --record``, signoff 1.6d, 43 min): **SIGNOFF
+PASS**, 28 checks passed, none failed; not applicable frozen, antenna,
+rebuilt, levels, faults, record. Every figure is closure-9's: setup +14.2
+ps at SS, hold +7.1 ps at FF (+16.0 ps at SS), clock slew 37.9 ps at TT,
+port skew 53.2 ps at SS against 58.8 ps, static drop 0.2596% VDD and 0.3214%
+VSS against 0.5%, no slew or capacitance pin over its limit, 0 DRC and 0
+router violations, 88,897 placed cells at 56.7%, gatesim 22 of 22, but for
+the workload's power, 55.36 mW (55.39 mW), whose activity comes from the
+bench of the new top RTL. Its mutation check passes with 5 survivors of
+the 20 control mutants, all in the lane's RTL, which did not change:
+
+.. code-block:: text
+
+   survivor 90 (control): rtl/kf_regfile_64x64.sv:37: g_list[0].u_list.rst_n stuck at 1 in '!rst_n', in the logic of g_list[0].u_list.u_collar_gate.enable
+   survivor 92 (control): rtl/kf_feed.sv:204: 'present_q[k]' stuck at 1 in 'busy || present_q[k]', in the logic of u_feed.busy
+   survivor 96 (control): rtl/kf_union.sv:344: g_list[0].u_list.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_union.end_write
+   survivor 99 (control): rtl/kf_union.sv:135: u_input_buffer.head_word[122] stuck at 1 in '!head_first', in the logic of u_union.load
+   survivor 109 (control): rtl/kf_output.sv:85: reset_n stuck at 1 in '!rst_n', in the logic of u_output.g_result[7].u_rphi_gate.enable
+
+The earlier run records do not name the lane's survivors. No test was
+written for them in this run. ``make scan-shift-lane`` on the final netlist
+passed (12 chains, 13,670 flops, longest 1,140, 3.9 min).
 
 A probe of the top's placement on the lane's tree-stage views, in a build
 folder of its own, was started and stopped: ``make top-place`` reaches

@@ -909,11 +909,21 @@ command's worst over modes and corners. Area is standard cells and taps.
      - ``runs/closure-11.rst``
    * - closure-11
      - ``kf_lane``
-     - rebuilt from an empty build folder (flow of closure-9) through detailed routing (0 violations), final and ECO; ECO route not finished in this record
-     - not read
+     - rebuilt from an empty build folder (flow of closure-9) through detailed routing, final, ECO, ECO route (0 violations), ECO final and views
+     - -50.86 (flow, ECO view before its repairs, as closure-9)
      - 
-     - not read
+     - -1.62 (flow, ECO view before its repairs)
      - not read
      - 0
      - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``kf_lane``
+     - full sign-off run on the final database of the ECO (``signoff run signoff/kf_lane.toml -j 6 --record``): SIGNOFF PASS, 28 passed
+     - +14.2 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     - none
+     - 0
+     - 13,233 (cell area in the record)
      - ``runs/closure-11.rst``

@@ -1,7 +1,7 @@
 name,figure,value
-kf_lane,bench_cycles,5778
+kf_lane,bench_cycles,5836
 kf_lane,bench_cycles_per_six_stub_track,3
-kf_lane,bench_tracks_per_slot,91.89
+kf_lane,bench_tracks_per_slot,91.65
 kf_lane,cell_area_um2,13233
 kf_lane,core_area_um2,24685.7
 kf_lane,die_area_um2,25369.2
@@ -9,7 +9,7 @@ kf_lane,excepted_endpoints,0
 kf_lane,exceptions,9
 kf_lane,hold_slack_ns,0.007147
 kf_lane,period_ns,1.176
-kf_lane,power_mw,55.3872
+kf_lane,power_mw,55.3619
 kf_lane,setup_slack_ns,0.014218
 kf_lane,synth_cells,86607
 kf_lane,timed_endpoints,83220

@@ -19,14 +19,16 @@ arrived, ready fell for a cycle at every event start, and a tag difference of
 8 dropped the wrong event. The bench (15 of 15 items, a run for these four
 cases among them), coverage and mutants pass on the new RTL, and the
 throughput targets hold (91.65 tracks per slot, 3.000 cycles per six-stub
-track). The lane's RTL and flow did not change. The layout figures below are
-those of the last builds: the lane of closure-9 and the top of closure-10, on
-the RTL before commit d8354c6. The build folder of closure-10 was lost, and
-closure-11's rebuild of both levels from an empty folder had not reached the
-top when this was written.
+track). The lane's RTL and flow did not change: run closure-11 rebuilt it from an
+empty build folder, and it passes sign-off again with the figures of
+closure-9. The top's layout figures below are closure-10's, on the RTL
+before commit d8354c6; closure-11's build of the top on the new RTL and the
+rebuilt lane's views had reached TOPSTAGE when this was written, and has
+not been signed off.
 
 **The lane is signed off; the top, and so the design, is not.** The lane of
-run closure-9 passes sign-off (**SIGNOFF PASS**, 28 checks). The top of run
+run closure-11 passes sign-off (**SIGNOFF PASS**, 28 checks), as closure-9's
+did. The top of run
 closure-10 (`runs/closure-10.rst`), on that lane's views, passes port skew
 and clock slew for the first time since closure-7, and passes LVS, routing,
 macros, power, gatesim and the rest of the checks listed below. Its sign-off
@@ -41,9 +43,10 @@ with its cause. No release has been made.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Lane figures are the sign-off command's on the final lane of run closure-9
-(SIGNOFF PASS; closure-7's lane, the one the closure-8 top was built on, passed
-with the same base stages) unless a row says otherwise; top figures are from
+run. Lane figures are the sign-off command's on the final lane of run closure-11
+(`signoff run signoff/kf_lane.toml -j 6 --record`, SIGNOFF PASS), which are
+closure-9's but for the workload power (55.36 mW against 55.39 mW), unless a
+row says otherwise; top figures are from
 the sign-off run of closure-10 on the top's final database (its second ECO
 pass; `signoff run signoff/opaleye_kf.toml -j 10 --record`,
 `runs/closure-10.rst`) unless a row names another run. Slack is at every mode and corner
@@ -52,8 +55,8 @@ has passed and the top has not.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (closure-9); top -545.0 ps at SS on 76 of 17,712 endpoints, met at TT and FF: the AXI input ports (`axi_araddr[6]` into `u_axi/axi_rdata[12]`, ten hold buffers on the path), the return unit's `held_data` behind the slew row's long nets (-165.3 ps), a stub bank collar (-131.0 ps), `u_stub_store/read_valid[3]` (-96.9 ps) | closure-9, closure-10 |
-| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-9); top met at SS and TT, -1.4 ps at FF on 1 of 17,765 endpoints in every mode (`u_mbist/mbist_addr[0]` into a stub bank collar) | closure-9, closure-10 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (closure-11, as closure-9); top -545.0 ps at SS on 76 of 17,712 endpoints, met at TT and FF: the AXI input ports (`axi_araddr[6]` into `u_axi/axi_rdata[12]`, ten hold buffers on the path), the return unit's `held_data` behind the slew row's long nets (-165.3 ps), a stub bank collar (-131.0 ps), `u_stub_store/read_valid[3]` (-96.9 ps) | closure-11, closure-10 |
+| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-11, as closure-9); top met at SS and TT, -1.4 ps at FF on 1 of 17,765 endpoints in every mode (`u_mbist/mbist_addr[0]` into a stub bank collar) | closure-11, closure-10 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.65 (the workload offers 92 per slot; 91.89 on the RTL before commit d8354c6) | bench `test=workload`, closure-11 |
 | cycles per six-stub track, at most 3.0 | 3.000 with one candidate per track and 140 tracks an event; 2.98 to 3.01 with events of 16 to 240 tracks, the event boundary costing nothing in steady state; 3.138 with 1.5 candidates per track (weaknesses) | bench `test=six_stub`, a simulation probe of closure-11 |
 | no two output tracks from candidates arriving within one window share the programmed number of stubs (default four) | **missed.** What holds is weaker: when a group closes, no group then open shares matching stubs with it in T or more layers, counting pairs of members that arrived within `WINDOW_DEPTH` of each other, and a closed group can no longer be linked. Case at depth 12 and threshold 4: c0 carries stubs 10 to 17 in layers 0 to 7, c1 to c10 share no stub with any other, c11 carries 10 and 11 in layers 0 and 1 and 24 to 27 in layers 4 to 7, c12 carries 12 and 13 in layers 2 and 3 and 34 to 37 in layers 4 to 7, c13 carries 10 to 13 in layers 0 to 3, 24 and 25 in layers 4 and 5 and 36 and 37 in layers 6 and 7. c0 closes alone when c13 arrives, and c13 then merges c11 and c12, so both tracks fit stubs 10 to 13 although c0 and c11 arrived 11 apart | the reference model's finder (`model/engine.py`) on this case gives the groups (c0) and (c11, c12, c13); the weaker guarantee is checked by the model on every bench run |
@@ -66,12 +69,12 @@ has passed and the top has not.
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-10 top's final database and the closure-9 lane |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.259% VDD / 0.321% VSS, fed at the top's M7 crossings (closure-9, as closure-7); top 1.28% VDD / 1.49% VSS on the bump mesh (closure-10, as closure-8); both pass (1.81% VSS for the two added) | closure-9, closure-10 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-9); top both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-9, closure-10 |
-| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the closure-9 lane's and the closure-10 top's sign-off runs |
-| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-10 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` (closure-9), `make scan-shift-top` (closure-10) |
-| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage and mutants pass at both levels (top: survivors 19, 25, 94 and 108 listed under the weaknesses) | `signoff run --only lock,design,bench,mutants,coverage` at both levels (top on commit 983c9fe, run closure-11), CI |
-| DRC, LVS, routing | lane: all pass (closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes on the closure-10 run's markers) | closure-9, closure-10 |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.2596% VDD / 0.3214% VSS, fed at the top's M7 crossings (closure-11, as closure-9 and closure-7); top 1.28% VDD / 1.49% VSS on the bump mesh (closure-10, as closure-8); both pass (1.81% VSS for the two added) | closure-11, closure-10 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-11, as closure-9); top both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-11, closure-10 |
+| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the closure-11 lane's and the closure-10 top's sign-off runs |
+| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-10 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` (closure-11), `make scan-shift-top` (closure-10) |
+| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage and mutants pass at both levels (top: survivors 19, 25, 94 and 108; lane: survivors 90, 92, 96, 99 and 109; all listed under the weaknesses) | `signoff run --only lock,design,bench,mutants,coverage` on the top (commit 983c9fe, run closure-11), the lane's full sign-off run (closure-11), CI |
+| DRC, LVS, routing | lane: all pass (closure-11, as closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes on the closure-10 run's markers) | closure-11, closure-10 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
 project's own checks, `make physical-checks` last ran on the closure-10 top's
@@ -97,15 +100,18 @@ clone have not been run, since no top has been signed off.
 
 ## Status of the two levels
 
-**Lane.** Run closure-9 (`runs/closure-9.rst`) rebuilt the lane from an
-empty build folder with the committed flow (`make lane-views`, commit
-bd49232), and its sign-off run (`signoff run signoff/kf_lane.toml -j 6
---record`, on the final database of its ECO) ends in **SIGNOFF PASS** with 28
-checks passed and none failed: setup +14.2 ps at SS, hold +7.1 ps at FF,
-clock slew 37.9 ps at TT, port skew 53.2 ps against 58.8 ps, static drop
-0.259% VDD and 0.321% VSS against its 0.5% share, power 55.39 mW, no DRC or
-router violation, gatesim 22 of 22 (MBIST on the final netlist among them).
-The top of closure-10 was built on this lane's views.
+**Lane.** Run closure-11 (`runs/closure-11.rst`) rebuilt the lane from an
+empty build folder with the flow of closure-9 (`make lane-views`), and its
+sign-off run (`signoff run signoff/kf_lane.toml -j 6 --record`, on the final
+database of its ECO) ends in **SIGNOFF PASS** with 28 checks passed and none
+failed: setup +14.2 ps at SS, hold +7.1 ps at FF, clock slew 37.9 ps at TT,
+port skew 53.2 ps against 58.8 ps, static drop 0.2596% VDD and 0.3214% VSS
+against its 0.5% share, power 55.36 mW, no DRC or router violation, gatesim
+22 of 22 (MBIST on the final netlist among them). These are the figures of
+closure-9's lane (`runs/closure-9.rst`) but for the power, whose activity
+comes from the bench of the new top RTL (55.39 mW before). The top of
+closure-10 was built on closure-9's lane views; closure-11's top build reads
+this lane's.
 
 **Top.** Closure-8 and closure-9 found the top's port skew miss in its
 clock: the return unit's output registers, at the east end of the east arm
@@ -379,6 +385,17 @@ the README.
   output; no bench check sees a gate close in idle, and the idle power ratio,
   which would, is the project's own check on the netlist. No test catches
   25, 94 or 108.
+- The lane's mutation check (closure-11's lane sign-off) passes its bars
+  with five of its 20 control mutants surviving, all in the lane's RTL,
+  which did not change in closure-11: 90, 96 and 109 lose the reset term of
+  a register file collar's clock-gate enable, of the union's `end_write`
+  flag and of an output result gate's enable; 92 holds `u_feed.busy` high
+  at all times; 99 lets the union load a group's leader without
+  `leader_ok` (a free slot and a free set), which by reasoning, not by a
+  probe, means that no bench run brings a leader while the other set is
+  busy or no slot is free.
+  No test catches them, and none was written in closure-11; the earlier run
+  records did not name the lane's survivors.
 - The ECO's port-register step also moves the lanes' scan lockup leaves,
   which sign-off does not count as port registers in the func mode (the
   step follows the scan output ports too).
