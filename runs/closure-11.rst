@@ -249,3 +249,54 @@ global routing with the balance step 26.5 min.
 
 The probe's stages were built again on the routed lane's views once those
 were written.
+
+The top on the new RTL
+----------------------
+
+``make top-views`` (eight threads, the ECO passes at six) started once the
+lane's views were written, on commit 505574c's flow, which is closure-10's
+but for the probe rule above; the netlist stage of the previous session
+was kept, its inputs unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - synthesis, floorplan, global placement, placement
+     - 0.4, 3.2, 6.7, 2.3 min
+     - closure-10: 0.3, 1.9, 3.2, 1.1 min on the faster machine
+   * - tree
+     - 11.8 min
+     - core clock registers 830.3 to 937.2 ps at SS (mean 859.0 ps), port
+       registers within 78.2 ps of the mean at SS and 17.0 ps at FF on
+       placement parasitics (closure-10: 83.9 and 13.3 ps); setup -42.45
+       ps after the tree's repair
+   * - global routing with the balance step
+     - 19.5 min
+     - before the step: port registers within 79.2 ps (SS) and 31.9 ps
+       (FF) of the mean; 11 buffers taken out of the unit strings and 2
+       put in; after: within 35.8 ps (SS) and 39.9 ps (FF) (closure-10:
+       32.4 and 35.0 ps); no overflow (14.75% of the resources); setup
+       -21.0 ps after repair on one endpoint, ``u_return/u_out_gate``'s
+       clone enable (closure-10: +1.3 ps)
+   * - detailed routing
+     - 81.9 min
+     - 20,684 violations in the first pass, 0 at the end (peak 11.2 GB;
+       closure-10: 20,255, 38.8 min)
+   * - final
+     - 6.3 min
+     - 98,898 instances with 51,320 fill cells
+   * - first ECO pass
+     - running at the stop
+     - the sign-off modes' sessions on the final database: hold -30.42 ps
+       at FF in func and mbist (116 endpoints under the 5 ps margin),
+       -31.09 ps at FF in shift (178), -39.10 ps at SS in func and mbist
+       (5) and -38.00 ps at SS in shift (63) (closure-10: -47.84 ps at FF,
+       222 endpoints in func and mbist)
+
+The top's final database before its ECO passes, on the new RTL:
+
+.. image:: pictures/closure-11-top-final-base.png
+   :alt: Top of run closure-11, final stage before the ECO passes: the four lanes (charcoal), the SRAMs (slate blue), the candidate path (orange), the return unit (blue) and the stub store (green)

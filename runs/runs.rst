@@ -927,3 +927,23 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 0
      - 13,233 (cell area in the record)
      - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - probe on the lane's tree-stage views (``make top-grt LANE_VIEWS=$PWD/build/kf_lane/views_cts``), new RTL, through global routing
+     - -45.5 (flow)
+     - 
+     - 
+     - none (14.91%)
+     - not routed
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - new RTL on the rebuilt lane's views (``make top-views``): synthesis to detailed routing and final; first ECO pass running at the stop, not signed off
+     - -21.0 (flow, global routing)
+     - 
+     - -30.4 at FF, -39.1 at SS (the sign-off modes' hold sessions)
+     - none (14.75%)
+     - 0
+     - not read
+     - ``runs/closure-11.rst``

@@ -8,10 +8,10 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Top of run closure-10, final database of its second ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange) and the return unit (blue) in the cross between them](runs/pictures/closure-10-top-final.png)
+![Top of run closure-11 on the current RTL, final stage before its ECO passes (not signed off): the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (green) in the cross between them](runs/pictures/closure-11-top-final-base.png)
 
-**The top's RTL has changed since its last layout, so the top has no layout of
-the current RTL.** Commit d8354c6 (run closure-11, `runs/closure-11.rst`) lets
+**The top's layout of the current RTL is routed but not finished: its ECO
+passes and its sign-off have not run.** Commit d8354c6 (run closure-11, `runs/closure-11.rst`) lets
 the two input streams run on their own: before it, a source that sent an
 event's stubs before its candidates, or the reverse, stopped the engine, the
 candidate port stopped after 26 candidates until the event's last stub had
@@ -22,9 +22,11 @@ throughput targets hold (91.65 tracks per slot, 3.000 cycles per six-stub
 track). The lane's RTL and flow did not change: run closure-11 rebuilt it from an
 empty build folder, and it passes sign-off again with the figures of
 closure-9. The top's layout figures below are closure-10's, on the RTL
-before commit d8354c6; closure-11's build of the top on the new RTL and the
-rebuilt lane's views had reached TOPSTAGE when this was written, and has
-not been signed off.
+before commit d8354c6. Closure-11's build of the top on the new RTL and the
+rebuilt lane's views went through detailed routing (0 violations) and its
+final stage, and its first ECO pass was running when this was written; it
+has not been signed off (the picture above is its final stage before the
+ECO passes).
 
 **The lane is signed off; the top, and so the design, is not.** The lane of
 run closure-11 passes sign-off (**SIGNOFF PASS**, 28 checks), as closure-9's
