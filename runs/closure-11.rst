@@ -296,6 +296,33 @@ was kept, its inputs unchanged.
        (5) and -38.00 ps at SS in shift (63) (closure-10: -47.84 ps at FF,
        222 endpoints in func and mbist)
 
+While the first ECO pass ran, the full sign-off ran on the final database
+of the top's own stages, before its ECO passes, as a probe (``signoff run
+signoff/opaleye_kf.toml -j 6`` in a clone whose configuration names
+``base/6_final.odb`` and its GDS, with its own output folder, signoff
+1.6d; not recorded, and stopped with the session, so only the checks below
+reported):
+
+- Passed: placement, size, structure, grid, design, equiv (the routed
+  netlist of the new RTL against its RTL), crossings, bench (15 of 15),
+  parasitics, corners. Capacitance passes at every corner ("nothing fails
+  under the pending row ... capacitance").
+- Slew: 175 pins over the 0.32 ns limit at SS, 25 at TT, 23 at FF, worst
+  ``u_stub_store/place6305/A`` at 0.558 ns; the ECO passes repair slew.
+- Setup at SS: -39.6 ps on 34 of 17,572 endpoints in func and mbist (met at
+  TT and FF). The worst, and three of the five the report lists, are new
+  paths of the dispatcher's address-order scan: the candidate macro's read
+  data (``rd_out[123]``, a closure flag of the new store word) into the
+  dispatcher's output gate enable (-39.6 ps) and into ``disp_data``
+  (-10.1 ps and less). The other is ``track_ready`` into the return unit's
+  output gate clone (-30.2 ps), as in closure-10. The AXI input paths of
+  closure-10's -545.0 ps are met here (+513.8 ps): their slack went with
+  the ECO's hold buffers.
+- Hold, before the ECO's hold repair: -39.1 ps at SS and -21.7 ps at TT
+  (``scan_in[49]`` into a finder entry's scan input), -30.4 ps at FF
+  (``u_lane3`` into a stub bank's address), and in shift the AXI inputs
+  (-33.3 ps at TT, -31.1 ps at FF).
+
 The top's final database before its ECO passes, on the new RTL:
 
 .. image:: pictures/closure-11-top-final-base.png

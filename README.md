@@ -387,6 +387,14 @@ the README.
   output; no bench check sees a gate close in idle, and the idle power ratio,
   which would, is the project's own check on the netlist. No test catches
   25, 94 or 108.
+- The dispatcher's address-order scan (commit d8354c6) takes the candidate
+  macro's read data straight into its output gate enable and its dispatch
+  registers. On the closure-11 top's final database before its ECO passes,
+  sign-off's slack (a probe run, not recorded) reads -39.6 ps at SS from the
+  macro's `rd_out[123]`, a closure flag of the store word, into that enable,
+  and about -10 ps into `disp_data`; the global-routing probe had read -2.5
+  ps there on placement parasitics. Whether the ECO passes repair it is not
+  known yet.
 - The lane's mutation check (closure-11's lane sign-off) passes its bars
   with five of its 20 control mutants surviving, all in the lane's RTL,
   which did not change in closure-11: 90, 96 and 109 lose the reset term of
