@@ -589,6 +589,24 @@ set hold_margin 14
 if {[info exists ::env(OPALEYE_ECO_HOLD_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(OPALEYE_ECO_HOLD_CELLS)]
 }
+# Hold within the control clock is left to the sign-off modes' sessions (the
+# block below). With both corners loaded this session gives the control clock
+# the slow corner's latency up to its gate at the fast corner too (the reason
+# of the implementation mode's crossing exclusion in the top's SDC), so a
+# path from an input port timed against that clock reads some 400 ps short of
+# hold: the first pass of run closure-11 read -416.05 ps at
+# u_axi/axi_rdata[15] and put 611 hold buffers in, where the func mode's own
+# session at the fast corner read 7 AXI endpoints under its 5 ps margin and
+# none under -30.42 ps. Closure-10's AXI inputs carried about ten hold
+# buffers each from this view, about 1.0 ns at SS, and sign-off read setup
+# -545.0 ps on them. This is a setting of the ECO's own session, not of any
+# SDC: sign-off times these paths in full, and the modes' sessions give the
+# endpoints that they read under the margin their delay cells below. The
+# lane has no control clock.
+if {[llength [get_clocks -quiet ctrl_clk]]} {
+  set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks ctrl_clk]
+  puts "eco: hold within ctrl_clk left to the sign-off modes' sessions"
+}
 if {[sta::worst_slack_cmd min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }

@@ -104,6 +104,10 @@ top-netlist:
 
 # The top's synthesis builds the lane views that it reads: the routed lane's,
 # or the tree stage's for a probe (LANE_VIEWS=$PWD/build/kf_lane/views_cts).
+# 'FLOW_TOP_LANE_VIEWS_TARGET=' on the command line takes the views in place
+# without the lane's stages, for a top run beside a rebuild of the lane; the
+# top's stamps hold the views' content, so a rebuild that writes other views
+# leaves the top's stages stale (run closure-11).
 LANE_CTS_VIEWS = $(FLOW_BUILD)/kf_lane/views_cts
 FLOW_TOP_LANE_VIEWS_TARGET = $(if $(filter $(abspath $(LANE_CTS_VIEWS)),$(abspath $(LANE_VIEWS))),lane-views-cts,lane-views)
 top-synth: top-netlist $(FLOW_TOP_LANE_VIEWS_TARGET)

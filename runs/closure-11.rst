@@ -288,13 +288,16 @@ was kept, its inputs unchanged.
    * - final
      - 6.3 min
      - 98,898 instances with 51,320 fill cells
-   * - first ECO pass
-     - running at the stop
+   * - first ECO pass (scripts of commit 3708949), stopped
+     - 
      - the sign-off modes' sessions on the final database: hold -30.42 ps
        at FF in func and mbist (116 endpoints under the 5 ps margin),
        -31.09 ps at FF in shift (178), -39.10 ps at SS in func and mbist
        (5) and -38.00 ps at SS in shift (63) (closure-10: -47.84 ps at FF,
-       222 endpoints in func and mbist)
+       222 endpoints in func and mbist); in the ECO's own view setup
+       -39.60 ps before its repairs, +10.67 ps after, hold -416.05 ps at
+       ``u_axi/axi_rdata[15]`` with 611 hold buffers for it, 23 delay cells
+       for the modes' hold; stopped in its global routing, see below
 
 While the first ECO pass ran, the full sign-off ran on the final database
 of the top's own stages, before its ECO passes, as a probe (``signoff run
@@ -322,6 +325,32 @@ reported):
   (``scan_in[49]`` into a finder entry's scan input), -30.4 ps at FF
   (``u_lane3`` into a stub bank's address), and in shift the AXI inputs
   (-33.3 ps at TT, -31.1 ps at FF).
+
+The first ECO pass was stopped once its log showed the hold repair. Its own
+session, with both corners loaded, read the AXI inputs 416 ps short of hold
+where the func mode's session at the fast corner read none of them under
+-30.42 ps on the same database, and sign-off's probe read their setup at
++513.8 ps: the same view had put about ten hold buffers on each AXI input
+in closure-10, and sign-off then read setup -545.0 ps there. The control
+clock's latency is the cause that the top's SDC already names for the
+crossings between the two clocks (with both corners loaded the control
+clock takes the slow corner's latency up to its gate at the fast corner
+too). ``flow/eco.tcl`` now leaves hold within ``ctrl_clk`` to the sign-off
+modes' sessions, which give each endpoint that they read under the margin
+its delay cells; the lane has no control clock.
+
+``flow/eco.tcl`` is also an input of the lane's ECO stage. A ``make
+top-views`` started after the edit began that stage again, whose rule
+deletes the ECO variant's global-routing and routed databases first; it was
+stopped, but those two databases were gone, so the lane's ECO, ECO route,
+ECO final and views are built again (``make lane-views``), with the edited
+script, which changes nothing in a session without ``ctrl_clk``. The lane's
+signed-off final database, GDS and views were not touched, and their
+SHA-256 sums were kept to compare with the rebuild's. Beside it the top's
+first ECO pass runs again on the views in place: ``make top-views
+FLOW_TOP_LANE_VIEWS_TARGET=`` (a command-line setting that the flow now
+documents), with the top's stages up to its final stage up to date, since
+their stamps hold the views' content.
 
 The top's final database before its ECO passes, on the new RTL:
 

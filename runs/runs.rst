@@ -939,7 +939,7 @@ command's worst over modes and corners. Area is standard cells and taps.
      - ``runs/closure-11.rst``
    * - closure-11
      - ``opaleye_kf``
-     - new RTL on the rebuilt lane's views (``make top-views``): synthesis to detailed routing and final; first ECO pass running at the stop, not signed off
+     - new RTL on the rebuilt lane's views (``make top-views``): synthesis to detailed routing and final; first ECO pass stopped at its AXI hold repair (view -416.05 ps, 611 buffers) and started again with ``flow/eco.tcl`` leaving hold within ``ctrl_clk`` to the modes' sessions, running at the stop; not signed off
      - -21.0 (flow, global routing)
      - 
      - -30.4 at FF, -39.1 at SS (the sign-off modes' hold sessions)

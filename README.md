@@ -24,8 +24,12 @@ empty build folder, and it passes sign-off again with the figures of
 closure-9. The top's layout figures below are closure-10's, on the RTL
 before commit d8354c6. Closure-11's build of the top on the new RTL and the
 rebuilt lane's views went through detailed routing (0 violations) and its
-final stage, and its first ECO pass was running when this was written; it
-has not been signed off (the picture above is its final stage before the
+final stage. Its first ECO pass was started again after a change to the
+ECO's own hold view (`flow/eco.tcl` leaves hold within the control clock to
+the sign-off modes' sessions: that view read the AXI inputs 416 ps short of
+hold, and its hold buffers were closure-10's -545 ps of setup), and was
+running when this was written, beside a rebuild of the lane's ECO stages
+that the edit set off (`runs/closure-11.rst`); it has not been signed off (the picture above is its final stage before the
 ECO passes).
 
 **The lane is signed off; the top, and so the design, is not.** The lane of
