@@ -288,8 +288,8 @@ was kept, its inputs unchanged.
    * - final
      - 6.3 min
      - 98,898 instances with 51,320 fill cells
-   * - first ECO pass (scripts of commit 3708949), stopped
-     - 
+   * - first ECO pass (scripts of commit 3708949)
+     - 20.3 min
      - the sign-off modes' sessions on the final database: hold -30.42 ps
        at FF in func and mbist (116 endpoints under the 5 ps margin),
        -31.09 ps at FF in shift (178), -39.10 ps at SS in func and mbist
@@ -297,7 +297,16 @@ was kept, its inputs unchanged.
        222 endpoints in func and mbist); in the ECO's own view setup
        -39.60 ps before its repairs, +10.67 ps after, hold -416.05 ps at
        ``u_axi/axi_rdata[15]`` with 611 hold buffers for it, 23 delay cells
-       for the modes' hold; stopped in its global routing, see below
+       for the modes' hold; its route was stopped as it began, see below
+   * - first ECO pass again (scripts of commit 4090e58)
+     - 23.2 min
+     - the same modes' sessions; in the ECO's own view hold -40.89 ps
+       before its repair (``u_cand_path/u_finder/entry_seed[0][152]``'s
+       scan input), 560 hold buffers, 115 delay cells in front of 92
+       endpoints for the modes' hold (none left); setup +10.67 ps, hold
+       +14.00 ps after; 974 cells added, 2,208 nets to route again; port
+       registers within 29.6 ps of the mean at SS and 39.6 ps at FF after
+       the balance step; its route was running at the stop
 
 While the first ECO pass ran, the full sign-off ran on the final database
 of the top's own stages, before its ECO passes, as a probe (``signoff run
@@ -321,13 +330,20 @@ reported):
   output gate clone (-30.2 ps), as in closure-10. The AXI input paths of
   closure-10's -545.0 ps are met here (+513.8 ps): their slack went with
   the ECO's hold buffers.
+- Clocks: clock slew 62.2 ps at TT against 60 ps on one return-entry
+  register (``u_return/g_lane[1].g_entry[2].entry_data[19]``); the ECO
+  moves such registers to their leaf.
+- Passed later in the run: routing, LVS, power, macros, IR, gatesim (24
+  of 24 on the routed netlist of the new RTL), coverage, exceptions,
+  constrained, sdc. The drc, mutants, rtl, levels and goals checks had not
+  reported at the stop.
 - Hold, before the ECO's hold repair: -39.1 ps at SS and -21.7 ps at TT
   (``scan_in[49]`` into a finder entry's scan input), -30.4 ps at FF
   (``u_lane3`` into a stub bank's address), and in shift the AXI inputs
   (-33.3 ps at TT, -31.1 ps at FF).
 
-The first ECO pass was stopped once its log showed the hold repair. Its own
-session, with both corners loaded, read the AXI inputs 416 ps short of hold
+The first ECO pass's route was stopped as it began, once the pass's log
+had been read. The pass's own session, with both corners loaded, read the AXI inputs 416 ps short of hold
 where the func mode's session at the fast corner read none of them under
 -30.42 ps on the same database, and sign-off's probe read their setup at
 +513.8 ps: the same view had put about ten hold buffers on each AXI input
