@@ -10,8 +10,9 @@ level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), wit
 
 ![Top of run closure-11 on the current RTL, final stage before its ECO passes (not signed off): the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (green) in the cross between them](runs/pictures/closure-11-top-final-base.png)
 
-**The top's layout of the current RTL is routed but not finished: its ECO
-passes and its sign-off have not run.** Commit d8354c6 (run closure-11, `runs/closure-11.rst`) lets
+**The top's layout of the current RTL is routed but not finished: its
+first ECO pass has run, but not its route, the second pass or the
+sign-off.** Commit d8354c6 (run closure-11, `runs/closure-11.rst`) lets
 the two input streams run on their own: before it, a source that sent an
 event's stubs before its candidates, or the reverse, stopped the engine, the
 candidate port stopped after 26 candidates until the event's last stub had
@@ -19,23 +20,24 @@ arrived, ready fell for a cycle at every event start, and a tag difference of
 8 dropped the wrong event. The bench (15 of 15 items, a run for these four
 cases among them), coverage and mutants pass on the new RTL, and the
 throughput targets hold (91.65 tracks per slot, 3.000 cycles per six-stub
-track). The lane's RTL and flow did not change: run closure-11 rebuilt it from an
-empty build folder, and it passes sign-off again with the figures of
-closure-9. The top's layout figures below are closure-10's, on the RTL
+track). The lane's RTL and flow did not change (the ECO script's change of
+commit 4090e58 acts only where there is a control clock): run closure-11
+rebuilt the lane from an empty build folder, and it passes sign-off again
+with the figures of closure-9. The top's layout figures below are closure-10's, on the RTL
 before commit d8354c6. Closure-11's build of the top on the new RTL and the
 rebuilt lane's views went through detailed routing (0 violations) and its
 final stage. Its first ECO pass was started again after a change to the
 ECO's own hold view (`flow/eco.tcl` leaves hold within the control clock to
 the sign-off modes' sessions: that view read the AXI inputs 416 ps short of
-hold, and its hold buffers were closure-10's -545 ps of setup), and was
-running when this was written, beside a rebuild of the lane's ECO stages
+hold, and its hold buffers were closure-10's -545 ps of setup), and
+ran again (23.2 min); its route was running when this was written, beside a rebuild of the lane's ECO stages
 that the edit set off (`runs/closure-11.rst`); it has not been signed off (the picture above is its final stage before the
 ECO passes).
 
 **The lane is signed off; the top, and so the design, is not.** The lane of
 run closure-11 passes sign-off (**SIGNOFF PASS**, 28 checks), as closure-9's
 did. The top of run
-closure-10 (`runs/closure-10.rst`), on that lane's views, passes port skew
+closure-10 (`runs/closure-10.rst`), on closure-9's lane views, passes port skew
 and clock slew for the first time since closure-7, and passes LVS, routing,
 macros, power, gatesim and the rest of the checks listed below. Its sign-off
 run (`signoff run signoff/opaleye_kf.toml -j 10 --record`) ends in SIGNOFF
