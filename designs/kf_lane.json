@@ -70,7 +70,8 @@
       "+test=limits",
       "+test=duplicates",
       "+test=mbist",
-      "+test=mbist_fault +mbist_fault"
+      "+test=mbist_fault +mbist_fault",
+      "+test=stream_first,cand_ahead,ready_start,tag_eight"
     ],
     "instance": "dut.u_lane0"
   },
