@@ -77,6 +77,7 @@ OP_AXI_WAIT = 0x13
 OP_WAIT_PROGRESS = 0x15
 OP_WAIT_TAKEN = 0x16
 OP_READY_WATCH = 0x17
+OP_LATENCY = 0x18
 OP_HEADER = 0xF0
 OP_SIZES = 0xF1
 
@@ -1753,8 +1754,115 @@ def tag_eight():
     return case
 
 
+# up(r0) begins after up(w0) and four elements of two operations per address
+MARCH_LAST_ELEMENT_START = 256 + 4 * 2 * 256
+
+
+def mbist_abort():
+    """A memory test stopped by mbist_mode falling early in up(r0), the core reset that must
+    follow, traffic, and a full memory test, which must pass. The stop comes 24 operations
+    into up(r0), so every lane collar is left with a read in flight within its macro's depth.
+    The reset must clear it, or the next test compares it with the traffic's last read."""
+    case = Case("mbist_abort", 16, watchdog=12000)
+    case.command(OP_MBIST_MODE, a=1)
+    case.wait(12)
+    case.command(OP_MBIST_START, a=1)
+    case.wait(4)
+    case.command(OP_MBIST_START, a=0)
+    case.wait(MARCH_LAST_ELEMENT_START + 24)
+    case.command(OP_MBIST_MODE, a=0)
+    case.wait(12)
+    case.command(OP_MBIST_EXPECT, a=0b00)
+    case.read(MBIST_STATUS, 0)
+    case.core_reset()
+    for _ in range(2):
+        case.add_event(spread_event(case.rng, case.tag(), 6, mean_members=1.5))
+    case.send_all()
+    case.drain()
+    case.counter_reads()
+    case.mbist()
+    case.mbist_off()
+    return case
+
+
+def grouped(event, groups):
+    """The event, once its candidates are seen to form exactly `groups` groups at the reset threshold."""
+    finder = engine.Finder(engine.Config().threshold)
+    for candidate in event.candidates:
+        finder.add([EMPTY_ID if stub_id is None else stub_id for stub_id in candidate.ids])
+    if len(event.candidates) - finder.merges != groups:
+        raise ValueError("event %d: %d groups, %d wanted" % (event.tag, len(event.candidates) - finder.merges, groups))
+    return event
+
+
+# every stub word is taken about 700 cycles after the streams start
+LAST_SLOT_TIMEOUT = 2000
+
+
+def last_slot():
+    """Under a full stall of track_ready, an event of two-member groups, as many as the lanes
+    hold: 16 track credits and the 4 that the receive buffer returns, so in each lane the
+    leader of the twentieth group takes the last free track slot. The lane must still take
+    that group's second member and pass the end of the event, which releases the event's
+    stub buffer, so the stubs of the event after next are taken while track_ready is low."""
+    case = Case("last_slot", 17, watchdog=8000)
+    rng = case.rng
+    jet = Jet(rng, case.tag(), spares=2)
+    groups = []
+    for number in range(LANES * (LANE_TRACK_CREDITS + RECEIVE_ENTRIES)):
+        ids = jet.line_ids(jet.lines[number], sorted(rng.sample(range(LAYERS), 5)))
+        groups.append([jet.candidate(ids), jet.candidate(jet.duplicate(ids, 1))])
+    jet.event.candidates = order_groups(rng, groups, max_distance=2)
+    case.add_event(grouped(jet.event, len(groups)))
+    cand_end = len(case.cand_stream)
+    for _ in range(2):
+        case.add_event(spread_event(rng, case.tag(), 3))
+    case.ready(READY_LOW)
+    case.limit(cands=cand_end)
+    case.wait_taken(len(case.stub_stream), cand_end, timeout=LAST_SLOT_TIMEOUT)
+    case.ready(READY_ALWAYS)
+    case.send_all()
+    case.drain()
+    case.counter_reads()
+    return case
+
+
+def retagged(event, tag):
+    """A copy of the event under another tag, giving the same words apart from the tag."""
+    copy = Event(tag)
+    copy.stubs = list(event.stubs)
+    copy.candidates = list(event.candidates)
+    return copy
+
+
+def stall_timing():
+    """From a core reset, an event of five one-track groups held under track_ready low for a
+    stall, then a one-track probe event on the idle engine, three times, with stalls of 300,
+    304 and 310 cycles. The probe must leave the same number of cycles after its release
+    every time. Lane 0 gets two of the five groups, so one of its words waits in the receive
+    buffer and keeps the lane clock running through the stall while its ring has no work."""
+    case = Case("stall_timing", 18, watchdog=8000)
+    held = spread_event(case.rng, 0, 5, spares=0)
+    probe = spread_event(case.rng, 0, 1, spares=0)
+    for stall in (300, 304, 310):
+        case.core_reset()
+        case.ready(READY_LOW)
+        case.add_event(retagged(held, case.tag()))
+        case.send_all()
+        case.wait(stall)
+        case.ready(READY_ALWAYS)
+        case.drain()
+        case.wait(100)
+        case.add_event(retagged(probe, case.tag()))
+        case.command(OP_LATENCY, a=0)
+        case.send_all()
+        case.drain()
+        case.command(OP_LATENCY, a=1)
+    return case
+
+
 RUNS = [workload, six_stub, quarter, idle, core_reset, ctrl_reset, backpressure, limits, duplicates, mbist,
-        mbist_fault, stream_first, cand_ahead, ready_start, tag_eight]
+        mbist_fault, stream_first, cand_ahead, ready_start, tag_eight, mbist_abort, last_slot, stall_timing]
 
 
 def main():

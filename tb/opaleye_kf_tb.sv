@@ -109,6 +109,7 @@ module opaleye_kf_tb;
   localparam logic [7:0] OP_WAIT_PROGRESS = 8'h15;
   localparam logic [7:0] OP_WAIT_TAKEN = 8'h16;
   localparam logic [7:0] OP_READY_WATCH = 8'h17;
+  localparam logic [7:0] OP_LATENCY = 8'h18;
   localparam logic [7:0] OP_HEADER = 8'hF0;
   localparam logic [7:0] OP_SIZES = 8'hF1;
 
@@ -183,6 +184,10 @@ module opaleye_kf_tb;
   int     errors = 0;
   int     test_errors = 0;
   int     script_index;
+
+  // time from an event's release to its last track word
+  longint latency_start;
+  longint latency_first;
 
   // failure report
   task automatic fail(input string message);
@@ -893,6 +898,7 @@ module opaleye_kf_tb;
     int          target;
     int          stub_first;
     int          cand_first;
+    longint      latency;
     script_index = 2;
     forever begin
       command = script_memory[script_index];
@@ -1057,6 +1063,23 @@ module opaleye_kf_tb;
           measure_first = int'(field_c[31:16]);
           measure_last = int'(field_c[15:0]);
         end
+        OP_LATENCY: begin
+          // A unit with no work is clock gated and keeps its state, so an event sent again
+          // after the same steps must take exactly as long, however long the stall before it.
+          if (!field_a[0]) begin
+            latency_start = cycle;
+          end else if (segment_event == 0) begin
+            fail("latency: no event of the segment has left");
+          end else begin
+            latency = event_done_cycle[segment_event - 1] - latency_start;
+            $display("bench: event %0d of segment %0d left %0d cycles after its release", segment_event - 1, segment, latency);
+            if (latency_first < 0) begin
+              latency_first = latency;
+            end else if (latency != latency_first) begin
+              fail($sformatf("the repeated event left %0d cycles after its release, %0d the first time", latency, latency_first));
+            end
+          end
+        end
         default: begin
           fail($sformatf("unknown script command %016h at %0d", command, script_index - 1));
           return;
@@ -1108,6 +1131,8 @@ module opaleye_kf_tb;
     measure_kind = 0;
     measure_first = 0;
     measure_last = 0;
+    latency_start = 0;
+    latency_first = -1;
     watchdog_cycles = 0;
     segment_count = 0;
     for (int index = 0; index < SEGMENTS; index++) begin
