@@ -204,9 +204,43 @@ the 20 control mutants, all in the lane's RTL, which did not change:
    survivor 99 (control): rtl/kf_union.sv:135: u_input_buffer.head_word[122] stuck at 1 in '!head_first', in the logic of u_union.load
    survivor 109 (control): rtl/kf_output.sv:85: reset_n stuck at 1 in '!rst_n', in the logic of u_output.g_result[7].u_rphi_gate.enable
 
-The earlier run records do not name the lane's survivors. No test was
-written for them in this run. ``make scan-shift-lane`` on the final netlist
-passed (12 chains, 13,670 flops, longest 1,140, 3.9 min).
+The earlier run records do not name the lane's survivors. ``make
+scan-shift-lane`` on the final netlist passed (12 chains, 13,670 flops,
+longest 1,140, 3.9 min).
+
+Three cases were then added to the bench's twelfth run for the survivors
+(commit bc0812b), and the lane's bench list, which had lacked the twelfth
+run, now equals the top's (commit b9c24e4). Each case was seen to fail on
+its mutant in a mutated build of the new bench:
+
+.. code-block:: text
+
+   90  mbist_abort   BENCH FAIL [mbist_abort] cycle 8061: mbist_done 1 mbist_fail 1, expected 1 0
+   92  stall_timing  BENCH FAIL [stall_timing] cycle 10381: the repeated event left 181 cycles after its release, 171 the first time
+   99  last_slot     BENCH FAIL [last_slot] cycle 10174: after 2000 cycles 149 of 174 stub words and 160 of 160 candidate words taken (stub_ready 0, cand_ready 0)
+
+The lane's sign-off ran again on the same final database with that bench
+(``signoff run signoff/kf_lane.toml -j 6 --record``, signoff 1.6d, 60 min
+beside the top's ECO route): **SIGNOFF PASS**, 28 checks, every figure as
+above (``runs/signoff.csv`` unchanged), bench 12 runs in 11.3 s of
+simulation (9.8 s before). The mutation check now catches 18 of the 20
+control mutants; 96 and 109 survive. By reading, not by a proof, neither
+can change a port: ``end_write`` is wrongly high only in the first cycle of
+a lane reset and its loads take it while they are still in reset, and
+``rphi_value`` reaches ``ret_data`` only after slot 7's r-z result, which is
+written a cycle after the r-phi result.
+
+The lane's ECO route that the edit of ``flow/eco.tcl`` had set off (below)
+was started again at the beginning of the next session and stopped after a
+minute. A rerun of its ECO final would write the lane's GDS again with a new
+time in its header, and the top's final stage and everything after it take
+that GDS's content in their stamps, so the top's ECO passes would have been
+built again from the start. The lane's ECO log of the rerun equals that of
+the signed-off build line for line (timings aside), as the edit acts only
+where there is a control clock, and the signed-off final database, GDS and
+views stay in place (SHA-256 sums unchanged). The lane's ``eco-route``
+stage is therefore left stale in the build folder; a ``make lane-views``
+would build its last three stages again.
 
 A probe of the top's placement on the lane's tree-stage views, in a build
 folder of its own, was started and stopped: ``make top-place`` reaches

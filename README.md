@@ -81,7 +81,7 @@ has passed and the top has not.
 | clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-11, as closure-9); top both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-11, closure-10 |
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the closure-11 lane's and the closure-10 top's sign-off runs |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-10 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` (closure-11), `make scan-shift-top` (closure-10) |
-| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage and mutants pass at both levels (top: survivors 19, 25, 94 and 108; lane: survivors 90, 92, 96, 99 and 109; all listed under the weaknesses) | `signoff run --only lock,design,bench,mutants,coverage` on the top (commit 983c9fe, run closure-11), the lane's full sign-off run (closure-11), CI |
+| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage and mutants pass at both levels (top: survivors 19, 25, 94 and 108; lane: survivors 96 and 109 with the bench of commit bc0812b; all listed under the weaknesses) | `signoff run --only lock,design,bench,mutants,coverage` on the top (commit 983c9fe, run closure-11), the lane's second full sign-off run of closure-11 (commit bc0812b), CI |
 | DRC, LVS, routing | lane: all pass (closure-11, as closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes on the closure-10 run's markers) | closure-11, closure-10 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
@@ -401,17 +401,26 @@ the README.
   and about -10 ps into `disp_data`; the global-routing probe had read -2.5
   ps there on placement parasitics. Whether the ECO passes repair it is not
   known yet.
-- The lane's mutation check (closure-11's lane sign-off) passes its bars
-  with five of its 20 control mutants surviving, all in the lane's RTL,
-  which did not change in closure-11: 90, 96 and 109 lose the reset term of
-  a register file collar's clock-gate enable, of the union's `end_write`
-  flag and of an output result gate's enable; 92 holds `u_feed.busy` high
-  at all times; 99 lets the union load a group's leader without
-  `leader_ok` (a free slot and a free set), which by reasoning, not by a
-  probe, means that no bench run brings a leader while the other set is
-  busy or no slot is free.
-  No test catches them, and none was written in closure-11; the earlier run
-  records did not name the lane's survivors.
+- The lane's mutation check (the closure-11 lane's second sign-off run,
+  commit bc0812b) passes its bars with two of its 20 control mutants
+  surviving: 96 (the union's `end_write` loses its reset term) and 109
+  (slot 7's r-phi result gate enable loses its reset term). By reading, not
+  by a proof, neither can change a port: `end_write` is wrongly high only in
+  the first cycle of a lane reset, and its loads take it while they are still
+  in reset, where the only write it makes is overwritten by the first push
+  after reset; `rphi_value` reaches `ret_data` only once slot 7's r-z result
+  has set `finished[7]`, a cycle after its r-phi result was written. A core
+  reset shorter than the interface's minimum, which might show 96, was not
+  simulated. Three earlier survivors are caught by cases of the twelfth
+  bench run: 90 (a register file collar's gate enable without its reset
+  term) by `mbist_abort`, a memory test stopped early and followed by the
+  core reset and a full test; 92 (`u_feed.busy` held high) by
+  `stall_timing`; 99 (a member of a group made to wait for `leader_ok`) by
+  `last_slot`, in which each lane's twentieth leader takes its last track
+  slot under a stall. `stall_timing` checks that one event, sent after a
+  core reset and a stall of 300, 304 or 310 cycles, always takes the same
+  time (181 cycles); that rests on every idle unit being clock gated and
+  keeping its state, not on a rule of the interface.
 - The ECO's port-register step also moves the lanes' scan lockup leaves,
   which sign-off does not count as port registers in the func mode (the
   step follows the scan output ports too).
