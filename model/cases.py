@@ -1616,6 +1616,16 @@ def mbist():
     return case
 
 
+def traffic_after_reset(case, particles, mean_members):
+    """A core reset, then two events, drained and counted."""
+    case.core_reset()
+    for _ in range(2):
+        case.add_event(spread_event(case.rng, case.tag(), particles, mean_members=mean_members))
+    case.send_all()
+    case.drain()
+    case.counter_reads()
+
+
 MACROS = 26
 
 
@@ -1636,12 +1646,7 @@ def mbist_fault():
         case.command(OP_MBIST_EXPECT, a=0b01 | faulty << 1)
         case.read(MBIST_STATUS, 0b001 | faulty << 1)
         case.mbist_off()
-    case.core_reset()
-    for _ in range(2):
-        case.add_event(spread_event(case.rng, case.tag(), 5, mean_members=1.4))
-    case.send_all()
-    case.drain()
-    case.counter_reads()
+    traffic_after_reset(case, 5, 1.4)
     return case
 
 
@@ -1774,12 +1779,7 @@ def mbist_abort():
     case.wait(12)
     case.command(OP_MBIST_EXPECT, a=0b00)
     case.read(MBIST_STATUS, 0)
-    case.core_reset()
-    for _ in range(2):
-        case.add_event(spread_event(case.rng, case.tag(), 6, mean_members=1.5))
-    case.send_all()
-    case.drain()
-    case.counter_reads()
+    traffic_after_reset(case, 6, 1.5)
     case.mbist()
     case.mbist_off()
     return case
