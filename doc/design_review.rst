@@ -321,8 +321,8 @@ paired event of 256 with a 40-member group, 300 random pairings with losses
 on either stream and random ``track_ready``, a core reset alone with the
 streams up to two events apart and in or between events, a configuration
 change carried by a dropped candidate event, and the release of a stub
-buffer against the lanes' last reads. The new bench run
-``stream_first,cand_ahead,ready_start,tag_eight`` covers the four faults
+buffer against the lanes' last reads. The bench's cases
+``stream_first``, ``cand_ahead``, ``ready_start`` and ``tag_eight`` cover the four faults
 that led to the change.
 
 The review also measured the six-stub rate with merged tracks, which the

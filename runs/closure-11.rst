@@ -340,7 +340,39 @@ was kept, its inputs unchanged.
        endpoints for the modes' hold (none left); setup +10.67 ps, hold
        +14.00 ps after; 974 cells added, 2,208 nets to route again; port
        registers within 29.6 ps of the mean at SS and 39.6 ps at FF after
-       the balance step; its route was running at the stop
+       the balance step
+   * - first ECO pass, route
+     - 78.2 min
+     - every net again along the pass's full global route: 20,881
+       violations in the first pass, 4 after the sixth, 0 at the end
+   * - first ECO pass, final
+     - 5.1 min
+     -
+   * - second ECO pass
+     - 5.6 min
+     - the modes' sessions on the first pass's final database; in the
+       ECO's own view setup -54.63 ps before its repairs (``track_ready``
+       into ``u_return/u_held_gate``'s clone enable, as sign-off read it,
+       below) and +5.26 ps after, hold -8.09 ps (a return-entry scan
+       input, as sign-off) to +14.01 ps with 173 hold buffers, 8 delay
+       cells for the modes' hold; one return-entry register with 71.1 ps
+       of clock slew at SS moved to its leaf; 345 cells added, 805 nets
+       to route again
+   * - second ECO pass, route
+     - 113.8 min
+     - the incremental route met pins without access twice (a dispatcher
+       release counter's scan enable, then a lane configuration register's
+       and a finder mask register's); each time the wires of the pin's
+       cell were taken away and the route started again, and each start
+       carried the last one's violations on: the third start stood at
+       5,994 violations 80% through its first pass after 43 minutes. It
+       was stopped there by hand, since closure-10's third start had ended
+       at 3,369 violations after 53 minutes, and the make rule's full
+       reroute ran: 21,982 violations after its first pass, 4,110, 3,809,
+       173, 17, then 2 to 0 over five more passes (70 min)
+   * - second ECO pass, final, views
+     - 6.0, 2.3 min
+     -
 
 While the first ECO pass ran, the full sign-off ran on the final database
 of the top's own stages, before its ECO passes, as a probe (``signoff run
@@ -402,7 +434,155 @@ FLOW_TOP_LANE_VIEWS_TARGET=`` (a command-line setting that the flow now
 documents), with the top's stages up to its final stage up to date, since
 their stamps hold the views' content.
 
+A probe of the first ECO pass's final database ran while the second pass
+routed (``signoff run signoff/opaleye_kf.toml --only
+slack,clocks,electrical -j 4`` in a clone whose configuration names
+``eco1/6_final.odb``, with its own output folder; not recorded):
+
+- Setup -55.6 ps at SS on 5 of 17,572 endpoints in func and mbist, all of
+  them ``track_ready`` into the return unit's gate clones
+  (``u_return/u_held_gate/u_icg_clone_2`` worst): the last net, from a
+  BUFx12f to the clone's enable, has 72 ps of wire delay and 217 ps of
+  slew. The AXI inputs and the dispatcher's scan paths no longer appear.
+- Hold -8.1 ps at FF on 1 of 17,625 endpoints in every mode, a return-entry
+  register's scan input from its neighbour.
+- Slew: 68 pins over 0.32 ns at SS, 31 at TT, 22 at FF (worst a finder
+  entry register's scan input at 0.681 ns at SS, and the stub bank
+  collars' ``op_data`` at TT and FF). No capacitance pin over its limit,
+  so that pending row has nothing under it.
+- Clocks: clock slew 61.1 ps at TT on one return-entry register
+  (``u_return/g_lane[3].g_entry[2].entry_data[14]``), which the second
+  pass moved to its leaf; port skew met in every mode and corner.
+
+The second pass's own view read the same setup and hold misses before its
+repairs (-54.63 and -8.09 ps), so the figures of the two views agree on
+this database.
+
 The top's final database before its ECO passes, on the new RTL:
 
 .. image:: pictures/closure-11-top-final-base.png
    :alt: Top of run closure-11, final stage before the ECO passes: the four lanes (charcoal), the SRAMs (slate blue), the candidate path (orange), the return unit (blue) and the stub store (green)
+
+The top's final database after both ECO passes:
+
+.. image:: pictures/closure-11-top-final.png
+   :alt: Top of run closure-11, final database after both ECO passes: the four lanes (charcoal), the SRAMs (slate blue), the candidate path (orange), the return unit (blue), the stub store (purple) and the top-level cells (green)
+
+Sign-off of the top
+-------------------
+
+A probe of the final database (``--only slack,electrical -j 6``, own
+output folder, not recorded) read the items that the pending rows had to
+name, and ``signoff/pending`` was written from it before the recorded run:
+the hold and capacitance rows had nothing left under them and went, the
+setup and slew rows took the new figures.
+
+``signoff run signoff/opaleye_kf.toml -j 8 --record`` on the final database
+of the second ECO pass (signoff 1.6d, 77 min), beside ``make
+physical-checks``, ``make flat-timing`` and ``make scan-shift-top``:
+**SIGNOFF OPEN**, 26 checks passed; open: slack, electrical, drc, each only
+on items of the pending list; not applicable: frozen, antenna, rebuilt,
+faults, record.
+
+- Setup -61.6 ps at SS on 1 of 17,572 endpoints in func and mbist:
+  ``track_ready`` into ``u_return/u_held_gate/u_icg_clone_2/ENA``. The port
+  enters at x 351.3 um, the enable logic stands at the unit's centre
+  (x 187 um, by ``track_valid`` and ``held_valid``), and its last net runs
+  from a BUFx16f at x 213.2 um, beside clone 1, 106 um back east to clone 2
+  at x 319.5 um (44.9 fF, 77 ps of wire delay, 232 ps of slew at the pin).
+  Met at TT (+77.5 ps) and FF (+158.0 ps). The next endpoints at SS are
+  ``u_stub_store/read_valid[3]`` (+0.9 ps), the candidate port's input gate
+  (+4.3 ps) and the output gate's clone 1 (+7.3 ps).
+- Hold met in every mode and corner: +14.2 ps at SS, +8.2 ps at TT, +3.5 ps
+  at FF (``u_axi/g_cfg[17].word[15]`` into the candidate path's lane
+  configuration image). Output hold +54 ps or more.
+- Slew: 7 pins over 0.32 ns at SS, 3 at TT, 3 at FF, on nets of about 100
+  um with one or two loads: ``u_stub_store/_4426_/A2`` (0.414 ns, a BUFx3
+  at x 207.7 um driving loads at x 234.1 and 305.0 um),
+  ``u_stub_store/wire10942/A`` and the hold buffer ``hold11511`` (lane 1's
+  ``bank_addr[5]`` output driving 108 um), ``u_cand_path/u_finder/place5827``
+  and ``_18842_`` (a BUFx12f driving 108 um), ``u_stub_store/_4407_/A2`` and
+  ``_4436_/D``. No capacitance pin is over its limit.
+- Clocks: clock slew and port skew met in every mode and corner (21 of 21).
+- DRC: the same 658 M4.W.3 markers on the nested register files' supply
+  pins (the ``tool:`` row, tried again with signoff 1.6d on 260 of the
+  die's 1,296 windows); ``make drc-nested`` on this run's markers: PASS, 0
+  of 658 off the 472 M4 supply pins of the 16 nested register files.
+- Passed: lock, placement, size (37,767 cells synthesized), design,
+  structure, grid, equiv, crossings, bench (15 of 15, 12 runs, 11.0 s of
+  simulation), parasitics, corners, macros, routing (0 router violations,
+  548,919 um of wire), power (275.66 mW, of which 263.62 mW in the
+  macros), gatesim (24 of 24 on the final netlist of the new RTL, MBIST
+  among them), LVS, IR (1.284% VDD and 1.486% VSS against 1.9%),
+  exceptions, clocks, constrained, sdc, coverage (99.07% of lines and
+  98.43% of branches), mutants (29 of 30 and 18 of 20 control mutants
+  caught; survivors 25, 94 and 108, and 19 of the earlier draws is caught
+  by the six_stub run), rtl, levels, goals. ``runs/signoff.csv`` recorded.
+
+``make physical-checks`` on both finals fails only on the two plain
+channels of its row (bands of 19.12 and 21.28 um between ``u_lane0`` and
+``u_lane1``); 62,451 flops, 99.91% behind clock gates (fine gates 98.83%),
+SLVT 1.94% of all instances (top 17.45%), the top at 55.0% starting and
+59.9% final. ``make scan-shift-top``: PASS, 56 chains, 62,451 flops,
+longest 1,140. ``make flat-timing``: FAIL.
+
+.. code-block:: text
+
+   mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  into lanes setup  into lanes hold  out of lanes setup  out of lanes hold
+   func   SS      -31.4      -31.4      -17.2     -455.4    183.3             96.2             32.8                -12.6
+   func   FF      174.5      0.0        -13.6     -2477.5   461.8             53.4             315.2               -13.6
+   shift  SS      660.8      0.0        -12.6     -412.3    5307.6            146.0            4663.0              -12.6
+   shift  FF      802.0      0.0        -13.6     -2477.5   5571.0            71.6             4727.2              -13.6
+   mbist  SS      -31.4      -31.4      -17.2     -455.4    183.3             96.2             32.8                -12.6
+   mbist  FF      174.5      0.0        -13.6     -2477.5   461.8             53.4             315.2               -13.6
+
+Flat, the setup miss is the same gate clone enable (-31.4 ps); hold misses
+by up to 17.2 ps at SS (``u_input/u_stub_port/port_ready``) and 13.6 ps at
+FF, and out of the lanes by 12.6 ps at SS (the return unit's entries of
+lane 3) and 13.6 ps at FF, as in closure-10 (15.8 and 11.4 ps).
+
+Probe of a third ECO pass
+-------------------------
+
+While the sign-off ran, a probe tried the fix for both open timing items on
+the second pass's routed database, in a variant folder of its own
+(``runs/probes/closure-11-third-pass.tcl``, four threads; not part of the
+flow):
+
+- The enable logic of ``u_return/u_held_gate`` (an OR3, an OAI21 and a
+  NAND2 behind ``track_ready``) was copied beside clone 2 at x 316 um, its
+  first input taken from the port's buffer ``wire2513`` at the east edge,
+  and clone 2's enable moved to the copy. Each side input of the copy
+  (``track_valid``, ``held_valid``, two NAND2 outputs and a 31-load net)
+  comes from the unit's centre, about 200 um away, through a BUFx6f by its
+  driver and a second where the spine meets the east arm.
+- The three long nets over the slew limit got a BUFx6f part way, driving
+  their far loads.
+- 16 cells added, 26 nets routed again: the incremental route (flow/eco_route.tcl)
+  went from 478 violations after its first pass to 0 in 52 minutes, with no
+  pin without access.
+
+Sign-off on that routed database (``--only slack,electrical -j 8`` in a
+clone naming it, own output folder, not recorded): setup -1.6 ps at SS on
+1 endpoint, now ``track_ready`` into ``u_return/u_out_gate``'s clone 1
+(+7.3 ps before: the copy's tap added 5 fF to ``wire2513``, and the port
+budgets' reference register moved from 948.9 to 951.1 ps), clone 2 of the
+held gate off the worst list; hold +3.5 ps at FF as before; slew 1 pin at
+SS (``u_stub_store/_4436_/D``, 0.325 ns, on the lane output
+``bank_fail[1]``), none at TT or FF. So the copy fixes the held gate's
+clone, and the next pass should feed the copy from a buffer of its own on
+the port and buffer ``bank_fail[1]``. It is to become a scripted stage of
+the flow on the second pass's routed database, with its final and views;
+that, and a sign-off on its result, did not fit in this session.
+
+Open at the end of the run
+--------------------------
+
+- The top is not signed off: SIGNOFF OPEN with setup -61.6 ps at SS on one
+  gate clone enable, 7 slew pins, and the M4.W.3 ``tool:`` row. The probe
+  above is the planned fix.
+- ``make flat-timing`` fails (setup on the same enable, hold up to 17.2 ps
+  at SS and 13.6 ps at FF, out of the lanes 12.6 and 13.6 ps).
+- The lane's survivors 96 and 109 and the top's 25, 94 and 108 have no test
+  that catches them.
+- The lane's ``eco-route`` stage stays stale in the build folder (above).

@@ -939,11 +939,51 @@ command's worst over modes and corners. Area is standard cells and taps.
      - ``runs/closure-11.rst``
    * - closure-11
      - ``opaleye_kf``
-     - new RTL on the rebuilt lane's views (``make top-views``): synthesis to detailed routing and final; first ECO pass stopped at its AXI hold repair (view -416.05 ps, 611 buffers) and started again with ``flow/eco.tcl`` leaving hold within ``ctrl_clk`` to the modes' sessions, running at the stop; not signed off
+     - new RTL on the rebuilt lane's views (``make top-views``): synthesis to detailed routing and final; first ECO pass stopped at its AXI hold repair (view -416.05 ps, 611 buffers) and started again with ``flow/eco.tcl`` leaving hold within ``ctrl_clk`` to the modes' sessions (its route and the second pass are in the rows below)
      - -21.0 (flow, global routing)
      - 
      - -30.4 at FF, -39.1 at SS (the sign-off modes' hold sessions)
      - none (14.75%)
      - 0
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``kf_lane``
+     - the same final database signed off again with the bench of commit bc0812b (``--record``): SIGNOFF PASS, 28 passed, figures unchanged; 18 of 20 control mutants caught
+     - +14.2 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     - none
+     - 0
+     - 13,233 (cell area in the record)
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - first ECO pass's route (every net, 0 violations) and final; second ECO pass (view setup -54.63 to +5.26 ps, hold -8.09 to +14.01 ps), its incremental route stopped by hand and the full reroute to 0 violations; final and views
+     - +5.26 (flow, second ECO pass's view)
+     - 
+     - +14.01 (flow, second ECO pass's view)
+     - 
+     - 0
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - full sign-off run on the final database of the second ECO pass (``--record``): SIGNOFF OPEN, 26 passed; slack, electrical and drc open on pending items only (setup on one gate clone enable, 7 slew pins, the M4.W.3 ``tool:`` row)
+     - -61.6 (sign-off, SS)
+     - -0.06 (sign-off, SS)
+     - +3.5 (sign-off, FF)
+     - none
+     - 658 (M4.W.3, nested register files)
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - probe of a third pass on the second pass's route (``runs/probes/closure-11-third-pass.tcl``): the held gate's enable logic copied beside its far clone, repeaters on three long nets, incremental route; ``--only slack,electrical``, not recorded
+     - -1.6 (sign-off, SS)
+     - -0.002 (sign-off, SS)
+     - +3.5 (sign-off, FF)
+     - 
+     - 0 (router)
      - not read
      - ``runs/closure-11.rst``

@@ -8,45 +8,39 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Top of run closure-11 on the current RTL, final stage before its ECO passes (not signed off): the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (green) in the cross between them](runs/pictures/closure-11-top-final-base.png)
+![Top of run closure-11 on the current RTL, final database after both ECO passes: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-11-top-final.png)
 
-**The top's layout of the current RTL is routed but not finished: its
-first ECO pass has run, but not its route, the second pass or the
-sign-off.** Commit d8354c6 (run closure-11, `runs/closure-11.rst`) lets
-the two input streams run on their own: before it, a source that sent an
-event's stubs before its candidates, or the reverse, stopped the engine, the
-candidate port stopped after 26 candidates until the event's last stub had
-arrived, ready fell for a cycle at every event start, and a tag difference of
-8 dropped the wrong event. The bench (15 of 15 items, a run for these four
-cases among them), coverage and mutants pass on the new RTL, and the
-throughput targets hold (91.65 tracks per slot, 3.000 cycles per six-stub
-track). The lane's RTL and flow did not change (the ECO script's change of
-commit 4090e58 acts only where there is a control clock): run closure-11
-rebuilt the lane from an empty build folder, and it passes sign-off again
-with the figures of closure-9. The top's layout figures below are closure-10's, on the RTL
-before commit d8354c6. Closure-11's build of the top on the new RTL and the
-rebuilt lane's views went through detailed routing (0 violations) and its
-final stage. Its first ECO pass was started again after a change to the
-ECO's own hold view (`flow/eco.tcl` leaves hold within the control clock to
-the sign-off modes' sessions: that view read the AXI inputs 416 ps short of
-hold, and its hold buffers were closure-10's -545 ps of setup), and
-ran again (23.2 min); its route was running when this was written, beside a rebuild of the lane's ECO stages
-that the edit set off (`runs/closure-11.rst`); it has not been signed off (the picture above is its final stage before the
-ECO passes).
+**The lane is signed off; the top, and so the design, is not.** Run
+closure-11 (`runs/closure-11.rst`) built both levels again on the RTL of
+commit d8354c6, which lets the two input streams run on their own: before
+it, a source that sent an event's stubs before its candidates, or the
+reverse, stopped the engine, the candidate port stopped after 26 candidates
+until the event's last stub had arrived, ready fell for a cycle at every
+event start, and a tag difference of 8 dropped the wrong event. The bench
+(12 runs, one of them for these four cases), coverage and mutants pass on
+the new RTL, and the throughput targets hold (91.65 tracks per slot, 3.000
+cycles per six-stub track).
 
-**The lane is signed off; the top, and so the design, is not.** The lane of
-run closure-11 passes sign-off (**SIGNOFF PASS**, 28 checks), as closure-9's
-did. The top of run
-closure-10 (`runs/closure-10.rst`), on closure-9's lane views, passes port skew
-and clock slew for the first time since closure-7, and passes LVS, routing,
-macros, power, gatesim and the rest of the checks listed below. Its sign-off
-run (`signoff run signoff/opaleye_kf.toml -j 10 --record`) ends in SIGNOFF
-FAIL with 25 checks passed; it fails on setup at SS (-545.0 ps on 76 endpoints, most of them AXI input
-paths carrying hold buffers), hold at FF (-1.4 ps on one endpoint), slew (80
-pins at SS) and capacitance (5 hold buffers), and on the 658 M4.W.3 markers
-of the register files nested in the lanes (a `tool:` row). The table below
-names the run of each figure, and `signoff/pending` holds every open item
-with its cause. No release has been made.
+The lane's RTL and flow did not change (the ECO script's change of commit
+4090e58 acts only where there is a control clock). Its rebuild passes
+sign-off with the figures of closure-9 (**SIGNOFF PASS**, 28 checks), also
+on the bench of commit bc0812b, whose three new cases catch three of the
+lane's five surviving mutants.
+
+The top was built on the new RTL and the rebuilt lane's views through both
+ECO passes (`make top-views`), and its sign-off run (`signoff run
+signoff/opaleye_kf.toml -j 8 --record`, on the final database of the second
+pass) ends in **SIGNOFF OPEN**: 26 checks pass, and slack, electrical and
+drc fail only on items of the pending list. It misses setup at SS by 61.6 ps on one endpoint
+(`track_ready` into a return-unit gate clone whose enable net runs 106 um
+back east), slew on 7 pins at SS, and the 658 M4.W.3 markers of the register
+files nested in the lanes (a `tool:` row). Hold, clock slew, port skew,
+capacitance, LVS, routing, IR and the rest pass. Closure-10's -545 ps of
+setup on the AXI inputs is gone: its cause was the ECO's own two-corner
+hold view, and `flow/eco.tcl` now leaves hold within the control clock to
+the sign-off modes' sessions. The table below names the run of each figure,
+and `signoff/pending` holds every open item with its cause. No release has
+been made.
 
 ## Targets and results
 
@@ -55,56 +49,53 @@ run. Lane figures are the sign-off command's on the final lane of run closure-11
 (`signoff run signoff/kf_lane.toml -j 6 --record`, SIGNOFF PASS), which are
 closure-9's but for the workload power (55.36 mW against 55.39 mW), unless a
 row says otherwise; top figures are from
-the sign-off run of closure-10 on the top's final database (its second ECO
-pass; `signoff run signoff/opaleye_kf.toml -j 10 --record`,
-`runs/closure-10.rst`) unless a row names another run. Slack is at every mode and corner
+the sign-off run of closure-11 on the top's final database (its second ECO
+pass, on the new RTL and the rebuilt lane's views; `signoff run
+signoff/opaleye_kf.toml -j 8 --record`) unless a row names another run. Slack is at every mode and corner
 with 5% OCV. The specification's targets apply at sign-off, which the lane
 has passed and the top has not.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (closure-11, as closure-9); top -545.0 ps at SS on 76 of 17,712 endpoints, met at TT and FF: the AXI input ports (`axi_araddr[6]` into `u_axi/axi_rdata[12]`, ten hold buffers on the path), the return unit's `held_data` behind the slew row's long nets (-165.3 ps), a stub bank collar (-131.0 ps), `u_stub_store/read_valid[3]` (-96.9 ps) | closure-11, closure-10 |
-| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (closure-11, as closure-9); top met at SS and TT, -1.4 ps at FF on 1 of 17,765 endpoints in every mode (`u_mbist/mbist_addr[0]` into a stub bank collar) | closure-11, closure-10 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (as closure-9); top -61.6 ps at SS on 1 of 17,572 endpoints, `track_ready` into the enable of `u_return/u_held_gate`'s clone 2, whose last net runs 106 um (weaknesses); met at TT (+77.5 ps) and FF (+158.0 ps); the next endpoints at SS have +0.9 ps (`u_stub_store/read_valid[3]`) and +4.3 ps | closure-11 |
+| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (as closure-9); top met in every mode, +14.2 ps at SS, +8.2 ps at TT, +3.5 ps at FF (`u_axi/g_cfg[17].word[15]` into `u_cand_path/u_lane_config/image[287]`) | closure-11 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.65 (the workload offers 92 per slot; 91.89 on the RTL before commit d8354c6) | bench `test=workload`, closure-11 |
 | cycles per six-stub track, at most 3.0 | 3.000 with one candidate per track and 140 tracks an event; 2.98 to 3.01 with events of 16 to 240 tracks, the event boundary costing nothing in steady state; 3.138 with 1.5 candidates per track (weaknesses) | bench `test=six_stub`, a simulation probe of closure-11 |
 | no two output tracks from candidates arriving within one window share the programmed number of stubs (default four) | **missed.** What holds is weaker: when a group closes, no group then open shares matching stubs with it in T or more layers, counting pairs of members that arrived within `WINDOW_DEPTH` of each other, and a closed group can no longer be linked. Case at depth 12 and threshold 4: c0 carries stubs 10 to 17 in layers 0 to 7, c1 to c10 share no stub with any other, c11 carries 10 and 11 in layers 0 and 1 and 24 to 27 in layers 4 to 7, c12 carries 12 and 13 in layers 2 and 3 and 34 to 37 in layers 4 to 7, c13 carries 10 to 13 in layers 0 to 3, 24 and 25 in layers 4 and 5 and 36 and 37 in layers 6 and 7. c0 closes alone when c13 arrives, and c13 then merges c11 and c12, so both tracks fit stubs 10 to 13 although c0 and c11 arrived 11 apart | the reference model's finder (`model/engine.py`) on this case gives the groups (c0) and (c11, c12, c13); the weaker guarantee is checked by the model on every bench run |
-| size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,489 synthesized | closure-1, top-route-3 |
+| size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,767 synthesized on the current RTL (size check passes) | closure-1, closure-11 |
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
-| SLVT at most 32% of instances | lane 0%; top 18.41%; 2.05% of all instances with each lane counted four times | `make physical-checks` on the closure-10 top's final database and the closure-9 lane |
-| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.1% starting, 60.1% final at 351.54 um, routed without overflow or router violation in its own stages and in both ECO passes | `make physical-checks` on the closure-10 top's final database and the closure-9 lane |
+| SLVT at most 32% of instances | lane 0%; top 17.45%; 1.94% of all instances with each lane counted four times | `make physical-checks` on the closure-11 finals |
+| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.0% starting, 59.9% final at 351.54 um, routed without overflow or router violation in its own stages and in both ECO passes | `make physical-checks` on the closure-11 finals |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
-| at least 92% of flip-flops behind clock gates | 99.91% of 62,535 (fine gates alone 98.83%) | `make physical-checks` on the closure-10 top's final database and the closure-9 lane |
+| at least 92% of flip-flops behind clock gates | 99.91% of 62,451 (fine gates alone 98.83%) | `make physical-checks` on the closure-11 finals |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.2596% VDD / 0.3214% VSS, fed at the top's M7 crossings (closure-11, as closure-9 and closure-7); top 1.28% VDD / 1.49% VSS on the bump mesh (closure-10, as closure-8); both pass (1.81% VSS for the two added) | closure-11, closure-10 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (closure-11, as closure-9); top both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-11, closure-10 |
-| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 22 of 22 at each) | gatesim of the closure-11 lane's and the closure-10 top's sign-off runs |
-| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the closure-10 top's (62,535 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` (closure-11), `make scan-shift-top` (closure-10) |
-| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage and mutants pass at both levels (top: survivors 19, 25, 94 and 108; lane: survivors 96 and 109 with the bench of commit bc0812b; all listed under the weaknesses) | `signoff run --only lock,design,bench,mutants,coverage` on the top (commit 983c9fe, run closure-11), the lane's second full sign-off run of closure-11 (commit bc0812b), CI |
-| DRC, LVS, routing | lane: all pass (closure-11, as closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row; `make drc-nested` passes on the closure-10 run's markers) | closure-11, closure-10 |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.2596% VDD / 0.3214% VSS, fed at the top's M7 crossings (closure-11, as closure-9 and closure-7); top 1.284% VDD / 1.486% VSS on the bump mesh (as closure-10); both pass (1.81% VSS for the two added) | closure-11 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (as closure-9); top 34.3 ps at TT, port skew 34.1 ps of 58.8 ps at SS (core clock), both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-11 |
+| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 24 of 24 at each) | gatesim of the closure-11 sign-off runs |
+| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the top's (62,451 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` and `make scan-shift-top` on the closure-11 finals |
+| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage and mutants pass at both levels (top: survivors 25, 94 and 108; lane: survivors 96 and 109; all listed under the weaknesses) | the closure-11 sign-off runs of both levels with the bench of commit bc0812b, CI |
+| DRC, LVS, routing | lane: all pass (closure-11, as closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row, tried again in this run; `make drc-nested` passes on its markers) | closure-11 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
-project's own checks, `make physical-checks` last ran on the closure-10 top's
-final database and the closure-9 lane: it fails on the two plain channels of
-the `plain_channels` row (its make rule had named the top's synthesized
-database in the ECO variant's folder, where there is none, and failed on
-that until this run). `make flat-timing` on the closure-10 top's final
-database and the closure-9 lane fails: setup -545.0 ps at SS (the AXI
-inputs), out of the lanes setup -65.1 ps at SS and hold -15.8 ps at SS and
--11.4 ps at FF; into the lanes it meets setup and hold (the `flat_timing`
-row). The lane's scan shift (`make scan-shift-lane`: 12
-chains, 13,670 flops, longest 1,140) passed on the final netlist of the
-closure-9 lane, and the top's (`make scan-shift-top`: 56 chains, 62,535
-flops, longest 1,140) on the closure-10 top's final netlist.
-The rest of `make own-checks` last ran on the finals of lane-route-2 and
-top-route-3. Of the hand-off, the lane's files (views, netlists, parasitics,
-the SDC of each mode) were written, into the build folder, from the
-closure-9 lane; `make mbist-final` passes on the closure-9 lane and the
-closure-10 top, and `make ir-pictures` drew both levels' drop maps from
-their sign-off runs (the top's is `doc/pictures/opaleye_kf_ir.png`);
-`make handoff` for the top, the power table and `make signoff` from a clean
-clone have not been run, since no top has been signed off.
+project's own checks, run on the closure-11 finals of both levels:
+`make physical-checks` fails on the two plain channels of the
+`plain_channels` row. `make flat-timing` fails: setup -31.4 ps at SS on the
+same gate clone enable as the sign-off's setup row, hold -17.2 ps at SS
+(`u_input/u_stub_port/port_ready`) and -13.6 ps at FF, out of the lanes
+hold -12.6 ps at SS and -13.6 ps at FF; into the lanes it meets setup and
+hold (the `flat_timing` row). `make scan-shift-lane` (12 chains, 13,670
+flops, longest 1,140) and `make scan-shift-top` (56 chains, 62,451 flops,
+longest 1,140) pass. The rest of `make own-checks` last ran on the finals of
+lane-route-2 and top-route-3. Of the hand-off, the lane's files (views,
+netlists, parasitics, the SDC of each mode) were written, into the build
+folder, from the closure-9 lane; `make mbist-final` passes on the closure-9
+lane and the closure-10 top, and `make ir-pictures` drew both levels' drop
+maps from the sign-off runs of closure-10 (the top's is
+`doc/pictures/opaleye_kf_ir.png`); `make handoff` for the top, the power
+table and `make signoff` from a clean clone have not been run, since no top
+has been signed off.
 
 ## Status of the two levels
 
@@ -115,37 +106,41 @@ database of its ECO) ends in **SIGNOFF PASS** with 28 checks passed and none
 failed: setup +14.2 ps at SS, hold +7.1 ps at FF, clock slew 37.9 ps at TT,
 port skew 53.2 ps against 58.8 ps, static drop 0.2596% VDD and 0.3214% VSS
 against its 0.5% share, power 55.36 mW, no DRC or router violation, gatesim
-22 of 22 (MBIST on the final netlist among them). These are the figures of
+24 of 24 (MBIST on the final netlist among them). These are the figures of
 closure-9's lane (`runs/closure-9.rst`) but for the power, whose activity
-comes from the bench of the new top RTL (55.39 mW before). The top of
-closure-10 was built on closure-9's lane views; closure-11's top build reads
-this lane's.
+comes from the bench of the new top RTL (55.39 mW before). The run was
+repeated on the same database with the bench of commit bc0812b, with the
+same figures. The top of closure-11 is built on this lane's views.
 
-**Top.** Closure-8 and closure-9 found the top's port skew miss in its
-clock: the return unit's output registers, at the east end of the east arm
-beside the `track_` pins, hung on the unit's one root behind its delay
-string and then on a chain across the arm's stub banks, whose nets the
-global router took around the banks (18 to 21 fF where the tree stage had
-counted 5), so they arrived 90 to 150 ps after the clock's mean. Run
-closure-10 split each unit's ungated loads by place into roots of their own
-(commit 16861b4: the return unit's east part, 350 registers, on a trunk
-branch, root and delay string of its own) and balances the unit roots again
-on the first global routes (`flow/clock_rebalance.tcl`: the east root came
-out 109.9 ps late at SS and four buffers were taken out of its string; the
-port registers went from 97.7 to 32.4 ps of the mean at SS). Sign-off passes
-port skew on the databases of both ECO passes, and clock slew on the second:
-commit f4e566f has the ECO move registers that stand across a stub bank from
-their clock leaf to the leaf. That move left their shared data nets long
-(slew up to 1.22 ns at SS), and the AXI inputs carry about ten hold buffers
-each (setup -545 ps at SS): the setup, slew and capacitance misses of this
-run, with their causes, are in `signoff/pending` and `runs/closure-10.rst`.
-The second ECO pass's incremental route stopped at 3,369 violations and the
-make rule's full reroute finished it (96 minutes in all).
+**Top.** Closure-8 to closure-10 found and fixed the top's port skew miss
+in its clock: the return unit's output registers, at the east end of the
+east arm beside the `track_` pins, hung on the unit's one root behind a
+chain across the arm's stub banks, and arrived 90 to 150 ps after the
+clock's mean. Since commit 16861b4 each unit's ungated loads are split by
+place into roots of their own, and the unit roots are balanced again on the
+first global routes (`flow/clock_rebalance.tcl`). Closure-10's sign-off
+then passed port skew and clock slew but missed setup by 545 ps at SS on
+the AXI inputs, whose hold buffers came from the ECO's own two-corner view
+(`flow/eco.tcl` now leaves hold within the control clock to the sign-off
+modes' sessions, which delay only what they read under the margin).
+
+The closure-11 top, on the new RTL, routed without overflow or router
+violation in its own stages and in both ECO passes; its second pass's
+incremental route was stopped by hand for the make rule's full reroute
+(113.8 minutes in all). Its sign-off passes hold, clock slew and port skew
+in every mode and corner, and misses setup on one gate clone enable at SS
+(-61.6 ps) and slew on 7 pins: the repairs of the second ECO pass timed the
+nets that they changed on placement estimates, and the full reroute laid
+every net again. A probe of a third pass, with a copy of the enable logic
+beside the far clone and repeaters on the long nets
+(`runs/probes/closure-11-third-pass.tcl`, not part of the flow), routed
+clean, and sign-off's slack and electrical checks on it read setup -1.6 ps
+on another clone's enable and one slew pin (`runs/closure-11.rst`).
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture above is the
-closure-10 top's final database (its second ECO pass), on the closure-9
+closure-11 top's final database (its second ECO pass), on the closure-11
 lane's views.
 
 | colour | lane picture | top picture |
@@ -170,8 +165,8 @@ lane's views.
 **RTL freeze.** The RTL of both levels is frozen from commit 08d8bbf on. Two
 changes have been made since. The first, for a listed accuracy miss, makes the chi-square residual
 of `kf_kalman` is 18 bits wide (commit 67dd5ac, `runs/bench-chi-square.rst`).
-A second, for four faults at the west ports that the new bench run
-`stream_first,cand_ahead,ready_start,tag_eight` shows, changes the top's input
+A second, for four faults at the west ports that the bench's cases
+`stream_first`, `cand_ahead`, `ready_start` and `tag_eight` show, changes the top's input
 stage, finder and dispatcher (commit d8354c6, `runs/closure-11.rst`).
 The outlines are goals of the limits: 156.6 x 162.0 um (25,369 um2) for the
 lane and 351.54 x 351.54 um (123,581 um2) for the top.
@@ -304,7 +299,13 @@ the README.
   incrementally to 0 violations in 26.1 min without meeting DRT-1231. In
   closure-10 the retry ran twice (pins of a mask register and of a stub
   input register), and the third incremental route ended with 3,369
-  violations, so the make rule's full reroute ran after 53 minutes.
+  violations, so the make rule's full reroute ran after 53 minutes. In
+  closure-11 it ran twice again (a dispatcher counter's scan enable, then a
+  configuration and a mask register's), and each restart began with the
+  violations that the stopped route had left (846, then 2,316); the third
+  stood at 5,994 after 43 minutes and was stopped by hand for the full
+  reroute (70 minutes). A stopped incremental route is not undone before
+  the next start.
 - The ECO's own sessions time the implementation mode with both corners
   loaded; the sign-off modes' hold is timed in sessions of their own
   (`flow/mode_hold.tcl`, one mode and one corner each, as sign-off), and
@@ -326,9 +327,15 @@ the README.
   enables from `track_ready` (530 ps of its budget outside) missed setup
   (closure-8; a probe of closure-9 at the tree stage: -22.2 ps). Since commit
   2be8b70 a gate whose registers spread over 60 um is cloned per part (the
-  probe: +79.0 ps); in the sign-off run on the closure-10 top's first ECO
-  pass the output and held gate clones' enables still miss setup at SS by
-  27.1 and 20.2 ps. A clone can be left with one register (the output gate's far
+  probe: +79.0 ps). The clones stand by their registers, and their
+  enables are formed at the unit's centre: on the closure-11 top's final
+  database `track_ready` enters at the east edge (x 351 um), reaches the
+  enable logic at x 187 um, and the enable net of the held gate's clone 2
+  runs from x 213 um back east to x 319 um (44.9 fF, 77 ps of wire), so
+  that clone's enable misses setup at SS by 61.6 ps (the `setup` rows of
+  `signoff/pending`). The ECO's repair upsized the net's driver, which the
+  routed wire did not bear out; a copy of the enable logic beside the far
+  clone, fed from the port's buffer, has not been tried. A clone can be left with one register (the output gate's far
   register in the probe), which costs a gate and saves nothing.
 - The top's input ports need about 120 ps of hold delay per bit at SS: the
   port budgets count from the register nearest the mean of all the top's
@@ -377,30 +384,34 @@ the README.
   closure-10 that fixed the clock slew of four return-entry registers that
   stood across a stub bank from their leaf, but it lengthened their shared
   data nets, which the same pass timed on placement estimates: 80 slew pins
-  at SS at sign-off, worst 1.22 ns on one of those registers' D pins.
-- The top's mutation check (sign-off's mutants on the RTL of commit 983c9fe,
-  run closure-11) passes its bars with four survivors. Mutant 19 (lane 0's
-  track credits reset to 0) lost a lane and showed only in throughput; the
-  workload and six_stub runs now fail below the throughput targets, and it
-  fails both (3.986 cycles per track, 71.71 tracks per slot). Mutant 108
-  (`applying` inverted in the finder's slot relabel of the entries) is
-  reached by two events added to the duplicates run, in which a merge drops
-  the group of the entry just behind the window, and gives the same outputs:
-  by the reasoning of that run's commit, the entry is never a tail while its
-  slot is stale and it leaves at the next shift, but no proof of that was
-  run. Mutants 25 (`u_clock.force_on` stuck at 1) and 94 (`end_write` stuck
-  at 1 in a lane clock-gate enable) keep clock gates open and change no
-  output; no bench check sees a gate close in idle, and the idle power ratio,
-  which would, is the project's own check on the netlist. No test catches
-  25, 94 or 108.
+  at SS at sign-off, worst 1.22 ns on one of those registers' D pins. On
+  the closure-11 top's final database 7 pins at SS are over the limit, on
+  nets of about 100 um with one or two loads (a stub-store BUFx3 across the
+  spine, a lane's `bank_addr` output to an ECO hold buffer, a finder wire
+  buffer), which the second pass's repair also timed on placement
+  estimates and which its full reroute then laid again.
+- The top's mutation check (the closure-11 top's sign-off run, bench of
+  commit bc0812b) passes its bars with three survivors: 29 of 30 mutants
+  and 18 of 20 control mutants caught. Mutant 19 (lane 0's track credits
+  reset to 0), a survivor of earlier draws, is caught by the six_stub run's
+  throughput bound. Mutant 108 (`applying` inverted in the finder's slot
+  relabel of the entries) is reached by two events of the duplicates run,
+  in which a merge drops the group of the entry just behind the window, and
+  gives the same outputs: by the reasoning of that run's commit, the entry
+  is never a tail while its slot is stale and it leaves at the next shift,
+  but no proof of that was run. Mutants 25 (`u_clock.force_on` stuck at 1)
+  and 94 (`end_write` stuck at 1 in a lane clock-gate enable) keep clock
+  gates open and change no output; no bench check sees a gate close in
+  idle, and the idle power ratio, which would, is the project's own check on
+  the netlist. No test catches 25, 94 or 108.
 - The dispatcher's address-order scan (commit d8354c6) takes the candidate
   macro's read data straight into its output gate enable and its dispatch
-  registers. On the closure-11 top's final database before its ECO passes,
-  sign-off's slack (a probe run, not recorded) reads -39.6 ps at SS from the
-  macro's `rd_out[123]`, a closure flag of the store word, into that enable,
-  and about -10 ps into `disp_data`; the global-routing probe had read -2.5
-  ps there on placement parasitics. Whether the ECO passes repair it is not
-  known yet.
+  registers. On the closure-11 top's final stage before its ECO passes,
+  sign-off's slack (a probe run, not recorded) read -39.6 ps at SS from the
+  macro's `rd_out[123]`, a closure flag of the store word, into that enable;
+  the ECO passes repaired it, and on the final database (the probe of the
+  second pass) no dispatcher path is among the core clock's five worst,
+  the last of which has +13.3 ps.
 - The lane's mutation check (the closure-11 lane's second sign-off run,
   commit bc0812b) passes its bars with two of its 20 control mutants
   surviving: 96 (the union's `end_write` loses its reset term) and 109
@@ -438,4 +449,4 @@ the README.
 | `scripts/` | floorplan check, placed-timing report, layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | the runs table and a record of each run that decided something |
+| `runs/` | the runs table, a record of each run that decided something, their pictures, and the scripts of probes that are not part of the flow (`runs/probes/`) |
