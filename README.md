@@ -221,11 +221,9 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit 76e9cd5, with an empty HOME and
-an empty build folder, passed in 31 minutes 7 seconds beside the lane's ECO
-route and a probe of the top (19 minutes 57 seconds on commit 9de047e beside
-the top's sign-off run); the commits after it change documents, `runs/` and
-the README.
+A rehearsal of `.ci/run` on a clone of commit fe48d70, with an empty HOME and
+an empty build folder, passed in 20 minutes 11 seconds; the commits after it
+change documents and the README.
 
 ## Known weaknesses of the flow
 
