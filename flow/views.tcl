@@ -3,7 +3,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(ABSTRACT_SOURCE)
 set corner $::env(CORNERS)
-load_design $stage.odb $stage.sdc
+
+# The model would count the port driver's own delay into every arc, the clock
+# port's too, and set_drive does not take a driving cell off (the lane's clock
+# port kept 15.3 ps at FF under set_drive 0, run closure-11). So the view is
+# written from a copy of the stage's SDC without its driving cells.
+set file [open $::env(RESULTS_DIR)/$stage.sdc]
+set lines [split [read $file] "\n"]
+close $file
+set kept [lsearch -all -inline -not -glob $lines {set_driving_cell *}]
+if {[llength $kept] == [llength $lines] || [lsearch -glob $kept {*set_driving_cell*}] >= 0} {
+  error "views.tcl: $stage.sdc has no driving cells to leave out, or one left in"
+}
+set file [open $::env(RESULTS_DIR)/views_$corner.sdc w]
+puts -nonewline $file [join $kept "\n"]
+close $file
+load_design $stage.odb views_$corner.sdc
 
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
@@ -14,9 +29,7 @@ if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 
-# The model would count the port driver's own delay into every arc, and the
-# clock's source latency belongs to the top.
-set_drive 0 [all_inputs]
+# The clock's source latency belongs to the top.
 set_clock_latency -source 0 [all_clocks]
 
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
