@@ -71,7 +71,7 @@
       "+test=duplicates",
       "+test=mbist",
       "+test=mbist_fault +mbist_fault",
-      "+test=stream_first,cand_ahead,ready_start,tag_eight,mbist_abort,last_slot,stall_timing"
+      "+test=stream_first,cand_ahead,ready_start,tag_eight,mbist_abort,last_slot,stall_timing,ring_phase"
     ],
     "instance": "dut.u_lane0"
   },

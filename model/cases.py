@@ -1835,15 +1835,9 @@ def retagged(event, tag):
     return copy
 
 
-def stall_timing():
-    """From a core reset, an event of five one-track groups held under track_ready low for a
-    stall, then a one-track probe event on the idle engine, three times, with stalls of 300,
-    304 and 310 cycles. The probe must leave the same number of cycles after its release
-    every time. Lane 0 gets two of the five groups, so one of its words waits in the receive
-    buffer and keeps the lane clock running through the stall while its ring has no work."""
-    case = Case("stall_timing", 18, watchdog=8000)
-    held = spread_event(case.rng, 0, 5, spares=0)
-    probe = spread_event(case.rng, 0, 1, spares=0)
+def stalled_probes(case, held, probe):
+    """Three rounds from a core reset: the held event under track_ready low for 300, 304 or
+    310 cycles, then the probe on the idle engine, which must leave equally late each time."""
     for stall in (300, 304, 310):
         case.core_reset()
         case.ready(READY_LOW)
@@ -1858,11 +1852,41 @@ def stall_timing():
         case.send_all()
         case.drain()
         case.command(OP_LATENCY, a=1)
+
+
+def stall_timing():
+    """From a core reset, an event of five one-track groups held under track_ready low for a
+    stall, then a one-track probe event on the idle engine, three times, with stalls of 300,
+    304 and 310 cycles. The probe must leave the same number of cycles after its release
+    every time. Lane 0 gets two of the five groups, so one of its words waits in the receive
+    buffer and keeps the lane clock running through the stall while its ring has no work."""
+    case = Case("stall_timing", 18, watchdog=8000)
+    held = spread_event(case.rng, 0, 5, spares=0)
+    probe = spread_event(case.rng, 0, 1, spares=0)
+    stalled_probes(case, held, probe)
+    return case
+
+
+def ring_phase():
+    """The stall_timing probe for the last lane. Eight held groups give every lane two, so
+    every lane clock runs through the stall while its ring has no work. The probe has eight
+    groups as well, seven of two stubs and a last of eight, which the dispatcher's scan sends
+    to lane 3. That track finishes long after the others, so the probe leaves as late as the
+    ring of lane 3 allows."""
+    case = Case("ring_phase", 19, watchdog=8000)
+    rng = case.rng
+    held = spread_event(rng, 0, 2 * LANES, spares=0)
+    probe = spread_event(rng, 0, 2 * LANES, spares=0)
+    for candidate in probe.candidates[:-1]:
+        kept = rng.sample(range(LAYERS), 2)
+        candidate.ids = [stub_id if layer in kept else None for layer, stub_id in enumerate(candidate.ids)]
+    stalled_probes(case, held, probe)
     return case
 
 
 RUNS = [workload, six_stub, quarter, idle, core_reset, ctrl_reset, backpressure, limits, duplicates, mbist,
-        mbist_fault, stream_first, cand_ahead, ready_start, tag_eight, mbist_abort, last_slot, stall_timing]
+        mbist_fault, stream_first, cand_ahead, ready_start, tag_eight, mbist_abort, last_slot, stall_timing,
+        ring_phase]
 
 
 def main():
