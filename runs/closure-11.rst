@@ -546,7 +546,8 @@ Probe of a third ECO pass
 
 While the sign-off ran, a probe tried the fix for both open timing items on
 the second pass's routed database, in a variant folder of its own
-(``runs/probes/closure-11-third-pass.tcl``, four threads; not part of the
+(``runs/probes/closure-11-third-pass.tcl``, run at commit fe48d70, which
+``flow/eco3.tcl`` later replaced; four threads; not part of the
 flow):
 
 - The enable logic of ``u_return/u_held_gate`` (an OR3, an OAI21 and a
@@ -574,6 +575,212 @@ clone, and the next pass should feed the copy from a buffer of its own on
 the port and buffer ``bank_fail[1]``. It is to become a scripted stage of
 the flow on the second pass's routed database, with its final and views;
 that, and a sign-off on its result, did not fit in this session.
+
+Third ECO pass
+--------------
+
+The probe became a stage of the flow, the variant ``eco3`` on the second
+pass's routed database (``flow/eco3.tcl``, ``flow/eco3.mk``, commit
+c4e3082; ``make top-views`` runs it ahead of the top's views). It finds
+the cells that it edits by their names on this database and checks the
+structure each edit rests on, so a rebuild that renames them stops it.
+Against the probe it changes three things:
+
+- The copy's ``track_ready`` input comes from a BUFx6f of its own beside
+  the port's buffer ``wire2513``, so the port buffer's net keeps its wire
+  and the output gate's clone 1 its slack (the probe's tap had cost it
+  8.8 ps).
+- The lane output ``bank_fail[1]``, the one slew pin left in the probe, gets
+  a BUFx6f beside its driver, the collar's INVx2 at x 236 um, for its far
+  load 63 um away.
+- Two near-critical paths get faster cells in place: the four buffers of
+  the candidate port's gate enable that were not SLVT become SLVT (the
+  flavours share one layout, so their wires stay), and the BUFx2 with 20
+  loads on the stub store's ``read_valid[3]`` path becomes a BUFx4f. A
+  first trial of the stage put a repeater half way along that enable and
+  along the output gate clone's, and the session's placement estimate of
+  the split wires read both 44 ps worse than the extracted single wire (the
+  estimate times new wires at the platform's signal resistance, about twice
+  that of the routed layers), so the repeaters were left out.
+
+The pass's own session, both corners loaded, read at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - before (ps)
+     - after (ps)
+   * - ``u_return/u_held_gate/u_icg_clone_2/ENA``
+     - -60.3
+     - +228.1
+   * - ``u_return/u_held_gate/u_icg_clone_1/ENA``
+     - +33.1
+     - +31.7
+   * - ``u_return/u_out_gate/u_icg_clone_1/ENA``
+     - +8.5
+     - +5.3
+   * - ``u_input/u_cand_port/u_in_gate/u_icg/ENA``
+     - +5.6
+     - +46.3
+   * - ``u_stub_store/read_valid[3]``
+     - +0.9
+     - +25.5
+
+18 cells were added (the three enable gates, six side buffers, five
+relays, four slew repeaters), one resized and four swapped in flavour; 31
+nets lost their wires. The incremental route took 40.4 min at six threads,
+from 554 violations after its first pass to 0 after six, with no pin
+without access; the final stage 6.7 min and the views 3.0 min (``make
+top-views FLOW_TOP_LANE_VIEWS_TARGET=``).
+
+The third pass's final database:
+
+.. image:: pictures/closure-11-top-final-eco3.png
+   :alt: Top of run closure-11, final database after the third ECO pass: the four lanes (charcoal), the SRAMs (slate blue), the candidate path (orange), the return unit (blue), the stub store (purple) and the top-level cells (green)
+
+Lane views without the port driver
+----------------------------------
+
+``flow/views.tcl`` took the port driver out of the lane's views with
+``set_drive 0``, on the understanding that this replaces the SDC's
+``set_driving_cell``. It does not: a scratch session on the lane's final
+database read the same 15.3 ps at FF on the clock port (``clk (in)``) with
+the driving cell, after ``set_drive 0`` and after ``set_input_transition
+0``. So every arc of the lane's views carried the delay of a BUFx4 driving
+the lane's clock pin, and the top's tree, balanced on these views, clocks
+the lanes' registers that much early against its own. Since commit d8fa101
+the views are written from a copy of the stage's SDC without its driving
+cells. Written so from the same lane database, the clock tree paths read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - min before
+     - min after
+     - max before
+     - max after
+   * - slow
+     - 336.8
+     - 305.2
+     - 435.9
+     - 399.3
+   * - typical
+     - 249.3
+     - 231.2
+     - 330.9
+     - 309.5
+   * - fast
+     - 198.8
+     - 187.2
+     - 272.5
+     - 258.9
+
+The abstract LEF and the GDS are unchanged. ``make -o lane-eco-final
+lane-views`` wrote the lane's views again in place (3.4 min), without the
+lane's stale ECO route (above); the top's stages up to its second ECO pass
+stay as built on the earlier views, so its stamps from synthesis on are
+stale and a rebuild starts there.
+
+Sign-off's slack check on the second pass's final database with the new
+views (``--only slack -j 6``, a clone naming them, own output folder, not
+recorded): hold +1.5 ps at FF (``u_lane2/bank_ren`` into a stub bank's
+``ce_in``; +3.5 ps on the old views, on an AXI path), 100 endpoints under
+5 ps at FF, nearly all of them lane outputs into the return unit's entries
+(``u_return/g_lane[3].g_entry[3].entry_data[114]`` from +17.4 ps to
++5.6 ps); setup unchanged at -61.6 ps on the held gate's clone, and the
+stub store's ``read_valid[3]`` (+0.9 ps, from lane 3's bank address) no
+longer among the worst. Flat timing reads the same lane outputs 13.6 ps
+short of hold at FF, so the views account for about 12 of the 31 ps
+between the two, and the other 19 ps are not explained.
+
+Sign-off of the third pass
+--------------------------
+
+A probe (``--only slack,electrical -j 8``, own output folder, not recorded)
+on the third pass's final database with the new lane views read setup
++1.2 ps at SS, hold +1.5 ps at FF and no slew pin, and failed only on the
+pending rows of setup and slew, which had nothing left under them. They
+went, and ``signoff run signoff/opaleye_kf.toml -j 8 --record`` (signoff
+1.6d, 68 min, beside ``make physical-checks``, ``make scan-shift-top`` and
+``make flat-timing``) ended in **SIGNOFF OPEN**, 28 checks passed, open:
+drc, on its pending ``tool:`` row alone; not applicable: frozen, antenna,
+rebuilt, faults, record.
+
+- Setup +1.2 ps at SS (``track_ready`` into the enable of
+  ``u_return/u_out_gate``'s clone 1), +125.0 ps at TT, +189.8 ps at FF;
+  the held gate's clone 2 is off the worst list. Shift has +653.6 ps at SS.
+- Hold +13.5 ps at SS, +4.2 ps at TT and +1.5 ps at FF (``u_lane2/bank_ren``
+  into a stub bank's ``ce_in``), in every mode.
+- Electrical: no slew or capacitance pin over its limit (19 of 19).
+- Clocks: clock slew 34.5 ps at TT, port skew 34.1 ps of 58.8 ps at SS
+  (core clock), 21 of 21.
+- DRC: the same 658 M4.W.3 markers, the other 3 items passed; ``make
+  drc-nested`` on them passes (0 of 658 off the 472 M4 supply pins).
+- Passed: lock, placement, size, grid, structure, design, equiv, crossings,
+  parasitics, corners, macros, bench (15 of 15, 10.9 s of simulation),
+  gatesim (24 of 24), exceptions, constrained, sdc, power (275.67 mW),
+  routing (0 violations, 549,508 um), IR (1.284% VDD, 1.485% VSS),
+  coverage (99.07% of lines, 98.43% of branches), LVS, mutants (29 of 30,
+  19 of 20 control; survivors 25 and 108), rtl, levels, goals.
+  ``runs/signoff.csv`` recorded.
+
+``make physical-checks``: FAIL on the two plain channels only (19.12 and
+21.28 um), 99.91% of 62,451 flops gated, SLVT 1.94% (top 17.46%), the top
+55.0% starting and 60.0% final. ``make scan-shift-top``: PASS, 56 chains,
+62,451 flops, longest 1,140. ``make flat-timing``: FAIL on hold.
+
+.. code-block:: text
+
+   mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  into lanes setup  into lanes hold  out of lanes setup  out of lanes hold
+   func   SS      14.2       0.0        -17.6     -447.3    185.0             95.8             57.6                -12.4
+   func   FF      206.2      0.0        -13.5     -2466.3   462.0             53.2             315.2               -13.5
+   shift  SS      660.3      0.0        -12.4     -402.5    5307.8            146.0            4663.0              -12.4
+   shift  FF      801.7      0.0        -13.5     -2466.3   5571.0            71.6             4727.2              -13.5
+   mbist  SS      14.2       0.0        -17.6     -447.3    185.0             95.8             57.6                -12.4
+   mbist  FF      206.2      0.0        -13.5     -2466.3   462.0             53.2             315.2               -13.5
+
+The flat hold miss at FF is on the same lane outputs that sign-off reads
+with 1.5 to 5 ps. A session with sign-off's own constraints and views on
+``ret_data[114]`` of lane 3 shows why: the lane's view has one
+clock-to-output arc a pin, 289 ps at that load, which sign-off takes for
+hold too (274.4 ps after its early derate), while flat the path from the
+lane's clock pin through its register, an inverter and the output buffer
+takes 250.4 ps. The launch register's own clock latency inside the lane is
+188.6 ps, near the view's shortest (187.2 ps), and the top's tree was
+balanced on views whose lane latencies held the BUFx4 above.
+
+Bench for the top's survivors
+-----------------------------
+
+The sign-off of the top left mutants 25, 94 and 108. A new case,
+``ring_phase`` in the twelfth run of both bench lists (commit c0596ed),
+repeats ``stall_timing``'s probe for lane 3: eight held groups keep every
+lane clock running through stalls of 300, 304 and 310 cycles, and the
+probe's last group, of eight stubs, goes to lane 3, whose filter then
+decides when the probe leaves. Mutant 94 (lane 3's ``end_write`` stuck at
+1 in its filter enable) keeps lane 3's ring counter turning while the ring
+is idle, and the case fails on it: ``BENCH FAIL [ring_phase] cycle 12453:
+the repeated event left 247 cycles after its release, 251 the first
+time`` (the mutant's own run, rebuilt with the new bench). The twelfth run
+grows from 11,091 to 13,240 cycles.
+
+Mutant 108 (the finder's ``applying`` inverted in the ``entry_slot``
+logic) stops the rename of the slot of the entry just behind the window in
+a merge cycle. That slot is read only when the entry is the tail of its
+group as it leaves, and after a merge that drops its group it never is:
+the partner's tail flag is cleared in the same cycle, the active group's
+tail is the newest candidate at entry 0, and the stale slot is overwritten
+at the next shift. A scratch simulation reached that state in the
+``duplicates`` run and compared every port output in every cycle of all
+twelve runs with and without the mutant: no difference (the same
+comparison shows mutant 94 from cycle 583). No proof was run. Mutant 25
+(the clock root's ``force_on`` stuck at 1) keeps the root gates of the
+lanes, the stub store and the candidate path open; by reading, every
+register behind them has an enable of its own, but not every register of
+the stub store and the candidate path was read, and no proof was run. The
+same every-cycle comparison found no port difference.
 
 Open at the end of the run
 --------------------------

@@ -979,11 +979,61 @@ command's worst over modes and corners. Area is standard cells and taps.
      - ``runs/closure-11.rst``
    * - closure-11
      - ``opaleye_kf``
-     - probe of a third pass on the second pass's route (``runs/probes/closure-11-third-pass.tcl``): the held gate's enable logic copied beside its far clone, repeaters on three long nets, incremental route; ``--only slack,electrical``, not recorded
+     - probe of a third pass on the second pass's route (``runs/probes/closure-11-third-pass.tcl``, run at commit fe48d70; ``flow/eco3.tcl`` replaced it): the held gate's enable logic copied beside its far clone, repeaters on three long nets, incremental route; ``--only slack,electrical``, not recorded
      - -1.6 (sign-off, SS)
      - -0.002 (sign-off, SS)
      - +3.5 (sign-off, FF)
      - 
      - 0 (router)
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``kf_lane``
+     - views written again in place from the same final database with ``flow/views.tcl`` of commit d8fa101, without the SDC's driving cells (``make -o lane-eco-final lane-views``): clock tree paths 31.6 to 36.6 ps lower at SS, 11.6 to 13.6 ps at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - sign-off's slack on the second pass's final database with those views (``--only slack``, not recorded)
+     - -61.6 (sign-off, SS)
+     - -0.06 (sign-off, SS)
+     - +1.5 (sign-off, FF)
+     - 
+     - 
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``kf_lane``
+     - the same final database signed off again with the bench of commit c0596ed (``--record``): SIGNOFF PASS, 28 passed, figures unchanged; 18 of 20 control mutants caught
+     - +14.2 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     - none
+     - 0
+     - 13,233 (cell area in the record)
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - third ECO pass (``flow/eco3.tcl``, variant ``eco3``): enable logic copied beside the held gate's far clone, slew repeaters, faster buffers on two paths; incremental route 40.4 min to 0 violations; final and views
+     - +5.3 (flow, the pass's view of its five endpoints)
+     - 
+     - 
+     - 
+     - 0
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - sign-off's slack and electrical checks on the third pass's final database (``--only slack,electrical``, own output folder, not recorded): the setup and slew rows have nothing under them
+     - +1.2 (sign-off, SS)
+     - 0
+     - +1.5 (sign-off, FF)
+     - 
+     - 
      - not read
      - ``runs/closure-11.rst``

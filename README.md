@@ -8,94 +8,94 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Top of run closure-11 on the current RTL, final database after both ECO passes: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-11-top-final.png)
+![Top of run closure-11 on the current RTL, final database after its third ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-11-top-final-eco3.png)
 
-**The lane is signed off; the top, and so the design, is not.** Run
-closure-11 (`runs/closure-11.rst`) built both levels again on the RTL of
-commit d8354c6, which lets the two input streams run on their own: before
-it, a source that sent an event's stubs before its candidates, or the
-reverse, stopped the engine, the candidate port stopped after 26 candidates
-until the event's last stub had arrived, ready fell for a cycle at every
-event start, and a tag difference of 8 dropped the wrong event. The bench
-(12 runs, one of them for these four cases), coverage and mutants pass on
-the new RTL, and the throughput targets hold (91.65 tracks per slot, 3.000
-cycles per six-stub track).
+**The lane is signed off, and the top passes every sign-off check but the
+drc rule of one `tool:` row.** Run closure-11 (`runs/closure-11.rst`) built
+both levels again on the RTL of commit d8354c6, which lets the two input
+streams run on their own: before it, a source that sent an event's stubs
+before its candidates, or the reverse, stopped the engine, the candidate
+port stopped after 26 candidates until the event's last stub had arrived,
+ready fell for a cycle at every event start, and a tag difference of 8
+dropped the wrong event. The bench (12 runs, one of them for these four
+cases), coverage and mutants pass on the new RTL, and the throughput
+targets hold (91.65 tracks per slot, 3.000 cycles per six-stub track).
 
 The lane's RTL and flow did not change (the ECO script's change of commit
 4090e58 acts only where there is a control clock). Its rebuild passes
-sign-off with the figures of closure-9 (**SIGNOFF PASS**, 28 checks), also
-on the bench of commit bc0812b, whose three new cases catch three of the
-lane's five surviving mutants.
+sign-off with the figures of closure-9 (**SIGNOFF PASS**, 28 checks), last
+on the bench of commit c0596ed.
 
-The top was built on the new RTL and the rebuilt lane's views through both
-ECO passes (`make top-views`), and its sign-off run (`signoff run
-signoff/opaleye_kf.toml -j 8 --record`, on the final database of the second
-pass) ends in **SIGNOFF OPEN**: 26 checks pass, and slack, electrical and
-drc fail only on items of the pending list. It misses setup at SS by 61.6 ps on one endpoint
-(`track_ready` into a return-unit gate clone whose enable net runs 106 um
-back east), slew on 7 pins at SS, and the 658 M4.W.3 markers of the register
-files nested in the lanes (a `tool:` row). Hold, clock slew, port skew,
-capacitance, LVS, routing, IR and the rest pass. Closure-10's -545 ps of
-setup on the AXI inputs is gone: its cause was the ECO's own two-corner
-hold view, and `flow/eco.tcl` now leaves hold within the control clock to
-the sign-off modes' sessions. The table below names the run of each figure,
-and `signoff/pending` holds every open item with its cause. No release has
-been made.
+The top was built on the new RTL and the rebuilt lane's views through three
+ECO passes (`make top-views`). Its sign-off run (`signoff run
+signoff/opaleye_kf.toml -j 8 --record`, on the final database of the third
+pass, with lane views written without the port driver since commit
+d8fa101) ends in **SIGNOFF OPEN**: 28 checks pass, and drc fails only on
+the 658 M4.W.3 markers of the register files nested in the lanes, a
+`tool:` row for which `make drc-nested` stands in and passes. Setup is met
+by 1.2 ps at SS and hold by 1.5 ps at FF; clock slew, port skew, slew,
+capacitance, LVS, routing, IR and the rest pass. The project's own flat
+timing of both netlists still reads the lanes' outputs 13.5 ps short of
+hold at FF (weaknesses). The table below names the run of each figure, and
+`signoff/pending` holds every open item with its cause. No release has been
+made.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
 run. Lane figures are the sign-off command's on the final lane of run closure-11
-(`signoff run signoff/kf_lane.toml -j 6 --record`, SIGNOFF PASS), which are
-closure-9's but for the workload power (55.36 mW against 55.39 mW), unless a
-row says otherwise; top figures are from
-the sign-off run of closure-11 on the top's final database (its second ECO
-pass, on the new RTL and the rebuilt lane's views; `signoff run
-signoff/opaleye_kf.toml -j 8 --record`) unless a row names another run. Slack is at every mode and corner
+(`signoff run signoff/kf_lane.toml -j 6 --record`, SIGNOFF PASS, bench of
+commit c0596ed), which are closure-9's but for the workload power (55.36 mW
+against 55.39 mW), unless a row says otherwise; top figures are from the
+sign-off run of closure-11 on the top's final database (its third ECO pass,
+on the new RTL and lane views written without the port driver; `signoff run
+signoff/opaleye_kf.toml -j 8 --record`, SIGNOFF OPEN on the drc `tool:` row
+alone) unless a row names another run. Slack is at every mode and corner
 with 5% OCV. The specification's targets apply at sign-off, which the lane
-has passed and the top has not.
+has passed and the top has passed but for that row.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (as closure-9); top -61.6 ps at SS on 1 of 17,572 endpoints, `track_ready` into the enable of `u_return/u_held_gate`'s clone 2, whose last net runs 106 um (weaknesses); met at TT (+77.5 ps) and FF (+158.0 ps); the next endpoints at SS have +0.9 ps (`u_stub_store/read_valid[3]`) and +4.3 ps | closure-11 |
-| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (as closure-9); top met in every mode, +14.2 ps at SS, +8.2 ps at TT, +3.5 ps at FF (`u_axi/g_cfg[17].word[15]` into `u_cand_path/u_lane_config/image[287]`) | closure-11 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (as closure-9); top met, +1.2 ps at SS (`track_ready` into the enable of `u_return/u_out_gate`'s clone 1, weaknesses), +125.0 ps at TT, +189.8 ps at FF; the held gate's clone 2, -61.6 ps after the second ECO pass, is met since the third | closure-11 |
+| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (as closure-9); top met in every mode, +13.5 ps at SS, +4.2 ps at TT, +1.5 ps at FF (`u_lane2/bank_ren` into a stub bank's `ce_in`); flat timing of both netlists reads the lanes' outputs 13.5 ps short at FF (weaknesses) | closure-11 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.65 (the workload offers 92 per slot; 91.89 on the RTL before commit d8354c6) | bench `test=workload`, closure-11 |
 | cycles per six-stub track, at most 3.0 | 3.000 with one candidate per track and 140 tracks an event; 2.98 to 3.01 with events of 16 to 240 tracks, the event boundary costing nothing in steady state; 3.138 with 1.5 candidates per track (weaknesses) | bench `test=six_stub`, a simulation probe of closure-11 |
 | no two output tracks from candidates arriving within one window share the programmed number of stubs (default four) | **missed.** What holds is weaker: when a group closes, no group then open shares matching stubs with it in T or more layers, counting pairs of members that arrived within `WINDOW_DEPTH` of each other, and a closed group can no longer be linked. Case at depth 12 and threshold 4: c0 carries stubs 10 to 17 in layers 0 to 7, c1 to c10 share no stub with any other, c11 carries 10 and 11 in layers 0 and 1 and 24 to 27 in layers 4 to 7, c12 carries 12 and 13 in layers 2 and 3 and 34 to 37 in layers 4 to 7, c13 carries 10 to 13 in layers 0 to 3, 24 and 25 in layers 4 and 5 and 36 and 37 in layers 6 and 7. c0 closes alone when c13 arrives, and c13 then merges c11 and c12, so both tracks fit stubs 10 to 13 although c0 and c11 arrived 11 apart | the reference model's finder (`model/engine.py`) on this case gives the groups (c0) and (c11, c12, c13); the weaker guarantee is checked by the model on every bench run |
 | size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,767 synthesized on the current RTL (size check passes) | closure-1, closure-11 |
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
-| SLVT at most 32% of instances | lane 0%; top 17.45%; 1.94% of all instances with each lane counted four times | `make physical-checks` on the closure-11 finals |
-| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.0% starting, 59.9% final at 351.54 um, routed without overflow or router violation in its own stages and in both ECO passes | `make physical-checks` on the closure-11 finals |
+| SLVT at most 32% of instances | lane 0%; top 17.46%; 1.94% of all instances with each lane counted four times | `make physical-checks` on the closure-11 finals |
+| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.0% starting, 60.0% final at 351.54 um, routed without overflow or router violation in its own stages and in its three ECO passes | `make physical-checks` on the closure-11 finals |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,451 (fine gates alone 98.83%) | `make physical-checks` on the closure-11 finals |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
 | idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.2596% VDD / 0.3214% VSS, fed at the top's M7 crossings (closure-11, as closure-9 and closure-7); top 1.284% VDD / 1.486% VSS on the bump mesh (as closure-10); both pass (1.81% VSS for the two added) | closure-11 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (as closure-9); top 34.3 ps at TT, port skew 34.1 ps of 58.8 ps at SS (core clock), both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-11 |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.2596% VDD / 0.3214% VSS, fed at the top's M7 crossings (closure-11, as closure-9 and closure-7); top 1.284% VDD / 1.485% VSS on the bump mesh; both pass (1.81% VSS for the two added) | closure-11 |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (as closure-9); top 34.5 ps at TT, port skew 34.1 ps of 58.8 ps at SS (core clock), both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-11 |
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 24 of 24 at each) | gatesim of the closure-11 sign-off runs |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the top's (62,451 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` and `make scan-shift-top` on the closure-11 finals |
-| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage and mutants pass at both levels (top: survivors 25, 94 and 108; lane: survivors 96 and 109; all listed under the weaknesses) | the closure-11 sign-off runs of both levels with the bench of commit bc0812b, CI |
-| DRC, LVS, routing | lane: all pass (closure-11, as closure-9); top: LVS and routing pass (no router violation); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row, tried again in this run; `make drc-nested` passes on its markers) | closure-11 |
+| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage (top 99.07% of lines, 98.43% of branches) and mutants pass at both levels (top: 29 of 30 and 19 of 20 control mutants caught, survivors 25 and 108; lane: survivors 96 and 109; all listed under the weaknesses) | the closure-11 sign-off runs of both levels with the bench of commit c0596ed, CI |
+| DRC, LVS, routing | lane: all pass (closure-11, as closure-9); top: LVS and routing pass (no router violation, 549,508 um of wire); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row, tried again in this run; `make drc-nested` passes on its markers) | closure-11 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
-project's own checks, run on the closure-11 finals of both levels:
-`make physical-checks` fails on the two plain channels of the
-`plain_channels` row. `make flat-timing` fails: setup -31.4 ps at SS on the
-same gate clone enable as the sign-off's setup row, hold -17.2 ps at SS
-(`u_input/u_stub_port/port_ready`) and -13.6 ps at FF, out of the lanes
-hold -12.6 ps at SS and -13.6 ps at FF; into the lanes it meets setup and
-hold (the `flat_timing` row). `make scan-shift-lane` (12 chains, 13,670
-flops, longest 1,140) and `make scan-shift-top` (56 chains, 62,451 flops,
-longest 1,140) pass. The rest of `make own-checks` last ran on the finals of
-lane-route-2 and top-route-3. Of the hand-off, the lane's files (views,
-netlists, parasitics, the SDC of each mode) were written, into the build
-folder, from the closure-9 lane; `make mbist-final` passes on the closure-9
-lane and the closure-10 top, and `make ir-pictures` drew both levels' drop
-maps from the sign-off runs of closure-10 (the top's is
+project's own checks, run on the closure-11 finals of both levels (the
+top's third ECO pass): `make physical-checks` fails on the two plain
+channels of the `plain_channels` row. `make flat-timing` meets setup (+14.2
+ps at SS) and fails hold: -17.6 ps at SS (`stub_valid` into
+`u_input/u_stub_port/port_ready`, on the check's own input budget) and
+-13.5 ps at FF, out of the lanes -12.4 ps at SS and -13.5 ps at FF, where
+sign-off on the lane's views reads +5.7 ps on the same path (the
+`flat_timing` row gives the cause). `make scan-shift-lane` (12 chains,
+13,670 flops, longest 1,140) and `make scan-shift-top` (56 chains, 62,451
+flops, longest 1,140) pass, and `make drc-nested` passes on the sign-off
+run's 658 M4.W.3 markers. The rest of `make own-checks` last ran on the
+finals of lane-route-2 and top-route-3. Of the hand-off, the lane's files
+(views, netlists, parasitics, the SDC of each mode) were written, into the
+build folder, from the closure-9 lane; `make mbist-final` passes on the
+closure-9 lane and the closure-10 top, and `make ir-pictures` drew both
+levels' drop maps from the sign-off runs of closure-10 (the top's is
 `doc/pictures/opaleye_kf_ir.png`); `make handoff` for the top, the power
-table and `make signoff` from a clean clone have not been run, since no top
-has been signed off.
+table and `make signoff` from a clean clone have not been run.
 
 ## Status of the two levels
 
@@ -109,8 +109,9 @@ against its 0.5% share, power 55.36 mW, no DRC or router violation, gatesim
 24 of 24 (MBIST on the final netlist among them). These are the figures of
 closure-9's lane (`runs/closure-9.rst`) but for the power, whose activity
 comes from the bench of the new top RTL (55.39 mW before). The run was
-repeated on the same database with the bench of commit bc0812b, with the
-same figures. The top of closure-11 is built on this lane's views.
+repeated on the same database with the benches of commits bc0812b and
+c0596ed, with the same figures. The top of closure-11 is built on this
+lane's views.
 
 **Top.** Closure-8 to closure-10 found and fixed the top's port skew miss
 in its clock: the return unit's output registers, at the east end of the
@@ -125,22 +126,24 @@ the AXI inputs, whose hold buffers came from the ECO's own two-corner view
 modes' sessions, which delay only what they read under the margin).
 
 The closure-11 top, on the new RTL, routed without overflow or router
-violation in its own stages and in both ECO passes; its second pass's
+violation in its own stages and in each ECO pass; the second pass's
 incremental route was stopped by hand for the make rule's full reroute
-(113.8 minutes in all). Its sign-off passes hold, clock slew and port skew
-in every mode and corner, and misses setup on one gate clone enable at SS
-(-61.6 ps) and slew on 7 pins: the repairs of the second ECO pass timed the
-nets that they changed on placement estimates, and the full reroute laid
-every net again. A probe of a third pass, with a copy of the enable logic
-beside the far clone and repeaters on the long nets
-(`runs/probes/closure-11-third-pass.tcl`, not part of the flow), routed
-clean, and sign-off's slack and electrical checks on it read setup -1.6 ps
-on another clone's enable and one slew pin (`runs/closure-11.rst`).
+(113.8 minutes in all). After the second pass, sign-off missed setup on one
+gate clone enable at SS (-61.6 ps) and slew on 7 pins, since that pass's
+repairs timed the nets they changed on placement estimates and its full
+reroute then laid every net again. The third pass (`flow/eco3.tcl`, after
+its probe `runs/probes/closure-11-third-pass.tcl`, run at commit fe48d70)
+copies the clone's enable logic beside it, buffers the long nets and gives
+two near-critical paths faster buffers; its incremental route took 40.4
+minutes. Its sign-off passes every check but the drc `tool:` row, on lane
+views written without the port driver (commit d8fa101), which moved the
+lanes' outputs' hold at FF from 13.2 ps to 1.5 ps at least
+(`runs/closure-11.rst`).
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture above is the
-closure-11 top's final database (its second ECO pass), on the closure-11
+closure-11 top's final database (its third ECO pass), on the closure-11
 lane's views.
 
 | colour | lane picture | top picture |
@@ -330,11 +333,31 @@ change documents and the README.
   database `track_ready` enters at the east edge (x 351 um), reaches the
   enable logic at x 187 um, and the enable net of the held gate's clone 2
   runs from x 213 um back east to x 319 um (44.9 fF, 77 ps of wire), so
-  that clone's enable misses setup at SS by 61.6 ps (the `setup` rows of
-  `signoff/pending`). The ECO's repair upsized the net's driver, which the
-  routed wire did not bear out; a copy of the enable logic beside the far
-  clone, fed from the port's buffer, has not been tried. A clone can be left with one register (the output gate's far
-  register in the probe), which costs a gate and saves nothing.
+  that clone's enable missed setup at SS by 61.6 ps after the second ECO
+  pass. The ECO's repair upsized the net's driver, which the routed wire did
+  not bear out. The third pass (`flow/eco3.tcl`) copies the enable logic
+  beside the far clone and feeds it from the port's buffer through a buffer
+  of its own; the output gate's clone 1 keeps its enable from the centre
+  and has the least setup slack of the top. A clone can be left with one
+  register (the output gate's far register in the probe of closure-9),
+  which costs a gate and saves nothing.
+- The top's third ECO pass is written for the closure-11 database: it
+  finds its cells by name and checks the structure of each edit, and a
+  rebuild of the top that names them otherwise stops it with an error, so
+  such a rebuild needs the pass written again from its own sign-off (or
+  the views and sign-off pointed back at the second pass's variant `eco`).
+- Until commit d8fa101 the views were written with the SDC's driving cell
+  on every input, since `set_drive 0` does not take a driving cell off in
+  OpenSTA, so each arc of the lane's views held the delay of a BUFx4 driving
+  its clock pin (31.6 to 36.6 ps at SS, 11.6 to 13.6 ps at FF). The top of
+  closure-11 was synthesized, placed, clock-balanced and repaired on those
+  views; its third ECO pass and its sign-off read the views written since,
+  from the same lane database (`runs/closure-11.rst`, Lane views without the
+  port driver). On the new views the lanes' outputs reach the stub banks and the
+  return unit's entries with 1.5 ps of hold at FF at least, and 87 of them
+  with under 5 ps, where the old views gave 13.2 ps at least. The top's
+  stages from synthesis on are stale in the build, so the next build of
+  the top balances its tree on the new views.
 - The top's input ports need about 120 ps of hold delay per bit at SS: the
   port budgets count from the register nearest the mean of all the top's
   registers, the input registers capture at their late arrival, and no
@@ -382,26 +405,32 @@ change documents and the README.
   closure-10 that fixed the clock slew of four return-entry registers that
   stood across a stub bank from their leaf, but it lengthened their shared
   data nets, which the same pass timed on placement estimates: 80 slew pins
-  at SS at sign-off, worst 1.22 ns on one of those registers' D pins. On
-  the closure-11 top's final database 7 pins at SS are over the limit, on
+  at SS at sign-off, worst 1.22 ns on one of those registers' D pins. After
+  the second ECO pass of closure-11, 7 pins at SS were over the limit, on
   nets of about 100 um with one or two loads (a stub-store BUFx3 across the
   spine, a lane's `bank_addr` output to an ECO hold buffer, a finder wire
-  buffer), which the second pass's repair also timed on placement
-  estimates and which its full reroute then laid again.
-- The top's mutation check (the closure-11 top's sign-off run, bench of
-  commit bc0812b) passes its bars with three survivors: 29 of 30 mutants
-  and 18 of 20 control mutants caught. Mutant 19 (lane 0's track credits
-  reset to 0), a survivor of earlier draws, is caught by the six_stub run's
-  throughput bound. Mutant 108 (`applying` inverted in the finder's slot
-  relabel of the entries) is reached by two events of the duplicates run,
-  in which a merge drops the group of the entry just behind the window, and
-  gives the same outputs: by the reasoning of that run's commit, the entry
-  is never a tail while its slot is stale and it leaves at the next shift,
-  but no proof of that was run. Mutants 25 (`u_clock.force_on` stuck at 1)
-  and 94 (`end_write` stuck at 1 in a lane clock-gate enable) keep clock
-  gates open and change no output; no bench check sees a gate close in
-  idle, and the idle power ratio, which would, is the project's own check on
-  the netlist. No test catches 25, 94 or 108.
+  buffer, a stub bank's fail flag), which that pass's repair also timed on
+  placement estimates and which its full reroute then laid again; the
+  third pass gives each far group of loads a buffer by name, not by a
+  general rule.
+- The top's mutation check (the sign-off run of the closure-11 top's third
+  ECO pass, bench of commit c0596ed) passes its bars with two survivors: 29
+  of 30 mutants and 19 of 20 control mutants caught. Mutant 94 (`end_write`
+  stuck at 1 in lane 3's filter clock-gate enable) is caught by the case
+  `ring_phase` of the twelfth run, which repeats `stall_timing`'s probe with
+  its last group sent to lane 3; mutant 19 (lane 0's track credits reset to
+  0), a survivor of earlier draws, by the six_stub run's throughput bound.
+  Mutant 108 (`applying` inverted in the finder's slot relabel of the
+  entries) is reached in the duplicates run, where a merge drops the group
+  of the entry just behind the window, and gives the same outputs: that
+  entry's slot is read only while it is its group's tail, which it never is
+  while the slot is stale, and it is overwritten at the next shift. A
+  simulation that compared every output port in every cycle of all twelve
+  runs found no difference, and no proof was run. Mutant 25
+  (`u_clock.force_on` stuck at 1) keeps the root clock gates open; the same
+  comparison found no difference, and by reading every register behind
+  those gates has an enable of its own, though not every register of the
+  stub store and the candidate path was read. No test catches 25 or 108.
 - The dispatcher's address-order scan (commit d8354c6) takes the candidate
   macro's read data straight into its output gate enable and its dispatch
   registers. On the closure-11 top's final stage before its ECO passes,
@@ -410,8 +439,8 @@ change documents and the README.
   the ECO passes repaired it, and on the final database (the probe of the
   second pass) no dispatcher path is among the core clock's five worst,
   the last of which has +13.3 ps.
-- The lane's mutation check (the closure-11 lane's second sign-off run,
-  commit bc0812b) passes its bars with two of its 20 control mutants
+- The lane's mutation check (the closure-11 lane's third sign-off run,
+  bench of commit c0596ed) passes its bars with two of its 20 control mutants
   surviving: 96 (the union's `end_write` loses its reset term) and 109
   (slot 7's r-phi result gate enable loses its reset term). By reading, not
   by a proof, neither can change a port: `end_write` is wrongly high only in
@@ -447,4 +476,4 @@ change documents and the README.
 | `scripts/` | floorplan check, placed-timing report, layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | the runs table, a record of each run that decided something, their pictures, and the scripts of probes that are not part of the flow (`runs/probes/`) |
+| `runs/` | the runs table, a record of each run that decided something, their pictures, and the scripts of probes that are not part of the flow (`runs/probes/`, each with the commit at which it ran in its run record) |
