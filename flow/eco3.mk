@@ -2,8 +2,8 @@
 # routed database (flow/eco3.tcl): a copy of the held gate's enable logic
 # beside its far clone, repeaters on nets over the slew limit, and faster or
 # larger buffers on two near-critical paths. Its detailed route and final
-# stage are those of the other passes (flow/eco.mk), and the top's views and
-# sign-off read its final stage.
+# stage are those of the other passes (flow/eco.mk); the fourth pass
+# (flow/eco4.mk) starts from it.
 
 .PHONY: top-eco3 top-eco3-route top-eco3-final
 
