@@ -751,6 +751,88 @@ takes 250.4 ps. The launch register's own clock latency inside the lane is
 188.6 ps, near the view's shortest (187.2 ps), and the top's tree was
 balanced on views whose lane latencies held the BUFx4 above.
 
+Fourth ECO pass
+---------------
+
+The lanes' outputs that flat timing reads 13.5 ps short of hold at FF leave
+registers whose clock, inside the lane, is near the view's shortest, and
+the top's tree put the return unit's entries and the stub banks late
+against them, balanced on lane views that held the BUFx4 of the port
+driver. The fourth pass (variant ``eco4`` on the third pass's routed
+database, ``flow/eco4.tcl``, ``flow/eco4.mk``, commit 31b181e) puts that
+buffer in: a BUFx4 in front of each lane's clock pin, the only load of its
+tree's last buffer, placed at the pin. The legalizer put three of them
+within 2 um of their pins and lane 1's 19.5 um away, west of the candidate
+store's SRAM column. Its session read the hold of lane 3's
+``ret_data[114]`` into the return unit at FF from +5.7 to +28.9 ps. It ran
+with ``make top-eco4-final FLOW_TOP_LANE_VIEWS_TARGET= -o top-eco3-final``,
+since the top's stages from synthesis on are stale since the lane views
+were written again; 8 nets were routed again (37.7 min, from 2 violations
+to 0), final 5.7 min, views 2.5 min.
+
+Sign-off's slack, electrical and clocks checks on its final database
+(``--only slack,electrical,clocks -j 8``, own output folder, not recorded)
+passed; against the third pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, lane views of commit d8fa101)
+     - third pass
+     - fourth pass
+   * - setup at SS, all endpoints
+     - +1.2
+     - +1.2
+   * - setup at SS out of the lanes (``read_valid[3]`` from lane 3)
+     - +61.0
+     - +7.4
+   * - hold at FF, all endpoints
+     - +1.5
+     - +3.5
+   * - hold at FF out of the lanes (a stub bank's ``ce_in``)
+     - +1.5
+     - +24.7
+   * - hold at FF into the lanes (scan inputs)
+     - +69.0
+     - +43.3
+
+Flat timing (``make flat-timing``) of the fourth pass, against the third:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flat, ps)
+     - third pass
+     - fourth pass
+   * - hold at FF, all endpoints
+     - -13.5
+     - +3.5
+   * - hold at FF out of the lanes
+     - -13.5
+     - +9.6
+   * - hold at SS out of the lanes
+     - -12.4
+     - +39.0
+   * - setup at SS out of the lanes
+     - +57.6
+     - -1.5
+   * - setup at SS, all endpoints
+     - +14.2
+     - -17.8
+
+The buffer delays the lanes' clock by about 23 ps at FF and 55 to 59 ps at
+SS, against 19 and 35 ps on the kit's tables, since its own slew into the
+lane's clock pin slows the lane's root buffer too. So one lane output now
+misses setup flat at SS by 1.5 ps: lane 3's ``ret_valid`` into the enable
+of an entry gate's clone 4 through six wire buffers, where sign-off reads
++10.7 ps. The flat setup miss of -17.8 ps is ``track_ready`` into the
+output gate's clone 1, which sign-off reads at +1.2 ps: flat timing runs
+in sta without the database, so the port budgets' reference register is
+chosen from every register, the lanes' 54,680 among them, whose clock the
+pass moved later, and not from the top's alone as in sign-off. A BUFx4f
+(about 14 ps at FF and 25 ps at SS on the tables) would have left more
+setup at SS; it was not tried.
+
 Bench for the top's survivors
 -----------------------------
 
@@ -785,11 +867,18 @@ same every-cycle comparison found no port difference.
 Open at the end of the run
 --------------------------
 
-- The top is not signed off: SIGNOFF OPEN with setup -61.6 ps at SS on one
-  gate clone enable, 7 slew pins, and the M4.W.3 ``tool:`` row. The probe
-  above is the planned fix.
-- ``make flat-timing`` fails (setup on the same enable, hold up to 17.2 ps
-  at SS and 13.6 ps at FF, out of the lanes 12.6 and 13.6 ps).
-- The lane's survivors 96 and 109 and the top's 25, 94 and 108 have no test
-  that catches them.
+- The top passes sign-off but for the M4.W.3 ``tool:`` row; ``make
+  drc-nested`` stands in for that rule.
+- ``make flat-timing`` misses setup at SS by 1.5 ps on one lane output
+  (lane 3's ``ret_valid`` into an entry gate clone's enable), and on the
+  port paths by its own reference register (above).
+- The third and fourth ECO passes are written for this database, and the
+  top's stages from synthesis on are stale in the build since the lane
+  views were written again: the next build of the top balances its tree on
+  the new views and needs neither pass as written. The two passes' make
+  rules and session code repeat each other and are to be folded then.
+- The lane's survivors 96 and 109 and the top's 25 and 108 have no test
+  that catches them. By reading, none changes an output, and for 25 and
+  108 an every-cycle comparison of the ports over the twelve runs found no
+  difference; no proof was run.
 - The lane's ``eco-route`` stage stays stale in the build folder (above).

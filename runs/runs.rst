@@ -1037,3 +1037,23 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 
      - not read
      - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - full sign-off run on the final database of the third ECO pass (``--record``): SIGNOFF OPEN, 28 passed; drc open on the M4.W.3 ``tool:`` row alone
+     - +1.2 (sign-off, SS)
+     - 0
+     - +1.5 (sign-off, FF)
+     - none
+     - 658 (M4.W.3, nested register files)
+     - not read
+     - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - fourth ECO pass (``flow/eco4.tcl``, variant ``eco4``): a BUFx4 in front of each lane's clock pin; incremental route 37.7 min to 0 violations; final and views; ``--only slack,electrical,clocks`` passed (not recorded)
+     - +1.2 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 
+     - 0 (router)
+     - not read
+     - ``runs/closure-11.rst``

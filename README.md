@@ -8,7 +8,7 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Top of run closure-11 on the current RTL, final database after its third ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-11-top-final-eco3.png)
+![Top of run closure-11 on the current RTL, final database after its fourth ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-11-top-final-eco4.png)
 
 **The lane is signed off, and the top passes every sign-off check but the
 drc rule of one `tool:` row.** Run closure-11 (`runs/closure-11.rst`) built
@@ -26,19 +26,19 @@ The lane's RTL and flow did not change (the ECO script's change of commit
 sign-off with the figures of closure-9 (**SIGNOFF PASS**, 28 checks), last
 on the bench of commit c0596ed.
 
-The top was built on the new RTL and the rebuilt lane's views through three
+The top was built on the new RTL and the rebuilt lane's views through four
 ECO passes (`make top-views`). Its sign-off run (`signoff run
-signoff/opaleye_kf.toml -j 8 --record`, on the final database of the third
+signoff/opaleye_kf.toml -j 8 --record`, on the final database of the fourth
 pass, with lane views written without the port driver since commit
 d8fa101) ends in **SIGNOFF OPEN**: 28 checks pass, and drc fails only on
 the 658 M4.W.3 markers of the register files nested in the lanes, a
 `tool:` row for which `make drc-nested` stands in and passes. Setup is met
-by 1.2 ps at SS and hold by 1.5 ps at FF; clock slew, port skew, slew,
+by 1.2 ps at SS and hold by 3.5 ps at FF; clock slew, port skew, slew,
 capacitance, LVS, routing, IR and the rest pass. The project's own flat
-timing of both netlists still reads the lanes' outputs 13.5 ps short of
-hold at FF (weaknesses). The table below names the run of each figure, and
-`signoff/pending` holds every open item with its cause. No release has been
-made.
+timing of both netlists meets hold and misses setup at SS by 1.5 ps on one
+lane output (weaknesses). The table below names the run of each figure,
+and `signoff/pending` holds every open item with its cause. No release has
+been made.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ run. Lane figures are the sign-off command's on the final lane of run closure-11
 (`signoff run signoff/kf_lane.toml -j 6 --record`, SIGNOFF PASS, bench of
 commit c0596ed), which are closure-9's but for the workload power (55.36 mW
 against 55.39 mW), unless a row says otherwise; top figures are from the
-sign-off run of closure-11 on the top's final database (its third ECO pass,
+sign-off run of closure-11 on the top's final database (its fourth ECO pass,
 on the new RTL and lane views written without the port driver; `signoff run
 signoff/opaleye_kf.toml -j 8 --record`, SIGNOFF OPEN on the drc `tool:` row
 alone) unless a row names another run. Slack is at every mode and corner
@@ -56,8 +56,8 @@ has passed and the top has passed but for that row.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (as closure-9); top met, +1.2 ps at SS (`track_ready` into the enable of `u_return/u_out_gate`'s clone 1, weaknesses), +125.0 ps at TT, +189.8 ps at FF; the held gate's clone 2, -61.6 ps after the second ECO pass, is met since the third | closure-11 |
-| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (as closure-9); top met in every mode, +13.5 ps at SS, +4.2 ps at TT, +1.5 ps at FF (`u_lane2/bank_ren` into a stub bank's `ce_in`); flat timing of both netlists reads the lanes' outputs 13.5 ps short at FF (weaknesses) | closure-11 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (as closure-9); top met, +1.2 ps at SS (`track_ready` into the enable of `u_return/u_out_gate`'s clone 1, weaknesses), +125.0 ps at TT, +189.8 ps at FF; the held gate's clone 2, -61.6 ps after the second ECO pass, is met since the third; flat timing reads lane 3's `ret_valid` into an entry gate clone's enable 1.5 ps short at SS (weaknesses) | closure-11 |
+| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (as closure-9); top met in every mode, +14.2 ps at SS, +8.2 ps at TT, +3.5 ps at FF (`u_axi/g_cfg[17].word[15]` into `u_cand_path/u_lane_config/image[287]`), the lanes' outputs +24.7 ps at FF; flat timing of both netlists meets hold too (+3.5 ps at FF, the lanes' outputs +9.6 ps) | closure-11 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.65 (the workload offers 92 per slot; 91.89 on the RTL before commit d8354c6) | bench `test=workload`, closure-11 |
 | cycles per six-stub track, at most 3.0 | 3.000 with one candidate per track and 140 tracks an event; 2.98 to 3.01 with events of 16 to 240 tracks, the event boundary costing nothing in steady state; 3.138 with 1.5 candidates per track (weaknesses) | bench `test=six_stub`, a simulation probe of closure-11 |
 | no two output tracks from candidates arriving within one window share the programmed number of stubs (default four) | **missed.** What holds is weaker: when a group closes, no group then open shares matching stubs with it in T or more layers, counting pairs of members that arrived within `WINDOW_DEPTH` of each other, and a closed group can no longer be linked. Case at depth 12 and threshold 4: c0 carries stubs 10 to 17 in layers 0 to 7, c1 to c10 share no stub with any other, c11 carries 10 and 11 in layers 0 and 1 and 24 to 27 in layers 4 to 7, c12 carries 12 and 13 in layers 2 and 3 and 34 to 37 in layers 4 to 7, c13 carries 10 to 13 in layers 0 to 3, 24 and 25 in layers 4 and 5 and 36 and 37 in layers 6 and 7. c0 closes alone when c13 arrives, and c13 then merges c11 and c12, so both tracks fit stubs 10 to 13 although c0 and c11 arrived 11 apart | the reference model's finder (`model/engine.py`) on this case gives the groups (c0) and (c11, c12, c13); the weaker guarantee is checked by the model on every bench run |
@@ -79,16 +79,15 @@ has passed and the top has passed but for that row.
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
 project's own checks, run on the closure-11 finals of both levels (the
-top's third ECO pass): `make physical-checks` fails on the two plain
-channels of the `plain_channels` row. `make flat-timing` meets setup (+14.2
-ps at SS) and fails hold: -17.6 ps at SS (`stub_valid` into
-`u_input/u_stub_port/port_ready`, on the check's own input budget) and
--13.5 ps at FF, out of the lanes -12.4 ps at SS and -13.5 ps at FF, where
-sign-off on the lane's views reads +5.7 ps on the same path (the
-`flat_timing` row gives the cause). `make scan-shift-lane` (12 chains,
-13,670 flops, longest 1,140) and `make scan-shift-top` (56 chains, 62,451
-flops, longest 1,140) pass, and `make drc-nested` passes on the sign-off
-run's 658 M4.W.3 markers. The rest of `make own-checks` last ran on the
+top's fourth ECO pass): `make physical-checks` fails on the two plain
+channels of the `plain_channels` row. `make flat-timing` meets hold in
+every mode (+3.5 ps at FF, the lanes' outputs +9.6 ps) and misses setup at
+SS in func and mbist: by 1.5 ps on one lane output, and by 17.8 ps on
+`track_ready` into the output gate's clone 1, which it times against a
+reference register of its own (the `flat_timing` row gives both causes).
+`make scan-shift-lane` (12 chains, 13,670 flops, longest 1,140) and `make
+scan-shift-top` (56 chains, 62,451 flops, longest 1,140) pass, and `make
+drc-nested` passes on the sign-off run's 658 M4.W.3 markers. The rest of `make own-checks` last ran on the
 finals of lane-route-2 and top-route-3. Of the hand-off, the lane's files
 (views, netlists, parasitics, the SDC of each mode) were written, into the
 build folder, from the closure-9 lane; `make mbist-final` passes on the
@@ -135,15 +134,18 @@ reroute then laid every net again. The third pass (`flow/eco3.tcl`, after
 its probe `runs/probes/closure-11-third-pass.tcl`, run at commit fe48d70)
 copies the clone's enable logic beside it, buffers the long nets and gives
 two near-critical paths faster buffers; its incremental route took 40.4
-minutes. Its sign-off passes every check but the drc `tool:` row, on lane
-views written without the port driver (commit d8fa101), which moved the
-lanes' outputs' hold at FF from 13.2 ps to 1.5 ps at least
-(`runs/closure-11.rst`).
+minutes, and its sign-off passed every check but the drc `tool:` row. The
+lane views written without the port driver (commit d8fa101) moved the
+lanes' outputs' hold at FF in sign-off from 13.2 ps to 1.5 ps at least,
+and flat timing read them 13.5 ps short. The fourth pass (`flow/eco4.tcl`)
+puts a BUFx4 in front of each lane's clock pin, the driver that the views
+of the tree's balance held: the lanes' outputs then have 24.7 ps of hold at
+FF in sign-off and 9.6 ps flat (`runs/closure-11.rst`).
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture above is the
-closure-11 top's final database (its third ECO pass), on the closure-11
+closure-11 top's final database (its fourth ECO pass), on the closure-11
 lane's views.
 
 | colour | lane picture | top picture |
@@ -260,7 +262,13 @@ change documents and the README.
   `flow/pre_cts_top.tcl` and `flow/eco.tcl`; neither is folded. In the
   change of run closure-11 it lists the input stage's port list against the
   top's, two set-and-clear loops of flags in the dispatcher, and the bench's
-  resets of its counters between tests; these are left as they are.
+  resets of its counters between tests; these are left as they are. The
+  third and fourth ECO passes repeat each other's make rules
+  (`flow/eco3.mk`, `flow/eco4.mk`) and their sessions' opening and
+  legalization (`flow/eco3.tcl`, `flow/eco4.tcl`, and the probe
+  `runs/probes/closure-11-third-pass.tcl`); the stage stamps hash these
+  files, so folding them would route both passes again, and they are to be
+  folded when the top is next built.
 - Moving the lane's M5 straps to 4.2 um (a probe of closure-6) put a pair
   into the south-east pin corner, whose global route then overflowed; the
   grid of commit d13c6e5 keeps them at 0.3 um.
@@ -341,23 +349,44 @@ change documents and the README.
   and has the least setup slack of the top. A clone can be left with one
   register (the output gate's far register in the probe of closure-9),
   which costs a gate and saves nothing.
-- The top's third ECO pass is written for the closure-11 database: it
-  finds its cells by name and checks the structure of each edit, and a
-  rebuild of the top that names them otherwise stops it with an error, so
-  such a rebuild needs the pass written again from its own sign-off (or
-  the views and sign-off pointed back at the second pass's variant `eco`).
+- The top's third and fourth ECO passes are written for the closure-11
+  database. The third finds its cells by name and checks the structure of
+  each edit, so a rebuild of the top that names them otherwise stops it
+  with an error. The fourth puts back, at each lane's clock pin, the BUFx4
+  that the lane views of the closure-11 tree balance held; on a top whose
+  tree is balanced on the views written since commit d8fa101 it would
+  clock the lanes that much late. A rebuild of the top therefore needs both
+  passes written again from its own sign-off, or the views and sign-off
+  pointed back at the second pass's variant `eco`.
 - Until commit d8fa101 the views were written with the SDC's driving cell
   on every input, since `set_drive 0` does not take a driving cell off in
   OpenSTA, so each arc of the lane's views held the delay of a BUFx4 driving
   its clock pin (31.6 to 36.6 ps at SS, 11.6 to 13.6 ps at FF). The top of
   closure-11 was synthesized, placed, clock-balanced and repaired on those
-  views; its third ECO pass and its sign-off read the views written since,
-  from the same lane database (`runs/closure-11.rst`, Lane views without the
-  port driver). On the new views the lanes' outputs reach the stub banks and the
-  return unit's entries with 1.5 ps of hold at FF at least, and 87 of them
-  with under 5 ps, where the old views gave 13.2 ps at least. The top's
-  stages from synthesis on are stale in the build, so the next build of
-  the top balances its tree on the new views.
+  views; its third and fourth ECO passes and its sign-off read the views
+  written since, from the same lane database (`runs/closure-11.rst`, Lane
+  views without the port driver). On the new views the third pass's lane
+  outputs reached the stub banks and the return unit's entries with 1.5 ps
+  of hold at FF at least, where the old views gave 13.2 ps, and the fourth
+  pass put the BUFx4 at each lane's clock pin. That buffer delays the lanes'
+  clock by about 23 ps at FF and 55 ps at SS, more than the kit's tables
+  give (19 and 35 ps), so one lane output (lane 3's `ret_valid` into an
+  entry gate clone's enable, through six wire buffers) misses setup at SS
+  by 1.5 ps in flat timing, where sign-off reads +10.7 ps. The top's stages
+  from synthesis on are stale in the build, so the next build of the top
+  balances its tree on the new views.
+- The lane's views hold one clock-to-output arc a pin, which sign-off takes
+  for hold as well as setup: for lane 3's `ret_data[114]` at FF it reads
+  274.4 ps from the lane's clock pin after its early derate, where the path
+  in the lane's netlist takes 250.4 ps. Hold of the lanes' outputs is
+  therefore judged by flat timing (`make flat-timing`), which reads it 9.6
+  ps above the limit at FF on the final database.
+- `make flat-timing` runs in sta without the database, so sign-off's helper
+  that picks the port budgets' reference register counts every register,
+  the lanes' 54,680 among them, where sign-off counts the top's alone. Its
+  port paths are therefore not sign-off's: after the fourth pass moved the
+  lanes' clock later it reads `track_ready` into the output gate's clone 1
+  17.8 ps short of setup at SS, which sign-off reads at +1.2 ps.
 - The top's input ports need about 120 ps of hold delay per bit at SS: the
   port budgets count from the register nearest the mean of all the top's
   registers, the input registers capture at their late arrival, and no
