@@ -692,8 +692,9 @@ recorded): hold +1.5 ps at FF (``u_lane2/bank_ren`` into a stub bank's
 +5.6 ps); setup unchanged at -61.6 ps on the held gate's clone, and the
 stub store's ``read_valid[3]`` (+0.9 ps, from lane 3's bank address) no
 longer among the worst. Flat timing reads the same lane outputs 13.6 ps
-short of hold at FF, so the views account for about 12 of the 31 ps
-between the two, and the other 19 ps are not explained.
+short of hold at FF, so the driver accounts for about 12 of the 31 ps
+between the two; the other 19 ps come from the view's one arc a pin
+(Sign-off of the third pass, below).
 
 Sign-off of the third pass
 --------------------------
@@ -832,6 +833,24 @@ chosen from every register, the lanes' 54,680 among them, whose clock the
 pass moved later, and not from the top's alone as in sign-off. A BUFx4f
 (about 14 ps at FF and 25 ps at SS on the tables) would have left more
 setup at SS; it was not tried.
+
+Sign-off of the fourth pass
+---------------------------
+
+``signoff run signoff/opaleye_kf.toml -j 8 --record`` on the fourth pass's
+final database (signoff 1.6d, 75 min, the last record in
+``runs/signoff.csv``): **SIGNOFF OPEN**, 28 checks passed, open: drc, on
+its pending ``tool:`` row alone (the same 658 M4.W.3 markers; ``make
+drc-nested`` on them passes); not applicable: frozen, antenna, rebuilt,
+faults, record. Setup +1.2 ps at SS, +125.0 ps at TT, +189.8 ps at FF;
+hold +14.2 ps at SS, +8.2 ps at TT, +3.5 ps at FF (an AXI configuration
+register into the lane configuration image, as before the views were
+written again); clock slew 34.5 ps, port skew 34.1 ps at SS; IR 1.284%
+VDD and 1.485% VSS; power 275.68 mW; routing 0 violations, 549,511 um;
+bench 15 of 15, gatesim 24 of 24, coverage 99.07% and 98.43%, mutants 29
+of 30 and 19 of 20 control (survivors 25 and 108); LVS, equiv, crossings
+and the rest pass. ``make physical-checks`` (the plain channels only) and
+``make scan-shift-top`` (PASS) give the third pass's figures again.
 
 Bench for the top's survivors
 -----------------------------

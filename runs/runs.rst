@@ -1057,3 +1057,13 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 0 (router)
      - not read
      - ``runs/closure-11.rst``
+   * - closure-11
+     - ``opaleye_kf``
+     - full sign-off run on the final database of the fourth ECO pass (``--record``): SIGNOFF OPEN, 28 passed; drc open on the M4.W.3 ``tool:`` row alone
+     - +1.2 (sign-off, SS)
+     - 0
+     - +3.5 (sign-off, FF)
+     - none
+     - 658 (M4.W.3, nested register files)
+     - not read
+     - ``runs/closure-11.rst``

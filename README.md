@@ -65,7 +65,7 @@ has passed and the top has passed but for that row.
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
 | SLVT at most 32% of instances | lane 0%; top 17.46%; 1.94% of all instances with each lane counted four times | `make physical-checks` on the closure-11 finals |
-| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.0% starting, 60.0% final at 351.54 um, routed without overflow or router violation in its own stages and in its three ECO passes | `make physical-checks` on the closure-11 finals |
+| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.0% starting, 60.0% final at 351.54 um, routed without overflow or router violation in its own stages and in its four ECO passes | `make physical-checks` on the closure-11 finals |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,451 (fine gates alone 98.83%) | `make physical-checks` on the closure-11 finals |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
@@ -75,7 +75,7 @@ has passed and the top has passed but for that row.
 | MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 24 of 24 at each) | gatesim of the closure-11 sign-off runs |
 | scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the top's (62,451 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` and `make scan-shift-top` on the closure-11 finals |
 | bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage (top 99.07% of lines, 98.43% of branches) and mutants pass at both levels (top: 29 of 30 and 19 of 20 control mutants caught, survivors 25 and 108; lane: survivors 96 and 109; all listed under the weaknesses) | the closure-11 sign-off runs of both levels with the bench of commit c0596ed, CI |
-| DRC, LVS, routing | lane: all pass (closure-11, as closure-9); top: LVS and routing pass (no router violation, 549,508 um of wire); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row, tried again in this run; `make drc-nested` passes on its markers) | closure-11 |
+| DRC, LVS, routing | lane: all pass (closure-11, as closure-9); top: LVS and routing pass (no router violation, 549,511 um of wire); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row, tried again in this run; `make drc-nested` passes on its markers) | closure-11 |
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
 project's own checks, run on the closure-11 finals of both levels (the
@@ -381,9 +381,10 @@ change documents and the README.
   in the lane's netlist takes 250.4 ps. Hold of the lanes' outputs is
   therefore judged by flat timing (`make flat-timing`), which reads it 9.6
   ps above the limit at FF on the final database.
-- `make flat-timing` runs in sta without the database, so sign-off's helper
-  that picks the port budgets' reference register counts every register,
-  the lanes' 54,680 among them, where sign-off counts the top's alone. Its
+- `make flat-timing` runs in sta without the database, so `at_mean_arrival`
+  of sign-off's SDC library, which picks the port budgets' reference
+  register, counts every register, the lanes' 54,680 among them, where
+  sign-off counts the top's alone. Its
   port paths are therefore not sign-off's: after the fourth pass moved the
   lanes' clock later it reads `track_ready` into the output gate's clone 1
   17.8 ps short of setup at SS, which sign-off reads at +1.2 ps.
