@@ -169,8 +169,8 @@ $(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_
 
 # Timing views are written one corner a session, since with several corners
 # loaded the fast view takes the slow clock-to-output. The views of either
-# level come from its last scripted ECO pass: the lane's variant eco
-# (flow/eco.mk), the top's variant eco4 (flow/eco4.mk).
+# level come from its last scripted ECO pass, the variant eco of each level
+# (flow/eco.mk).
 # $(call flow_views_rule,PREFIX,LEVEL,FOLDER,FINAL_TARGET,FINAL_STAMP,VARIANT)
 FLOW_ABSTRACT_SOURCE ?= 6_final
 FLOW_VIEW_CORNERS = slow typical fast
@@ -188,7 +188,7 @@ $(1)-views: $(4)
 	  cp $$(call flow_variant_results,$(2),$(6))/6_final.gds $(3)/$(2).gds)
 endef
 $(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS),lane-eco-final,eco-final,eco))
-$(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views,top-eco4-final,eco4-final,eco4))
+$(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views,top-eco-final,eco-final,eco))
 
 # Global-routing probe of the top's placed or tree-stage database, with its
 # congestion map: 'make top-probe PROBE_STAGE=3_place' (or 4_cts).
