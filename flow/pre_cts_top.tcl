@@ -275,6 +275,185 @@ foreach gate [$block getInsts] {
 }
 puts "pre_cts_top: $clones gate clones"
 
+# Enable paths beside far clones
+# The clones stand by their registers, but the logic that forms their shared
+# enable stands where global placement put it for the one gate, before the
+# clones existed. Where an input of that logic comes from a clone's side of
+# the die, its path runs out to the logic and back to the clone: the return
+# unit's held and output gates take track_ready from the east edge through
+# logic at the unit's centre, and their clones by the east edge are enabled
+# from there (the held gate's clone 61.6 ps short of setup at SS on the
+# closure-11 top). A gate or clone that stands over
+# OPALEYE_ENABLE_COPY_DISTANCE from the driver of its enable therefore gets
+# its own copy of the cells on the paths from the enable logic's inputs on
+# its side (nearer to it than to that driver) to its enable, placed beside
+# it, where those cells are at most OPALEYE_ENABLE_COPY_CELLS within
+# OPALEYE_ENABLE_COPY_DEPTH levels. The copies' other inputs read the nets
+# that the original cells read, those from the far side through a buffer.
+set copy_distance [expr {$::env(OPALEYE_ENABLE_COPY_DISTANCE) * $units}]
+set copy_limit $::env(OPALEYE_ENABLE_COPY_CELLS)
+set copy_depth $::env(OPALEYE_ENABLE_COPY_DEPTH)
+proc opaleye_point_of {inst} {
+  list [opaleye_center $inst x] [opaleye_center $inst y]
+}
+proc opaleye_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+# Where a net's value comes from: its input port, or its driver
+proc opaleye_source_point {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set driver [opaleye_driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  return [opaleye_point_of $driver]
+}
+# The logic cell that drives a net, or NULL at a port, a register, a clock
+# gate, a block or an undriven net
+proc opaleye_logic_driver {net} {
+  if {[llength [$net getBTerms]]} {
+    return NULL
+  }
+  set driver [opaleye_driver $net]
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} {
+    return NULL
+  }
+  return $driver
+}
+# Whether a cell within the depth lies on a path from a near input; the
+# verdicts are kept in the array named by memo
+proc opaleye_on_near_path {cell depth gate_point root_point memo_name} {
+  upvar $memo_name memo
+  set name [$cell getName]
+  if {[info exists memo($name)]} {
+    return $memo($name)
+  }
+  set memo($name) 0
+  set on 0
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [opaleye_logic_driver $net]
+    if {$driver eq "NULL"} {
+      set source [opaleye_source_point $net]
+      if {[llength $source] && [opaleye_distance $source $gate_point] < [opaleye_distance $source $root_point]} {
+        set on 1
+      }
+    } elseif {$depth > 1 && [opaleye_on_near_path $driver [expr {$depth - 1}] $gate_point $root_point memo]} {
+      set on 1
+    }
+  }
+  set memo($name) $on
+  return $on
+}
+# The copy's inputs from the far side (nearer to the enable's driver than to
+# the gate) come through one buffer a net, beside the net's source, so that
+# the original cells' nets keep their own load and wire: read straight from
+# the nets, they cost the gates that the original logic enables, by the unit's
+# centre, up to 90 ps at SS in a probe of the tree stage.
+set ::opaleye_side_buffers [dict create]
+proc opaleye_side_buffer {net point} {
+  set name [$net getName]
+  if {[dict exists $::opaleye_side_buffers $name]} {
+    return [dict get $::opaleye_side_buffers $name]
+  }
+  set block [ord::get_db_block]
+  set index [dict size $::opaleye_side_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(OPALEYE_ENABLE_SIDE_BUFFER)] \
+    "opaleye_enable_side_$index"]
+  set out [odb::dbNet_create $block "opaleye_enable_side_net_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  lassign [opaleye_on_row $point] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set ::opaleye_side_buffers $name $out
+  return $out
+}
+proc opaleye_copy_path {cells enable name gate_point root_point} {
+  set block [ord::get_db_block]
+  set copies [dict create]
+  set index 0
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set copies [[$iterm getNet] getName] [odb::dbNet_create $block "${name}_net_[incr index]"]
+      }
+    }
+  }
+  lassign [opaleye_on_row $gate_point] x y
+  set index 0
+  foreach cell $cells {
+    set copy [odb::dbInst_create $block [$cell getMaster] "${name}_[incr index]"]
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set pin [$copy findITerm [[$iterm getMTerm] getName]]
+      if {[dict exists $copies [$net getName]]} {
+        $pin connect [dict get $copies [$net getName]]
+      } elseif {[$iterm isInputSignal]} {
+        set source [opaleye_source_point $net]
+        if {![llength $source] || [opaleye_distance $source $gate_point] < [opaleye_distance $source $root_point]} {
+          $pin connect $net
+        } else {
+          $pin connect [opaleye_side_buffer $net $source]
+        }
+      }
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  # output nets that nothing reads (a copied cell whose output the original
+  # sent out of the paths) go again
+  dict for {net_name net} $copies {
+    if {[llength [$net getITerms]] < 2 && $net_name ne [$enable getName]} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  return [dict get $copies [$enable getName]]
+}
+set copied 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate in $root_gates} continue
+  set ena [$gate findITerm ENA]
+  set enable [$ena getNet]
+  if {$enable eq "NULL"} continue
+  set root [opaleye_logic_driver $enable]
+  if {$root eq "NULL"} continue
+  set gate_point [opaleye_point_of $gate]
+  set root_point [opaleye_point_of $root]
+  set distance [expr {[opaleye_distance $gate_point $root_point] / double($units)}]
+  if {$distance * $units <= $copy_distance} continue
+  array unset memo
+  if {![opaleye_on_near_path $root $copy_depth $gate_point $root_point memo]} continue
+  set cells {}
+  foreach name [array names memo] {
+    if {$memo($name)} {
+      lappend cells [$block findInst $name]
+    }
+  }
+  if {[llength $cells] > $copy_limit} {
+    puts [format "pre_cts_top: %s %.1f um from its enable logic, whose paths from its side have %d cells, left" \
+      [$gate getName] $distance [llength $cells]]
+    continue
+  }
+  set copy_net [opaleye_copy_path $cells $enable "[$gate getName]_enable" $gate_point $root_point]
+  $ena disconnect
+  $ena connect $copy_net
+  incr copied
+  puts [format "pre_cts_top: %s %.1f um from its enable logic, %d cells copied beside it: %s" [$gate getName] \
+    $distance [llength $cells] [join [lsort [lmap cell $cells {[$cell getMaster] getName}]] " "]]
+}
+puts "pre_cts_top: enable paths copied for $copied gates, [dict size $::opaleye_side_buffers] side nets buffered"
+
 proc opaleye_register_count {net} {
   set count 0
   foreach iterm [$net getITerms] {

@@ -69,6 +69,15 @@ export OPALEYE_LEAF_GAP = 10
 # (width plus height, um) is cloned into gates for parts that fit it, so that
 # its clock is not early by a long tree below it (pre_cts_top.tcl).
 export OPALEYE_GATE_CLONE_SPAN = 60
+# A gate or clone further than this (um) from the driver of its enable gets a
+# copy, beside it, of the cells on the paths from the enable logic's inputs on
+# its side, where they are at most the cells given within the levels given,
+# and its inputs from the far side come through a buffer of the cell given
+# (pre_cts_top.tcl).
+export OPALEYE_ENABLE_COPY_DISTANCE = 60
+export OPALEYE_ENABLE_COPY_CELLS = 12
+export OPALEYE_ENABLE_COPY_DEPTH = 8
+export OPALEYE_ENABLE_SIDE_BUFFER = BUFx6f_ASAP7_75t_R
 # With 1 the root gates' enable registers are clocked from the trunk beside
 # their gates, which needs their wake logic one gate deep. In this RTL it is
 # over ten levels deep and misses setup by 411 ps after repair, so they stay

@@ -8,55 +8,50 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Top of run closure-11 on the current RTL, final database after its fourth ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-11-top-final-eco4.png)
+![Top of run closure-11 on the current RTL, the final database that its sign-off judged, which the flow no longer builds (see the status below): the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-11-top-final-eco4.png)
 
-**The lane is signed off, and the top passes every sign-off check but the
-drc rule of one `tool:` row.** Run closure-11 (`runs/closure-11.rst`) built
-both levels again on the RTL of commit d8354c6, which lets the two input
-streams run on their own: before it, a source that sent an event's stubs
-before its candidates, or the reverse, stopped the engine, the candidate
-port stopped after 26 candidates until the event's last stub had arrived,
-ready fell for a cycle at every event start, and a tag difference of 8
-dropped the wrong event. The bench (12 runs, one of them for these four
-cases), coverage and mutants pass on the new RTL, and the throughput
-targets hold (91.65 tracks per slot, 3.000 cycles per six-stub track).
+**The lane is signed off. The top, as the flow now builds it, is not yet
+signed off.**
 
-The lane's RTL and flow did not change (the ECO script's change of commit
-4090e58 acts only where there is a control clock). Its rebuild passes
-sign-off with the figures of closure-9 (**SIGNOFF PASS**, 28 checks), last
-on the bench of commit c0596ed.
+`make signoff` builds both levels from the committed files into an empty
+build folder and signs them off: the lane through its flow and one scripted
+ECO pass (variant `eco`), the top through its flow and two scripted ECO
+passes (variants `eco1` and `eco`), then `signoff run` on the lane and on
+the top, and the project's own checks. Each ECO pass finds what it repairs
+by timing the database that it reads; no stage names a cell of one
+particular build.
 
-The top was built on the new RTL and the rebuilt lane's views through four
-ECO passes (`make top-views`). Its sign-off run (`signoff run
-signoff/opaleye_kf.toml -j 8 --record`, on the final database of the fourth
-pass, with lane views written without the port driver since commit
-d8fa101) ends in **SIGNOFF OPEN**: 28 checks pass, and drc fails only on
-the 658 M4.W.3 markers of the register files nested in the lanes, a
-`tool:` row for which `make drc-nested` stands in and passes. Setup is met
-by 1.2 ps at SS and hold by 3.5 ps at FF; clock slew, port skew, slew,
-capacitance, LVS, routing, IR and the rest pass. The project's own flat
-timing of both netlists meets hold and misses setup at SS by 1.5 ps on one
-lane output (weaknesses). The table below names the run of each figure,
-and `signoff/pending` holds every open item with its cause. No release has
-been made.
+LANE_STATUS
+
+The top's last sign-off, of run closure-11 (**SIGNOFF OPEN**: 28 checks
+passed, drc open only on the 658 M4.W.3 markers of the `tool:` row, for
+which `make drc-nested` stands in and passes), judged a database that the
+flow does not build: its clock tree was balanced on lane views that held
+the clock port's driving cell, which the views no longer hold, and two
+further ECO passes, written for that database alone, followed the second.
+Neither pass is in the flow. The top figures in the table below are that
+database's, the last measurement of the top on the current RTL, and stand
+until the top that the flow builds now is signed off. TOP_STATUS No
+release has been made.
+
+The RTL is that of commit d8354c6, on which the two input streams run on
+their own. The bench (12 runs), coverage and mutants pass on it, and the
+throughput targets hold (91.65 tracks per slot, 3.000 cycles per six-stub
+track).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Lane figures are the sign-off command's on the final lane of run closure-11
-(`signoff run signoff/kf_lane.toml -j 6 --record`, SIGNOFF PASS, bench of
-commit c0596ed), which are closure-9's but for the workload power (55.36 mW
-against 55.39 mW), unless a row says otherwise; top figures are from the
-sign-off run of closure-11 on the top's final database (its fourth ECO pass,
-on the new RTL and lane views written without the port driver; `signoff run
-signoff/opaleye_kf.toml -j 8 --record`, SIGNOFF OPEN on the drc `tool:` row
-alone) unless a row names another run. Slack is at every mode and corner
-with 5% OCV. The specification's targets apply at sign-off, which the lane
-has passed and the top has passed but for that row.
+run. Lane figures are the sign-off command's on the lane that LANE_RUN_NOTE,
+unless a row says otherwise. Top figures are from the sign-off run of
+closure-11 (`signoff run signoff/opaleye_kf.toml -j 8 --record`, SIGNOFF OPEN
+on the drc `tool:` row alone) on a database that the flow no longer builds
+(the status above), unless a row names another run. Slack is at every mode
+and corner with 5% OCV. The specification's targets apply at sign-off.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (as closure-9); top met, +1.2 ps at SS (`track_ready` into the enable of `u_return/u_out_gate`'s clone 1, weaknesses), +125.0 ps at TT, +189.8 ps at FF; the held gate's clone 2, -61.6 ps after the second ECO pass, is met since the third; flat timing reads lane 3's `ret_valid` into an entry gate clone's enable 1.5 ps short at SS (weaknesses) | closure-11 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (as closure-9); top met, +1.2 ps at SS (`track_ready` into the enable of `u_return/u_out_gate`'s clone 1, weaknesses), +125.0 ps at TT, +189.8 ps at FF; flat timing reads lane 3's `ret_valid` into an entry gate clone's enable 1.5 ps short at SS (weaknesses) | closure-11 |
 | hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (as closure-9); top met in every mode, +14.2 ps at SS, +8.2 ps at TT, +3.5 ps at FF (`u_axi/g_cfg[17].word[15]` into `u_cand_path/u_lane_config/image[287]`), the lanes' outputs +24.7 ps at FF; flat timing of both netlists meets hold too (+3.5 ps at FF, the lanes' outputs +9.6 ps) | closure-11 |
 | eight-stub merged tracks per 382-cycle slot, at least 90 | 91.65 (the workload offers 92 per slot; 91.89 on the RTL before commit d8354c6) | bench `test=workload`, closure-11 |
 | cycles per six-stub track, at most 3.0 | 3.000 with one candidate per track and 140 tracks an event; 2.98 to 3.01 with events of 16 to 240 tracks, the event boundary costing nothing in steady state; 3.138 with 1.5 candidates per track (weaknesses) | bench `test=six_stub`, a simulation probe of closure-11 |
@@ -65,7 +60,7 @@ has passed and the top has passed but for that row.
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
 | SLVT at most 32% of instances | lane 0%; top 17.46%; 1.94% of all instances with each lane counted four times | `make physical-checks` on the closure-11 finals |
-| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.0% starting, 60.0% final at 351.54 um, routed without overflow or router violation in its own stages and in its four ECO passes | `make physical-checks` on the closure-11 finals |
+| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.0% starting, 60.0% final at 351.54 um, routed without overflow or router violation in its own stages and in its ECO passes | `make physical-checks` on the closure-11 finals |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
 | at least 92% of flip-flops behind clock gates | 99.91% of 62,451 (fine gates alone 98.83%) | `make physical-checks` on the closure-11 finals |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
@@ -79,7 +74,7 @@ has passed and the top has passed but for that row.
 
 Open items stand in `signoff/pending`, each with its figure and cause. Of the
 project's own checks, run on the closure-11 finals of both levels (the
-top's fourth ECO pass): `make physical-checks` fails on the two plain
+top's database above): `make physical-checks` fails on the two plain
 channels of the `plain_channels` row. `make flat-timing` meets hold in
 every mode (+3.5 ps at FF, the lanes' outputs +9.6 ps) and misses setup at
 SS in func and mbist: by 1.5 ps on one lane output, and by 17.8 ps on
@@ -94,60 +89,35 @@ build folder, from the closure-9 lane; `make mbist-final` passes on the
 closure-9 lane and the closure-10 top, and `make ir-pictures` drew both
 levels' drop maps from the sign-off runs of closure-10 (the top's is
 `doc/pictures/opaleye_kf_ir.png`); `make handoff` for the top, the power
-table and `make signoff` from a clean clone have not been run.
+table and `make signoff` from a clean clone have not been run to their end.
 
 ## Status of the two levels
 
-**Lane.** Run closure-11 (`runs/closure-11.rst`) rebuilt the lane from an
-empty build folder with the flow of closure-9 (`make lane-views`), and its
-sign-off run (`signoff run signoff/kf_lane.toml -j 6 --record`, on the final
-database of its ECO) ends in **SIGNOFF PASS** with 28 checks passed and none
-failed: setup +14.2 ps at SS, hold +7.1 ps at FF, clock slew 37.9 ps at TT,
-port skew 53.2 ps against 58.8 ps, static drop 0.2596% VDD and 0.3214% VSS
-against its 0.5% share, power 55.36 mW, no DRC or router violation, gatesim
-24 of 24 (MBIST on the final netlist among them). These are the figures of
-closure-9's lane (`runs/closure-9.rst`) but for the power, whose activity
-comes from the bench of the new top RTL (55.39 mW before). The run was
-repeated on the same database with the benches of commits bc0812b and
-c0596ed, with the same figures. The top of closure-11 is built on this
-lane's views.
+**Lane.** LANE_DETAIL
 
-**Top.** Closure-8 to closure-10 found and fixed the top's port skew miss
-in its clock: the return unit's output registers, at the east end of the
-east arm beside the `track_` pins, hung on the unit's one root behind a
-chain across the arm's stub banks, and arrived 90 to 150 ps after the
-clock's mean. Since commit 16861b4 each unit's ungated loads are split by
-place into roots of their own, and the unit roots are balanced again on the
-first global routes (`flow/clock_rebalance.tcl`). Closure-10's sign-off
-then passed port skew and clock slew but missed setup by 545 ps at SS on
-the AXI inputs, whose hold buffers came from the ECO's own two-corner view
-(`flow/eco.tcl` now leaves hold within the control clock to the sign-off
-modes' sessions, which delay only what they read under the margin).
-
-The closure-11 top, on the new RTL, routed without overflow or router
-violation in its own stages and in each ECO pass; the second pass's
-incremental route was stopped by hand for the make rule's full reroute
-(113.8 minutes in all). After the second pass, sign-off missed setup on one
-gate clone enable at SS (-61.6 ps) and slew on 7 pins, since that pass's
-repairs timed the nets they changed on placement estimates and its full
-reroute then laid every net again. The third pass (`flow/eco3.tcl`, after
-its probe `runs/probes/closure-11-third-pass.tcl`, run at commit fe48d70)
-copies the clone's enable logic beside it, buffers the long nets and gives
-two near-critical paths faster buffers; its incremental route took 40.4
-minutes, and its sign-off passed every check but the drc `tool:` row. The
-lane views written without the port driver (commit d8fa101) moved the
-lanes' outputs' hold at FF in sign-off from 13.2 ps to 1.5 ps at least,
-and flat timing read them 13.5 ps short. The fourth pass (`flow/eco4.tcl`)
-puts a BUFx4 in front of each lane's clock pin, the driver that the views
-of the tree's balance held: the lanes' outputs then have 24.7 ps of hold at
-FF in sign-off and 9.6 ps flat (`runs/closure-11.rst`).
+**Top.** Below the unit roots the top's clock is built by the project's own
+scripts (`flow/pre_cts_top.tcl`, `flow/post_cts_top.tcl`): each unit's
+ungated loads are split by place into roots of their own, a clock gate
+whose registers spread over 60 um is cloned per part, a gate or clone that
+stands over 60 um from the logic that forms its enable gets its own copy of
+that logic's paths from the inputs on its side, and the unit roots are
+balanced again on the first global routes (`flow/clock_rebalance.tcl`).
+The top's ECO (`flow/eco.tcl`) runs in two passes on its final stage: the
+first (variant `eco1`) repairs and routes every net again, the second
+(variant `eco`) repairs on the first's extracted wires and routes only the
+nets that it changes, or every net where that route stops on a pin without
+access. Each pass also delays the endpoints that the sign-off modes' own
+sessions read under the hold margin. The views, sign-off, hand-off and the
+own checks read the second pass's final database. On the closure-11 build,
+sign-off of that pass read setup 61.6 ps short at SS on one gate clone's
+enable and 7 pins over the slew limit (weaknesses); the further passes that
+closed them there are not in the flow, and the copies of the enable paths
+are the flow's general repair of the first.
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture above is the
-closure-11 top's final database (its fourth ECO pass), on the closure-11
-lane's views.
-
+closure-11 top's final database, on the closure-11 lane's views.
 | colour | lane picture | top picture |
 |---|---|---|
 | orange | `u_kalman` | `u_cand_path` (duplicate finder, candidate store logic, dispatcher) |
@@ -262,13 +232,7 @@ change documents and the README.
   `flow/pre_cts_top.tcl` and `flow/eco.tcl`; neither is folded. In the
   change of run closure-11 it lists the input stage's port list against the
   top's, two set-and-clear loops of flags in the dispatcher, and the bench's
-  resets of its counters between tests; these are left as they are. The
-  third and fourth ECO passes repeat each other's make rules
-  (`flow/eco3.mk`, `flow/eco4.mk`) and their sessions' opening and
-  legalization (`flow/eco3.tcl`, `flow/eco4.tcl`, and the probe
-  `runs/probes/closure-11-third-pass.tcl`); the stage stamps hash these
-  files, so folding them would route both passes again, and they are to be
-  folded when the top is next built.
+  resets of its counters between tests; these are left as they are.
 - Moving the lane's M5 straps to 4.2 um (a probe of closure-6) put a pair
   into the south-east pin corner, whose global route then overflowed; the
   grid of commit d13c6e5 keeps them at 0.3 um.
@@ -331,50 +295,34 @@ change documents and the README.
   freeing the routed cells within 4 um of each new one did not change that
   (a trial of closure-8).
 - The return unit's output clock gates (`u_return/u_held_gate`,
-  `u_out_gate`) drove 120 registers spread over 151 um, so their clock
-  arrived 268 ps before the port budgets' reference register and the
-  enables from `track_ready` (530 ps of its budget outside) missed setup
-  (closure-8; a probe of closure-9 at the tree stage: -22.2 ps). Since commit
-  2be8b70 a gate whose registers spread over 60 um is cloned per part (the
-  probe: +79.0 ps). The clones stand by their registers, and their
-  enables are formed at the unit's centre: on the closure-11 top's final
-  database `track_ready` enters at the east edge (x 351 um), reaches the
-  enable logic at x 187 um, and the enable net of the held gate's clone 2
-  runs from x 213 um back east to x 319 um (44.9 fF, 77 ps of wire), so
-  that clone's enable missed setup at SS by 61.6 ps after the second ECO
-  pass. The ECO's repair upsized the net's driver, which the routed wire did
-  not bear out. The third pass (`flow/eco3.tcl`) copies the enable logic
-  beside the far clone and feeds it from the port's buffer through a buffer
-  of its own; the output gate's clone 1 keeps its enable from the centre
-  and has the least setup slack of the top. A clone can be left with one
-  register (the output gate's far register in the probe of closure-9),
-  which costs a gate and saves nothing.
-- The top's third and fourth ECO passes are written for the closure-11
-  database. The third finds its cells by name and checks the structure of
-  each edit, so a rebuild of the top that names them otherwise stops it
-  with an error. The fourth puts back, at each lane's clock pin, the BUFx4
-  that the lane views of the closure-11 tree balance held; on a top whose
-  tree is balanced on the views written since commit d8fa101 it would
-  clock the lanes that much late. A rebuild of the top therefore needs both
-  passes written again from its own sign-off, or the views and sign-off
-  pointed back at the second pass's variant `eco`.
-- Until commit d8fa101 the views were written with the SDC's driving cell
-  on every input, since `set_drive 0` does not take a driving cell off in
-  OpenSTA, so each arc of the lane's views held the delay of a BUFx4 driving
-  its clock pin (31.6 to 36.6 ps at SS, 11.6 to 13.6 ps at FF). The top of
-  closure-11 was synthesized, placed, clock-balanced and repaired on those
-  views; its third and fourth ECO passes and its sign-off read the views
-  written since, from the same lane database (`runs/closure-11.rst`, Lane
-  views without the port driver). On the new views the third pass's lane
-  outputs reached the stub banks and the return unit's entries with 1.5 ps
-  of hold at FF at least, where the old views gave 13.2 ps, and the fourth
-  pass put the BUFx4 at each lane's clock pin. That buffer delays the lanes'
-  clock by about 23 ps at FF and 55 ps at SS, more than the kit's tables
-  give (19 and 35 ps), so one lane output (lane 3's `ret_valid` into an
-  entry gate clone's enable, through six wire buffers) misses setup at SS
-  by 1.5 ps in flat timing, where sign-off reads +10.7 ps. The top's stages
-  from synthesis on are stale in the build, so the next build of the top
-  balances its tree on the new views.
+  `u_out_gate`) drive 120 registers spread over 151 um, and a gate whose
+  registers spread over 60 um is cloned per part, each clone by its
+  registers (`flow/pre_cts_top.tcl`). The logic that forms the shared
+  enable stands where global placement put it before the clones existed,
+  at the unit's centre, while `track_ready`, the enables' critical input,
+  enters at the east edge. Sign-off of the closure-11 top's second ECO
+  pass read the held gate's clone by the east edge 61.6 ps short of setup
+  at SS. The tree stage therefore gives each gate or clone that stands over
+  60 um from its enable's driver a copy of the cells on the paths from the
+  enable logic's inputs on its side, with its inputs from the far side
+  buffered at their sources; where those cells are over 12 within 8 levels
+  (some of the finder's gates, 13 to 25 cells) the gate is left. In a probe
+  of run closure-12 (the top through global routing on the lane's
+  tree-stage views) 47 gates took copies, and setup after the global-routing
+  stage's repair was +2.5 ps with no violating endpoint, against -17.3 ps
+  on the output gate's clone enable without them; the copies have not yet
+  been through a routed build or sign-off. A clone can be left with one
+  register, which costs a gate and saves nothing.
+- The closure-11 top, whose figures the targets table gives, was balanced
+  on lane views that held a BUFx4 driving the lanes' clock pin, and a
+  BUFx4 was put in front of each lane's clock pin to match. That buffer
+  delays the lanes' clock by about 23 ps at FF and 55 ps at SS, more than
+  the kit's tables give (19 and 35 ps), and flat timing reads one lane
+  output (lane 3's `ret_valid` into an entry gate clone's enable, through
+  six wire buffers) 1.5 ps short of setup at SS, where sign-off reads +10.7
+  ps. The flow writes the views from a copy of the SDC without driving
+  cells (`set_drive 0` does not take one off in OpenSTA), balances the top
+  on them, and puts no buffer at the lanes' clock pins.
 - The lane's views hold one clock-to-output arc a pin, which sign-off takes
   for hold as well as setup: for lane 3's `ret_data[114]` at FF it reads
   274.4 ps from the lane's clock pin after its early derate, where the path
@@ -385,9 +333,9 @@ change documents and the README.
   of sign-off's SDC library, which picks the port budgets' reference
   register, counts every register, the lanes' 54,680 among them, where
   sign-off counts the top's alone. Its
-  port paths are therefore not sign-off's: after the fourth pass moved the
-  lanes' clock later it reads `track_ready` into the output gate's clone 1
-  17.8 ps short of setup at SS, which sign-off reads at +1.2 ps.
+  port paths are therefore not sign-off's: on the closure-11 top it reads
+  `track_ready` into the output gate's clone 1 17.8 ps short of setup at
+  SS, which sign-off reads at +1.2 ps.
 - The top's input ports need about 120 ps of hold delay per bit at SS: the
   port budgets count from the register nearest the mean of all the top's
   registers, the input registers capture at their late arrival, and no
@@ -440,9 +388,9 @@ change documents and the README.
   nets of about 100 um with one or two loads (a stub-store BUFx3 across the
   spine, a lane's `bank_addr` output to an ECO hold buffer, a finder wire
   buffer, a stub bank's fail flag), which that pass's repair also timed on
-  placement estimates and which its full reroute then laid again; the
-  third pass gives each far group of loads a buffer by name, not by a
-  general rule.
+  placement estimates and which its full reroute then laid again. The
+  flow has no repair of such nets after the last pass's route (a pass
+  written for that database alone buffered each far group of loads).
 - The top's mutation check (the sign-off run of the closure-11 top's third
   ECO pass, bench of commit c0596ed) passes its bars with two survivors: 29
   of 30 mutants and 19 of 20 control mutants caught. Mutant 94 (`end_write`
