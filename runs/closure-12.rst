@@ -74,3 +74,72 @@ Lane
 
 ``make lane-views`` (eight threads, the ECO at six) from an empty build
 folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - closure-11 (min)
+     - closure-12 (min)
+   * - synthesis, floorplan, global placement, placement, tree
+     - 6.4, 2.8, 7.0, 2.1, 3.1
+     - 3.5, 1.7, 4.0, 1.4, 2.0
+   * - global routing with repair
+     - 57.8
+     - 34.9
+   * - detailed routing
+     - 137.1
+     - 58.3
+   * - final, ECO
+     - 7.1, 4.4
+     - 3.4, 2.2
+   * - ECO route (incremental)
+     - 152.0
+     - 56.4
+   * - ECO final, views
+     - 5.6, 2.9
+     - 3.6, 1.9
+
+The build gives the figures of closure-11 at every step read: the detailed
+route went from 21,379 violations to 1,788 after its first optimization
+pass and then to 0; the ECO's own view read setup -50.86 ps and hold -1.62
+ps before its repairs and +14.28 / +14.01 ps after, with 234 cells added
+and 477 nets to route again; the ECO route went from 2,414 violations to
+96, 61, 5, 5 and 0.
+
+``signoff run signoff/kf_lane.toml -j 6 --record`` on the final database of
+the ECO (signoff 1.6d, 23 min, beside the
+top's stages): **SIGNOFF PASS**, 28 checks passed, not applicable: frozen,
+antenna, rebuilt, levels, faults, record. Setup +14.218 ps at SS, hold
++7.147 ps at FF, clock slew 37.862 ps at TT, port skew 53.2 ps at SS (of
+58.8), IR 0.25957% VDD and 0.32143% VSS, power 55.362 mW, 83,220 timed
+endpoints, gatesim 24 of 24, mutants 30 of 30 and 18 of 20 control (96 and
+109 survive, as in closure-11). The 15 figures written to
+``runs/signoff.csv`` are those already there.
+
+Top
+---
+
+``make top-views`` (eight threads, the ECO passes at six) on the lane's
+views, from commit 71c0519:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures
+   * - netlist, synthesis, floorplan, global placement, placement
+     - 1.1, 0.2, 2.1, 2.9, 1.1 min
+     -
+   * - tree
+     - 4.4 min
+     - enable paths copied for 39 gates, 37 side nets buffered; setup
+       +0.51 ps after the stage's repair (closure-11: -42.45 ps)
+   * - global routing with the balance step
+     - 7.9 min
+     - 9 buffers taken out of the unit strings and 1 put in; port
+       registers within 42.0 ps (SS) and 38.7 ps (FF) of the core clock's
+       mean; no overflow (14.94% of the resources); setup +0.40 ps after
+       repair, no violating endpoint (closure-11: -21.0 ps on the output
+       gate's clone enable)

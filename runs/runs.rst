@@ -1067,3 +1067,33 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 658 (M4.W.3, nested register files)
      - not read
      - ``runs/closure-11.rst``
+   * - closure-12
+     - ``kf_lane``
+     - rebuilt from an empty build folder with the committed flow (``make lane-views``): every step read as closure-11 (detailed route 1,788 violations after its first pass, then 0; ECO view -50.86 to +14.28 ps; ECO route 2,414 to 0)
+     - -50.86 (flow, ECO view before its repairs)
+     - 
+     - -1.62 (flow, ECO view before its repairs)
+     - not read
+     - 0
+     - not read
+     - ``runs/closure-12.rst``
+   * - closure-12
+     - ``kf_lane``
+     - full sign-off run on the final database of the ECO (``signoff run signoff/kf_lane.toml -j 6 --record``): SIGNOFF PASS, 28 passed, closure-11's figures
+     - +14.2 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     - none
+     - 0
+     - 13,233 (cell area in the record)
+     - ``runs/closure-12.rst``
+   * - closure-12
+     - ``opaleye_kf``
+     - probe on the lane's tree-stage views through global routing, with and without the enable path copies of ``flow/pre_cts_top.tcl`` (same placement), and the copies' build through detailed routing (0 violations)
+     - +2.47 with copies, -17.26 without (flow, global routing)
+     - 
+     - 
+     - none (15.05%, 14.78%)
+     - 0 (router, with copies)
+     - not read
+     - ``runs/closure-12.rst``

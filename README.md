@@ -21,7 +21,11 @@ the top, and the project's own checks. Each ECO pass finds what it repairs
 by timing the database that it reads; no stage names a cell of one
 particular build.
 
-LANE_STATUS
+The lane that the flow builds is signed off: run closure-12 built it from
+an empty build folder (`make lane-views`), and `signoff run
+signoff/kf_lane.toml -j 6 --record` on it ends in **SIGNOFF PASS**, 28
+checks passed, with every figure of the closure-11 lane (setup +14.2 ps at
+SS, hold +7.1 ps at FF, power 55.36 mW).
 
 The top's last sign-off, of run closure-11 (**SIGNOFF OPEN**: 28 checks
 passed, drc open only on the 658 M4.W.3 markers of the `tool:` row, for
@@ -42,7 +46,10 @@ track).
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Lane figures are the sign-off command's on the lane that LANE_RUN_NOTE,
+run. Lane figures are the sign-off command's on the lane that run closure-12 built from an empty build folder
+(`signoff run signoff/kf_lane.toml -j 6 --record`, SIGNOFF PASS), which are
+closure-11's and closure-9's but for the workload power (55.39 mW in
+closure-9); rows that name closure-11 give those same figures,
 unless a row says otherwise. Top figures are from the sign-off run of
 closure-11 (`signoff run signoff/opaleye_kf.toml -j 8 --record`, SIGNOFF OPEN
 on the drc `tool:` row alone) on a database that the flow no longer builds
@@ -93,7 +100,17 @@ table and `make signoff` from a clean clone have not been run to their end.
 
 ## Status of the two levels
 
-**Lane.** LANE_DETAIL
+**Lane.** Run closure-12 (`runs/closure-12.rst`) built the lane from an
+empty build folder with `make lane-views` (eight threads, the ECO at six),
+and every step read gave closure-11's figures: the detailed route's and the
+ECO route's violation counts pass by pass, the ECO's own view before and
+after its repairs. Its sign-off run (`signoff run signoff/kf_lane.toml -j 6
+--record`, on the final database of its ECO) ends in **SIGNOFF PASS** with
+28 checks passed and none failed: setup +14.2 ps at SS, hold +7.1 ps at FF,
+clock slew 37.9 ps at TT, port skew 53.2 ps against 58.8 ps, static drop
+0.2596% VDD and 0.3214% VSS against its 0.5% share, power 55.36 mW, no DRC
+or router violation, gatesim 24 of 24 (MBIST on the final netlist among
+them). The top is built on this lane's views.
 
 **Top.** Below the unit roots the top's clock is built by the project's own
 scripts (`flow/pre_cts_top.tcl`, `flow/post_cts_top.tcl`): each unit's
@@ -196,9 +213,8 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit fe48d70, with an empty HOME and
-an empty build folder, passed in 20 minutes 11 seconds; the commits after it
-change documents and the README.
+A rehearsal of `.ci/run` on a clone of commit 71c0519, with an empty HOME and
+an empty build folder, passed in 840 seconds (14 minutes).
 
 ## Known weaknesses of the flow
 
@@ -263,22 +279,16 @@ change documents and the README.
   (`runs/bench-chi-square.rst`).
 - The top's ECO runs in two passes. The first routes every net again, in
   global and in detailed routing (`OPALEYE_ECO_GLOBAL_ROUTE=full`), because
-  its incremental global route ran 20 to 80 minutes in the maze router
-  without ending (closure-6). The second repairs on the first's extracted
-  wires and routes only the nets it changes; where that route stops on a
-  pin without access point (DRT-1231, closure-5 and closure-7) it now takes
-  away the wires of that pin's cell and routes again, up to three times,
-  before the make rule's full reroute. The second pass of closure-8 routed
-  incrementally to 0 violations in 26.1 min without meeting DRT-1231. In
-  closure-10 the retry ran twice (pins of a mask register and of a stub
-  input register), and the third incremental route ended with 3,369
-  violations, so the make rule's full reroute ran after 53 minutes. In
-  closure-11 it ran twice again (a dispatcher counter's scan enable, then a
-  configuration and a mask register's), and each restart began with the
-  violations that the stopped route had left (846, then 2,316); the third
-  stood at 5,994 after 43 minutes and was stopped by hand for the full
-  reroute (70 minutes). A stopped incremental route is not undone before
-  the next start.
+  the incremental global route of its many hold buffers ran 20 to 80
+  minutes in the maze router without ending (closure-6). The second routes
+  only the nets that it changes; where that route stops on a pin without an
+  access point (DRT-1231) it takes away the wires of that pin's cell and
+  routes again, up to three times, and then the make rule routes every net
+  again. A stopped incremental route is not undone before the next start,
+  so each restart begins with the violations that the last one left: in
+  closure-10 and closure-11 the restarts ended or stood at thousands of
+  violations after 43 to 53 minutes before the full reroute ran (70
+  minutes in closure-11, where the third restart was stopped by hand).
 - The ECO's own sessions time the implementation mode with both corners
   loaded; the sign-off modes' hold is timed in sessions of their own
   (`flow/mode_hold.tcl`, one mode and one corner each, as sign-off), and
@@ -286,14 +296,11 @@ change documents and the README.
   not timed again in those modes before routing. Sign-off times shift with
   no case analysis, and the sessions follow it by leaving the mode's case
   analysis out.
-- Until commit bd49232 the ECO's resizer timed every net that it made or
-  changed with no wire (EST-0027): the first ECO pass of the closure-8 top
-  ran so, and its hold buffers, wire buffers and raised clock leaves are
-  still in the database that sign-off run 2 of closure-8 judged. The
-  legalizer moved new cells up to 108 um (first pass) and 80 um (second
-  pass) from where the repairs put them, with every routed cell locked;
-  freeing the routed cells within 4 um of each new one did not change that
-  (a trial of closure-8).
+- The ECO's legalizer moves new cells up to about 100 um from where its
+  repairs put them, with every routed cell locked (108 um in the first
+  pass and 80 um in the second on the closure-8 top); freeing the routed
+  cells within 4 um of each new one did not change that (a trial of
+  closure-8).
 - The return unit's output clock gates (`u_return/u_held_gate`,
   `u_out_gate`) drive 120 registers spread over 151 um, and a gate whose
   registers spread over 60 um is cloned per part, each clone by its
@@ -346,21 +353,16 @@ change documents and the README.
   placement estimate in closure-6, -101.9 ps on the routed top of closure-7 in the ECO's view
   (closure-7).
 - The cluster trees below the top's gates balance chain counts, not lengths,
-  and each chain's way is an L between its driver and its load. Until commit
-  5e4e6e9 the way took its horizontal leg first, which ran the return
-  unit's gate chain through the south-east lane's box: its buffers stood
-  above the lane's edge and its routed nets took four to five times the
-  estimated capacitance, and the output registers arrived 120 ps after the
-  clock's mean (closure-9, first build). The way now keeps off the lanes
-  and memories where the other L does; a chain whose both ways cross a
-  block is still laid through it (the second closure-9 build: along the
-  east arm's stub banks, three nets at 19 to 21 fF at global route, the
-  output registers 92.7 ps late), and the tree stage still estimates each
-  chain net as a straight wire. Since commit 16861b4 the return unit's
-  output and held gates, at the east end of the arm, hang on a trunk root
-  of their own, and the unit roots are balanced again on the first global
-  routes; a chain below a root that the global router takes around the
-  banks is still counted on its straight length at the tree stage.
+  and each chain's way is an L between its driver and its load that keeps
+  off the lanes and memories where the other L does; a chain whose both
+  ways cross a block is laid through it (a closure-9 build: along the east
+  arm's stub banks, three nets at 19 to 21 fF at global route, the output
+  registers 92.7 ps late), and the tree stage estimates each chain net as a
+  straight wire. The return unit's output and held gates, at the east end
+  of the arm, hang on a trunk root of their own, and the unit roots are
+  balanced again on the first global routes; a chain below a root that the
+  global router takes around the banks is still counted on its straight
+  length at the tree stage.
 - The balance on the global routes (`flow/clock_rebalance.tcl`) moves only
   the unit roots' strings, by whole BUFx4 (26.3 ps at SS, 15.2 ps at FF),
   counted at SS and FF together; it does not move the gates' strings within
