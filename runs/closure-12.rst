@@ -116,6 +116,8 @@ antenna, rebuilt, levels, faults, record. Setup +14.218 ps at SS, hold
 endpoints, gatesim 24 of 24, mutants 30 of 30 and 18 of 20 control (96 and
 109 survive, as in closure-11). The 15 figures written to
 ``runs/signoff.csv`` are those already there.
+``make scan-shift-lane`` on the same final netlist: PASS, 12 chains, 13,670
+flops, longest 1,140.
 
 Top
 ---
@@ -143,3 +145,77 @@ views, from commit 71c0519:
        mean; no overflow (14.94% of the resources); setup +0.40 ps after
        repair, no violating endpoint (closure-11: -21.0 ps on the output
        gate's clone enable)
+   * - detailed routing
+     - 25.6 min
+     - 20,533 violations in the first pass, 4,300 in the second, 0 at the
+       end (closure-11: 20,684, 81.9 min on the slower machine)
+   * - final
+     - 3.4 min
+     -
+   * - first ECO pass
+     - 13.1 min
+     - the sign-off modes' sessions: hold -25.39 ps at FF in func and mbist
+       (342 endpoints under the 5 ps margin), -27.59 ps in shift (395),
+       -53.49 ps at SS in func and mbist (3), -50.33 ps in shift (48); in
+       the ECO's own view setup -28.56 ps before its repairs and +8.42 ps
+       after, 645 hold buffers, 131 delay cells in front of 112 endpoints
+       for the modes' hold; 1,077 cells added, 2,458 nets to route again
+   * - first ECO pass, route and final
+     - 33.3, 3.4 min
+     - every net again: 21,635 violations after the first pass, 4,480
+       after the second, 0 at the end
+   * - second ECO pass
+     - 3.8 min
+     - the modes' sessions: hold +1.90 ps at FF at least (41 endpoints
+       under the margin), +14.67 ps at SS; in the ECO's own view setup
+       -11.36 ps before its repairs and +10.66 ps after, 164 hold
+       buffers, 37 delay cells for the modes' hold; 324 cells added, 734
+       nets to route again
+   * - second ECO pass, route, final, views
+     - 22.5, 3.6, 1.6 min
+     - incremental, without a pin short of access: 4,560 violations after
+       the first pass, 0 after the ninth
+
+While the first ECO pass ran, sign-off's slack, electrical and clocks
+checks ran on the final stage before the ECO passes, as a probe (``signoff
+run signoff/opaleye_kf.toml -j 6 --only slack,electrical,clocks`` in a
+clone naming ``base/6_final.odb``, own output folder, not recorded): setup
+-28.6 ps at SS on 17 endpoints (``u_cand_path/u_store/pending_buffer`` into
+the dispatcher's scan gate enable and the candidate macros), hold misses
+that the ECO passes repair (-35.0 ps at TT, -25.4 ps at FF on a finder
+scan input), slew 142 pins at SS; clocks passed. Closure-11's probe of the
+same stage read -39.6 ps on 34 endpoints and 175 slew pins, with
+``track_ready`` into the return unit's gate clones -30.2 ps; no return-unit
+gate enable is among this probe's misses.
+
+Sign-off of the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/opaleye_kf.toml -j 13 --record`` on the final database
+of the second ECO pass (signoff 1.6d), started at 22:01. The checks that
+had reported when this record was written:
+
+- Setup -27.6 ps at SS on 21 of 17,568 endpoints in func and mbist, met at
+  TT (+144.2 ps) and FF (+231.6 ps). Worst: ``u_lane3`` ``ret_valid`` into
+  ``u_return/g_lane[3].g_entry[1].u_entry_gate/u_icg_clone_4/ENA``, through
+  an INV, OR3 and NAND2 of the enable logic and five wire buffers (the tree
+  stage copied the enable path of clone 3 of the same gate, not of clone
+  4); then ``track_ready`` into ``u_return/occupancy`` registers (-17.3
+  ps), whose path runs through the port's BUFx12f, a BUFx16f and a BUFx4f
+  (128.8 ps with its wire) to the unit's centre.
+- Hold met in every mode and corner: +19.4 ps at SS, +11.8 ps at TT, +4.3
+  ps at FF.
+- Slew 42 pins over 0.32 ns at SS, 40 at TT, 38 at FF: 36 of them on
+  ``u_stub_store/net5597``, a BUFx5 placement buffer at x 303.1 um driving
+  35 loads at x 237 to 260 um (0.589 ns at SS); the others on side nets of
+  the enable path copies (0.457 ns at
+  ``u_return/g_lane[1].g_entry[2].u_entry_gate/u_icg_clone_4_enable_3/A1``)
+  and single wire and hold buffers.
+- Passed: lock, placement, size, design, grid, structure, equiv,
+  parasitics, corners, crossings, bench (15 of 15), macros, power,
+  gatesim (24 of 24 on the final netlist), routing, constrained,
+  exceptions, clocks (clock slew and port skew in every mode and corner),
+  sdc.
+
+The pending rows for setup and slew were written from these figures. No
+repair has run on this database after its sign-off.

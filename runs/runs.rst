@@ -1097,3 +1097,23 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 0 (router, with copies)
      - not read
      - ``runs/closure-12.rst``
+   * - closure-12
+     - ``opaleye_kf``
+     - built from an empty build folder on the closure-12 lane's views (``make top-views``): synthesis to detailed routing (0 violations) and final; first ECO pass with its full reroute (0 violations); second ECO pass, incremental route (0 violations), final and views
+     - +0.40 (flow, global routing); +10.66 (flow, second ECO pass's view)
+     - 
+     - +14.04 (flow, second ECO pass's view)
+     - none (14.94%)
+     - 0
+     - not read
+     - ``runs/closure-12.rst``
+   * - closure-12
+     - ``opaleye_kf``
+     - full sign-off run on the final database of the second ECO pass (``--record``), started; at this record slack and electrical failed (setup at SS, 42 slew pins), 21 checks passed, drc, LVS, IR, mutants and coverage not yet reported
+     - -27.6 (sign-off, SS)
+     - -0.21 (sign-off, SS)
+     - +4.3 (sign-off, FF)
+     - none
+     - not yet reported
+     - not read
+     - ``runs/closure-12.rst``

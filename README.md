@@ -8,7 +8,7 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Top of run closure-11 on the current RTL, the final database that its sign-off judged, which the flow no longer builds (see the status below): the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-11-top-final-eco4.png)
+![Top of run closure-12, built from an empty build folder by the current flow, final database of its second ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-12-top-final.png)
 
 **The lane is signed off. The top, as the flow now builds it, is not yet
 signed off.**
@@ -35,8 +35,22 @@ the clock port's driving cell, which the views no longer hold, and two
 further ECO passes, written for that database alone, followed the second.
 Neither pass is in the flow. The top figures in the table below are that
 database's, the last measurement of the top on the current RTL, and stand
-until the top that the flow builds now is signed off. TOP_STATUS No
-release has been made.
+until the top that the flow builds now is signed off.
+
+The top that the flow builds now was built from an empty build folder in
+run closure-12 (`make top-views`, 2 hours 10 minutes on the lane's views)
+and is not signed off. Its sign-off run (`signoff run
+signoff/opaleye_kf.toml -j 13 --record`, on the final database of its
+second ECO pass) read setup 27.6 ps short at SS on 21 endpoints in func
+and mbist (lane 3's `ret_valid` into a return-entry gate clone's enable,
+then `track_ready` into return-unit occupancy registers, -17.3 ps; met at
+TT, +144.2 ps, and FF, +231.6 ps) and 42 pins over the slew limit at SS
+(36 of them on one stub-store net of 35 loads). Hold is met in every mode
+and corner (+4.3 ps at FF), and clock slew, port skew, routing, gatesim
+(24 of 24), bench, equivalence, crossings, macros and power pass. The
+run's last checks (drc, LVS, IR, mutants, coverage) had not reported at
+this commit (`runs/closure-12.rst`); the misses stand in
+`signoff/pending`. No release has been made.
 
 The RTL is that of commit d8354c6, on which the two input streams run on
 their own. The bench (12 runs), coverage and mutants pass on it, and the
@@ -134,7 +148,8 @@ are the flow's general repair of the first.
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture above is the
-closure-11 top's final database, on the closure-11 lane's views.
+closure-12 top's final database (its second ECO pass), on the closure-12
+lane's views.
 | colour | lane picture | top picture |
 |---|---|---|
 | orange | `u_kalman` | `u_cand_path` (duplicate finder, candidate store logic, dispatcher) |
