@@ -192,8 +192,10 @@ Sign-off of the second pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/opaleye_kf.toml -j 13 --record`` on the final database
-of the second ECO pass (signoff 1.6d), started at 22:01. The checks that
-had reported when this record was written:
+of the second ECO pass (signoff 1.6d, 36 min): **SIGNOFF FAIL**, 26 checks
+passed; failed: slack, electrical; open: drc (the M4.W.3 ``tool:`` row);
+not applicable: frozen, antenna, rebuilt, faults, record. The 16 figures
+went to ``runs/signoff.csv``.
 
 - Setup -27.6 ps at SS on 21 of 17,568 endpoints in func and mbist, met at
   TT (+144.2 ps) and FF (+231.6 ps). Worst: ``u_lane3`` ``ret_valid`` into
@@ -211,11 +213,17 @@ had reported when this record was written:
   the enable path copies (0.457 ns at
   ``u_return/g_lane[1].g_entry[2].u_entry_gate/u_icg_clone_4_enable_3/A1``)
   and single wire and hold buffers.
-- Passed: lock, placement, size, design, grid, structure, equiv,
-  parasitics, corners, crossings, bench (15 of 15), macros, power,
-  gatesim (24 of 24 on the final netlist), routing, constrained,
-  exceptions, clocks (clock slew and port skew in every mode and corner),
-  sdc.
+- DRC: the same 658 M4.W.3 markers on the nested register files' supply
+  pins (260 of the die's 1,296 windows), the drc's other 3 items passed;
+  ``make drc-nested`` on this run's markers: PASS, 0 of 658 off the 472 M4
+  supply pins of the 16 nested register files.
+- Passed: lock, placement, size (37,767 cells synthesized), design, grid,
+  structure, equiv, parasitics, corners, crossings, bench (15 of 15),
+  macros, power (275.79 mW), gatesim (24 of 24 on the final netlist),
+  routing (558,192 um of wire), constrained, exceptions, clocks (clock
+  slew and port skew in every mode and corner), sdc, IR, coverage, LVS,
+  mutants, rtl, levels, goals.
 
-The pending rows for setup and slew were written from these figures. No
-repair has run on this database after its sign-off.
+The pending rows for setup and slew were written from these figures after
+the run had started, so the run failed on them rather than leaving them
+open. No repair has run on this database after its sign-off.

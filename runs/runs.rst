@@ -1109,11 +1109,11 @@ command's worst over modes and corners. Area is standard cells and taps.
      - ``runs/closure-12.rst``
    * - closure-12
      - ``opaleye_kf``
-     - full sign-off run on the final database of the second ECO pass (``--record``), started; at this record slack and electrical failed (setup at SS, 42 slew pins), 21 checks passed, drc, LVS, IR, mutants and coverage not yet reported
+     - full sign-off run on the final database of the second ECO pass (``--record``): SIGNOFF FAIL, 26 passed; slack and electrical failed (setup at SS, 42 slew pins at SS), drc open on the M4.W.3 ``tool:`` row
      - -27.6 (sign-off, SS)
      - -0.21 (sign-off, SS)
      - +4.3 (sign-off, FF)
      - none
-     - not yet reported
+     - 658 (M4.W.3, nested register files)
      - not read
      - ``runs/closure-12.rst``

@@ -47,10 +47,12 @@ then `track_ready` into return-unit occupancy registers, -17.3 ps; met at
 TT, +144.2 ps, and FF, +231.6 ps) and 42 pins over the slew limit at SS
 (36 of them on one stub-store net of 35 loads). Hold is met in every mode
 and corner (+4.3 ps at FF), and clock slew, port skew, routing, gatesim
-(24 of 24), bench, equivalence, crossings, macros and power pass. The
-run's last checks (drc, LVS, IR, mutants, coverage) had not reported at
-this commit (`runs/closure-12.rst`); the misses stand in
-`signoff/pending`. No release has been made.
+(24 of 24), bench, equivalence, crossings, macros, power (275.79 mW), IR,
+LVS, coverage and mutants pass; drc is open on the same 658 M4.W.3 markers
+of the `tool:` row (`make drc-nested` passes on them). The run ended in
+**SIGNOFF FAIL** (26 passed; slack and electrical failed, drc open), since
+its setup and slew misses were not yet in `signoff/pending`, where they now
+stand with their figures (`runs/closure-12.rst`). No release has been made.
 
 The RTL is that of commit d8354c6, on which the two input streams run on
 their own. The bench (12 runs), coverage and mutants pass on it, and the
