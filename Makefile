@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
-include flow/flow.mk flow/eco.mk
+include flow/flow.mk flow/eco.mk flow/eco_top.mk
 include scripts/sim.mk scripts/gate.mk scripts/phys.mk
 include scripts/handoff.mk
 

@@ -25,8 +25,10 @@ Hand-off views
 stage it came from, and the commit of the tree that wrote it (``-dirty`` where
 the tree differs from that commit). The final database of each level is chosen
 by ``HANDOFF_VARIANT_kf_lane`` (``eco``, the lane's scripted ECO) and
-``HANDOFF_VARIANT_opaleye_kf`` (``eco``, the second pass of its ECO), and ``HANDOFF_RUN_kf_lane`` and
-``HANDOFF_RUN_opaleye_kf`` name their runs in the manifest. The views must come
+``HANDOFF_VARIANT_opaleye_kf`` (``eco_pass3``, the third pass of the top's
+ECO), the flow's final variants (``FLOW_LANE_FINAL``, ``FLOW_TOP_FINAL``),
+and ``HANDOFF_RUN_kf_lane`` and ``HANDOFF_RUN_opaleye_kf`` name their runs in
+the manifest. The views must come
 from that database, so the target fails when a view differs from what
 ``flow/views.tcl`` wrote beside it. After the sign-off runs, ``make
 ir-pictures`` adds the drop pictures and lists them too.

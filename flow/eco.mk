@@ -21,13 +21,14 @@ lane-eco lane-eco-route lane-eco-final top-eco1 top-eco1-route top-eco1-final \
 # the nets that the ECO changed and, where that stops, for every net. A failed
 # run would leave the last one's database behind, so that goes first.
 #
-# A level may run two passes. The top's first pass (variant eco1) routes every
+# A level may run more than one pass. The top's first pass (variant eco1) routes every
 # net again, so the wires that its repairs were sized for change: after it,
 # sign-off read 88 slew pins, a hold buffer over its capacitance limit and
 # setup at -150.6 ps through three BUFx2 wire buffers on a lane output,
 # where the ECO's own view had read +17.3 ps (run closure-6). The second pass
 # (variant eco) repairs what the extracted wires of the first show and routes
-# only the nets that it changes.
+# only the nets that it changes; the top's third pass follows in
+# flow/eco_top.mk.
 #
 # A level that names sign-off modes (MODES) has each of them timed for hold at
 # the slow and the fast corner on the database that the ECO reads, one session
@@ -69,7 +70,10 @@ $(eval $(call flow_eco_rules,lane,kf_lane,$(FLOW_LANE_SETTINGS) $(FLOW_LANE_SDC)
 # global routing (the top's OPALEYE_ECO_GLOBAL_ROUTE), and a second on the
 # first, with the changed nets routed incrementally. Both measure the port
 # registers against their clock's mean (eco.tcl, OPALEYE_ECO_PORT_MEAN).
-FLOW_TOP_ECO_SETTINGS = OPALEYE_ECO_PORT_MEAN=clock
+# On the top, nets still over the slew limit get repeaters by their far loads
+# (eco.tcl, OPALEYE_ECO_SLEW_REPEATERS), within a reach of 40 um; the lane
+# keeps the buffer beside the driver, with which its sign-off passes.
+FLOW_TOP_ECO_SETTINGS = OPALEYE_ECO_PORT_MEAN=clock OPALEYE_ECO_SLEW_REPEATERS=40
 # Both passes delay the endpoints that the sign-off modes read under the hold
 # margin (FLOW_TOP_ECO_MODES).
 FLOW_TOP_ECO_MODES = func shift mbist

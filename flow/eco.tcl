@@ -2,8 +2,9 @@
 # hold repair
 
 # OPALEYE_ECO_FROM names the variant whose routed database and extracted
-# parasitics the ECO reads: base (the flow's own final stage) unless a level
-# runs a second pass on its first ECO (flow/eco.mk).
+# parasitics the ECO reads: base (the flow's own final stage), or the pass
+# before where a level runs more than one (the top: flow/eco.mk,
+# flow/eco_top.mk).
 set from [expr {[info exists ::env(OPALEYE_ECO_FROM)] ? $::env(OPALEYE_ECO_FROM) : "base"}]
 puts "eco: from the $from variant"
 
@@ -37,6 +38,37 @@ est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+
+# The nets with a pin over the slew limit, by name
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      error "eco.tcl: slew report names an unknown pin $pin_name"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+# The pins of a net, by name
+proc eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+# On a level with repeaters for far loads (OPALEYE_ECO_SLEW_REPEATERS, below),
+# the nets over the limit on their extracted wires are noted with their pins
+# before any repair.
+set first_slew_nets [dict create]
+if {[info exists ::env(OPALEYE_ECO_SLEW_REPEATERS)] && $::env(OPALEYE_ECO_SLEW_REPEATERS) > 0} {
+  dict for {name net} [eco_slew_violators] {
+    dict set first_slew_nets $name [eco_net_pins $net]
+  }
+}
 
 # hold of the sign-off modes, as read before the ECO
 # A level that sets OPALEYE_ECO_MODE_HOLD (its modes) has had each mode timed
@@ -118,7 +150,11 @@ if {!$eco_full_route} {
 # moves it to the nearest free site. Hold repair buffers most scan inputs, and
 # the two it left went straight into a scan flop (sign-off run of closure-1).
 # A BUFx2 there drove the wire to its scan flop at 0.426 ns of slew
-# (sign-off run of closure-2), so the buffer is a BUFx4f.
+# (sign-off run of closure-2), so the buffer is a BUFx4f. The kit's hold
+# buffers (HB*) count as buffers, as in sign-off's check of the ports: a
+# port that an earlier pass's hold repair left with one took a port buffer
+# again in front of it, 113 of them in a probe of a third pass on the
+# closure-12 top, and their detailed route stopped on pins without access.
 set port_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
 proc eco_buffer_port {bterm} {
   set block [$bterm getBlock]
@@ -155,10 +191,10 @@ foreach bterm [$block getBTerms] {
   set bare 0
   foreach iterm [[$bterm getNet] getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|TIE)} $master]} {
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|TIE|HB)} $master]} {
       set bare 1
     }
-    if {[$bterm getIoType] eq "INPUT" && ![regexp {^BUF} $master]} {
+    if {[$bterm getIoType] eq "INPUT" && ![regexp {^(BUF|HB)} $master]} {
       set bare 1
     }
   }
@@ -512,20 +548,133 @@ proc eco_buffer_driver {net} {
   return 1
 }
 set ::slew_buffer $slew_buffer
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set slew_nets [dict create]
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins -quiet $pin_name]
-  if {[llength $pin] != 1} {
-    error "eco.tcl: slew report names an unknown pin $pin_name"
+
+# Repeaters for far loads (a level that sets OPALEYE_ECO_SLEW_REPEATERS to a
+# reach in um: the top)
+# A buffer beside the driver speeds only the start of a wire whose own
+# resistance makes the slew. The top's router runs a tenth of its two-pin
+# nets of 20 to 160 um 1.8 to 2.2 times the span of their pins or more, up to
+# six times, most of them where the stub store's memories fill the channel
+# between the lanes (first pass of run closure-12); there a net kept 0.46 to
+# 0.50 ns of slew at SS behind a BUFx16f and the buffer put beside it, and a
+# lane output, whose driver takes no buffer, 0.35 ns (second pass). On such a
+# level the loads of each net still over the limit are gathered, from the
+# farthest in, into groups of at most half the reach across, and each group
+# farther than the reach from the driver gets a buffer at its middle, with
+# one more half way to the driver where the group stands over twice the reach
+# away. A net whose loads all stand within the reach gets the buffer beside
+# its driver, as on any level.
+set ::slew_reach [expr {[info exists ::env(OPALEYE_ECO_SLEW_REPEATERS)] ? $::env(OPALEYE_ECO_SLEW_REPEATERS) : 0}]
+set ::slew_repeaters 0
+proc eco_pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  dict set slew_nets [$net getName] $net
+  return [list $x $y]
+}
+proc eco_span {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc eco_sta_pin {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "eco.tcl: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco.tcl: [$net getName] has no driver"
+}
+proc eco_repeat_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 0
+  }
+  set dbu [[$net getBlock] getDbUnitsPerMicron]
+  set reach [expr {$::slew_reach * $dbu}]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set point [eco_pin_point $iterm]
+      lappend loads [list $iterm $point]
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  set origin [eco_pin_point $driver]
+  set far {}
+  foreach load $loads {
+    lassign $load iterm point
+    lappend far [list [eco_span $origin $point] $point $iterm]
+  }
+  set far [lsort -real -decreasing -index 0 $far]
+  set taken [dict create]
+  set placed 0
+  foreach seed $far {
+    lassign $seed distance seed_point seed_iterm
+    if {$distance <= $reach} break
+    if {[dict exists $taken $seed_iterm]} continue
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach entry $far {
+      lassign $entry - point iterm
+      if {[dict exists $taken $iterm] || [eco_span $seed_point $point] > $reach / 2} continue
+      dict set taken $iterm 1
+      lappend pins [eco_sta_pin $iterm]
+      set sx [expr {$sx + [lindex $point 0]}]
+      set sy [expr {$sy + [lindex $point 1]}]
+    }
+    set x [expr {$sx / [llength $pins]}]
+    set y [expr {$sy / [llength $pins]}]
+    set name "eco_slew_repeater_[incr ::slew_repeaters]"
+    insert_buffer -buffer_cell [$::slew_buffer getName] -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name ${name}_net
+    # The buffer joins the module of its loads, so it is found as their driver.
+    set buffer [[eco_net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
+    incr placed
+    set away [eco_span $origin [list $x $y]]
+    puts [format "eco: %s: %d loads %.1f um from its driver, buffered at their middle by %s" \
+      [$net getName] [llength $pins] [expr {$away / double($dbu)}] [$buffer getName]]
+    if {$away > 2 * $reach} {
+      set input [eco_sta_pin [$buffer findITerm A]]
+      insert_buffer -buffer_cell [$::slew_buffer getName] -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [expr {([lindex $origin 0] + $x) / 2.0 / $dbu}] [expr {([lindex $origin 1] + $y) / 2.0 / $dbu}]] \
+        -buffer_name ${name}_half -net_name ${name}_half_net
+      set half [[eco_net_driver [[$buffer findITerm A] getNet]] getInst]
+      incr placed
+      puts "eco: [$net getName]: [$half getName] half way to [$buffer getName]"
+    }
+  }
+  return $placed
+}
+
+set slew_nets [eco_slew_violators]
+# Slew repair judges the nets that it changes, and at times one that it only
+# read, on the estimate: a lane output over the limit on its extracted wire
+# (0.347 ns at SS) read within it after the repair, though its net was the
+# same, and over it again at the end of the session (second and third
+# passes of the closure-12 top). On a level with repeaters, each net over the
+# limit before the repair that still has the same pins is taken as well.
+dict for {name pins} $first_slew_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [eco_net_pins $net] eq $pins} {
+    dict set slew_nets $name $net
+  }
 }
 dict for {name net} $slew_nets {
+  if {$::slew_reach > 0 && [eco_repeat_net $net]} continue
   eco_buffer_driver $net
 }
 

@@ -169,8 +169,11 @@ $(eval $(call flow_backend_rules,top,opaleye_kf,$(FLOW_TOP_SETTINGS) $(FLOW_TOP_
 
 # Timing views are written one corner a session, since with several corners
 # loaded the fast view takes the slow clock-to-output. The views of either
-# level come from its last scripted ECO pass, the variant eco of each level
-# (flow/eco.mk).
+# level come from its last scripted ECO pass: the lane's one pass (variant
+# eco, flow/eco.mk) and the top's third (variant eco_pass3, flow/eco_top.mk).
+# Sign-off, hand-off and the own checks read the same final variants.
+FLOW_LANE_FINAL = eco
+FLOW_TOP_FINAL = eco_pass3
 # $(call flow_views_rule,PREFIX,LEVEL,FOLDER,FINAL_TARGET,FINAL_STAMP,VARIANT)
 FLOW_ABSTRACT_SOURCE ?= 6_final
 FLOW_VIEW_CORNERS = slow typical fast
@@ -187,8 +190,8 @@ $(1)-views: $(4)
 	  cp $$(addprefix $$(call flow_variant_results,$(2),$(6))/$(2),.lef _slow.lib _typical.lib _fast.lib) $(3)/ && \
 	  cp $$(call flow_variant_results,$(2),$(6))/6_final.gds $(3)/$(2).gds)
 endef
-$(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS),lane-eco-final,eco-final,eco))
-$(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views,top-eco-final,eco-final,eco))
+$(eval $(call flow_views_rule,lane,kf_lane,$(LANE_VIEWS),lane-$(FLOW_LANE_FINAL)-final,$(FLOW_LANE_FINAL)-final,$(FLOW_LANE_FINAL)))
+$(eval $(call flow_views_rule,top,opaleye_kf,$(FLOW_BUILD)/opaleye_kf/views,top-$(FLOW_TOP_FINAL)-final,$(FLOW_TOP_FINAL)-final,$(FLOW_TOP_FINAL)))
 
 # Global-routing probe of the top's placed or tree-stage database, with its
 # congestion map: 'make top-probe PROBE_STAGE=3_place' (or 4_cts).

@@ -286,11 +286,11 @@ puts "pre_cts_top: $clones gate clones"
 # closure-11 top). A gate or clone that stands over
 # OPALEYE_ENABLE_COPY_DISTANCE from the driver of its enable therefore gets
 # its own copy of the cells on the paths from the enable logic's inputs on
-# its side (nearer to it than to that driver) to its enable, placed beside
-# it, where those cells are at most OPALEYE_ENABLE_COPY_CELLS within
-# OPALEYE_ENABLE_COPY_DEPTH levels. The copies' other inputs read the nets
+# its side (whose way through that driver is the longer by over that
+# distance) to its enable, placed beside it, where those cells are at most
+# OPALEYE_ENABLE_COPY_CELLS within OPALEYE_ENABLE_COPY_DEPTH levels. The copies' other inputs read the nets
 # that the original cells read, those from the far side through a buffer.
-set copy_distance [expr {$::env(OPALEYE_ENABLE_COPY_DISTANCE) * $units}]
+set ::copy_distance [expr {$::env(OPALEYE_ENABLE_COPY_DISTANCE) * $units}]
 set copy_limit $::env(OPALEYE_ENABLE_COPY_CELLS)
 set copy_depth $::env(OPALEYE_ENABLE_COPY_DEPTH)
 proc opaleye_point_of {inst} {
@@ -299,7 +299,10 @@ proc opaleye_point_of {inst} {
 proc opaleye_distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
-# Where a net's value comes from: its input port, or its driver
+# Where a net's value comes from: its input port, the pin of the block that
+# drives it, or its driver. A lane's output pins stand on its edge, up to
+# 160 um from its centre, so the centre would put a lane output on the far
+# side of a gate that stands beside the pin.
 proc opaleye_source_point {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -307,11 +310,31 @@ proc opaleye_source_point {net} {
       return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "pre_cts_top: no shape of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      return [list $x $y]
+    }
+  }
   set driver [opaleye_driver $net]
   if {$driver eq "NULL"} {
     return {}
   }
   return [opaleye_point_of $driver]
+}
+# Whether an input from a source is on the gate's side: its way through the
+# enable's driver is longer than its straight way to the gate by more than
+# OPALEYE_ENABLE_COPY_DISTANCE. Lane 3's ret_valid leaves the lane's corner
+# 68 um from the return entries' enable logic, and their clones stand along
+# the channel up to 147 um from the pin and 215 um beyond the logic: a clone
+# at 147 um took no copy while the test was which of the two the source stood
+# nearer, and missed setup by 27.6 ps at SS (top of run closure-12).
+proc opaleye_near_source {source gate_point root_point} {
+  expr {[opaleye_distance $source $gate_point] + $::copy_distance <
+    [opaleye_distance $source $root_point] + [opaleye_distance $root_point $gate_point]}
 }
 # The logic cell that drives a net, or NULL at a port, a register, a clock
 # gate, a block or an undriven net
@@ -341,7 +364,7 @@ proc opaleye_on_near_path {cell depth gate_point root_point memo_name} {
     set driver [opaleye_logic_driver $net]
     if {$driver eq "NULL"} {
       set source [opaleye_source_point $net]
-      if {[llength $source] && [opaleye_distance $source $gate_point] < [opaleye_distance $source $root_point]} {
+      if {[llength $source] && [opaleye_near_source $source $gate_point $root_point]} {
         set on 1
       }
     } elseif {$depth > 1 && [opaleye_on_near_path $driver [expr {$depth - 1}] $gate_point $root_point memo]} {
@@ -398,7 +421,7 @@ proc opaleye_copy_path {cells enable name gate_point root_point} {
         $pin connect [dict get $copies [$net getName]]
       } elseif {[$iterm isInputSignal]} {
         set source [opaleye_source_point $net]
-        if {![llength $source] || [opaleye_distance $source $gate_point] < [opaleye_distance $source $root_point]} {
+        if {![llength $source] || [opaleye_near_source $source $gate_point $root_point]} {
           $pin connect $net
         } else {
           $pin connect [opaleye_side_buffer $net $source]
@@ -431,7 +454,7 @@ foreach gate [$block getInsts] {
   set gate_point [opaleye_point_of $gate]
   set root_point [opaleye_point_of $root]
   set distance [expr {[opaleye_distance $gate_point $root_point] / double($units)}]
-  if {$distance * $units <= $copy_distance} continue
+  if {$distance * $units <= $::copy_distance} continue
   array unset memo
   if {![opaleye_on_near_path $root $copy_depth $gate_point $root_point memo]} continue
   set cells {}

@@ -5,8 +5,8 @@ GATE_BUILD ?= $(GATE_ROOT)/build/gate
 GATE_JOBS ?= 4
 PYTHON ?= python3
 
-GATE_LANE_RESULTS = $(GATE_ROOT)/build/kf_lane/results/asap7/kf_lane/eco
-GATE_TOP_RESULTS = $(GATE_ROOT)/build/opaleye_kf/results/asap7/opaleye_kf/eco
+GATE_LANE_RESULTS = $(GATE_ROOT)/build/kf_lane/results/asap7/kf_lane/$(FLOW_LANE_FINAL)
+GATE_TOP_RESULTS = $(GATE_ROOT)/build/opaleye_kf/results/asap7/opaleye_kf/$(FLOW_TOP_FINAL)
 LANE_NETLIST ?= $(GATE_LANE_RESULTS)/6_final.v
 TOP_NETLIST ?= $(GATE_TOP_RESULTS)/6_final.v
 LANE_SPEF ?= $(GATE_LANE_RESULTS)/6_final.spef

@@ -8,8 +8,8 @@ HANDOFF_LEVELS = kf_lane opaleye_kf
 HANDOFF_MODES = func shift mbist
 
 # final variant of each level, and the run that made it
-HANDOFF_VARIANT_kf_lane ?= eco
-HANDOFF_VARIANT_opaleye_kf ?= eco
+HANDOFF_VARIANT_kf_lane ?= $(FLOW_LANE_FINAL)
+HANDOFF_VARIANT_opaleye_kf ?= $(FLOW_TOP_FINAL)
 HANDOFF_VIEWS_kf_lane ?= $(LANE_VIEWS)
 HANDOFF_VIEWS_opaleye_kf ?= $(FLOW_BUILD)/opaleye_kf/views
 HANDOFF_RUN_kf_lane ?=
@@ -122,7 +122,7 @@ if [ -n "$$status" ]; then commit=$$commit-dirty; fi && \
       opaleye_kf) variant=$(HANDOFF_VARIANT_opaleye_kf); run="$(HANDOFF_RUN_opaleye_kf)"; \
         results=$(call handoff_results,opaleye_kf); signoff=$(HANDOFF_SIGNOFF_opaleye_kf) ;; \
     esac; \
-    case $$variant in eco) stage=$$level-$$variant-final ;; *) stage=$$level-final ;; esac; \
+    case $$variant in base) stage=$$level-final ;; *) stage=$$level-$$variant-final ;; esac; \
     done_line=$$(grep " $$stage done" $(FLOW_BUILD)/$$level/stages.log | tail -n 1); \
     if [ -z "$$done_line" ]; then echo "handoff: no '$$stage done' in $(FLOW_BUILD)/$$level/stages.log" >&2; exit 1; fi; \
     database="$$variant/6_final.odb of $$(date -u -r $$results/6_final.odb '+%Y-%m-%d %H:%M UTC') ($$stage $${done_line%% $$stage *}$${run:+, run $$run})"; \

@@ -1,8 +1,8 @@
 # Whole-design physical checks and flat timing on the final databases of both levels
 
 PYTHON ?= python3
-PHYS_TOP_RESULTS ?= build/opaleye_kf/results/asap7/opaleye_kf/eco
-PHYS_LANE_RESULTS ?= build/kf_lane/results/asap7/kf_lane/eco
+PHYS_TOP_RESULTS ?= build/opaleye_kf/results/asap7/opaleye_kf/$(FLOW_TOP_FINAL)
+PHYS_LANE_RESULTS ?= build/kf_lane/results/asap7/kf_lane/$(FLOW_LANE_FINAL)
 PHYS_OUT ?= build/phys
 PHYS_JOBS ?= 2
 

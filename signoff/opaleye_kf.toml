@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/opaleye_kf/results/asap7/opaleye_kf/base/1_2_yosys.v"
-odb = "build/opaleye_kf/results/asap7/opaleye_kf/eco/6_final.odb"
-gds = "build/opaleye_kf/results/asap7/opaleye_kf/eco/6_final.gds"
+odb = "build/opaleye_kf/results/asap7/opaleye_kf/eco_pass3/6_final.odb"
+gds = "build/opaleye_kf/results/asap7/opaleye_kf/eco_pass3/6_final.gds"
 
 [timing]
 max_delay_ns = 1.176
