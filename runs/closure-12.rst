@@ -227,3 +227,34 @@ went to ``runs/signoff.csv``.
 The pending rows for setup and slew were written from these figures after
 the run had started, so the run failed on them rather than leaving them
 open. No repair has run on this database after its sign-off.
+
+``make -k signoff`` as one command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Later, ``make -k signoff SIGNOFF_CORES=6`` ran in the checkout of
+commit a670051 on this run's build folder (170 min, beside other runs).
+Every stage of both levels read as up to date, so nothing was built again;
+the parts then ran to their end:
+
+- ``make handoff``: 26 files of both levels listed in the manifest.
+- ``signoff run signoff/kf_lane.toml -j 6``: **SIGNOFF PASS**, 29 checks
+  passed (the record check among them, its rows now in
+  ``runs/signoff.csv``).
+- ``signoff run signoff/opaleye_kf.toml -j 6``: **SIGNOFF OPEN**, 27
+  passed; open on drc (the M4.W.3 ``tool:`` row), slack and electrical
+  (the rows written after the recorded run), with the recorded run's
+  figures.
+- ``make own-checks``: four-state PASS and its self-test; scan shift PASS
+  at both levels (lane 12 chains, 13,670 flops; top 56 chains, longest
+  1,140) and its self-test; power ratio PASS (idle 2.2%, quarter load
+  35.5% of 155.6 mW of standard cells at the workload); physical checks
+  FAIL on the two plain bands of the ``plain_channels`` row (SLVT 17.18%
+  at the top, 1.93% over all instances; utilization 55.0% starting and
+  60.2% final at the top, 54.4% and 56.7% in the lane; 99.91% of 62,451
+  flops gated); flat timing FAIL: setup -32.5 ps at SS in func and mbist
+  (TNS -93.7 ps), out of the lanes; hold -0.7 ps at FF in func and mbist,
+  out of the lanes, and -3.3 ps at FF in shift; every self-test passed.
+- ``make drc-nested``: PASS, 0 of the run's 658 M4.W.3 markers off the
+  nested register files' 472 M4 supply pins; its self-test passed.
+
+make ended with status 2, for the two failed own checks.

@@ -1117,3 +1117,43 @@ command's worst over modes and corners. Area is standard cells and taps.
      - 658 (M4.W.3, nested register files)
      - not read
      - ``runs/closure-12.rst``
+   * - closure-12
+     - both
+     - ``make -k signoff`` as one command on this run's build folder (commit a670051, every stage up to date): hand-off written, lane SIGNOFF PASS, top SIGNOFF OPEN (drc ``tool:`` row, slack and electrical rows), own checks: physical checks and flat timing fail
+     - -32.5 (flat timing, SS)
+     - -0.09 (flat timing, SS)
+     - -3.3 (flat timing, FF, shift)
+     - none
+     - 658 (M4.W.3, nested register files)
+     - not read
+     - ``runs/closure-12.rst``
+   * - closure-13
+     - ``opaleye_kf``
+     - third ECO pass probed on the closure-12 top's second (P3: repeaters by far loads; P3b: and repeaters on long wires of failing paths), sign-off's slack and electrical as probes
+     - -25.3 (P3), -74.5 (P3b) (sign-off probe, SS)
+     - 
+     - +4.3 (sign-off probe, FF)
+     - 
+     - 0 (router)
+     - not read
+     - ``runs/closure-13.rst``
+   * - closure-13
+     - ``opaleye_kf``
+     - built on the closure-12 lane's views (``make top-views``): enable path copies by detour (61 gates), three ECO passes, each route 0 violations; sign-off's slack and electrical as probes on the last two passes
+     - +0.51 (flow, tree); -44.7 (second pass) and +12.6 (third pass) (sign-off probes, SS)
+     - 
+     - +8.0 (sign-off probe, FF)
+     - none (15.03%)
+     - 0
+     - not read
+     - ``runs/closure-13.rst``
+   * - closure-13
+     - ``opaleye_kf``
+     - full sign-off run on the final database of the third ECO pass (``--record``, in the checkout's own folder with the top's build folder linked in): SIGNOFF OPEN, 28 passed; drc open on the M4.W.3 ``tool:`` row alone
+     - +12.6 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - none
+     - 658 (M4.W.3, nested register files)
+     - not read
+     - ``runs/closure-13.rst``

@@ -17,16 +17,16 @@ kf_lane,wire_length_um,403416
 opaleye_kf,bench_cycles,5836
 opaleye_kf,bench_cycles_per_six_stub_track,3
 opaleye_kf,bench_tracks_per_slot,91.65
-opaleye_kf,cell_area_um2,6567.05
+opaleye_kf,cell_area_um2,6587.05
 opaleye_kf,core_area_um2,122066
 opaleye_kf,die_area_um2,123580
 opaleye_kf,excepted_endpoints,226
 opaleye_kf,exceptions,13
-opaleye_kf,hold_slack_ns,0.004337
+opaleye_kf,hold_slack_ns,0.008046
 opaleye_kf,max_delays_ns,1.176
 opaleye_kf,period_ns,1.176
-opaleye_kf,power_mw,275.785
-opaleye_kf,setup_slack_ns,-0.02762
+opaleye_kf,power_mw,275.841
+opaleye_kf,setup_slack_ns,0.012601
 opaleye_kf,synth_cells,37767
 opaleye_kf,timed_endpoints,53321
-opaleye_kf,wire_length_um,558192
+opaleye_kf,wire_length_um,564510

@@ -8,51 +8,43 @@ event order. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts as a top
 level (`opaleye_kf`) and four copies of one hardened refit lane (`kf_lane`), with
 26 SRAM macros.
 
-![Top of run closure-12, built from an empty build folder by the current flow, final database of its second ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-12-top-final.png)
+![Top of run closure-13, built by the current flow, final database of its third ECO pass: the four lanes (charcoal), the stub banks and candidate stores (slate blue), the candidate path (orange), the return unit (blue) and the stub store (purple) in the cross between them](runs/pictures/closure-13-top-final.png)
 
-**The lane is signed off. The top, as the flow now builds it, is not yet
-signed off.**
+**The lane is signed off. The top, as the flow builds it, is not signed
+off.**
 
 `make signoff` builds both levels from the committed files into an empty
 build folder and signs them off: the lane through its flow and one scripted
-ECO pass (variant `eco`), the top through its flow and two scripted ECO
-passes (variants `eco1` and `eco`), then `signoff run` on the lane and on
-the top, and the project's own checks. Each ECO pass finds what it repairs
-by timing the database that it reads; no stage names a cell of one
-particular build.
+ECO pass (variant `eco`), the top through its flow and three scripted ECO
+passes (variants `eco1`, `eco` and `eco_pass3`), then `signoff run` on the
+lane and on the top, and the project's own checks (`make -k signoff` runs
+every part where one fails). Each ECO pass finds what it repairs by timing
+the database that it reads; no stage names a cell of one particular build.
+The closure-11 top's third and fourth ECO passes, which named cells of that
+build's database and ran up to commit 5ff0e73, are kept outside the build
+in `runs/probes/closure-11-eco-passes/`.
 
-The lane that the flow builds is signed off: run closure-12 built it from
-an empty build folder (`make lane-views`), and `signoff run
-signoff/kf_lane.toml -j 6 --record` on it ends in **SIGNOFF PASS**, 28
-checks passed, with every figure of the closure-11 lane (setup +14.2 ps at
-SS, hold +7.1 ps at FF, power 55.36 mW).
+The lane that the flow builds is signed off: `signoff run
+signoff/kf_lane.toml -j 6 --record` on the lane of run closure-12 ends in
+**SIGNOFF PASS** (28 checks passed; setup +14.2 ps at SS, hold +7.1 ps at
+FF, power 55.36 mW). With the current flow's `flow/eco.tcl`, the lane's
+ECO step writes the same database as in closure-12, to the byte (run
+closure-13); its later stages were not run again.
 
-The top's last sign-off, of run closure-11 (**SIGNOFF OPEN**: 28 checks
-passed, drc open only on the 658 M4.W.3 markers of the `tool:` row, for
-which `make drc-nested` stands in and passes), judged a database that the
-flow does not build: its clock tree was balanced on lane views that held
-the clock port's driving cell, which the views no longer hold, and two
-further ECO passes, written for that database alone, followed the second.
-Neither pass is in the flow. The top figures in the table below are that
-database's, the last measurement of the top on the current RTL, and stand
-until the top that the flow builds now is signed off.
-
-The top that the flow builds now was built from an empty build folder in
-run closure-12 (`make top-views`, 2 hours 10 minutes on the lane's views)
-and is not signed off. Its sign-off run (`signoff run
-signoff/opaleye_kf.toml -j 13 --record`, on the final database of its
-second ECO pass) read setup 27.6 ps short at SS on 21 endpoints in func
-and mbist (lane 3's `ret_valid` into a return-entry gate clone's enable,
-then `track_ready` into return-unit occupancy registers, -17.3 ps; met at
-TT, +144.2 ps, and FF, +231.6 ps) and 42 pins over the slew limit at SS
-(36 of them on one stub-store net of 35 loads). Hold is met in every mode
-and corner (+4.3 ps at FF), and clock slew, port skew, routing, gatesim
-(24 of 24), bench, equivalence, crossings, macros, power (275.79 mW), IR,
-LVS, coverage and mutants pass; drc is open on the same 658 M4.W.3 markers
-of the `tool:` row (`make drc-nested` passes on them). The run ended in
-**SIGNOFF FAIL** (26 passed; slack and electrical failed, drc open), since
-its setup and slew misses were not yet in `signoff/pending`, where they now
-stand with their figures (`runs/closure-12.rst`). No release has been made.
+The top that the flow builds is that of run closure-13 (`make top-views`
+on the closure-12 lane's views). Its recorded sign-off (`signoff run
+signoff/opaleye_kf.toml -j 14 --record`, on the final database of its third
+ECO pass) ends in **SIGNOFF OPEN**: 28 checks passed, and drc is open on the
+658 M4.W.3 markers of the `tool:` row alone, all on the supply rails of the
+register files nested in the lanes, for which `make drc-nested` stands in
+and passes. Setup is met in every mode and corner (+12.6 ps at SS, +188.7
+ps at TT, +272.2 ps at FF), hold too (+20.5 ps at SS, +14.0 ps at TT, +8.0
+ps at FF), no pin is over the slew or capacitance limit, and clock slew,
+port skew, routing (564,510 um of wire, no violation), LVS, IR, gatesim (24
+of 24), bench, coverage, mutants and power (275.84 mW) pass. Of the
+project's own checks, flat timing misses hold at FF by 0.6 ps on one lane
+output and by 1.6 ps on a port path in shift, and the physical checks find
+two plain bands in the spine (`signoff/pending`). No release has been made.
 
 The RTL is that of commit d8354c6, on which the two input streams run on
 their own. The bench (12 runs), coverage and mutants pass on it, and the
@@ -62,57 +54,54 @@ track).
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` lists every
-run. Lane figures are the sign-off command's on the lane that run closure-12 built from an empty build folder
+run. Lane figures are the sign-off command's on the lane of run closure-12
 (`signoff run signoff/kf_lane.toml -j 6 --record`, SIGNOFF PASS), which are
 closure-11's and closure-9's but for the workload power (55.39 mW in
-closure-9); rows that name closure-11 give those same figures,
-unless a row says otherwise. Top figures are from the sign-off run of
-closure-11 (`signoff run signoff/opaleye_kf.toml -j 8 --record`, SIGNOFF OPEN
-on the drc `tool:` row alone) on a database that the flow no longer builds
-(the status above), unless a row names another run. Slack is at every mode
-and corner with 5% OCV. The specification's targets apply at sign-off.
+closure-9); rows that name closure-11 give those same figures for the lane.
+Top figures are from the recorded sign-off run of the top of closure-13,
+the top that the flow builds (`signoff run signoff/opaleye_kf.toml -j 10
+--record`, SIGNOFF OPEN on the drc `tool:` row alone), unless a row names another run. Slack is at
+every mode and corner with 5% OCV. The specification's targets apply at
+sign-off.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (as closure-9); top met, +1.2 ps at SS (`track_ready` into the enable of `u_return/u_out_gate`'s clone 1, weaknesses), +125.0 ps at TT, +189.8 ps at FF; flat timing reads lane 3's `ret_valid` into an entry gate clone's enable 1.5 ps short at SS (weaknesses) | closure-11 |
-| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (as closure-9); top met in every mode, +14.2 ps at SS, +8.2 ps at TT, +3.5 ps at FF (`u_axi/g_cfg[17].word[15]` into `u_cand_path/u_lane_config/image[287]`), the lanes' outputs +24.7 ps at FF; flat timing of both netlists meets hold too (+3.5 ps at FF, the lanes' outputs +9.6 ps) | closure-11 |
-| eight-stub merged tracks per 382-cycle slot, at least 90 | 91.65 (the workload offers 92 per slot; 91.89 on the RTL before commit d8354c6) | bench `test=workload`, closure-11 |
-| cycles per six-stub track, at most 3.0 | 3.000 with one candidate per track and 140 tracks an event; 2.98 to 3.01 with events of 16 to 240 tracks, the event boundary costing nothing in steady state; 3.138 with 1.5 candidates per track (weaknesses) | bench `test=six_stub`, a simulation probe of closure-11 |
+| core clock 850 MHz (1.176 ns), setup at SS | lane met, +14.2 ps (as closure-9); top met in every mode, +12.6 ps at SS (the candidate macro's `rd_out[123]` into the dispatcher's data registers), +188.7 ps at TT, +272.2 ps at FF; flat timing of both netlists meets setup too (+12.6 ps at SS) | closure-13 (top), closure-12 (lane) |
+| hold 8 ps uncertainty at SS and FF | lane met, +7.1 ps at FF (as closure-9); top met in every mode, +20.5 ps at SS, +14.0 ps at TT, +8.0 ps at FF (`u_axi/g_cfg[15].word[5]` into `u_cand_path/u_lane_config/image[245]`); flat timing of both netlists misses hold at FF by 0.6 ps out of the lanes (lane 3's `ret_data[114]` into its return entry register) and by 1.6 ps in shift on a port path (`flat_timing` row, weaknesses) | closure-13 (top), closure-12 (lane) |
+| eight-stub merged tracks per 382-cycle slot, at least 90 | 91.65 (the workload offers 92 per slot; 91.89 on the RTL before commit d8354c6) | bench `test=workload`, the closure-13 top's sign-off run |
+| cycles per six-stub track, at most 3.0 | 3.000 with one candidate per track and 140 tracks an event; 2.98 to 3.01 with events of 16 to 240 tracks, the event boundary costing nothing in steady state; 3.138 with 1.5 candidates per track (weaknesses) | bench `test=six_stub`, the closure-13 top's sign-off run; a simulation probe of closure-11 for the event sizes and merged tracks |
 | no two output tracks from candidates arriving within one window share the programmed number of stubs (default four) | **missed.** What holds is weaker: when a group closes, no group then open shares matching stubs with it in T or more layers, counting pairs of members that arrived within `WINDOW_DEPTH` of each other, and a closed group can no longer be linked. Case at depth 12 and threshold 4: c0 carries stubs 10 to 17 in layers 0 to 7, c1 to c10 share no stub with any other, c11 carries 10 and 11 in layers 0 and 1 and 24 to 27 in layers 4 to 7, c12 carries 12 and 13 in layers 2 and 3 and 34 to 37 in layers 4 to 7, c13 carries 10 to 13 in layers 0 to 3, 24 and 25 in layers 4 and 5 and 36 and 37 in layers 6 and 7. c0 closes alone when c13 arrives, and c13 then merges c11 and c12, so both tracks fit stubs 10 to 13 although c0 and c11 arrived 11 apart | the reference model's finder (`model/engine.py`) on this case gives the groups (c0) and (c11, c12, c13); the weaker guarantee is checked by the model on every bench run |
-| size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,767 synthesized on the current RTL (size check passes) | closure-1, closure-11 |
+| size: lane 85,000 cells (corrected from 26,000), top 36,000 | lane 86,607 synthesized, 82,057 without buffers and ties (size check passes); top 37,767 synthesized on the current RTL (size check passes) | closure-1, closure-13 |
 | outline: lane 25,370 um2, top 123,581 um2 | lane 156.6 x 162.0 um (25,369 um2); top 351.54 um square (123,580 um2), routed by its own stages and by its ECO to no router violation | closure-4, closure-6 |
 | `WINDOW_DEPTH` 12 to 24, nearest 122,000 in all | 12 (every depth leaves the design far above 122,000) | `doc/specification.rst`, Window depth |
-| SLVT at most 32% of instances | lane 0%; top 17.46%; 1.94% of all instances with each lane counted four times | `make physical-checks` on the closure-11 finals |
-| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.0% starting, 60.0% final at 351.54 um, routed without overflow or router violation in its own stages and in its ECO passes | `make physical-checks` on the closure-11 finals |
+| SLVT at most 32% of instances | lane 0%; top 17.22%; 1.94% of all instances with each lane counted four times | `make physical-checks` on the closure-13 top and the closure-12 lane |
+| starting utilization 54% lane, 55% top | lane 54.4% starting, 56.7% final; top 55.0% starting, 60.3% final at 351.54 um, routed without overflow or router violation in its own stages and in its ECO passes | `make physical-checks` on the closure-13 top and the closure-12 lane |
 | pins by interface, bank rows interleaved by lane | `scripts/check_floorplan.py` passes on the placed lane and on the placed top (bank rows 2, 0, 2, 0 and 1, 3, 1, 3), and its self-test reports a planted `bank_` pin off the arm edge and a planted bank swap | closure-1 |
-| at least 92% of flip-flops behind clock gates | 99.91% of 62,451 (fine gates alone 98.83%) | `make physical-checks` on the closure-11 finals |
+| at least 92% of flip-flops behind clock gates | 99.91% of 62,451 (fine gates alone 98.83%) | `make physical-checks` on the closure-13 top and the closure-12 lane |
 | no SRAM enabled in idle outside MBIST | the macro models flag any access in the idle run, on the RTL and on the final netlists | bench `test=idle`, gatesim |
-| idle power at most 15% of full load, quarter load at most 40% | idle 2.5%, quarter load 32.6% of 170.3 mW (standard cells, final netlists with parasitics) | `make power-ratio` on the finals of lane-route-2 and top-route-3 |
-| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.2596% VDD / 0.3214% VSS, fed at the top's M7 crossings (closure-11, as closure-9 and closure-7); top 1.284% VDD / 1.485% VSS on the bump mesh; both pass (1.81% VSS for the two added) | closure-11 |
-| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (as closure-9); top 34.5 ps at TT, port skew 34.1 ps of 58.8 ps at SS (core clock), both met in every mode and corner (closure-8: 68.6 ps and 154.2 ps) | closure-11 |
-| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 24 of 24 at each) | gatesim of the closure-11 sign-off runs |
-| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the signed-off lane's final netlist and of the top's (62,451 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` and `make scan-shift-top` on the closure-11 finals |
-| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage (top 99.07% of lines, 98.43% of branches) and mutants pass at both levels (top: 29 of 30 and 19 of 20 control mutants caught, survivors 25 and 108; lane: survivors 96 and 109; all listed under the weaknesses) | the closure-11 sign-off runs of both levels with the bench of commit c0596ed, CI |
-| DRC, LVS, routing | lane: all pass (closure-11, as closure-9); top: LVS and routing pass (no router violation, 549,511 um of wire); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row, tried again in this run; `make drc-nested` passes on its markers) | closure-11 |
+| idle power at most 15% of full load, quarter load at most 40% | idle 2.2%, quarter load 35.5% of 155.6 mW (standard cells of the top and the four lanes, final netlists with parasitics, SRAM macros left out); not run on the closure-13 top | `make power-ratio` on the closure-12 finals |
+| static IR drop at most 3% per rail at 1.25 times workload power (top 1.9%, lane 0.5%) | lane 0.2596% VDD / 0.3214% VSS, fed at the top's M7 crossings (closure-12, as closure-9 and closure-7); top 1.284% VDD / 1.485% VSS on the bump mesh; both pass | closure-13 (top), closure-12 (lane) |
+| clock slew at most 60 ps, port skew within 5% of the period | lane 37.9 ps, port skew 53.2 ps, met (as closure-9); top 25.2 ps at TT, port skew 30.3 ps of 58.8 ps at SS (core clock), both met in every mode and corner | closure-13 (top), closure-12 (lane) |
+| MBIST passing on the final netlist | `mbist` and `mbist_fault` pass in gate-level simulation on the final netlists of both levels (gatesim 24 of 24 at each) | gatesim of the closure-13 top's and the closure-12 lane's sign-off runs |
+| scan chains of at most 1,500 | 12 chains per lane (longest 1,140), 56 at the top (longest 982 of the top's own flops); the shift simulation passed through every chain of the lane's final netlist and of the top's (62,451 flops) | `scripts/check_floorplan.py`, `make scan-shift-lane` on the closure-12 lane and `make scan-shift-top` on the closure-13 top |
+| bench, coverage, mutants | 12 runs pass with the chi-square judged against the double fit, the workload and six_stub runs failing below the throughput targets; coverage (top 99.07% of lines, 98.43% of branches) and mutants pass at both levels (top: 29 of 30 and 19 of 20 control mutants caught, survivors 25 and 108; lane: survivors 96 and 109; all listed under the weaknesses) | the sign-off runs of the closure-13 top and the closure-12 lane with the bench of commit c0596ed, CI |
+| DRC, LVS, routing | lane: all pass (closure-12, as closure-9); top: LVS and routing pass (no router violation, 564,510 um of wire); DRC open on 658 M4.W.3 markers, all on the supply rails of the register files nested in the lane copies, which the top's check does not take as their LEF pins (`tool:` row, tried again in this run; `make drc-nested` passes on its markers) | closure-13 (top), closure-12 (lane) |
 
-Open items stand in `signoff/pending`, each with its figure and cause. Of the
-project's own checks, run on the closure-11 finals of both levels (the
-top's database above): `make physical-checks` fails on the two plain
-channels of the `plain_channels` row. `make flat-timing` meets hold in
-every mode (+3.5 ps at FF, the lanes' outputs +9.6 ps) and misses setup at
-SS in func and mbist: by 1.5 ps on one lane output, and by 17.8 ps on
-`track_ready` into the output gate's clone 1, which it times against a
-reference register of its own (the `flat_timing` row gives both causes).
-`make scan-shift-lane` (12 chains, 13,670 flops, longest 1,140) and `make
-scan-shift-top` (56 chains, 62,451 flops, longest 1,140) pass, and `make
-drc-nested` passes on the sign-off run's 658 M4.W.3 markers. The rest of `make own-checks` last ran on the
-finals of lane-route-2 and top-route-3. Of the hand-off, the lane's files
-(views, netlists, parasitics, the SDC of each mode) were written, into the
-build folder, from the closure-9 lane; `make mbist-final` passes on the
-closure-9 lane and the closure-10 top, and `make ir-pictures` drew both
-levels' drop maps from the sign-off runs of closure-10 (the top's is
-`doc/pictures/opaleye_kf_ir.png`); `make handoff` for the top, the power
-table and `make signoff` from a clean clone have not been run to their end.
+Open items stand in `signoff/pending`, each with its figure and cause. Of
+the project's own checks on the closure-13 top and the closure-12 lane:
+`make physical-checks` fails on the two plain bands of the
+`plain_channels` row; `make flat-timing` meets setup in every mode (+12.6 ps at SS) and misses hold at FF by 0.6 ps on one lane output and by 1.6 ps on a port path in shift (the `flat_timing` row gives both causes); `make scan-shift-lane` (12 chains,
+13,670 flops, longest 1,140) passes, and so does `make scan-shift-top` (56 chains, 62,451 flops, longest 1,140); `make drc-nested` passes on the sign-off run's 658 M4.W.3 markers. `make
+four-state` and `make power-ratio` last ran, and passed, on the closure-12
+build, in a run of `make -k signoff` as one command on that build folder
+(`runs/closure-12.rst`), which also wrote the hand-off of both levels
+(`make handoff`, 26 files); they have not run on the closure-13 top.
+`make mbist-final` passes on the closure-9 lane and the closure-10 top, and
+`make ir-pictures` drew both levels' drop maps from the sign-off runs of
+closure-10 (the top's is `doc/pictures/opaleye_kf_ir.png`); neither has
+run since, nor has the power table. `make signoff` has not been run as
+one command from an empty build folder: each of its parts has, in runs
+closure-12 and closure-13.
 
 ## Status of the two levels
 
@@ -133,24 +122,24 @@ scripts (`flow/pre_cts_top.tcl`, `flow/post_cts_top.tcl`): each unit's
 ungated loads are split by place into roots of their own, a clock gate
 whose registers spread over 60 um is cloned per part, a gate or clone that
 stands over 60 um from the logic that forms its enable gets its own copy of
-that logic's paths from the inputs on its side, and the unit roots are
-balanced again on the first global routes (`flow/clock_rebalance.tcl`).
-The top's ECO (`flow/eco.tcl`) runs in two passes on its final stage: the
-first (variant `eco1`) repairs and routes every net again, the second
-(variant `eco`) repairs on the first's extracted wires and routes only the
-nets that it changes, or every net where that route stops on a pin without
-access. Each pass also delays the endpoints that the sign-off modes' own
-sessions read under the hold margin. The views, sign-off, hand-off and the
-own checks read the second pass's final database. On the closure-11 build,
-sign-off of that pass read setup 61.6 ps short at SS on one gate clone's
-enable and 7 pins over the slew limit (weaknesses); the further passes that
-closed them there are not in the flow, and the copies of the enable paths
-are the flow's general repair of the first.
+that logic's paths from the inputs whose way through the logic is the
+longer by over 60 um, and the unit roots are balanced again on the first
+global routes (`flow/clock_rebalance.tcl`). The top's ECO (`flow/eco.tcl`)
+runs in three passes on its final stage: the first (variant `eco1`)
+repairs and routes every net again; the second (variant `eco`, on the
+first) and the third (variant `eco_pass3`, on the second,
+`flow/eco_top.mk`) repair on the extracted wires of the pass before and
+route only the nets that they change, or every net where that route stops
+on a pin without access. On the top, a net still over the slew limit after
+the slew repair gets repeaters by its far loads. Each pass also delays the endpoints that the
+sign-off modes' own sessions read under the hold margin. The views,
+sign-off, hand-off and the own checks read the third pass's final database
+(`FLOW_TOP_FINAL` in `flow/flow.mk`).
 
 The pictures colour the cells by the unit that holds them
 (`scripts/layout_picture.py`, which prints the key). In the lane picture the
 four register files stand on the west edge. The top picture above is the
-closure-12 top's final database (its second ECO pass), on the closure-12
+closure-13 top's final database (its third ECO pass), on the closure-12
 lane's views.
 | colour | lane picture | top picture |
 |---|---|---|
@@ -193,7 +182,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make lane-place`, `make top-place` | the flow of each level through placement, restartable by stage |
 | `make lane-route`, `make lane-final`, `make top-final` | clock tree, routing, fill, final report and GDS of each level |
-| `make lane-eco`, `make lane-eco-route`, `make lane-eco-final`, `make top-eco`, `make top-eco-route`, `make top-eco-final` | the scripted ECO on the routed level (`flow/eco.tcl`, ORFS variant `eco`, six threads always) up to its placed and globally routed database (at the top, after each sign-off mode's hold is timed at SS and FF in a session of its own by `flow/mode_hold.sh`), its detailed route in a session of its own (`flow/eco_route.tcl`: the changed nets first, every net where that stops), then its fill, final report and GDS: the level's final database. The top runs it in two passes: `make top-eco1`, `top-eco1-route`, `top-eco1-final` (variant `eco1`, every net routed again) on its final stage, then the `eco` variant on `eco1` with only the changed nets routed again |
+| `make lane-eco`, `make lane-eco-route`, `make lane-eco-final`, `make top-eco`, `make top-eco-route`, `make top-eco-final` | the scripted ECO on the routed level (`flow/eco.tcl`, ORFS variant `eco`, six threads always) up to its placed and globally routed database (at the top, after each sign-off mode's hold is timed at SS and FF in a session of its own by `flow/mode_hold.sh`), its detailed route in a session of its own (`flow/eco_route.tcl`: the changed nets first, every net where that stops), then its fill, final report and GDS: the lane's final database. The top runs it in three passes: `make top-eco1`, `top-eco1-route`, `top-eco1-final` (variant `eco1`, every net routed again) on its final stage, then the `eco` variant on `eco1` and `make top-eco_pass3`, `top-eco_pass3-route`, `top-eco_pass3-final` (variant `eco_pass3`, the top's final database) on `eco`, each with only the changed nets routed again |
 | `make lane-views`, `make top-views` | LEF, GDS and a Liberty view per corner, each corner in a session of its own, from each level's ECO |
 | `make lane-views-cts` | the lane's views from its tree database in `build/kf_lane/views_cts`, for probes of the top while the lane routes: `make top-grt LANE_VIEWS=$PWD/build/kf_lane/views_cts` builds these views instead of the routed lane's, and the top's stages from synthesis on are built again when the routed lane's views are given (run closure-11) |
 | `make top-probe PROBE_STAGE=3_place` (or `4_cts`) | global routing of the top's placed or tree database with a congestion map over the placement picture (`flow/grt_probe.tcl`) |
@@ -230,8 +219,9 @@ placement with `flow/check_flow.py`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `scripts/check_floorplan.py` on the placed lane and its self-test; `signoff run
 --early` on the lane's placed database and on the top's synthesized netlist.
-A rehearsal of `.ci/run` on a clone of commit 71c0519, with an empty HOME and
-an empty build folder, passed in 840 seconds (14 minutes).
+A rehearsal of `.ci/run` on a clone of commit 3542fc8 (the flow of run
+closure-13), with an empty HOME and an empty build folder, passed in 876
+seconds (14.6 minutes).
 
 ## Known weaknesses of the flow
 
@@ -265,7 +255,10 @@ an empty build folder, passed in 840 seconds (14 minutes).
   `flow/pre_cts_top.tcl` and `flow/eco.tcl`; neither is folded. In the
   change of run closure-11 it lists the input stage's port list against the
   top's, two set-and-clear loops of flags in the dispatcher, and the bench's
-  resets of its counters between tests; these are left as they are.
+  resets of its counters between tests; these are left as they are. It
+  also lists the closure-11 top's third and fourth ECO passes
+  (`runs/probes/closure-11-eco-passes/`) against each other and against
+  the probe of the third, which are kept as they ran.
 - Moving the lane's M5 straps to 4.2 um (a probe of closure-6) put a pair
   into the south-east pin corner, whose global route then overflowed; the
   grid of commit d13c6e5 keeps them at 0.3 um.
@@ -294,11 +287,11 @@ an empty build folder, passed in 840 seconds (14 minutes).
   (three three-stub tracks of the backpressure run by up to 0.52) and 98 short
   or saturated tracks are more than 2 LSB off in their parameters
   (`runs/bench-chi-square.rst`).
-- The top's ECO runs in two passes. The first routes every net again, in
+- The top's ECO runs in three passes. The first routes every net again, in
   global and in detailed routing (`OPALEYE_ECO_GLOBAL_ROUTE=full`), because
   the incremental global route of its many hold buffers ran 20 to 80
-  minutes in the maze router without ending (closure-6). The second routes
-  only the nets that it changes; where that route stops on a pin without an
+  minutes in the maze router without ending (closure-6). The second and the
+  third route only the nets that they change; where that route stops on a pin without an
   access point (DRT-1231) it takes away the wires of that pin's cell and
   routes again, up to three times, and then the make rule routes every net
   again. A stopped incremental route is not undone before the next start,
@@ -319,47 +312,39 @@ an empty build folder, passed in 840 seconds (14 minutes).
   cells within 4 um of each new one did not change that (a trial of
   closure-8).
 - The return unit's output clock gates (`u_return/u_held_gate`,
-  `u_out_gate`) drive 120 registers spread over 151 um, and a gate whose
-  registers spread over 60 um is cloned per part, each clone by its
-  registers (`flow/pre_cts_top.tcl`). The logic that forms the shared
-  enable stands where global placement put it before the clones existed,
-  at the unit's centre, while `track_ready`, the enables' critical input,
-  enters at the east edge. Sign-off of the closure-11 top's second ECO
-  pass read the held gate's clone by the east edge 61.6 ps short of setup
-  at SS. The tree stage therefore gives each gate or clone that stands over
-  60 um from its enable's driver a copy of the cells on the paths from the
-  enable logic's inputs on its side, with its inputs from the far side
-  buffered at their sources; where those cells are over 12 within 8 levels
-  (some of the finder's gates, 13 to 25 cells) the gate is left. In a probe
-  of run closure-12 (the top through global routing on the lane's
-  tree-stage views) 47 gates took copies, and setup after the global-routing
-  stage's repair was +2.5 ps with no violating endpoint, against -17.3 ps
-  on the output gate's clone enable without them; the copies have not yet
-  been through a routed build or sign-off. A clone can be left with one
-  register, which costs a gate and saves nothing.
-- The closure-11 top, whose figures the targets table gives, was balanced
-  on lane views that held a BUFx4 driving the lanes' clock pin, and a
-  BUFx4 was put in front of each lane's clock pin to match. That buffer
-  delays the lanes' clock by about 23 ps at FF and 55 ps at SS, more than
-  the kit's tables give (19 and 35 ps), and flat timing reads one lane
-  output (lane 3's `ret_valid` into an entry gate clone's enable, through
-  six wire buffers) 1.5 ps short of setup at SS, where sign-off reads +10.7
-  ps. The flow writes the views from a copy of the SDC without driving
-  cells (`set_drive 0` does not take one off in OpenSTA), balances the top
-  on them, and puts no buffer at the lanes' clock pins.
+  `u_out_gate`) and entry gates drive registers spread over up to 151 um,
+  and a gate whose registers spread over 60 um is cloned per part, each
+  clone by its registers (`flow/pre_cts_top.tcl`). The logic that forms
+  the shared enable stands where global placement put it before the clones
+  existed, by the unit's centre, while the enables' critical inputs
+  (`track_ready` from the east edge, the lanes' `ret_valid`) come from
+  elsewhere. The tree stage therefore gives each gate or clone that stands
+  over 60 um from its enable's driver a copy of the cells on the paths from
+  the enable logic's inputs whose way through that driver is the longer by
+  over 60 um, with its other inputs buffered at their sources; where those
+  cells are over 12 within 8 levels (some of the finder's gates, 13 to 25
+  cells) the gate is left. On the closure-12 top, whose copies were chosen
+  by which of the two a source stood nearer, a lane 3 entry gate's clone
+  147 um from `ret_valid` took no copy and missed setup by 27.6 ps at SS;
+  with the present test the same tree stage copies 61 gates' paths
+  (closure-13). A clone can be left with one register, which costs a gate
+  and saves nothing.
 - The lane's views hold one clock-to-output arc a pin, which sign-off takes
   for hold as well as setup: for lane 3's `ret_data[114]` at FF it reads
   274.4 ps from the lane's clock pin after its early derate, where the path
   in the lane's netlist takes 250.4 ps. Hold of the lanes' outputs is
-  therefore judged by flat timing (`make flat-timing`), which reads it 9.6
-  ps above the limit at FF on the final database.
+  therefore judged by flat timing (`make flat-timing`), and no stage of the
+  flow reads flat timing: on the closure-13 top it reads that pin into its
+  return entry register 0.6 ps short of hold at FF, where sign-off reads
+  the top's hold met (+8.0 ps at FF), and the ECO, which times the lane's
+  view, did not take it.
 - `make flat-timing` runs in sta without the database, so `at_mean_arrival`
   of sign-off's SDC library, which picks the port budgets' reference
   register, counts every register, the lanes' 54,680 among them, where
-  sign-off counts the top's alone. Its
-  port paths are therefore not sign-off's: on the closure-11 top it reads
-  `track_ready` into the output gate's clone 1 17.8 ps short of setup at
-  SS, which sign-off reads at +1.2 ps.
+  sign-off counts the top's alone. Its port paths are therefore not
+  sign-off's: on the closure-13 top it reads `axi_arvalid` into the AXI
+  read gate's enable 1.6 ps short of hold at FF in shift, which sign-off
+  reads met.
 - The top's input ports need about 120 ps of hold delay per bit at SS: the
   port budgets count from the register nearest the mean of all the top's
   registers, the input registers capture at their late arrival, and no
@@ -398,20 +383,28 @@ an empty build folder, passed in 840 seconds (14 minutes).
   row is marked `tool:` and `make drc-nested` (`scripts/drc_nested_macros.py`)
   stands in: every marker must lie on a nested register file's supply pin.
 - The ECO moves a register that stands more than 20 um from its clock net
-  with over 55 ps of clock slew to its net's driver (commit f4e566f). In
-  closure-10 that fixed the clock slew of four return-entry registers that
-  stood across a stub bank from their leaf, but it lengthened their shared
-  data nets, which the same pass timed on placement estimates: 80 slew pins
-  at SS at sign-off, worst 1.22 ns on one of those registers' D pins. After
-  the second ECO pass of closure-11, 7 pins at SS were over the limit, on
-  nets of about 100 um with one or two loads (a stub-store BUFx3 across the
-  spine, a lane's `bank_addr` output to an ECO hold buffer, a finder wire
-  buffer, a stub bank's fail flag), which that pass's repair also timed on
-  placement estimates and which its full reroute then laid again. The
-  flow has no repair of such nets after the last pass's route (a pass
-  written for that database alone buffered each far group of loads).
-- The top's mutation check (the sign-off run of the closure-11 top's third
-  ECO pass, bench of commit c0596ed) passes its bars with two survivors: 29
+  with over 55 ps of clock slew to its net's driver (commit f4e566f), and
+  buffers each output of a moved register at the register; the nets that it
+  lengthens are timed on placement estimates in that pass.
+- Every ECO pass judges the nets that it makes or changes on placement
+  estimates, which time a wire by its pins' span, and the detailed router
+  lays some of them far longer where the stub store's memories fill the
+  channel between the lanes: a tenth of the top's two-pin nets of 20 to 160
+  um ran 1.8 to 2.2 times their span or more on the first pass's route of
+  closure-12. Each pass repairs what the route before it lengthened, and
+  what the last pass's own route lengthens is seen only at sign-off. On the
+  closure-13 top the second pass's final database read setup -44.7 ps at
+  SS and 93 slew pins (a probe of sign-off's checks), and the third pass's
+  passes both; its view read +12.51 ps, sign-off +12.6 ps. The first pass's
+  repeaters are laid again by its full reroute: a repeater's input wire ran
+  347 um for a span of 76 um across the stub banks (0.626 ns of slew), which
+  the second pass repaired. A lane output over the limit with its loads
+  within 40 um of its pin takes no repeater, since the repeaters go by
+  distance from the pin (in a probe of a third pass on the closure-12 top,
+  lane 1's `bank_addr[13]`, 256 um of wire to a wire and a hold buffer in
+  the channel, 0.347 ns at SS).
+- The top's mutation check (the recorded sign-off run of the closure-13
+  top, bench of commit c0596ed) passes its bars with two survivors: 29
   of 30 mutants and 19 of 20 control mutants caught. Mutant 94 (`end_write`
   stuck at 1 in lane 3's filter clock-gate enable) is caught by the case
   `ring_phase` of the twelfth run, which repeats `stall_timing`'s probe with
@@ -430,13 +423,13 @@ an empty build folder, passed in 840 seconds (14 minutes).
   stub store and the candidate path was read. No test catches 25 or 108.
 - The dispatcher's address-order scan (commit d8354c6) takes the candidate
   macro's read data straight into its output gate enable and its dispatch
-  registers. On the closure-11 top's final stage before its ECO passes,
-  sign-off's slack (a probe run, not recorded) read -39.6 ps at SS from the
-  macro's `rd_out[123]`, a closure flag of the store word, into that enable;
-  the ECO passes repaired it, and on the final database (the probe of the
-  second pass) no dispatcher path is among the core clock's five worst,
-  the last of which has +13.3 ps.
-- The lane's mutation check (the closure-11 lane's third sign-off run,
+  registers. On the closure-13 top the core clock's worst setup path at SS
+  runs there: the macro's `rd_out[123]`, a closure flag of the store word,
+  into the dispatcher's data registers, +12.6 ps at sign-off. On the
+  closure-12 top's final stage before its ECO passes a probe of sign-off's
+  slack read -28.6 ps at SS from the store's `pending_buffer` into the
+  dispatcher's scan gate enable, which the passes repaired.
+- The lane's mutation check (the closure-12 lane's sign-off runs,
   bench of commit c0596ed) passes its bars with two of its 20 control mutants
   surviving: 96 (the union's `end_write` loses its reset term) and 109
   (slot 7's r-phi result gate enable loses its reset term). By reading, not
@@ -473,4 +466,4 @@ an empty build folder, passed in 840 seconds (14 minutes).
 | `scripts/` | floorplan check, placed-timing report, layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | the runs table, a record of each run that decided something, their pictures, and the scripts of probes that are not part of the flow (`runs/probes/`, each with the commit at which it ran in its run record) |
+| `runs/` | the runs table, a record of each run that decided something, their pictures, and the scripts of probes and of ECO passes that are not part of the flow (`runs/probes/`, each with the commit at which it ran in its run record; the closure-11 top's third and fourth passes ran at commit 5ff0e73) |
