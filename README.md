@@ -92,10 +92,11 @@ the project's own checks on the closure-13 top and the closure-12 lane:
 `make physical-checks` fails on the two plain bands of the
 `plain_channels` row; `make flat-timing` meets setup in every mode (+12.6 ps at SS) and misses hold at FF by 0.6 ps on one lane output and by 1.6 ps on a port path in shift (the `flat_timing` row gives both causes); `make scan-shift-lane` (12 chains,
 13,670 flops, longest 1,140) passes, and so does `make scan-shift-top` (56 chains, 62,451 flops, longest 1,140); `make drc-nested` passes on the sign-off run's 658 M4.W.3 markers. `make
-four-state` and `make power-ratio` last ran, and passed, on the closure-12
-build, in a run of `make -k signoff` as one command on that build folder
+four-state` (on the RTL) and `make power-ratio` last ran, and passed, in a
+run of `make -k signoff` as one command on the closure-12 build folder
 (`runs/closure-12.rst`), which also wrote the hand-off of both levels
-(`make handoff`, 26 files); they have not run on the closure-13 top.
+(`make handoff`, 26 files); the power ratio and the hand-off have not run
+on the closure-13 top.
 `make mbist-final` passes on the closure-9 lane and the closure-10 top, and
 `make ir-pictures` drew both levels' drop maps from the sign-off runs of
 closure-10 (the top's is `doc/pictures/opaleye_kf_ir.png`); neither has
